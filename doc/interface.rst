@@ -122,7 +122,8 @@ Clocks and resets
 While ``scan_mode`` is high the ring node is clocked from ``clk`` through a test
 clock mux, so scan shift needs only ``clk``.
 
-Each reset is asserted asynchronously and released through a two-stage
+``clk`` must run while ``rst_n`` is low, and ``ring_clk`` while
+``ring_rst_n`` is low. Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The released core reset reaches the partitions
 as a synchronous reset. While ``scan_mode`` is high both synchronizers are
 bypassed and the reset pins act directly.
@@ -138,7 +139,7 @@ Core reset (``rst_n`` low) alone:
 * The status register's error bits are cleared.
 * The configuration registers return to their reset values.
 * After release the ingress discards every beat until the first beat of a
-  FRAME command. The render back-end is not reset with the core, so the
+  FRAME command. Discarded beats are not checked and raise no error. The render back-end is not reset with the core, so the
   block resumes at the next frame boundary.
 * A ring access to a core register while the core reset is seen in the ring
   domain is answered by the ring node with status NOT_READY. An access whose
@@ -249,8 +250,10 @@ stalls the stream. The walker tracks which vertices of each buffer are
 loaded, for which row and frame, and waits until the four corners of a
 display tile are present, so a late beat costs throughput and never gives a
 wrong pixel. The best place for the beat of columns ``x`` to ``x + 3`` is
-with the tiles of display tile ``(x + 4, v - 2)``. The latest useful place is
-before the tiles of the first display tile that needs its vertices. A beat
+with the tiles of display tile ``(x + 4, v - 2)``. The latest legal place is
+before the TILEs of the first display tile that needs its vertices. A later
+beat can leave the ingress waiting on allocation while the walker waits on
+the vertex, which raises the deadlock error. A beat
 whose column is not the next one expected for its row raises the framing
 error.
 
@@ -318,6 +321,10 @@ texel is overwritten before its last use.
    lowest-first policy, and no two of them share a descriptor entry.
 4. Every tile that a pixel samples with non-zero weight is sent. Tiles that
    the weights exclude need not be.
+5. Texels of the last tile column or row that lie past ``SRC_WIDTH`` or
+   ``SRC_HEIGHT`` are sent as copies of the nearest texel inside the image.
+   At half and quarter density the outermost pixels take part of their
+   weight from them.
 
 Stream errors
 ~~~~~~~~~~~~~
@@ -481,9 +488,12 @@ Every display tile gives all 256 pixels, including those that lie past the
 panel's edge.
 
 ``pix_tready`` may be low for any number of cycles. No pixel is lost or
-repeated. The egress queue has six entries, and the resolve engine only issues
-against credits for the samples and pixels in flight, so a stall stops the
-walker without dropping a sample.
+repeated. The egress queue has six entries and asks the resolve engine for
+more only while at most three are full, which covers the two beats in flight
+through the registered partition ports. In steady flow each cycle of low
+``pix_tready`` then costs one beat and no more. The resolve engine issues
+only against credits for the samples and pixels in flight, so a stall stops
+the walker without dropping a sample.
 
 Register ring
 -------------
@@ -802,4 +812,4 @@ carries 36 bits: slot in bits 5:0, density in 7:6, ``x0`` in 13:8, ``y0`` in
    * - ``pix_ready``
      - in
      - 1
-     - The egress queue has room for every beat that can be in flight.
+     - High while at most three of the six egress entries are full.

@@ -1,0 +1,291 @@
+Perentie-TBR integration notes
+==============================
+
+The headset SoC has one Perentie-TBR. It takes tiles and warp meshes from the
+render back-end on a 128-bit AXI4-Stream at its north edge, and gives one pixel
+per eye a beat to the display write-back path on a 64-bit AXI4-Stream at its
+south edge. Configuration and status sit on the SoC's 8-bit register ring, and
+clocks, resets, the ring and scan enter on the west edge. The first-cut die is
+173 x 322 um.
+
+Two revisions are delivered, the base and the final drop. They have the same
+pins, outline and macro placement, and differ only in pixel values (the final
+drop linearizes texels before filtering and re-encodes for the panel) and in
+cell count. The ID register's low four bits read 0 on the base and 1 on the
+final drop.
+
+The interface specification is the authority for everything at the ports and
+registers. These notes collect what the SoC has to provide and what it gets.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``clk``
+     - 1.08 GHz (0.925 ns)
+     - Whole block except the ring node. Also the scan shift clock, at
+       100 MHz at most.
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - Ring node only. While ``scan_mode`` is high the ring node runs on
+       ``clk`` instead, so scan needs no ``ring_clk``.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low. Each may be asserted
+at any time without regard to its clock, and is released inside the block
+through a two-stage synchronizer in its own domain. The flops reset on clock
+edges, so a reset's clock must be running while the reset is asserted. While
+``scan_mode`` is high both synchronizers are bypassed and the reset pins act
+directly.
+
+Either reset may be used alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Effect
+     - What carries on
+   * - core, ``rst_n``
+     - ``tile_tready`` is low during reset and for two ``clk`` cycles after
+       release, and ``pix_tvalid`` is low during reset. Pixels in flight,
+       the pool, descriptors, retire queue, mesh rows and STATUS errors are
+       cleared, and the configuration registers return to their reset
+       values. After release the ingress accepts and discards beats until
+       the first beat of a FRAME, so the block resumes at the back-end's
+       next frame. Ring accesses to core
+       registers are answered NOT_READY while the ring node sees the core
+       in reset.
+     - The ring keeps forwarding packets. The back-end need not be reset
+       and may keep sending.
+   * - ring, ``ring_rst_n``
+     - The ring node drops any packet it holds, and ``ring_out_valid`` is
+       low until two ``ring_clk`` cycles after release. An access to a core
+       register that was under way gets no response. A write that the core
+       has already carried out stands.
+     - Tile and pixel traffic are not affected.
+
+A stream error (see below) holds ``tile_tready`` low until ``rst_n``. The SoC
+should watch STATUS and pulse ``rst_n`` to recover. The block then picks up the
+back-end's next FRAME.
+
+Port budgets
+------------
+
+Budgets are the part of the ``clk`` cycle that the SoC side takes, counted from
+the mean arrival of the clock at the block's port registers. Every port is
+timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load, and every output
+comes from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 10 34
+
+   * - Group
+     - Ports
+     - Edge
+     - Budget
+   * - tile stream
+     - ``tile_tvalid``, ``tile_tready``, ``tile_tdata[127:0]``,
+       ``tile_tuser[23:0]``, ``tile_tlast``
+     - north
+     - 415 ps in, ``tile_tready`` 415 ps out
+   * - pixel stream
+     - ``pix_tvalid``, ``pix_tready``, ``pix_tdata[63:0]``, ``pix_tuser[0]``,
+       ``pix_tlast``
+     - south
+     - 370 ps out, ``pix_tready`` 370 ps in. The write-back logic must sit
+       next to the south edge.
+   * - ring
+     - ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_out_data[7:0]``,
+       ``ring_out_valid``
+     - west
+     - 5 ns in and out on ``ring_clk``
+   * - clocks and resets
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - west
+     - Resets are asynchronous inputs.
+   * - scan
+     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west
+     - 2 ns in and out in shift. ``scan_mode`` is held low in functional
+       operation.
+
+Power
+-----
+
+The block has one supply (``VDD``) and one ground (``VSS``). Its top grid is an M8 and M9 mesh, and
+we assume the SoC feeds it at bump sites on M9, one per rail on a 50 um pitch.
+On the first-cut die that is about 18 sites per rail. The static IR-drop limit
+of 2.5% per rail is measured from those sites: 0.4% inside each partition and
+2.1% in the top. Drop in the package and in the SoC's feed to the bumps is not
+part of it.
+
+The SRAM models carry no power, so the macros are taken at fixed figures. The
+rest comes from the workload run on the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 20 26
+
+   * - Item
+     - Count
+     - Assumed
+     - Measured
+   * - 1R1W macro (``fakeregfile_128x64``)
+     - 32
+     - 1.6 mW each, 51.2 mW
+     -
+   * - single-port macro (``fakeram_256x64``, ``fakeram7_64x28``)
+     - 4
+     - 0.9 mW each, 3.6 mW
+     -
+   * - logic, base revision
+     -
+     -
+     -
+   * - logic, final revision
+     -
+     -
+     -
+
+Scan
+----
+
+Scan is full scan with 16 chains. Shift runs with ``scan_mode`` and ``scan_en``
+high, on the rising edge of ``clk`` at up to 100 MHz. The reset synchronizers
+are the only flops left off the chains. ASAP7's scan flop has only an inverted
+output, so a chain may invert. Lengths and polarities come from the scan-inserted
+netlist of each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Chain
+     - Where
+     - Length (base / final)
+     - Inverting (base / final)
+   * - 0, 1
+     - ``u_slice_0``
+     -
+     -
+   * - 2, 3
+     - ``u_slice_1``
+     -
+     -
+   * - 4, 5
+     - ``u_slice_2``
+     -
+     -
+   * - 6, 7
+     - ``u_slice_3``
+     -
+     -
+   * - 8 to 11
+     - ``u_resolve``
+     -
+     -
+   * - 12 to 14
+     - top core logic
+     -
+     -
+   * - 15
+     - ring node (on ``clk`` through the test clock mux)
+     -
+     -
+
+What the back-end owes the block
+--------------------------------
+
+The block never deadlocks, and every sample reads the tile it names, only on a
+well-formed stream as the interface specification defines it (section "A
+well-formed stream"). In short:
+
+* Each frame starts with a FRAME. Its commands follow grouped by display tile
+  in the walker's raster order. A display tile's group holds the TILEs first
+  sampled there, the MESH beats whose old vertices the previous display tile
+  was the last to use, and the RETIREs of the tiles last sampled there.
+* A tile is sent again for each display row that samples it and retired within
+  that row.
+* The tiles that are live at any display tile fit the pool under its lowest-first
+  allocation, and no two of them share a descriptor entry
+  ``(tx mod 8, ty mod 8)`` of one eye.
+* Every tile that a pixel samples with non-zero weight is sent.
+
+The block itself holds a FRAME while an earlier FRAME has not been started, so
+the stream runs at most one frame ahead, and it holds a MESH beat until the
+vertices it overwrites are no longer needed. Register writes take effect at the
+next frame. A full-density fovea needs a stream beat in nearly every cycle, so
+the back-end must be able to send back to back there, or the pixel rate falls
+with it.
+
+When ``SRC_WIDTH`` or ``SRC_HEIGHT`` is not a multiple of 16, the last tile column
+or row reaches past the image. At half and quarter density, pixels within half a
+texel of that edge take part of their value from the first texel past it (up to
+3/8 of the weight at quarter density with the default 3,240). The back-end
+should fill such texels with copies of the edge texel.
+
+Stream errors (a RETIRE outside the frame, a framing error, or the deadlock
+timeout of 1,024 cycles) set a sticky STATUS bit and stop the stream until
+``rst_n``.
+
+Hand-off
+--------
+
+Each revision is handed over as a set, built from one checkout with
+``REVISION=base`` or ``REVISION=final``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Contents
+   * - signed-off databases
+     - The routed databases of the top and of both partitions.
+   * - GDS
+     - The block's layout. The 36 SRAMs are abstract macros with no layout
+       of their own, and appear as empty cells to be replaced by the real
+       memories.
+   * - LEF
+     - The block's abstract, and the abstracts of ``pool_slice`` and
+       ``resolve_engine``.
+   * - Liberty
+     - The block's timing model at each sign-off corner (SS 0.63 V 100 C for
+       setup, SS and FF for hold), and the same for each partition.
+   * - netlist
+     - The final scan-inserted Verilog netlist of each level.
+   * - SPEF
+     - Extracted parasitics of each level at each corner.
+   * - SDC
+     - The constraints of each level for ``func`` and ``shift``.
+   * - reports
+     - Timing at every mode and corner, static IR drop per rail, and the
+       power of the workload run.
+
+Figures that rest on the abstract SRAMs
+---------------------------------------
+
+The three SRAM types are the kit's abstract macros. Their Liberty has one
+typical view (0.7 V, 25 C) with flat values (50 ps setup and hold, 218 ps
+clock to output) and no power. Their LEF is an abstract with all signal pins on
+the left edge in M4, and they have no layout. The following figures are
+therefore estimates and must be marked so wherever they are reported.
+
+* Timing at the SRAM pins at SS and FF uses the typical view with a 10% derate,
+  and the hold buffers and clock offsets are chosen from it.
+* Macro power is the assumed 1.6 mW and 0.9 mW, and the block's power and IR
+  drop rest on it.
+* The outlines and utilization rest on the SRAMs' abstract area, pin positions
+  and blockages.
+* DRC and LVS see the SRAMs only as abstracts.
