@@ -130,27 +130,36 @@ bypassed and the reset pins act directly.
 
 Core reset (``rst_n`` low) alone:
 
-* ``tile_tready`` is low during reset and for the two cycles of the
-  synchronizer after release. No beat is accepted while the logic behind the
-  port is in reset.
+* ``tile_tready`` and ``pix_tvalid`` fall on the first rising edge of
+  ``clk`` after ``rst_n`` falls. A tile beat transferred on that edge is
+  discarded, and a pixel beat transferred on it is valid. ``tile_tready``
+  stays low for the two cycles of the synchronizer after release, so the
+  first beat can be transferred on the fourth rising edge after ``rst_n``
+  rises. No beat is accepted while the logic behind the port is in reset.
 * Every pool slot, descriptor entry, retire-queue entry and mesh row is
   emptied. The walker returns to idle and the frame counters to zero.
 * ``pix_tvalid`` is low during reset. Pixels in flight are discarded.
 * The status register's error bits are cleared.
-* The configuration registers return to their reset values.
+* The configuration registers return to their reset values, so they must
+  be written again before the next FRAME. A FRAME taken earlier uses the
+  reset values.
 * After release the ingress discards every beat until the first beat of a
   FRAME command. Discarded beats are not checked and raise no error. The render back-end is not reset with the core, so the
   block resumes at the next frame boundary.
 * A ring access to a core register while the core reset is seen in the ring
-  domain is answered by the ring node with status NOT_READY. An access whose
-  handshake was in progress when the core reset arrived is answered with
-  NOT_READY and has no effect after the reset. The core acts only on a
-  request that rises after its reset has ended.
+  domain is answered by the ring node with status NOT_READY. An access is
+  answered NOT_READY if the ring domain sees the core reset between the
+  arrival of its header and the departure of its response header. An access
+  answered OK was carried out once, and a core reset after it clears what it
+  wrote. The core acts only on a request that rises after its reset has
+  ended.
 
 Ring reset (``ring_rst_n`` low) alone:
 
 * The ring node drops any packet it is receiving or forwarding and drives
-  ``ring_out_valid`` low until two ``ring_clk`` cycles after release.
+  ``ring_out_valid`` low until two ``ring_clk`` cycles after release. It
+  ignores ``ring_in`` on the first two ``ring_clk`` edges after release and
+  samples it from the third.
 * An access in progress to a core register is abandoned. If the core has
   already carried out a write, the write stands. No response is sent.
 * The core domain carries on. Tile and pixel traffic are not affected.
@@ -330,7 +339,8 @@ Stream errors
 ~~~~~~~~~~~~~
 
 Each error sets its sticky bit in STATUS and holds ``tile_tready`` low until
-``rst_n``. The beat that raises the error is not accepted.
+``rst_n``. The beat that raises the error, and any beat transferred before
+``tile_tready`` falls, are transferred at the port and discarded.
 
 .. list-table::
    :header-rows: 1
@@ -546,8 +556,12 @@ unchanged. Bytes that do not belong to a packet (a packet cut short by
      - The address names no register. Nothing was done.
 
 Core registers are reached through a four-phase request and acknowledge
-handshake between the ring node and the core. An access to one node must wait
-for its response before the next access to the same node is sent.
+handshake between the ring node and the core. An access to one node should
+wait for its response before the next access to the same node is sent. A
+request whose header arrives before the previous access's response header has
+left is answered BUSY, and one that arrives after it is served. A write to a
+read-only register is answered OK and changes nothing. NO_REGISTER is decided
+from the address alone, also during a core reset.
 
 Registers
 ~~~~~~~~~
@@ -600,7 +614,9 @@ Registers are 16 bits, in the core domain.
      - FRAME_COUNT
      - RO
      - 0
-     - Frames completed by the walker, modulo 65536.
+     - Frames completed by the walker, modulo 65536. A frame counts once its
+       last display tile is finished, which is before its last pixel leaves
+       the block.
    * - 0x07
      - SCRATCH
      - RW
