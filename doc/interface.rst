@@ -467,7 +467,12 @@ The final revision's decode curve has eight segments of 32 codes:
 ``lin(c) = min(4095, D[i] + (((D[i+1] - D[i]) (c & 31)) >> 5))`` with
 ``i = c >> 5`` and knots
 
-``D = 0, 59, 210, 479, 884, 1440, 2159, 3052, 4129``.
+``D = 0, 64, 224, 480, 864, 1408, 2176, 3072, 4128``.
+
+Each segment rises by 32 times a slope of 2, 5, 8, 12, 17, 24, 28 and 33 codes
+of output per input code, each the sum or difference of two powers of two, so
+the decode needs no multiplier. The knots lie within 32 of the sRGB transfer
+function at every segment end, and code 255 decodes to exactly 4095.
 
 Its panel encoding curve has nine segments. For ``v < 16`` it takes segment
 0 with ``m = v``. Otherwise, with ``p`` the position of the leading one of
