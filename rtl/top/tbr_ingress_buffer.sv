@@ -1,0 +1,112 @@
+// Tile stream input register and skid entry, with tile_tready from a flop
+module tbr_ingress_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reset_pin_n,
+
+  input  logic         tile_tvalid,
+  output logic         tile_tready,
+  input  logic [127:0] tile_tdata,
+  input  logic [23:0]  tile_tuser,
+  input  logic         tile_tlast,
+
+  input  logic         stop,
+  input  logic         pop,
+  output logic         head_valid,
+  output logic [127:0] head_data,
+  output logic [1:0]   head_kind,
+  output logic         head_first,
+  output logic         head_eye,
+  output logic [7:0]   head_x,
+  output logic [7:0]   head_y,
+  output logic [1:0]   head_density,
+  output logic         head_last
+);
+
+  localparam int BEAT_BITS = 151;
+
+  logic [BEAT_BITS-1:0] entry [2];
+  logic [BEAT_BITS-1:0] incoming;
+  logic [BEAT_BITS-1:0] head;
+  logic [1:0]           count;
+  logic [1:0]           count_next;
+  logic                 write_pointer;
+  logic                 read_pointer;
+  logic                 ready;
+  logic                 push;
+  logic                 take;
+
+  // beat layout: tlast, density, y, x, eye, first, kind, data (reserved TUSER bits dropped)
+  assign incoming = {tile_tlast, tile_tuser[21:0], tile_tdata};
+
+  assign push = tile_tvalid && ready;
+  assign take = pop && (count != 2'd0);
+
+  // storage
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic gated_clk;
+
+    perentie_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((push && (write_pointer == 1'(k))) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    logic [BEAT_BITS-1:0] value;
+
+    always_ff @(posedge gated_clk) begin
+      value <= incoming;
+    end
+
+    assign entry[k] = value;
+  end
+
+  // pointers and occupancy
+  always_comb begin
+    count_next = count;
+    if (push && !take) begin
+      count_next = count + 2'd1;
+    end else if (take && !push) begin
+      count_next = count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      count <= count_next;
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      if (take) begin
+        read_pointer <= !read_pointer;
+      end
+      // room for one more beat even if nothing leaves next cycle
+      ready <= !stop && (count_next <= 2'd1);
+    end
+  end
+
+  // The reset pin also clears ready at once, so that no beat is taken in the cycle that the
+  // asynchronous reset lands in. The pin is used rather than the synchronized reset, whose
+  // large fanout tree would sit in the port's output budget.
+  assign tile_tready = ready && reset_pin_n;
+
+  // head of the buffer
+  assign head = entry[read_pointer];
+  assign head_valid = count != 2'd0;
+  assign head_data = head[127:0];
+  assign head_kind = head[129:128];
+  assign head_first = head[130];
+  assign head_eye = head[131];
+  assign head_x = head[139:132];
+  assign head_y = head[147:140];
+  assign head_density = head[149:148];
+  assign head_last = head[150];
+
+endmodule

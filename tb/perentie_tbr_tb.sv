@@ -1,0 +1,918 @@
+// Top-level testbench of perentie_tbr
+`timescale 1ns/1ps
+module perentie_tbr_tb;
+  import perentie_tb_pkg::*;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  logic         tile_tvalid;
+  logic         tile_tready;
+  logic [127:0] tile_tdata;
+  logic [23:0]  tile_tuser;
+  logic         tile_tlast;
+  logic         pix_tvalid;
+  logic         pix_tready;
+  logic [63:0]  pix_tdata;
+  logic [0:0]   pix_tuser;
+  logic         pix_tlast;
+  logic [7:0]   ring_in_data;
+  logic         ring_in_valid;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
+  logic [15:0]  scan_out;
+
+  perentie_tbr dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .tile_tvalid   (tile_tvalid),
+    .tile_tready   (tile_tready),
+    .tile_tdata    (tile_tdata),
+    .tile_tuser    (tile_tuser),
+    .tile_tlast    (tile_tlast),
+    .pix_tvalid    (pix_tvalid),
+    .pix_tready    (pix_tready),
+    .pix_tdata     (pix_tdata),
+    .pix_tuser     (pix_tuser),
+    .pix_tlast     (pix_tlast),
+    .ring_in_data  (ring_in_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_out_data (ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out)
+  );
+
+  tile_driver u_tiles (
+    .clk        (clk),
+    .tile_tvalid(tile_tvalid),
+    .tile_tready(tile_tready),
+    .tile_tdata (tile_tdata),
+    .tile_tuser (tile_tuser),
+    .tile_tlast (tile_tlast)
+  );
+
+  pixel_checker u_pixels (
+    .clk       (clk),
+    .pix_tvalid(pix_tvalid),
+    .pix_tready(pix_tready),
+    .pix_tdata (pix_tdata),
+    .pix_tuser (pix_tuser),
+    .pix_tlast (pix_tlast)
+  );
+
+  ring_agent u_ring (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_data  (ring_in_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_out_data (ring_out_data),
+    .ring_out_valid(ring_out_valid)
+  );
+
+  port_checks u_checks (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .tile_tvalid   (tile_tvalid),
+    .tile_tready   (tile_tready),
+    .tile_tdata    (tile_tdata),
+    .tile_tuser    (tile_tuser),
+    .tile_tlast    (tile_tlast),
+    .pix_tvalid    (pix_tvalid),
+    .pix_tready    (pix_tready),
+    .pix_tdata     (pix_tdata),
+    .pix_tuser     (pix_tuser),
+    .pix_tlast     (pix_tlast),
+    .ring_in_valid (ring_in_valid),
+    .ring_out_valid(ring_out_valid)
+  );
+
+  // clocks
+  real period_ns = 0.925;
+
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #(real'(high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts at an odd phase so that its edges drift against clk.
+  initial begin : ring_clock
+    #3.37;
+    forever begin
+      #5.0 ring_clk = ~ring_clk;
+    end
+  end
+
+  // run state
+  string test_name = "workload";
+  logic [31:0] seed = 32'd1;
+  logic [31:0] meta [META_WORDS];
+  logic [23:0] config_writes [CONFIG_DEPTH];
+  int revision = 0;
+  int lanes = 0;
+
+  // helpers
+
+  task automatic give_up(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", u_checks.cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures in test %s", failures, test_name);
+    end
+    $finish;
+    // the caller must not go on, and $finish stops the run at the next wait
+    forever @(posedge clk);
+  endtask
+
+  task automatic clock_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic between_edges();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  function automatic logic [15:0] register_mask(input logic [7:0] address);
+    case (address)
+      REG_SRC_WIDTH, REG_SRC_HEIGHT: return 16'h0FFF;
+      REG_DST_TILES_X, REG_DST_TILES_Y: return 16'h00FF;
+      default: return 16'hFFFF;
+    endcase
+  endfunction
+
+  task automatic read_register(input logic [7:0] address, output logic [15:0] value);
+    int status;
+
+    u_ring.access(RING_READ, address, 16'h0000, 1'b0, status, value);
+    if (status != STATUS_OK) begin
+      fail($sformatf("read of register %h answered %s", address, status_name(status)));
+    end
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [15:0] value);
+    int status;
+
+    u_ring.write(address, value, 1'b0, status);
+    if (status != STATUS_OK) begin
+      fail($sformatf("write of %h to register %h answered %s", value, address, status_name(status)));
+    end
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [15:0] value, input logic [15:0] mask,
+                                 input string what);
+    logic [15:0] got;
+
+    read_register(address, got);
+    if (((got ^ value) & mask) != 16'd0) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, got, value, mask));
+    end
+  endtask
+
+  // access with retries while the ring domain still sees the core reset
+  task automatic read_when_ready(input logic [7:0] address, output logic [15:0] value);
+    int status;
+
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      u_ring.access(RING_READ, address, 16'h0000, 1'b0, status, value);
+      if (status == STATUS_OK) begin
+        return;
+      end
+      if (status != STATUS_NOT_READY) begin
+        fail($sformatf("read of register %h answered %s", address, status_name(status)));
+        return;
+      end
+    end
+    fail($sformatf("read of register %h still NOT_READY after six tries", address));
+  endtask
+
+  task automatic wait_cycles_for(input string what, input longint limit, ref int counter, input int target);
+    longint start;
+
+    start = u_checks.cycle;
+    while (counter < target) begin
+      @(negedge clk);
+      if (u_checks.cycle - start > limit) begin
+        give_up($sformatf("timed out after %0d cycles waiting for %s (%0d of %0d)", limit, what, counter,
+                          target));
+      end
+    end
+  endtask
+
+  task automatic wait_stream_done(input longint limit);
+    longint start;
+
+    start = u_checks.cycle;
+    while (!u_tiles.done()) begin
+      @(negedge clk);
+      if (u_checks.cycle - start > limit) begin
+        give_up($sformatf("tile stream stuck at beat %0d of %0d", u_tiles.accepted, u_tiles.count));
+      end
+    end
+  endtask
+
+  // bring-up
+
+  task automatic bring_up();
+    logic [15:0] id;
+
+    // Both resets fall after time 0, so that the synchronizers see an edge
+    // whatever state the flops start in.
+    #0.3;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    clock_cycles(24);
+    rst_n = 1'b1;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    u_ring.wait_cycles(8);
+
+    read_register(REG_ID, id);
+    if (id[15:8] != ID_PART) begin
+      fail($sformatf("ID bits 15:8 read %h, expected %h", id[15:8], ID_PART));
+    end
+    lanes = int'(id[7:4]);
+    revision = int'(id[3:0]);
+    if (lanes < 2 || lanes > 4) begin
+      fail($sformatf("ID gives BLEND_LANES %0d, outside 2 to 4", lanes));
+    end
+    if (revision > 1) begin
+      give_up($sformatf("ID gives revision %0d, neither base (0) nor final (1)", revision));
+    end
+    if (revision == 0) begin
+      $display("ID %h: BLEND_LANES %0d, base revision", id, lanes);
+    end else begin
+      $display("ID %h: BLEND_LANES %0d, final revision", id, lanes);
+    end
+  endtask
+
+  // cases
+
+  function automatic bit readable(input string path);
+    int handle;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    string pixels;
+
+    folder = {"tests/cases/", name, "/"};
+    if (revision == 0) begin
+      pixels = {folder, "expect_base.hex"};
+    end else begin
+      pixels = {folder, "expect_final.hex"};
+    end
+    foreach (meta[i]) begin
+      meta[i] = '1;
+    end
+    if (!readable({folder, "meta.hex"}) || !readable({folder, "stream.hex"}) || !readable(pixels)) begin
+      give_up($sformatf("case %s is missing meta.hex, stream.hex or %s", name, pixels));
+    end
+    $readmemh({folder, "meta.hex"}, meta);
+    if (meta[META_RESERVED] != 32'd0) begin
+      give_up($sformatf("case %s: meta.hex word 7 is %h, expected 0", name, meta[META_RESERVED]));
+    end
+
+    foreach (config_writes[i]) begin
+      config_writes[i] = '1;
+    end
+    if (meta[META_WRITES] > CONFIG_DEPTH) begin
+      give_up($sformatf("case %s: %0d config writes, the bench holds %0d", name, meta[META_WRITES],
+                        CONFIG_DEPTH));
+    end else if (meta[META_WRITES] > 0) begin
+      if (!readable({folder, "config.hex"})) begin
+        give_up($sformatf("case %s has no config.hex", name));
+      end
+      $readmemh({folder, "config.hex"}, config_writes);
+      if (config_writes[meta[META_WRITES] - 1] == '1 ||
+          (meta[META_WRITES] < CONFIG_DEPTH && config_writes[meta[META_WRITES]] != '1)) begin
+        fail($sformatf("case %s: config.hex does not hold %0d writes", name, meta[META_WRITES]));
+      end
+    end
+
+    u_tiles.load({folder, "stream.hex"}, int'(meta[META_BEATS]));
+    u_pixels.load(pixels, int'(meta[META_PIXELS]));
+
+    // the last frame's first beat and first pixel
+    if (meta[META_FRAMES] > 0) begin
+      if (meta[META_LAST_FRAME_BEAT] >= meta[META_BEATS] ||
+          !u_tiles.frame_start(int'(meta[META_LAST_FRAME_BEAT]))) begin
+        fail($sformatf("case %s: stream beat %0d is not a FRAME", name, meta[META_LAST_FRAME_BEAT]));
+      end
+      if (meta[META_PIXELS] > 0 && (meta[META_LAST_FRAME_PIXEL] >= meta[META_PIXELS] ||
+                                   !u_pixels.expected[meta[META_LAST_FRAME_PIXEL]][65])) begin
+        fail($sformatf("case %s: expected pixel %0d does not start a frame", name,
+                       meta[META_LAST_FRAME_PIXEL]));
+      end
+    end
+    $display("case %s: %0d beats, %0d pixels, %0d config writes, %0d frames, STATUS %h", name,
+             meta[META_BEATS], meta[META_PIXELS], meta[META_WRITES], meta[META_FRAMES], meta[META_STATUS]);
+  endtask
+
+  task automatic write_config();
+    logic [7:0] address;
+    logic [15:0] value;
+
+    for (int i = 0; i < int'(meta[META_WRITES]); i++) begin
+      {address, value} = config_writes[i];
+      write_register(address, value);
+    end
+    for (int i = 0; i < int'(meta[META_WRITES]); i++) begin
+      {address, value} = config_writes[i];
+      expect_register(address, value, register_mask(address), "configuration");
+    end
+  endtask
+
+  task automatic expect_reset_values(input string what);
+    expect_register(REG_STATUS, STATUS_WAITING_FRAME, 16'hFFFF, what);
+    expect_register(REG_SRC_WIDTH, SRC_SIZE_RESET, 16'hFFFF, what);
+    expect_register(REG_SRC_HEIGHT, SRC_SIZE_RESET, 16'hFFFF, what);
+    expect_register(REG_DST_TILES_X, DST_TILES_RESET, 16'hFFFF, what);
+    expect_register(REG_DST_TILES_Y, DST_TILES_RESET, 16'hFFFF, what);
+    expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, what);
+    expect_register(REG_SCRATCH, 16'h0000, 16'hFFFF, what);
+  endtask
+
+  // A frame's first pixels show that the walker is inside it.
+  task automatic check_walker_busy();
+    expect_register(REG_STATUS, STATUS_WALKER_BUSY, 16'hFFFF, "STATUS while pixels flow");
+  endtask
+
+  task automatic finish_frames(input logic [15:0] frames_expected);
+    int final_pixel;
+
+    final_pixel = int'(meta[META_PIXELS]);
+    wait_cycles_for("the last pixel", 8 * longint'(final_pixel) + 20000, u_pixels.next, final_pixel);
+    wait_stream_done(5000);
+    clock_cycles(300);
+    expect_register(REG_STATUS, meta[META_STATUS][15:0] & STATUS_ERRORS, 16'hFFFF, "STATUS at the end");
+    expect_register(REG_FRAME_COUNT, frames_expected, 16'hFFFF, "FRAME_COUNT at the end");
+  endtask
+
+  // Runs a case from reset to its last pixel.
+  task automatic run_case(input string name, input int pattern, input int period);
+    int half;
+
+    bring_up();
+    load_case(name);
+    write_config();
+    expect_register(REG_STATUS, STATUS_WAITING_FRAME, 16'hFFFF, "STATUS before the first beat");
+    expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT before the first beat");
+    u_pixels.set_pattern(pattern, period, seed);
+    u_tiles.limit = u_tiles.count;
+
+    wait_cycles_for("the first pixel", 200000, u_pixels.received, 1);
+    check_walker_busy();
+
+    if (name == "stalls") begin
+      // one stall longer than the deadlock interval, which must not count as a deadlock
+      half = int'(meta[META_PIXELS]) / 2;
+      wait_cycles_for("half the pixels", 8 * longint'(half) + 20000, u_pixels.next, half);
+      u_pixels.hold(1500);
+    end
+
+    if (name == "frames") begin
+      if (meta[META_PIXELS] - meta[META_LAST_FRAME_PIXEL] >= 512) begin
+        wait_cycles_for("the first frame's pixels", 8 * longint'(meta[META_PIXELS]) + 20000, u_pixels.next,
+                        int'(meta[META_LAST_FRAME_PIXEL]));
+        expect_register(REG_FRAME_COUNT, 16'(meta[META_FRAMES] - 1), 16'hFFFF,
+                        "FRAME_COUNT after all but the last frame");
+      end else begin
+        note("last frame too short to read FRAME_COUNT between frames");
+      end
+
+      // The walker has taken the last frame's configuration, so a change now
+      // belongs to a later frame and must not show.
+      wait_cycles_for("the last frame's first pixel", 200000, u_pixels.next,
+                      int'(meta[META_LAST_FRAME_PIXEL]) + 1);
+      write_register(REG_SRC_WIDTH, 16'd16);
+      write_register(REG_SRC_HEIGHT, 16'd16);
+      write_register(REG_DST_TILES_X, 16'd1);
+      write_register(REG_DST_TILES_Y, 16'd1);
+    end
+
+    finish_frames(meta[META_FRAMES][15:0]);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    real rate;
+    longint span;
+
+    run_case("workload", READY_PERIODIC, 20);
+    span = u_pixels.last_cycle - u_pixels.first_cycle + 1;
+    rate = real'(u_pixels.received) / real'(span);
+    $display("workload: %0d pixel beats in %0d cycles", u_pixels.received, span);
+    $display("FIGURE pixel_rate %.3f", rate);
+    if (rate < 0.9) begin
+      fail($sformatf("pixel rate %.3f below the required 0.9 pixels per eye per cycle", rate));
+    end
+    $display("FIGURE first_pixel_ns %.1f", u_pixels.first_time);
+    $display("FIGURE last_pixel_ns %.1f", u_pixels.last_time);
+  endtask
+
+  // Core reset in mid-tile while tiles and pixels flow. The back-end is not
+  // reset and resumes unchanged, and the output restarts at the last frame.
+  task automatic test_core_reset();
+    int status;
+    logic [15:0] value;
+    longint start;
+    int resume;
+
+    bring_up();
+    load_case("core_reset");
+    write_config();
+    u_pixels.set_pattern(READY_LIGHT, 0, seed);
+    u_tiles.limit = u_tiles.count;
+
+    // Decide between edges, where neither the driver nor the checker moves.
+    start = u_checks.cycle;
+    forever begin
+      between_edges();
+      if (u_pixels.received > 0 && tile_tvalid && !u_tiles.taken && u_tiles.mid_tile(u_tiles.index) &&
+          u_tiles.index < int'(meta[META_LAST_FRAME_BEAT])) begin
+        break;
+      end
+      if (u_tiles.index >= int'(meta[META_LAST_FRAME_BEAT]) || u_checks.cycle - start > 200000) begin
+        give_up("no point in mid-tile of the first frame with pixels flowing");
+      end
+    end
+    $display("core reset at stream beat %0d, pixel %0d", u_tiles.index, u_pixels.next);
+
+    // Reset, then let the back-end finish the beat it offers and pause. The
+    // first edge after rst_n falls may still take that beat, and the next
+    // one is offered instead.
+    rst_n = 1'b0;
+    u_tiles.limit = u_tiles.index + 1;
+    between_edges();
+    u_tiles.limit = u_tiles.accepted + 1;
+    resume = u_tiles.limit;
+    u_pixels.restart(int'(meta[META_LAST_FRAME_PIXEL]));
+    repeat (4) @(negedge ring_clk);
+
+    // release with a ring access and a tile beat in the first cycle after it,
+    // waiting out the beat's own idle cycles if it has not been offered yet
+    for (int wait_count = 0; wait_count < 200 && !tile_tvalid; wait_count++) begin
+      @(negedge ring_clk);
+    end
+    @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    if (!tile_tvalid) begin
+      fail("no tile beat offered in the first cycle after the core reset");
+    end
+    u_ring.write(REG_SCRATCH, 16'hC0DE, 1'b1, status);
+    $display("write in the first ring cycle after the core reset: %s", status_name(status));
+    if (status != STATUS_OK && status != STATUS_NOT_READY) begin
+      fail($sformatf("write in the first ring cycle after the core reset answered %s", status_name(status)));
+    end
+    read_when_ready(REG_SCRATCH, value);
+    if (value != (status == STATUS_OK ? 16'hC0DE : 16'h0000)) begin
+      fail($sformatf("SCRATCH reads %h after a write answered %s", value, status_name(status)));
+    end
+    if (u_tiles.accepted != resume) begin
+      fail($sformatf("the beat offered across the reset was not taken (%0d beats taken, %0d expected)",
+                     u_tiles.accepted, resume));
+    end
+
+    // registers after the reset, then the configuration again
+    expect_register(REG_STATUS, STATUS_WAITING_FRAME, 16'hFFFF, "STATUS after the core reset");
+    expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT after the core reset");
+    expect_register(REG_SRC_WIDTH, SRC_SIZE_RESET, 16'hFFFF, "SRC_WIDTH after the core reset");
+    expect_register(REG_DST_TILES_Y, DST_TILES_RESET, 16'hFFFF, "DST_TILES_Y after the core reset");
+    write_config();
+    u_tiles.limit = u_tiles.count;
+
+    wait_cycles_for("the last frame's first pixel", 200000, u_pixels.next,
+                    int'(meta[META_LAST_FRAME_PIXEL]) + 1);
+    check_walker_busy();
+    finish_frames(16'd1);
+  endtask
+
+  // Ring reset while an access is in flight and pixels flow. It lasts long
+  // enough that the core traffic must be seen to move meanwhile.
+  task automatic ring_reset_pulse(input string what, input bit at_once);
+    int pixels_before;
+    int beats_before;
+
+    if (!at_once) begin
+      @(negedge ring_clk);
+    end
+    ring_rst_n = 1'b0;
+    pixels_before = u_pixels.received;
+    beats_before = u_tiles.accepted;
+    repeat (12) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    if (u_pixels.received == pixels_before && u_tiles.accepted == beats_before) begin
+      fail($sformatf("no tile or pixel beat moved during the ring reset %s", what));
+    end
+    u_ring.wait_cycles(2);
+  endtask
+
+  task automatic test_ring_reset();
+    longint header_cycle;
+    int status;
+    logic [15:0] value;
+
+    bring_up();
+    load_case("stalls");
+    write_config();
+    write_register(REG_SCRATCH, 16'h1357);
+    u_pixels.set_pattern(READY_PERIODIC, 7, seed);
+    u_tiles.limit = u_tiles.count;
+    wait_cycles_for("pixels", 200000, u_pixels.received, int'(meta[META_PIXELS]) / 8);
+
+    // while the node receives a write
+    u_ring.wait_until(u_ring.next_allowed);
+    u_ring.send_packet(RING_WRITE, 6'd0, REG_SCRATCH, 16'h2468, 3, 1'b0, 1'b0, header_cycle);
+    ring_reset_pulse("in mid-packet", 1'b1);
+    u_ring.access(RING_READ, REG_SCRATCH, 16'h0000, 1'b0, status, value);
+    if (status != STATUS_OK || value != 16'h1357) begin
+      fail($sformatf("first read after a ring reset in mid-packet: %s, SCRATCH %h, expected OK and 1357",
+                     status_name(status), value));
+    end
+
+    // while the core carries out a write
+    u_ring.wait_until(u_ring.next_allowed);
+    u_ring.send_packet(RING_WRITE, 6'd0, REG_SCRATCH, 16'h2468, 4, 1'b0, 1'b0, header_cycle);
+    u_ring.wait_until(header_cycle + 5);
+    ring_reset_pulse("during a write", 1'b0);
+    u_ring.access(RING_READ, REG_SCRATCH, 16'h0000, 1'b0, status, value);
+    if (status != STATUS_OK || (value != 16'h1357 && value != 16'h2468)) begin
+      fail($sformatf("first read after a ring reset during a write: %s, SCRATCH %h", status_name(status),
+                     value));
+    end
+    u_ring.write(REG_SCRATCH, 16'h9ABC, 1'b0, status);
+    if (status != STATUS_OK) begin
+      fail($sformatf("write after a ring reset answered %s", status_name(status)));
+    end
+    expect_register(REG_SCRATCH, 16'h9ABC, 16'hFFFF, "SCRATCH after a ring reset");
+
+    // while a response leaves
+    u_ring.wait_until(u_ring.next_allowed);
+    u_ring.send_packet(RING_READ, 6'd0, REG_ID, 16'h0000, 4, 1'b0, 1'b0, header_cycle);
+    u_ring.wait_until(header_cycle + longint'(NODE_DELAY));
+    ring_reset_pulse("while a response leaves", 1'b0);
+    u_ring.write(REG_SCRATCH, 16'h0246, 1'b0, status);
+    if (status != STATUS_OK) begin
+      fail($sformatf("write in the first cycle after a ring reset answered %s", status_name(status)));
+    end
+    expect_register(REG_SCRATCH, 16'h0246, 16'hFFFF, "SCRATCH written in the first cycle after a ring reset");
+
+    finish_frames(meta[META_FRAMES][15:0]);
+  endtask
+
+  // Core reset seen by the ring: accesses during it, a write cut by it, and
+  // an access in the first ring cycle after it.
+  task automatic test_ring_core_reset();
+    longint header_cycle;
+    int status;
+    int resets_before;
+    int not_ready = 0;
+    logic [15:0] value;
+    logic [15:0] pattern;
+
+    bring_up();
+    write_register(REG_SCRATCH, 16'h1234);
+    write_register(REG_SRC_WIDTH, 16'h0123);
+    write_register(REG_DST_TILES_X, 16'h0005);
+
+    // accesses while the core is held in reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    u_ring.wait_cycles(4);
+    u_ring.access(RING_READ, REG_ID, 16'h0000, 1'b0, status, value);
+    if (status != STATUS_NOT_READY) begin
+      fail($sformatf("read of ID during core reset answered %s", status_name(status)));
+    end
+    u_ring.write(REG_SCRATCH, 16'hBEEF, 1'b0, status);
+    if (status != STATUS_NOT_READY) begin
+      fail($sformatf("write of SCRATCH during core reset answered %s", status_name(status)));
+    end
+    u_ring.access(RING_READ, REG_STATUS, 16'h0000, 1'b0, status, value);
+    if (status != STATUS_NOT_READY) begin
+      fail($sformatf("read of STATUS during core reset answered %s", status_name(status)));
+    end
+    u_ring.access(RING_READ, 8'h3C, 16'h0000, 1'b0, status, value);
+    $display("read of an unused address during core reset: %s", status_name(status));
+    if (status != STATUS_NOT_READY && status != STATUS_NO_REGISTER) begin
+      fail($sformatf("read of an unused address during core reset answered %s", status_name(status)));
+    end
+
+    // passing traffic is the ring node's own and goes on
+    u_ring.wait_until(u_ring.next_allowed);
+    u_ring.send_packet(RING_WRITE, 6'd1, REG_SCRATCH, 16'h7777, 4, 1'b0, 1'b0, header_cycle);
+    u_ring.wait_until(header_cycle + longint'(NODE_DELAY) + 4);
+
+    // release, with a write in the first ring cycle after
+    @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    u_ring.write(REG_SCRATCH, 16'h0F0F, 1'b1, status);
+    $display("write in the first ring cycle after the core reset: %s", status_name(status));
+    if (status != STATUS_OK && status != STATUS_NOT_READY) begin
+      fail($sformatf("write in the first ring cycle after a core reset answered %s", status_name(status)));
+    end
+    read_when_ready(REG_SCRATCH, value);
+    if (value != (status == STATUS_OK ? 16'h0F0F : 16'h0000)) begin
+      fail($sformatf("SCRATCH reads %h after a write answered %s", value, status_name(status)));
+    end
+    expect_register(REG_SRC_WIDTH, SRC_SIZE_RESET, 16'hFFFF, "SRC_WIDTH after a core reset");
+    expect_register(REG_DST_TILES_X, DST_TILES_RESET, 16'hFFFF, "DST_TILES_X after a core reset");
+
+    // A write cut by the core reset must leave SCRATCH at its reset value,
+    // whether or not the core took it before the reset.
+    for (int offset = 0; offset < 7; offset++) begin
+      pattern = 16'hA5C0 + 16'(offset);
+      write_register(REG_SCRATCH, 16'h1111);
+      u_ring.wait_until(u_ring.next_allowed);
+      resets_before = u_ring.resets;
+      u_ring.send_packet(RING_WRITE, 6'd0, REG_SCRATCH, pattern, 4, 1'b0, 1'b0, header_cycle);
+      #(3.0 * real'(offset));
+      @(negedge clk);
+      rst_n = 1'b0;
+      u_ring.collect(header_cycle, resets_before, status, value);
+      if (status == STATUS_NOT_READY) begin
+        not_ready++;
+      end else if (status != STATUS_OK) begin
+        fail($sformatf("write cut by a core reset answered %s", status_name(status)));
+      end
+
+      @(negedge ring_clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      u_ring.access(RING_READ, REG_SCRATCH, 16'h0000, 1'b1, status, value);
+      if (status != STATUS_OK && status != STATUS_NOT_READY) begin
+        fail($sformatf("read in the first ring cycle after a core reset answered %s", status_name(status)));
+      end
+      if (status != STATUS_OK) begin
+        read_when_ready(REG_SCRATCH, value);
+      end
+      if (value != 16'h0000) begin
+        fail($sformatf("SCRATCH reads %h after a write of %h cut by a core reset %0d ns after its last byte",
+                       value, pattern, 5 + 3 * offset));
+      end
+    end
+    $display("writes cut by a core reset: %0d of 7 answered NOT_READY", not_ready);
+
+    // the core works afterwards
+    load_case("registers");
+    write_config();
+    u_pixels.set_pattern(READY_ALWAYS, 0, seed);
+    u_tiles.limit = u_tiles.count;
+    finish_frames(meta[META_FRAMES][15:0]);
+  endtask
+
+  // A stream error holds tile_tready low until rst_n, which clears it.
+  task automatic test_error(input string name);
+    logic [15:0] status_value;
+    logic [159:0] frame_beat;
+    int taken;
+    longint start;
+    longint asked;
+    longint stalled;
+
+    bring_up();
+    load_case(name);
+    write_config();
+    u_pixels.set_pattern(READY_ALWAYS, 0, seed);
+    u_tiles.limit = u_tiles.count;
+
+    start = u_checks.cycle;
+    status_value = 16'h0000;
+    while ((status_value & STATUS_ERRORS) == 16'h0000) begin
+      asked = u_checks.cycle;
+      read_register(REG_STATUS, status_value);
+      if (u_checks.cycle - start > 60000) begin
+        give_up("no stream error in STATUS");
+      end
+    end
+    u_checks.error_seen = 1'b1;
+
+    // The ingress cannot have waited before the last beats it took, which
+    // bounds how early a deadlock may be raised.
+    stalled = asked - u_tiles.last_accept_cycle;
+    if (status_value[2]) begin
+      $display("%s: deadlock seen in STATUS %0d cycles after the stream stalled", name, stalled);
+      if (stalled < 1024 - 8) begin
+        fail($sformatf("deadlock raised %0d cycles after the stream stalled, before 1,024", stalled));
+      end
+    end
+    if ((status_value & STATUS_ERRORS) != (meta[META_STATUS][15:0] & STATUS_ERRORS)) begin
+      fail($sformatf("STATUS errors %b, expected %b", status_value[2:0], meta[META_STATUS][2:0]));
+    end
+
+    // nothing more is taken, and the model's pixels come out
+    taken = u_tiles.accepted;
+    wait_cycles_for("the pixels before the error", 200000, u_pixels.next, int'(meta[META_PIXELS]));
+    clock_cycles(1500);
+    if (u_tiles.accepted != taken) begin
+      fail($sformatf("%0d beats taken after the stream error", u_tiles.accepted - taken));
+    end
+    expect_register(REG_STATUS, meta[META_STATUS][15:0] & STATUS_ERRORS, STATUS_ERRORS,
+                    "STATUS errors stay set");
+    $display("%s: error raised at stream beat %0d of %0d", name, taken, u_tiles.count);
+
+    // rst_n clears the error and a fresh FRAME is taken
+    @(negedge clk);
+    rst_n = 1'b0;
+    u_checks.error_seen = 1'b0;
+    clock_cycles(20);
+    rst_n = 1'b1;
+    clock_cycles(4);
+    read_when_ready(REG_STATUS, status_value);
+    if (status_value != STATUS_WAITING_FRAME) begin
+      fail($sformatf("STATUS reads %h after rst_n, expected %h", status_value, STATUS_WAITING_FRAME));
+    end
+    expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT after rst_n");
+    frame_beat = '0;
+    frame_beat[128 +: 3] = {1'b1, KIND_FRAME};
+    frame_beat[152] = 1'b1;
+    u_tiles.append(frame_beat);
+    u_tiles.limit = u_tiles.count;
+    wait_stream_done(5000);
+    clock_cycles(50);
+    expect_register(REG_STATUS, STATUS_WALKER_BUSY, 16'hFFFF, "STATUS after a fresh FRAME");
+    clock_cycles(200);
+  endtask
+
+  task automatic test_registers();
+    logic [7:0] read_write [4];
+    logic [15:0] patterns [3];
+    logic [7:0] unused [5];
+    longint first_header;
+    longint second_header;
+    int resets_before;
+    int status;
+    logic [15:0] value;
+
+    bring_up();
+
+    // reset values
+    expect_reset_values("reset value");
+
+    // read and write registers, unused bits included
+    read_write = '{REG_SRC_WIDTH, REG_SRC_HEIGHT, REG_DST_TILES_X, REG_DST_TILES_Y};
+    patterns = '{16'hFFFF, 16'h5A5A, 16'hA5A5};
+    foreach (read_write[i]) begin
+      foreach (patterns[j]) begin
+        write_register(read_write[i], patterns[j]);
+        expect_register(read_write[i], patterns[j] & register_mask(read_write[i]), 16'hFFFF, "read back");
+      end
+    end
+    foreach (patterns[j]) begin
+      write_register(REG_SCRATCH, patterns[j]);
+      expect_register(REG_SCRATCH, patterns[j], 16'hFFFF, "read back");
+    end
+    write_register(REG_SCRATCH, 16'h0000);
+    expect_register(REG_SCRATCH, 16'h0000, 16'hFFFF, "read back");
+
+    // read-only registers keep their value
+    write_register(REG_ID, 16'h0000);
+    write_register(REG_STATUS, 16'hFFFF);
+    write_register(REG_FRAME_COUNT, 16'hFFFF);
+    expect_register(REG_ID, {ID_PART, 4'(lanes), 4'(revision)}, 16'hFFFF, "ID after a write");
+    expect_register(REG_STATUS, STATUS_WAITING_FRAME, 16'hFFFF, "STATUS after a write");
+    expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT after a write");
+
+    // unused addresses, including aliases of SCRATCH
+    write_register(REG_SCRATCH, 16'h2468);
+    unused = '{8'h08, 8'h0F, 8'h47, 8'h87, 8'hFF};
+    foreach (unused[i]) begin
+      u_ring.access(RING_READ, unused[i], 16'h0000, 1'b0, status, value);
+      if (status != STATUS_NO_REGISTER) begin
+        fail($sformatf("read of unused address %h answered %s", unused[i], status_name(status)));
+      end
+      u_ring.write(unused[i], 16'hFFFF, 1'b0, status);
+      if (status != STATUS_NO_REGISTER) begin
+        fail($sformatf("write to unused address %h answered %s", unused[i], status_name(status)));
+      end
+    end
+    expect_register(REG_SCRATCH, 16'h2468, 16'hFFFF, "SCRATCH after writes to unused addresses");
+
+    // a second access before the first one's response
+    u_ring.wait_until(u_ring.next_allowed);
+    resets_before = u_ring.resets;
+    u_ring.send_packet(RING_WRITE, 6'd0, REG_SCRATCH, 16'h1357, 4, 1'b0, 1'b1, first_header);
+    u_ring.send_packet(RING_WRITE, 6'd0, REG_SCRATCH, 16'h9999, 4, 1'b0, 1'b0, second_header);
+    u_ring.collect(first_header, resets_before, status, value);
+    if (status != STATUS_OK) begin
+      fail($sformatf("first of two back-to-back writes answered %s", status_name(status)));
+    end
+    u_ring.collect(second_header, resets_before, status, value);
+    if (status != STATUS_BUSY) begin
+      fail($sformatf("write sent before the previous response answered %s, expected BUSY",
+                     status_name(status)));
+    end
+    expect_register(REG_SCRATCH, 16'h1357, 16'hFFFF, "SCRATCH after a BUSY write");
+
+    u_ring.wait_until(u_ring.next_allowed);
+    u_ring.send_packet(RING_WRITE, 6'd0, REG_SCRATCH, 16'h4242, 4, 1'b0, 1'b1, first_header);
+    u_ring.send_packet(RING_READ, 6'd0, REG_SCRATCH, 16'h0000, 4, 1'b0, 1'b0, second_header);
+    u_ring.collect(first_header, resets_before, status, value);
+    if (status != STATUS_OK) begin
+      fail($sformatf("write followed at once by a read answered %s", status_name(status)));
+    end
+    u_ring.collect(second_header, resets_before, status, value);
+    if (status != STATUS_BUSY) begin
+      fail($sformatf("read sent before the previous response answered %s, expected BUSY",
+                     status_name(status)));
+    end
+    expect_register(REG_SCRATCH, 16'h4242, 16'hFFFF, "SCRATCH after a BUSY read");
+
+    // packets for other nodes, responses and reserved packets pass, the
+    // monitor checking each byte
+    u_ring.wait_until(u_ring.next_allowed);
+    u_ring.send_packet(RING_READ, 6'd1, REG_SCRATCH, 16'h0000, 4, 1'b0, 1'b0, first_header);
+    u_ring.send_packet(RING_WRITE, 6'd1, REG_SCRATCH, 16'hDEAD, 4, 1'b0, 1'b0, first_header);
+    u_ring.send_packet(RING_WRITE, 6'd63, REG_SCRATCH, 16'hBEEF, 4, 1'b0, 1'b0, first_header);
+    u_ring.send_packet(RING_RESPONSE, 6'd0, REG_SCRATCH, 16'h5555, 4, 1'b0, 1'b0, first_header);
+    u_ring.send_packet(RING_RESPONSE, 6'd2, REG_SCRATCH, 16'hAAAA, 4, 1'b0, 1'b0, first_header);
+    u_ring.send_packet(RING_RESERVED, 6'd0, REG_SCRATCH, 16'h6666, 4, 1'b0, 1'b0, first_header);
+    u_ring.wait_until(first_header + longint'(NODE_DELAY) + 4);
+    expect_register(REG_SCRATCH, 16'h4242, 16'hFFFF, "SCRATCH after passing writes");
+
+    // a passing packet with a packet for this node right behind it
+    u_ring.wait_until(u_ring.next_allowed);
+    resets_before = u_ring.resets;
+    u_ring.send_packet(RING_WRITE, 6'd1, REG_SCRATCH, 16'h0000, 4, 1'b0, 1'b1, first_header);
+    u_ring.send_packet(RING_READ, 6'd0, REG_SCRATCH, 16'h0000, 4, 1'b0, 1'b0, second_header);
+    u_ring.collect(second_header, resets_before, status, value);
+    if (status != STATUS_OK || value != 16'h4242) begin
+      fail($sformatf("read right behind a passing packet: %s, %h", status_name(status), value));
+    end
+
+    // packets cut short are forwarded unchanged and do nothing
+    u_ring.wait_until(u_ring.next_allowed);
+    u_ring.send_packet(RING_WRITE, 6'd0, REG_SCRATCH, 16'h0BAD, 3, 1'b0, 1'b0, first_header);
+    u_ring.send_packet(RING_WRITE, 6'd0, REG_SCRATCH, 16'h0BAD, 1, 1'b0, 1'b0, first_header);
+    u_ring.wait_until(first_header + longint'(NODE_DELAY) + 2);
+    expect_register(REG_SCRATCH, 16'h4242, 16'hFFFF, "SCRATCH after packets cut short");
+
+    // the registers case's frame
+    load_case("registers");
+    write_config();
+    u_pixels.set_pattern(READY_RANDOM, 0, seed);
+    u_tiles.limit = u_tiles.count;
+    wait_cycles_for("the first pixel", 200000, u_pixels.received, 1);
+    check_walker_busy();
+    finish_frames(meta[META_FRAMES][15:0]);
+  endtask
+
+  // run
+
+  initial begin : run
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 32'd1;
+      for (int i = 0; i < test_name.len(); i++) begin
+        seed = seed * 32'd31 + 32'(test_name[i]);
+      end
+    end
+    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "stalls": run_case("stalls", READY_RANDOM, 0);
+      "edges": run_case("edges", READY_LIGHT, 0);
+      "frames": run_case("frames", READY_ALWAYS, 0);
+      "mesh_late": run_case("mesh_late", READY_ALWAYS, 0);
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "ring_core_reset": test_ring_core_reset();
+      "error_retire", "error_framing", "error_deadlock": test_error(test_name);
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
