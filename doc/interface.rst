@@ -241,7 +241,8 @@ and vertex columns ``x`` to ``x + 3``, where ``x`` is a multiple of 4. Vertex
 ``x + n`` is in ``tile_tdata[32n+31:32n]``: source x in bits 15:0 and source
 y in bits 31:16, each unsigned in 1/16 pixel. The mesh has one vertex for
 each display tile corner, ``DST_TILES_X + 1`` columns by ``DST_TILES_Y + 1``
-rows. Vertices past the last column are ignored.
+rows. Vertices past the last column are ignored, and a MESH word whose first
+vertex lies past the last column is not loaded.
 
 The resolve engine keeps two vertex rows per eye, row ``v`` in buffer
 ``v & 1``, so a beat of row ``v`` overwrites row ``v - 2``. The beats of one
@@ -308,9 +309,9 @@ frame once it has finished the previous one. The stream may run at most one
 frame ahead of the walker: a FRAME beat waits while an earlier FRAME has not
 yet been started by the walker.
 
-The configuration registers are sampled at the FRAME (ingress checks) and
-again when the walker starts that frame. Writes in mid-frame take effect at
-the next frame.
+The configuration registers are sampled when a FRAME is accepted. The
+ingress checks and the walker both use that sample for the whole frame, so
+writes in mid-frame take effect at the next frame.
 
 A well-formed stream
 ~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +354,7 @@ Each error sets its sticky bit in STATUS and holds ``tile_tready`` low until
    * - framing
      - ``tile_tlast`` is set before the last beat of a TILE or missing on
        its last beat, is missing on a one-beat command, ``first`` is missing
-       on a command's first beat, a TILE has density 3, or a MESH beat is out
+       on a command's first beat or set on a later beat, a TILE has density 3, or a MESH beat is out
        of column order.
    * - deadlock
      - The ingress has waited on allocation, a full retire queue, a FRAME or
@@ -562,7 +563,10 @@ unchanged. Bytes that do not belong to a packet (a packet cut short by
 
 Core registers are reached through a four-phase request and acknowledge
 handshake between the ring node and the core. An access to one node should
-wait for its response before the next access to the same node is sent. A
+wait for its response before the next access to the same node is sent. NO_REGISTER is
+answered first, then NOT_READY, then BUSY. When the status is not OK, bytes 2
+and 3 leave as they arrived. An access that the core has not acknowledged
+when its header leaves is answered NOT_READY. A
 request whose header arrives before the previous access's response header has
 left is answered BUSY, and one that arrives after it is served. A write to a
 read-only register is answered OK and changes nothing. NO_REGISTER is decided
