@@ -1,0 +1,590 @@
+#!/usr/bin/env python3
+"""Write the testbench cases of Perentie-TBR into tests/cases/."""
+
+import argparse
+import sys
+import textwrap
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from backend import (
+    EyeView, FrameView, barrel_mesh, build_stream, config_writes, constant_texels,
+    foveated_density, frame_needs, identity_mesh, random_idle, random_texels, uniform_density,
+    vertex)
+from perentie_model import (
+    KIND_FRAME, KIND_RETIRE, KIND_TILE, REG_SCRATCH, REVISIONS, STATUS_BUSY, STATUS_DEADLOCK,
+    STATUS_FRAMING, STATUS_RETIRE, Beat, FrameConfig, PerentieModel, clamp_position,
+    edge_weight, make_tuser, source_position)
+
+ROOT = Path(__file__).resolve().parent.parent
+WHITE = 0xFFFFFFFF
+WHITE_EYE = (1023 | 1023 << 10 | 1023 << 20 | 3 << 30)
+
+
+@dataclass
+class Case:
+    name: str
+    summary: str
+    config: FrameConfig
+    beats: list
+    frames: list
+    writes: list
+    last_frame_beat: int
+    expect_status: int = 0
+    notes: list = field(default_factory=list)
+    table: list = field(default_factory=list)
+    pixels: dict = field(default_factory=dict)
+    last_frame_pixel: int = 0
+    model: PerentieModel = None
+
+
+# model runs
+
+def run_model(config, writes, beats, walker_first=False, revisions=REVISIONS, lanes=4):
+    model = PerentieModel(lanes=lanes, revisions=revisions, walker_first=walker_first)
+    for address, data in writes:
+        model.write_register(address, data)
+    return model.run(beats)
+
+
+def settle(case):
+    """Run the model both ways round and keep its expectation."""
+    model = run_model(case.config, case.writes, case.beats)
+    other = run_model(case.config, case.writes, case.beats, walker_first=True)
+    if other.pixels != model.pixels or other.status != model.status:
+        raise SystemExit(f"{case.name}: result depends on the order of ingress and walker")
+    if model.status != case.expect_status:
+        raise SystemExit(f"{case.name}: STATUS 0x{model.status:02x}, expected 0x{case.expect_status:02x}")
+    if not case.expect_status:
+        if model.resident_tiles():
+            raise SystemExit(f"{case.name}: tiles left resident {model.resident_tiles()[:4]}")
+        if model.frame_count != len(case.frames):
+            raise SystemExit(f"{case.name}: {model.frame_count} frames finished of {len(case.frames)}")
+    case.model = model
+    case.pixels = model.pixels
+    frame_pixels = case.config.display_tiles * 256
+    case.last_frame_pixel = 0 if case.expect_status else frame_pixels * (len(case.frames) - 1)
+
+
+# scenes
+
+def scene_frame(config, meshes, densities, seeds, placement="best"):
+    eyes = []
+    for eye in range(2):
+        texels = constant_texels(WHITE) if seeds[eye] is None else random_texels(seeds[eye], eye)
+        eyes.append(EyeView(meshes[eye], densities[eye], texels))
+    return FrameView(tuple(eyes), placement)
+
+
+def case_from_frames(name, summary, config, frames, idle=None, extra_writes=()):
+    stream = build_stream(config, frames, idle)
+    case = Case(name, summary, config, stream.beats, frames, config_writes(config) + list(extra_writes),
+                stream.frame_starts[-1])
+    tiles = "tile" if stream.peak_live == 1 else "tiles"
+    case.notes.append(f"At most {stream.peak_live} live {tiles} of one eye share a slice at any "
+                      f"display tile.")
+    return case
+
+
+def workload():
+    config = FrameConfig(208, 176, 12, 10)
+    meshes = (barrel_mesh(config, (99, 80), 0.06, (104, 88), 1.0),
+              barrel_mesh(config, (93, 81), 0.045, (104, 88), 1.01))
+    densities = (foveated_density(config, (6.5, 5.5), 2.6, 4.6),
+                 foveated_density(config, (6.0, 5.3), 2.6, 4.6))
+    frame = scene_frame(config, meshes, densities, (11, 12))
+    return case_from_frames(
+        "workload",
+        "A foveated frame of 12 x 10 display tiles, both eyes through a mild barrel warp with "
+        "different lens centres. Each eye has a full-density fovea, a half-density ring and a "
+        "quarter-density periphery. The back-end sends at full rate, so the bench measures the "
+        "sustained pixel rate on this case.",
+        config, [frame])
+
+
+def stalls():
+    config = FrameConfig(72, 56, 4, 3)
+    meshes = (identity_mesh(config, (0.3, -0.4), 1.2, 21), identity_mesh(config, (-0.6, 0.5), 1.2, 22))
+    densities = (foveated_density(config, (2.0, 1.5), 1.0, 2.0),
+                 foveated_density(config, (3.0, 2.0), 1.0, 2.2))
+    frame = scene_frame(config, meshes, densities, (23, 24))
+    return case_from_frames(
+        "stalls",
+        "A small frame of 4 x 3 display tiles with all three densities, for runs with random "
+        "pix_tready stalls. About one beat in ten comes after a short idle gap.",
+        config, [frame], idle=random_idle(25, 0.1, 6))
+
+
+def edges():
+    config = FrameConfig(72, 56, 5, 4)
+    checker = [[(tx + 2 * ty) % 3 for tx in range(config.source_tiles_x)]
+               for ty in range(config.source_tiles_y)]
+    stripes = [[(2 * tx + ty) % 3 for tx in range(config.source_tiles_x)]
+               for ty in range(config.source_tiles_y)]
+    frames = []
+    for number, (offset, jitter) in enumerate((((-2.0, -2.0), 1.5), ((0.5, 0.25), 1.5),
+                                               ((-0.25, 0.75), 2.0))):
+        meshes = (identity_mesh(config, offset, jitter, 31 + number),
+                  identity_mesh(config, (offset[1], offset[0]), jitter, 41 + number))
+        frames.append(scene_frame(config, meshes, (checker, stripes), (35 + number, None)))
+    case = case_from_frames(
+        "edges",
+        "Three frames of 5 x 4 display tiles over a 72 x 56 source, so the last tile column and "
+        "row are partial and the display runs past the source on the right and bottom. Both "
+        "eyes have jittered identity meshes and every density next to every other. The left "
+        "eye has random texels and puts footprints on every edge and corner of a tile at each "
+        "density. The right eye is white, and every right-eye pixel must come out as 1023 on "
+        "R, G and B with alpha bits 3.",
+        config, frames)
+    return case
+
+
+def frames_case():
+    config = FrameConfig(80, 64, 3, 2)
+    # The last display tile is squeezed onto the boundary between tile rows 1 and 2 and
+    # stretched over four tile columns, so its first pixel row already needs every tile
+    # it uses, and sending them takes longer than the walker needs for the tile before.
+    squeezed = [[vertex(x, y) for x, y in row] for row in (
+        ((0.4, 0.3), (16.4, 0.3), (32.4, 0.3), (48.4, 0.3)),
+        ((0.4, 16.3), (16.4, 16.3), (32.4, 31.5), (80.0, 31.5)),
+        ((0.4, 32.3), (16.4, 32.3), (31.0, 31.9), (80.0, 32.5)))]
+    first = scene_frame(config, (squeezed, squeezed),
+                        (uniform_density(config, 0), uniform_density(config, 0)), (53, 54))
+    corner = [[0 if tx + ty <= 1 else 1 + (tx + ty) % 2 for tx in range(config.source_tiles_x)]
+              for ty in range(config.source_tiles_y)]
+    second = scene_frame(config, (identity_mesh(config), identity_mesh(config)), (corner, corner),
+                         (57, 58))
+    return case_from_frames(
+        "frames",
+        "Two frames back to back with no gap. The first is all full density, and its mesh "
+        "squeezes the last display tile onto a tile-row boundary across four tile columns, so "
+        "that every tile it needs is needed in its first pixel row and the tiles take longer "
+        "to send than the walker needs for the tile before. The second FRAME, which follows "
+        "those tiles, therefore arrives while the walker is on the first frame's last display "
+        "tile. The second frame has an exact identity mesh, so "
+        "display tile 0 samples tile (0, 0) alone and its RETIRE follows the tile at once. That "
+        "RETIRE (display tile 0) arrives before the walker leaves the first frame and must wait "
+        "for the second. The walker starts the first frame before its first tile has landed.",
+        config, [first, second])
+
+
+def mesh_late():
+    config = FrameConfig(144, 64, 8, 3)
+    densities = (foveated_density(config, (4.5, 2.0), 1.0, 2.0),
+                 foveated_density(config, (4.0, 1.5), 1.0, 2.0))
+    late = scene_frame(
+        config, (barrel_mesh(config, (64, 24), 0.08, (72, 32), 1.0),
+                 barrel_mesh(config, (62, 25), 0.05, (72, 32), 1.02)), densities, (61, 62), "late")
+    early = scene_frame(
+        config, (identity_mesh(config, (1.5, 1.0), 1.0, 63), identity_mesh(config, (2.0, 0.5), 1.0, 64)),
+        densities, (65, 66), "early")
+    return case_from_frames(
+        "mesh_late",
+        "Two frames of 8 x 3 display tiles. In the first, rows 0 and 1 of the mesh come after "
+        "the tiles and RETIREs of display tile 0, the beat of column 0 of each later row comes "
+        "after the tiles of the first display tile that uses it, and the other beats come just "
+        "before those tiles, so the walker waits for vertices. In the second, rows 0 and 1 "
+        "follow the FRAME, which arrives while the walker is still in the first frame, and every "
+        "beat of row 2 and below comes straight after the tiles of the last display tile that "
+        "reads the row it replaces, so the ingress holds them. The two frames use different "
+        "meshes.",
+        config, [late, early])
+
+
+def core_reset():
+    config = FrameConfig(72, 56, 4, 3)
+    frames = []
+    for number in range(2):
+        meshes = (identity_mesh(config, (0.2 + number, -0.3), 1.0, 71 + number),
+                  identity_mesh(config, (-0.4, 0.6 - number), 1.0, 73 + number))
+        densities = (foveated_density(config, (2.0 + number, 1.5), 1.0, 2.0),
+                     foveated_density(config, (2.5, 2.0 - number), 1.0, 2.0))
+        frames.append(scene_frame(config, meshes, densities, (75 + 2 * number, 76 + 2 * number)))
+    case = case_from_frames(
+        "core_reset",
+        "Two frames of 4 x 3 display tiles. The bench pulses rst_n while the first frame's "
+        "tiles are arriving and then resumes the stream where it stopped. After the pulse the "
+        "registers are back at their reset values, so the bench writes config.hex again "
+        "before the stream goes on. The ingress drops beats up to the second FRAME (stream "
+        "index in meta word 3), and the pixels that follow must match the expectation from "
+        "pixel index meta word 4 onwards. The second frame needs nothing from the first.",
+        config, frames)
+    return case
+
+
+def error_frame():
+    config = FrameConfig(32, 16, 2, 1)
+    mesh = identity_mesh(config)
+    frame = scene_frame(config, (mesh, mesh), (uniform_density(config, 0), uniform_density(config, 0)),
+                        (81, 82))
+    beats = build_stream(config, [frame]).beats
+    group_one = next(index for index, beat in enumerate(beats)
+                     if beat.tuser & 7 == KIND_TILE | 4 and (beat.tuser >> 4) & 0xFF == 1)
+    return config, frame, beats, group_one
+
+
+def error_retire():
+    config, frame, beats, group_one = error_frame()
+    bad = Beat((1 << 31), make_tuser(KIND_RETIRE, True, 0, config.dst_tiles_x, 0), True)
+    case = Case(
+        "error_retire",
+        "A two-tile frame. Display tile 0 is sent complete, then a RETIRE names display tile "
+        "(2, 0) of a frame two tiles wide and the stream ends. The walker finishes display tile "
+        "0 and then waits in the frame.",
+        config, beats[:group_one] + [bad], [frame], config_writes(config), 0,
+        STATUS_RETIRE | STATUS_BUSY)
+    return case
+
+
+def error_framing():
+    config, frame, beats, group_one = error_frame()
+    tile = beats[group_one:group_one + 10]
+    tile[-1] = tile[-1]._replace(tlast=True)
+    case = Case(
+        "error_framing",
+        "A two-tile frame. Display tile 0 is sent complete, then the first full-density TILE of "
+        "display tile 1 sets TLAST on its tenth beat and the stream ends there. The walker "
+        "finishes display tile 0 and then waits in the frame.",
+        config, beats[:group_one] + tile, [frame], config_writes(config), 0,
+        STATUS_FRAMING | STATUS_BUSY)
+    return case
+
+
+def error_deadlock():
+    config, frame, beats, group_one = error_frame()
+    head = [beat for beat in beats[:group_one] if beat.tuser & 3 != KIND_RETIRE]
+    texels = frame.eyes[0].texels(8, 0, 0)
+    blocker = []
+    for b in range(64):
+        data = 0
+        for n in range(4):
+            data |= texels[4 * b + n] << (32 * n)
+        blocker.append(Beat(data, make_tuser(KIND_TILE, b == 0, 0, 8, 0, 0), b == 63))
+    case = Case(
+        "error_deadlock",
+        "A two-tile frame whose display tile 0 is sent without its RETIRE. Then comes TILE (8, 0) "
+        "of the left eye, which needs descriptor entry 0 still held by tile (0, 0), and behind "
+        "it the tiles of display tile 1. The walker finishes display tile 0 and waits for tile "
+        "(1, 0) while the ingress waits on the entry, so after 1,024 cycles the deadlock error "
+        "is raised.",
+        config, head + blocker + beats[group_one:], [frame], config_writes(config), 0,
+        STATUS_DEADLOCK | STATUS_BUSY)
+    return case
+
+
+def registers():
+    config = FrameConfig(24, 20, 1, 1)
+    mesh = identity_mesh(config, (0.5, 0.25))
+    frame = scene_frame(config, (mesh, identity_mesh(config, (-0.25, 0.5))),
+                        ([[0, 1], [2, 1]], [[1, 0], [0, 2]]), (91, 92))
+    return case_from_frames(
+        "registers",
+        "One display tile over a 24 x 20 source, for register and ring checks. Besides the size "
+        "registers the bench writes SCRATCH with 0x5a3c before the first beat.",
+        config, [frame], extra_writes=[(REG_SCRATCH, 0x5A3C)])
+
+
+CASES = (workload, stalls, edges, frames_case, mesh_late, core_reset, error_retire, error_framing,
+         error_deadlock, registers)
+
+
+# case checks
+
+def check_frames(case):
+    model = case.model
+    last = case.config.display_tiles - 1
+    last_start = model.arrival_times[(1, last)]
+    last_finish = model.finish_times[(1, last)]
+    frame_two = [time for kind, frame, _, _, _, time in model.trace if kind == KIND_FRAME and frame == 2][0]
+    retire, retire_x, retire_y = min((time, x, y) for kind, frame, _, x, y, time in model.trace
+                                     if kind == KIND_RETIRE and frame == 2)
+    first_tile = min(time for kind, frame, *_, time in model.trace if kind == KIND_TILE and frame == 1)
+    if not last_start + 32 <= frame_two < last_finish - 32:
+        raise SystemExit(f"frames: second FRAME at {frame_two}, last display tile {last_start} to {last_finish}")
+    if not retire < last_finish - 32:
+        raise SystemExit("frames: the second frame's first RETIRE comes after the first frame ends")
+    if not model.frame_start_times[1] < first_tile:
+        raise SystemExit("frames: the first tile lands before the walker starts")
+    case.notes.append(
+        f"In the model's timing the second FRAME is taken at cycle {frame_two}, while the walker is "
+        f"on the last display tile ({last_start} to {last_finish}). The first RETIRE of the second "
+        f"frame, for display tile ({retire_x}, {retire_y}), is taken at cycle {retire}.")
+
+
+def check_mesh_late(case):
+    model = case.model
+    config = case.config
+    vertex_waits = sorted(index for frame, index in model.stats.vertex_limited_tiles if frame == 1)
+    held = {(row, column) for frame, _, row, column in model.stats.held_mesh_beats
+            if frame == 2 and row >= 2}
+    # The beats of columns 4 and 8 share their last reader, so only the first of them waits.
+    beats = {(row, column) for row in range(2, config.dst_tiles_y + 1) for column in (0, 4)}
+    if not [index for index in vertex_waits if index > 0]:
+        raise SystemExit("mesh_late: the walker never waits for a vertex inside the first frame")
+    if not beats <= held:
+        raise SystemExit(f"mesh_late: MESH beats of the second frame not held {sorted(beats - held)}")
+    frame_two = [time for kind, frame, *_, time in model.trace if kind == KIND_FRAME and frame == 2][0]
+    if not frame_two < model.finish_times[(1, case.config.display_tiles - 1)]:
+        raise SystemExit("mesh_late: the second FRAME comes after the first frame ends")
+    case.notes.append(
+        f"In the model's timing the walker waits for vertices at display tiles {vertex_waits} of "
+        f"the first frame. In the second frame the ingress holds the MESH beats of columns 0 and 4 "
+        f"of every row from 2 on until the walker has finished with the vertices they replace.")
+
+
+def check_core_reset(case):
+    start = case.last_frame_beat
+    expected = {revision: pixels[case.last_frame_pixel:] for revision, pixels in case.pixels.items()}
+    fresh = run_model(case.config, case.writes, case.beats[start:])
+    if fresh.pixels != expected:
+        raise SystemExit("core_reset: the second frame is not self-contained")
+    tiles = [index for index, beat in enumerate(case.beats[:start])
+             if beat.tuser & 3 == KIND_TILE and beat.tuser & 4]
+    points = [tiles[1], tiles[len(tiles) // 2] + 23, tiles[-1] + 1, start]
+    for point in points:
+        model = PerentieModel()
+        for address, data in case.writes:
+            model.write_register(address, data)
+        model.feed(case.beats[:point])
+        model.reset()
+        for address, data in case.writes:
+            model.write_register(address, data)
+        before = len(model.pixels["base"])
+        model.run(case.beats[point:])
+        after = {revision: pixels[before:] for revision, pixels in model.pixels.items()}
+        if after != expected:
+            raise SystemExit(f"core_reset: output after a reset at beat {point} differs")
+    case.notes.append(f"The model was reset before stream beats {points} and gave the second "
+                      f"frame each time.")
+
+
+def texel_coverage(case):
+    seen = case.model.stats.texel_positions
+    missing = []
+    for density in range(3):
+        width = 16 >> density
+        wanted = [-1, 0, width - 2, width - 1] + ([width] if density < 2 else [])
+        axis_x = {x for k, x, _ in seen if k == density}
+        axis_y = {y for k, _, y in seen if k == density}
+        for value in wanted:
+            if value not in axis_x or value not in axis_y:
+                missing.append((density, value))
+        corners = {(x < 0, y < 0) for k, x, y in seen
+                   if k == density and (x < 0 or x >= width - 1) and (y < 0 or y >= width - 1)}
+        if len(corners) != 4:
+            missing.append((density, "corners", sorted(corners)))
+    return missing
+
+
+def source_edges(case):
+    """Clamped sides and pixels whose neighbour tile lies outside the source."""
+    config = case.config
+    sides = set()
+    outside = 0
+    for frame in case.frames:
+        for view in frame.eyes:
+            for index in range(config.display_tiles):
+                column = index % config.dst_tiles_x
+                row = index // config.dst_tiles_x
+                corners = (view.mesh[row][column], view.mesh[row][column + 1],
+                           view.mesh[row + 1][column], view.mesh[row + 1][column + 1])
+                for j in range(16):
+                    for i in range(16):
+                        raw = source_position(*corners, i, j)
+                        sx, sy = clamp_position(*raw, config)
+                        side = ("low" if raw[0] < sx else "high" if raw[0] > sx else "",
+                                "low" if raw[1] < sy else "high" if raw[1] > sy else "")
+                        sides.add(side)
+                        density = view.density[sy >> 12][sx >> 12]
+                        for s, tiles in ((sx, config.source_tiles_x), (sy, config.source_tiles_y)):
+                            shifted = edge_weight(s + 4096 * 16, density, 1 << 12)[1]
+                            if shifted and not edge_weight(s, density, tiles)[1]:
+                                outside += 1
+    return sides, outside
+
+
+def check_edges(case):
+    missing = texel_coverage(case)
+    if missing:
+        raise SystemExit(f"edges: texel positions not reached {missing}")
+    for revision, pixels in case.pixels.items():
+        if any(beat.tdata >> 32 != WHITE_EYE for beat in pixels):
+            raise SystemExit(f"edges: a white right-eye pixel is not white in the {revision} revision")
+    sides, outside = source_edges(case)
+    wanted = {(x, y) for x in ("low", "high", "") for y in ("low", "high", "")}
+    if wanted - sides:
+        raise SystemExit(f"edges: source edges not reached {sorted(wanted - sides)}")
+    if not outside:
+        raise SystemExit("edges: no footprint reaches past the source")
+    case.notes.append(
+        f"Texel positions -1, 0, W - 2 and W - 1 are reached on both axes at every density, W "
+        f"at full and half density (a quarter-density tile can never be sampled there), and all "
+        f"four corner regions of a tile at every density. Clamping is reached on every side and "
+        f"corner of the source, and {outside} pixel axes drop a neighbour that lies outside the "
+        f"source.")
+
+
+def estimate(case):
+    beats = len(case.beats)
+    pixels = len(case.pixels["base"])
+    counts = case.model.stats.tile_counts
+    finest = [0, 0, 0]
+    for tile_needs in frame_needs(case.config, case.frames[0]):
+        densities = [case.frames[0].eyes[eye].density[ty][tx]
+                     for eye in range(2) for tx, ty in tile_needs[eye]]
+        finest[min(densities)] += 1
+    case.notes.append(
+        f"Of the {case.config.display_tiles} display tiles, {finest[0]} sample a full-density "
+        f"tile in at least one eye, {finest[1]} sample half density at best and {finest[2]} "
+        f"quarter density only. That makes {pixels / beats:.2f} pixel beats a stream beat. Of "
+        f"the pixels, "
+        + ", ".join(f"{counts[count]} sample {count} tile{'s' if count > 1 else ''}"
+                    for count in sorted(counts))
+        + f" in the busier eye, and no display tile reaches past a {case.model.stats.max_window} "
+        f"x {case.model.stats.max_window} tile window. The model's estimate of the cycles from "
+        f"the first stream beat to the last pixel with pix_tready held high is below. It rests "
+        f"on guessed latencies for the write path and is no substitute for the bench's figure.")
+    case.table.append(("BLEND_LANES", "Cycles", "Pixels per eye per cycle", "Two-cycle pixels"))
+    for lanes in (2, 3, 4):
+        model = run_model(case.config, case.writes, case.beats, revisions=(), lanes=lanes)
+        cycles = model.estimated_cycles()
+        case.table.append((str(lanes), str(cycles), f"{pixels / cycles:.3f}",
+                           str(model.stats.two_cycle_pixels)))
+
+
+# files
+
+def hex_lines(words, digits):
+    return "".join(f"{word:0{digits}x}\n" for word in words)
+
+
+def case_files(case):
+    stream = [(beat.idle << 153) | (int(beat.tlast) << 152) | (beat.tuser << 128) | beat.tdata
+              for beat in case.beats]
+    if any(beat.idle > 127 for beat in case.beats):
+        raise SystemExit(f"{case.name}: idle gap too long")
+    files = {"stream.hex": hex_lines(stream, 40)}
+    for revision in REVISIONS:
+        words = [(beat.tuser << 65) | (beat.tlast << 64) | beat.tdata for beat in case.pixels[revision]]
+        files[f"expect_{revision}.hex"] = hex_lines(words, 18)
+    files["config.hex"] = hex_lines([(address << 16) | data for address, data in case.writes], 6)
+    meta = [len(case.beats), len(case.pixels["base"]), len(case.writes), case.last_frame_beat,
+            case.last_frame_pixel, case.model.status, len(case.frames), 0]
+    files["meta.hex"] = hex_lines(meta, 8)
+    frames = "one frame" if len(case.frames) == 1 else f"{len(case.frames)} frames"
+    paragraphs = [case.summary,
+                  f"The stream has {len(case.beats)} beats and the expectation "
+                  f"{len(case.pixels['base'])} pixel beats in {frames}, with SRC_WIDTH "
+                  f"{case.config.src_width}, SRC_HEIGHT {case.config.src_height}, DST_TILES_X "
+                  f"{case.config.dst_tiles_x} and DST_TILES_Y {case.config.dst_tiles_y}. STATUS "
+                  f"should read 0x{case.model.status:02x} at the end ({status_text(case.model.status)})."]
+    if case.expect_status:
+        paragraphs.append(f"The ingress takes the first {case.model.position} beats and holds "
+                          f"tile_tready low from then on.")
+    paragraphs += case.notes
+    readme = [case.name, "=" * len(case.name), ""]
+    for paragraph in paragraphs:
+        readme += [textwrap.fill(paragraph, 92), ""]
+    readme += rst_table(case.table)
+    readme += [textwrap.fill("Every file here is generated by model/gen_cases.py. Edit the "
+                             "generator, not the files, and run ``python3 model/gen_cases.py`` to "
+                             "write them again.", 92), ""]
+    files["README.rst"] = "\n".join(readme)
+    return files
+
+
+def status_text(status):
+    names = [(STATUS_RETIRE, "retire error"), (STATUS_FRAMING, "framing error"),
+             (STATUS_DEADLOCK, "deadlock error"), (STATUS_BUSY, "walker busy in the frame")]
+    found = [name for bit, name in names if status & bit]
+    return ", ".join(found) if found else "no error, walker idle"
+
+
+def rst_table(rows):
+    if not rows:
+        return []
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+def index_file(cases, sizes):
+    lines = ["Bench cases", "===========", "",
+             textwrap.fill("Each folder holds one case for the top-level testbench, generated by "
+                           "model/gen_cases.py from the reference model and the back-end in model/. "
+                           "The file formats are those of the testbench's case reader.", 92), ""]
+    rows = [("Case", "Frames", "Stream beats", "Pixel beats", "STATUS", "Bytes")]
+    for case in cases:
+        rows.append((case.name, str(len(case.frames)), str(len(case.beats)),
+                     str(len(case.pixels["base"])), f"0x{case.model.status:02x}",
+                     str(sizes[case.name])))
+    return "\n".join(lines + rst_table(rows))
+
+
+def build(name_filter):
+    cases = []
+    for make in CASES:
+        case = make()
+        if name_filter and case.name not in name_filter:
+            continue
+        settle(case)
+        if case.name == "frames":
+            check_frames(case)
+        elif case.name == "mesh_late":
+            check_mesh_late(case)
+        elif case.name == "core_reset":
+            check_core_reset(case)
+        elif case.name == "edges":
+            check_edges(case)
+        elif case.name == "workload":
+            estimate(case)
+        cases.append(case)
+    return cases
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files on disk instead of writing them")
+    parser.add_argument("cases", nargs="*", help="only these cases")
+    args = parser.parse_args()
+
+    cases = build(set(args.cases))
+    sizes = {}
+    stale = []
+    for case in cases:
+        files = case_files(case)
+        sizes[case.name] = sum(len(text) for text in files.values())
+        folder = args.out / case.name
+        for file_name, text in files.items():
+            path = folder / file_name
+            if args.check:
+                if not path.exists() or path.read_text() != text:
+                    stale.append(str(path))
+            else:
+                folder.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
+        print(f"{case.name:15s} {len(case.beats):6d} beats {len(case.pixels['base']):6d} pixels "
+              f"STATUS 0x{case.model.status:02x} {sizes[case.name]:8d} bytes")
+        for note in case.notes:
+            print(f"    {note}")
+    if not args.cases:
+        index = index_file(cases, sizes)
+        path = args.out / "README.rst"
+        if args.check:
+            if not path.exists() or path.read_text() != index:
+                stale.append(str(path))
+        else:
+            path.write_text(index)
+    print(f"total {sum(sizes.values())} bytes")
+    if stale:
+        print("out of date: " + " ".join(stale))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
