@@ -200,7 +200,8 @@ Every beat carries its command in ``tile_tuser``:
      - reserved
      - Send as zero, ignored.
 
-All beats of one command carry the same fields apart from ``first``.
+All beats of one command carry the same fields apart from ``first``. The
+fields of later beats are ignored.
 ``tile_tlast`` must be set on the last beat of each command and on no other.
 
 Texel format
@@ -259,13 +260,17 @@ A beat may therefore come anywhere after its FRAME, and an early beat only
 stalls the stream. The walker tracks which vertices of each buffer are
 loaded, for which row and frame, and waits until the four corners of a
 display tile are present, so a late beat costs throughput and never gives a
-wrong pixel. The best place for the beat of columns ``x`` to ``x + 3`` is
-with the tiles of display tile ``(x + 4, v - 2)``. The latest legal place is
-before the TILEs of the first display tile that needs its vertices. A later
-beat can leave the ingress waiting on allocation while the walker waits on
-the vertex, which raises the deadlock error. A beat
-whose column is not the next one expected for its row raises the framing
+wrong pixel. A good place for the beat of columns ``x`` to ``x + 3`` is
+with the display tile that follows ``(min(x + 3, DST_TILES_X - 1), v - 2)``
+in walker order. Rows 0 and 1 belong to the group of display tile 0, after
+its RETIREs. The latest legal place is before the TILEs of the first display
+tile that needs its vertices. A later beat can leave the ingress waiting on
+allocation while the walker waits on the vertex, which raises the deadlock
 error.
+
+For each eye, the first beat of a vertex row must have ``x = 0`` and every
+later beat of that row the next ``x``. A beat out of this order raises the
+framing error. A row past ``DST_TILES_Y`` gives undefined pixels.
 
 RETIRE
 ~~~~~~
@@ -290,7 +295,7 @@ up to four tiles, tile ``n`` in ``tile_tdata[32n+31:32n]``:
    * - 31
      - Tile field valid.
 
-Each named tile is freed once the walker has finished that display tile of the
+RETIREs are carried out in stream order. Each named tile is freed once the walker has finished that display tile of the
 same frame, with all its samples returned. Freeing clears the descriptor's
 valid bit and returns the pool block. A RETIRE is tagged with the frame of the
 most recent FRAME command. The retire queue holds eight RETIREs and stalls
@@ -632,7 +637,8 @@ Registers are 16 bits, in the core domain.
      - 0
      - Read and write, no effect.
 
-Unused bits of a register read as zero and ignore writes.
+Unused bits of a register read as zero and ignore writes. Values outside
+the stated ranges give undefined pixels but raise no error.
 
 Scan
 ----
