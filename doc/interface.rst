@@ -256,11 +256,13 @@ longer needed:
   of the beat's frame;
 * a beat of row 0 or 1 waits until the walker has started the beat's frame.
 
-A beat may therefore come anywhere after its FRAME, and an early beat only
-stalls the stream. The walker tracks which vertices of each buffer are
+A beat must come in the group that rule 1 of `A well-formed stream`_ gives
+it. An earlier beat waits on a display tile whose TILEs are behind it, and
+the stream deadlocks. The walker tracks which vertices of each buffer are
 loaded, for which row and frame, and waits until the four corners of a
-display tile are present, so a late beat costs throughput and never gives a
-wrong pixel. A good place for the beat of columns ``x`` to ``x + 3`` is
+display tile are present, so a late beat never gives a wrong pixel, but it
+can deadlock the stream when a TILE ahead of it waits for a block that is
+freed after a display tile that needs its vertices. A good place for the beat of columns ``x`` to ``x + 3`` is
 with the display tile that follows ``(min(x + 3, DST_TILES_X - 1), v - 2)``
 in walker order. Rows 0 and 1 belong to the group of display tile 0, after
 its RETIREs. The latest legal place is before the TILEs of the first display
@@ -295,12 +297,22 @@ up to four tiles, tile ``n`` in ``tile_tdata[32n+31:32n]``:
    * - 31
      - Tile field valid.
 
-RETIREs are carried out in stream order. Each named tile is freed once the walker has finished that display tile of the
-same frame, with all its samples returned. Freeing clears the descriptor's
-valid bit and returns the pool block. A RETIRE is tagged with the frame of the
-most recent FRAME command. The retire queue holds eight RETIREs and stalls
-the stream when full. A named tile that is not resident (no valid descriptor
-with that tag) is ignored.
+RETIREs are carried out in stream order. Each named tile is freed once the
+walker has finished that display tile of the same frame, with all its samples returned. Freeing clears the descriptor's
+valid bit first. The block and the descriptor entry return to the allocator
+only once the clear has reached the resolve engine's valid bits, so a request
+issued on the old descriptor reads the pool before any write into the reused
+block.
+
+A RETIRE carries the sequence number of the most recent FRAME (FRAMEs
+accepted since reset, modulo 4). The head of the retire queue is compared with
+the walker's count of started frames, modulo 4. A difference of 0 frees it
+once the walker has finished its display tile, 1 or 2 frees it at once, and 3
+(the next frame) holds it. The retire queue holds eight RETIREs and stalls
+the stream when full. A named tile is resident from the acceptance of its
+TILE's first beat until it is freed. The head of the queue waits while a
+tile it names is resident but not yet published. A named tile that is not
+resident is ignored.
 
 A RETIRE whose display tile lies outside the frame (``x >= DST_TILES_X`` or
 ``y >= DST_TILES_Y``) raises the retire error.
@@ -310,7 +322,7 @@ FRAME
 
 A FRAME is one beat, with its payload ignored. It starts a frame: it must
 precede all the frame's MESH, TILE and RETIRE commands. The walker starts the
-frame once it has finished the previous one. The stream may run at most one
+frame once it has finished the previous one, after its last done. The stream may run at most one
 frame ahead of the walker: a FRAME beat waits while an earlier FRAME has not
 yet been started by the walker.
 
@@ -326,14 +338,17 @@ the block never deadlocks, every sample reads the tile it names, and no
 texel is overwritten before its last use.
 
 1. FRAME first, then the frame's commands grouped by display tile in the
-   walker's order. For display tile ``p`` the group holds the TILEs first
+   walker's order. For display tile ``p`` the group holds, in this order,
+   the TILEs first
    sampled at ``p``, the MESH beats whose overwritten vertices ``p - 1`` was
    the last to use, and the RETIREs of the tiles last sampled at ``p``.
 2. A tile is sent once for each display row that samples it and retired
    within that row.
 3. At every display tile, the tiles that are live there (first sampled at or
-   before it, last sampled at or after it) fit the pool under the allocator's
-   lowest-first policy, and no two of them share a descriptor entry.
+   before it, last sampled at or after it) fit the pool whatever the order
+   in which the walker's frees and the ingress's allocations interleave, and
+   no two of them share a descriptor entry. At most four live tiles of one
+   eye in one slice always fit.
 4. Every tile that a pixel samples with non-zero weight is sent. Tiles that
    the weights exclude need not be.
 5. Texels of the last tile column or row that lie past ``SRC_WIDTH`` or
