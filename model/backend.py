@@ -331,6 +331,43 @@ def build_stream(config, frames, idle=None):
     return Stream(beats, frame_starts, all_groups, peak)
 
 
+# crafted streams
+
+@dataclass
+class Command:
+    group: int
+    kind: str
+    key: tuple
+    beats: list
+
+
+def frame_commands(config, frame, groups, tiles_per_retire=4):
+    """The frame's commands in the usual order, each tagged with its display tile.
+
+    A test can reorder, split or delay these before they are flattened, to build
+    streams that the usual order never gives, including malformed ones.
+    """
+    def mesh(index, entries):
+        return [Command(index, "mesh", entry, [mesh_beat(frame.eyes[entry[0]], *entry)])
+                for entry in entries]
+
+    commands = [Command(-1, "frame", (), [frame_beat()])]
+    for index, group in enumerate(groups):
+        commands += mesh(index, group.mesh_first)
+        for key in group.tiles:
+            commands.append(Command(index, "tile", key, tile_beat_list(frame.eyes[key[0]], *key)))
+        commands += mesh(index, group.mesh)
+        for start in range(0, len(group.retires), tiles_per_retire):
+            names = tuple(group.retires[start:start + tiles_per_retire])
+            commands.append(Command(index, "retire", names, retire_beats(config, index, list(names))))
+        commands += mesh(index, group.mesh_last)
+    return commands
+
+
+def flatten(commands):
+    return [beat for command in commands for beat in command.beats]
+
+
 def config_writes(config):
     return [(REG_SRC_WIDTH, config.src_width), (REG_SRC_HEIGHT, config.src_height),
             (REG_DST_TILES_X, config.dst_tiles_x), (REG_DST_TILES_Y, config.dst_tiles_y)]

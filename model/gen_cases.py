@@ -6,15 +6,16 @@ import sys
 import textwrap
 from dataclasses import dataclass, field
 from pathlib import Path
+from typing import Callable
 
 from backend import (
-    EyeView, FrameView, barrel_mesh, build_stream, config_writes, constant_texels,
-    foveated_density, frame_needs, identity_mesh, random_idle, random_texels, uniform_density,
-    vertex)
+    EyeView, FrameView, barrel_mesh, build_stream, check_pool, config_writes, constant_texels,
+    flatten, foveated_density, frame_commands, frame_needs, identity_mesh, plan_frame,
+    random_idle, random_texels, uniform_density, vertex)
 from perentie_model import (
     KIND_FRAME, KIND_RETIRE, KIND_TILE, REG_SCRATCH, REVISIONS, STATUS_BUSY, STATUS_DEADLOCK,
     STATUS_FRAMING, STATUS_RETIRE, Beat, FrameConfig, PerentieModel, clamp_position,
-    edge_weight, make_tuser, source_position)
+    edge_weight, make_tuser, source_position, tile_weights)
 
 ROOT = Path(__file__).resolve().parent.parent
 WHITE = 0xFFFFFFFF
@@ -34,6 +35,7 @@ class Case:
     notes: list = field(default_factory=list)
     table: list = field(default_factory=list)
     pixels: dict = field(default_factory=dict)
+    check: Callable = None
     last_frame_pixel: int = 0
     model: PerentieModel = None
 
@@ -284,8 +286,414 @@ def registers():
         config, [frame], extra_writes=[(REG_SCRATCH, 0x5A3C)])
 
 
+# crafted streams from the pool protocol's counterexamples
+
+def grid(rows):
+    return [[vertex(x, y) for x, y in row] for row in rows]
+
+
+def full_frame(config, mesh, seeds):
+    density = uniform_density(config, 0)
+    return scene_frame(config, (mesh, mesh), (density, density), seeds)
+
+
+def crafted_case(name, summary, config, frames, arrange=None, edit=None, tiles_per_retire=4,
+                 status=0):
+    """Frames planned as usual, then reordered by arrange(frame number, groups) and
+    delayed or moved by edit(frame number, commands)."""
+    beats = []
+    starts = []
+    peak = 0
+    for number, frame in enumerate(frames):
+        groups = plan_frame(config, frame)
+        peak = max(peak, check_pool(groups))
+        if arrange is not None:
+            arrange(number, groups)
+        commands = frame_commands(config, frame, groups, tiles_per_retire)
+        if edit is not None:
+            commands = edit(number, commands)
+        starts.append(len(beats))
+        beats += flatten(commands)
+    case = Case(name, summary, config, beats, frames, config_writes(config),
+                0 if status else starts[-1], status)
+    tiles = "tile" if peak == 1 else "tiles"
+    case.notes.append(f"In the usual order the stream is well formed, with at most {peak} live "
+                      f"{tiles} of one eye in a slice.")
+    return case
+
+
+def pick(commands, kind, group=None, test=lambda key: True):
+    return [command for command in commands
+            if command.kind == kind and (group is None or command.group == group) and test(command.key)]
+
+
+def delay(command, gaps):
+    for beat, idle in gaps.items():
+        command.beats[beat] = command.beats[beat]._replace(idle=idle)
+
+
+def place(commands, moved, anchor, after=False):
+    rest = [command for command in commands if command not in moved]
+    at = rest.index(anchor) + int(after)
+    return rest[:at] + moved + rest[at:]
+
+
+def first_of(keys, wanted):
+    """Keys whose tile is in wanted, in the order of wanted, ahead of the others."""
+    chosen = [key for tile in wanted for key in keys if key[1:3] == tile]
+    return chosen + [key for key in keys if key not in chosen]
+
+
+def last_of(keys, wanted):
+    chosen = [key for tile in wanted for key in keys if key[1:3] == tile]
+    return [key for key in keys if key not in chosen] + chosen
+
+
+def publish_last_beat():
+    config = FrameConfig(256, 32, 2, 2)
+    # Vertex row 0 lies below row 1, so the first display row is upside down and the
+    # first pixels of display tile (1, 0) already read the last texel row.
+    flipped = grid([((0, 16), (16, 16), (32, 16)), ((0, 0), (16, 0), (32, 0)),
+                    ((0, 32), (16, 32), (32, 32))])
+    frames = [full_frame(config, flipped, (101 + 2 * number, 102 + 2 * number)) for number in range(2)]
+
+    def edit(number, commands):
+        for command in pick(commands, "tile", 1):
+            delay(command, {62: 73, 63: 127})
+        return commands
+
+    case = crafted_case(
+        "publish_last_beat",
+        "Two frames of 2 x 2 display tiles with the first display row upside down, so that "
+        "display tile (1, 0) starts on the last texel row of tile (1, 0). In both frames each "
+        "eye's TILE of that tile waits 73 idle cycles before beat 62 and 127 before beat 63, "
+        "so tile_tvalid is low for 200 of the last 202 cycles of the tile. The second frame "
+        "has other texels, so a sample taken before the last beat lands reads the first "
+        "frame's copy.",
+        config, frames, edit=edit)
+    case.check = check_publish_last_beat
+    return case
+
+
+def check_publish_last_beat(case):
+    mesh = case.frames[1].eyes[0].mesh
+    corners = (mesh[0][1], mesh[0][2], mesh[1][1], mesh[1][2])
+    first = None
+    for pixel in range(256):
+        sx, sy = clamp_position(*source_position(*corners, pixel % 16, pixel // 16), case.config)
+        x0 = (sx - 4096 - 128) >> 8
+        y0 = (sy - 128) >> 8
+        if y0 >= 14 and x0 >= 11:
+            first = pixel
+            break
+    if first is None or first > 16:
+        raise SystemExit(f"publish_last_beat: display tile (1, 0) reads the last beat at pixel {first}")
+    case.notes.append(f"Pixel {first} of display tile (1, 0) is the first to read texels of the "
+                      f"last beat.")
+
+
+def retire_frames(config, second_offset):
+    pulled = grid([((0, 0), (16, 0), (32, 0)), ((0, 16), (16, 16), (32, 16)),
+                   ((0, 32), (16, 32), (48, 48))])
+    return [full_frame(config, pulled, (111, 112)),
+            full_frame(config, identity_mesh(config, second_offset), (113, 114))]
+
+
+def rows_after_frame(number, commands):
+    # Vertex rows 0 and 1 of the second frame follow its FRAME, so that the walker can
+    # start the frame before the tiles of its first display tile are in.
+    if number == 1:
+        rows = pick(commands, "mesh", test=lambda key: key[1] < 2)
+        commands = place(commands, rows, commands[0], after=True)
+    return commands
+
+
+def tile_one_one_last(number, groups):
+    if number == 0:
+        if len(groups[3].retires) != 8:
+            raise SystemExit(f"display tile (1, 1) retires {len(groups[3].retires)} tiles, not 8")
+        groups[3].retires = last_of(groups[3].retires, [(1, 1)])
+
+
+def frame_retire_entry():
+    config = FrameConfig(256, 48, 2, 2)
+    return crafted_case(
+        "frame_retire_entry",
+        "Two frames of 2 x 2 display tiles. In the first, vertex (2, 2) is pulled out to (48, "
+        "48), so display tile (1, 1) samples tiles (1, 1), (2, 1), (1, 2) and (2, 2) in both "
+        "eyes and its group ends with eight one-tile RETIREs, the last two naming tile (1, 1). "
+        "Every RETIRE of the stream names one tile. The second frame maps display tile (0, 0) "
+        "onto tile (9, 1), which shares descriptor entry 9 with tile (1, 1), so its TILE waits "
+        "for the last of those RETIREs. Its vertex rows 0 and 1 follow its FRAME, so the "
+        "walker can start it at once. That is ahead of the group that rule 1 of a well-formed "
+        "stream gives them, as in the second frame of mesh_late. The bench plays this case twice, the second time with "
+        "pix_tready held low for 3,000 cycles once 16 pixels of the first frame's last display "
+        "tile are out. The stream then runs into the second frame, where the TILE waits on "
+        "the entry while the walker waits on the output, which is not a deadlock.",
+        config, retire_frames(config, (144, 16)), tile_one_one_last, rows_after_frame,
+        tiles_per_retire=1)
+
+
+def frame_resend():
+    config = FrameConfig(256, 48, 2, 2)
+    return crafted_case(
+        "frame_resend",
+        "The first frame of frame_retire_entry, then a frame shifted by one tile each way, so "
+        "that display tile (0, 0) samples tile (1, 1) again, sent with other texels. Tile (1, "
+        "1) of the first frame is named by the last of the eight RETIREs of display tile (1, "
+        "1), and the second frame's vertex rows 0 and 1 follow its FRAME, ahead of their place "
+        "under rule 1 of a well-formed stream, so the walker can look the tile up before the "
+        "old copy is freed. The second frame must show its own texels.",
+        config, retire_frames(config, (16, 16)), tile_one_one_last, rows_after_frame,
+        tiles_per_retire=1)
+
+
+def slot_reuse():
+    config = FrameConfig(256, 160, 5, 2)
+    squeezed = grid([[(2 + 2.4 * column, 2) for column in range(6)],
+                     [(2 + 2.4 * column, 110) for column in range(6)],
+                     [(2, 140)] + [(36 + 4 * column, 140) for column in range(1, 6)]])
+    frame = full_frame(config, squeezed, (121, 122))
+
+    def arrange(number, groups):
+        groups[0].tiles = first_of(groups[0].tiles, [(0, 6)])
+        groups[4].retires = first_of(groups[4].retires, [(0, 6)])
+        pairs = [key for eye in range(2) for tile in ((2, 8), (0, 6))
+                 for key in groups[5].tiles if key[0] == eye and key[1:3] == tile]
+        if len(pairs) != 4:
+            raise SystemExit("slot_reuse: display tile (0, 1) does not sample tiles (2, 8) and (0, 6)")
+        groups[5].tiles = pairs + [key for key in groups[5].tiles if key not in pairs]
+
+    case = crafted_case(
+        "slot_reuse",
+        "One frame of 5 x 2 display tiles over a 256 x 160 source. The first display row is "
+        "squeezed onto tile column 0, so each eye's slice 0 is full with tiles (0, 0), (0, 2), "
+        "(0, 4) and (0, 6) at the row turn, all retired at display tile (4, 0). Tile (0, 6) is "
+        "sent first, so it takes block 0, and the first RETIRE of display tile (4, 0) names "
+        "it. Display tile (0, 1) samples tile (0, 6) again from its first pixel, and a new "
+        "slice 0 tile (2, 8). Its group starts, for each eye, with TILE (2, 8) and TILE (0, 6) "
+        "back to back, so tile (2, 8) takes the block that tile (0, 6) leaves while requests "
+        "on the old descriptor may still be in flight.",
+        config, [frame], arrange)
+    return case
+
+
+def rewrite_mesh():
+    # Vertex (0, 1) is pulled over to tile (4, 0) just above the tile row boundary, and
+    # vertex (1, 1) lies well below it, so of display tile (0, 1) only pixel 0 reaches
+    # tile (4, 0). Display tile (0, 0) reaches it too, so it stays live over display row 0.
+    return grid([[(16 * column, 0) for column in range(6)],
+                 [(70, 15.875), (16, 17.5)] + [(16 * column, 16) for column in range(2, 6)],
+                 [(16 * column, 32) for column in range(6)]])
+
+
+def resent_frames(config):
+    return [full_frame(config, rewrite_mesh(), (131, 132)),
+            full_frame(config, identity_mesh(config), (133, 134))]
+
+
+def resent_last(number, groups):
+    if number == 0:
+        if not any(key[1:3] == (4, 0) for key in groups[4].retires):
+            raise SystemExit("tile (4, 0) is not retired at display tile (4, 0)")
+        groups[5].tiles = last_of(groups[5].tiles, [(4, 0)])
+
+
+def long_gap(number, commands):
+    if number == 0:
+        gaps = {beat: 16 for beat in range(1, 63)}
+        gaps[63] = 8
+        for command in pick(commands, "tile", 5, lambda key: key[1:3] == (4, 0)):
+            delay(command, gaps)
+    return commands
+
+
+def retire_unpublished():
+    config = FrameConfig(256, 32, 5, 2)
+    case = crafted_case(
+        "retire_unpublished",
+        "Two frames of 5 x 2 display tiles over a 256 x 32 source. In the first, tile (4, 0) is "
+        "sampled by display tiles (0, 0) and (4, 0) and retired at (4, 0), and display tile "
+        "(0, 1) samples it again in pixel 0 only, so it is sent again in that group, after the "
+        "group's other tiles. Each eye's copy has 1,000 idle cycles between beats 0 and 63 (16 "
+        "before each of beats 1 to 62 and 8 before beat 63), and the RETIRE of display tile "
+        "(0, 1) follows. The vertex row 2 beat for columns 0 to 3 goes with display tile (4, "
+        "0), so the walker can take pixel 0 of (0, 1) from the old copy before it is freed and "
+        "finish the display tile while the new copy is resident but not published. The second "
+        "frame has an identity mesh, and its TILE of tile (4, 0) needs descriptor entry 4 "
+        "again.",
+        config, resent_frames(config), resent_last, long_gap)
+    case.check = check_first_pixel_only
+    return case
+
+
+def check_first_pixel_only(case):
+    config = case.config
+    mesh = case.frames[0].eyes[0].mesh
+    corners = (mesh[1][0], mesh[1][1], mesh[2][0], mesh[2][1])
+    reaching = []
+    for pixel in range(256):
+        sx, sy = clamp_position(*source_position(*corners, pixel % 16, pixel // 16), config)
+        tiles = [tile for tile, _ in tile_weights(sx, sy, 0, config.source_tiles_x,
+                                                   config.source_tiles_y)]
+        if (4, 0) in tiles:
+            reaching.append(pixel)
+    if reaching != [0]:
+        raise SystemExit(f"{case.name}: display tile (0, 1) reaches tile (4, 0) at pixels {reaching}")
+
+
+def retire_before_tile():
+    config = FrameConfig(256, 32, 5, 2)
+
+    def arrange(number, groups):
+        resent_last(number, groups)
+        if number == 0:
+            groups[5].retires = first_of(groups[5].retires, [(4, 0)])
+
+    def edit(number, commands):
+        commands = long_gap(number, commands)
+        if number == 0:
+            early = pick(commands, "retire", 5)[0]
+            if [name[1:] for name in early.key] != [(4, 0), (4, 0)]:
+                raise SystemExit(f"retire_before_tile: first RETIRE names {early.key}")
+            resent = pick(commands, "tile", 5, lambda key: key[1:3] == (4, 0))[0]
+            commands = place(commands, [early], resent)
+        return commands
+
+    case = crafted_case(
+        "retire_before_tile",
+        "The frames of retire_unpublished with a malformed group for display tile (0, 1): a "
+        "RETIRE naming tile (4, 0) of both eyes comes before the TILEs that send it again, and "
+        "the RETIRE of the group's other tiles after them. The RETIRE is carried out once the "
+        "walker has finished display tile (0, 1). By then the new copy is resident, because "
+        "its first beat only waits for the block and entry freed at display tile (4, 0), but "
+        "it is not yet published, because of its 1,000 idle cycles. The head of the retire "
+        "queue waits for the publish and then frees it, so both frames complete.",
+        config, resent_frames(config), arrange, edit, tiles_per_retire=2)
+    case.check = check_first_pixel_only
+    return case
+
+
+def publish_sweep():
+    config = FrameConfig(256, 16, 4, 1)
+    frames = [full_frame(config, identity_mesh(config), (141 + 2 * number, 142 + 2 * number))
+              for number in range(7)]
+
+    def edit(number, commands):
+        for index in range(1, 4):
+            gaps = {beat: 2 for beat in range(1, 63)}
+            gaps[63] = 3 * number + index - 1
+            delay(pick(commands, "tile", index, lambda key: key[0] == 1)[0], gaps)
+        return commands
+
+    return crafted_case(
+        "publish_sweep",
+        "Seven frames of 4 x 1 display tiles with an identity mesh, in which display tile p "
+        "samples tile (p, 0) alone. In display tiles 1 to 3 the right eye's TILE comes with 2 "
+        "idle cycles before each of beats 1 to 62, so the tile's last beat arrives about when "
+        "the walker leaves the display tile before. The gap before beat 63 is 3 f + p - 1 "
+        "cycles in frame f (from 0), which sweeps it over 0 to 20 so that the publish lands "
+        "on every cycle around the walker's first look at the tile.",
+        config, frames, edit=edit)
+
+
+def deadlock_frame(config, mesh):
+    return full_frame(config, mesh, (151, 152))
+
+
+def error_mesh_early():
+    config = FrameConfig(256, 32, 2, 2)
+
+    def edit(number, commands):
+        beat = pick(commands, "mesh", test=lambda key: key == (0, 2, 0))
+        return place(commands, beat, commands[0], after=True)
+
+    return crafted_case(
+        "error_mesh_early",
+        "One frame of 2 x 2 display tiles with an identity mesh. The left eye's MESH beat of "
+        "vertex row 2, columns 0 to 3, follows the FRAME at once. It waits until the walker "
+        "has finished display tile (1, 0), and the walker waits for vertex rows 0 and 1, "
+        "which are behind it, so after 1,024 cycles the deadlock error is raised with no "
+        "pixel out.",
+        config, [deadlock_frame(config, identity_mesh(config))], edit=edit,
+        status=STATUS_DEADLOCK | STATUS_BUSY)
+
+
+def error_mesh_late():
+    config = FrameConfig(256, 32, 2, 2)
+    mesh = grid([((16.5, 0), (128, 0), (152, 0)), ((16.5, 16), (128, 16), (152, 16)),
+                 ((16.5, 32), (128, 32), (152, 32))])
+
+    def edit(number, commands):
+        beat = pick(commands, "mesh", test=lambda key: key == (0, 2, 0))
+        return place(commands, beat, pick(commands, "tile", 3)[-1], after=True)
+
+    case = crafted_case(
+        "error_mesh_late",
+        "One frame of 2 x 2 display tiles. Display tile (0, 1) spreads over tiles 1 to 7 of "
+        "tile row 1, so each eye's slice 3 is full with tiles (1, 1), (3, 1), (5, 1) and (7, "
+        "1), and display tile (1, 1) samples tiles (8, 1) and (9, 1). The left eye's MESH beat "
+        "of vertex row 2, columns 0 to 3, which display tile (0, 1) needs, comes after the "
+        "TILEs of display tile (1, 1). The TILE of tile (9, 1) waits for a slice 3 block that "
+        "is freed only after display tile (0, 1), and the walker waits for the vertex, so "
+        "after 1,024 cycles the deadlock error is raised.",
+        config, [deadlock_frame(config, mesh)], edit=edit, status=STATUS_DEADLOCK | STATUS_BUSY)
+    case.check = check_mesh_late_order
+    return case
+
+
+def check_mesh_late_order(case):
+    frame = case.frames[0]
+    groups = plan_frame(case.config, frame)
+    fair = run_model(case.config, case.writes, flatten(frame_commands(case.config, frame, groups)))
+    if fair.status or fair.frame_count != 1:
+        raise SystemExit("error_mesh_late: the stream in its usual order does not complete")
+    if not any(key[1:3] == (9, 1) for key in groups[3].tiles):
+        raise SystemExit("error_mesh_late: display tile (1, 1) does not sample tile (9, 1)")
+    case.notes.append("In its usual order the same frame completes with no error.")
+
+
+def reset_tile_start():
+    config = FrameConfig(256, 32, 2, 2)
+    frames = [full_frame(config, identity_mesh(config, (0.25 * number, -0.25), 0.75, 161 + number),
+                         (163 + 2 * number, 164 + 2 * number)) for number in range(2)]
+    case = crafted_case(
+        "reset_tile_start",
+        "Two frames of 2 x 2 display tiles with jittered identity meshes. The bench pulses "
+        "rst_n while beat 1 of the first TILE that starts in the second half of the first "
+        "frame is offered, and the back-end carries on. STATUS must read 0x0020 until the "
+        "second FRAME is taken and 0x0010 once its pixels flow, and the pixels from meta word "
+        "4 on must match.",
+        config, frames)
+    case.check = check_reset_tile_start
+    return case
+
+
+def check_reset_tile_start(case):
+    start = case.last_frame_beat
+    point = next(index for index in range(start // 2, start)
+                 if case.beats[index].tuser & 7 == KIND_TILE | 4) + 1
+    model = PerentieModel()
+    for address, data in case.writes:
+        model.write_register(address, data)
+    model.feed(case.beats[:point])
+    model.reset()
+    for address, data in case.writes:
+        model.write_register(address, data)
+    before = len(model.pixels["base"])
+    model.run(case.beats[point:])
+    after = {revision: pixels[before:] for revision, pixels in model.pixels.items()}
+    expected = {revision: pixels[case.last_frame_pixel:] for revision, pixels in case.pixels.items()}
+    if after != expected:
+        raise SystemExit("reset_tile_start: output after the reset differs")
+    case.notes.append(f"The model was reset before stream beat {point}, beat 1 of a TILE, and "
+                      f"gave the second frame.")
+
+
 CASES = (workload, stalls, edges, frames_case, mesh_late, core_reset, error_retire, error_framing,
-         error_deadlock, registers)
+         error_deadlock, registers, publish_last_beat, frame_retire_entry,
+         frame_resend, slot_reuse, retire_unpublished, publish_sweep, error_mesh_early,
+         error_mesh_late, retire_before_tile, reset_tile_start)
 
 
 # case checks
@@ -540,6 +948,8 @@ def build(name_filter):
             check_edges(case)
         elif case.name == "workload":
             estimate(case)
+        if case.check is not None:
+            case.check(case)
         cases.append(case)
     return cases
 

@@ -421,6 +421,123 @@ module perentie_tbr_tb;
     finish_frames(meta[META_FRAMES][15:0]);
   endtask
 
+  // further case folders
+
+  // A core reset between cases, from which the next case starts clean.
+  task automatic clean_reset();
+    logic [15:0] status_value;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    u_checks.error_seen = 1'b0;
+    u_tiles.restart();
+    clock_cycles(20);
+    rst_n = 1'b1;
+    clock_cycles(4);
+    read_when_ready(REG_STATUS, status_value);
+    if (status_value != STATUS_WAITING_FRAME) begin
+      fail($sformatf("STATUS reads %h after a clean rst_n, expected %h", status_value, STATUS_WAITING_FRAME));
+    end
+  endtask
+
+  task automatic play_case(input string name, input int stall = 0);
+    int stall_pixel;
+
+    clean_reset();
+    load_case(name);
+    write_config();
+    expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT before the first beat");
+    u_pixels.set_pattern(READY_ALWAYS, 0, seed);
+    u_tiles.limit = u_tiles.count;
+
+    if ((meta[META_STATUS][15:0] & STATUS_ERRORS) != 16'h0000) begin
+      check_stream_error(name);
+      return;
+    end
+
+    wait_cycles_for("the first pixel", 200000, u_pixels.received, 1);
+    check_walker_busy();
+
+    // The output stops in the first frame's last display tile while the
+    // stream runs into the next frame. That must not count as a deadlock.
+    if (stall > 0) begin
+      stall_pixel = int'(meta[META_LAST_FRAME_PIXEL]) - 240;
+      wait_cycles_for("the first frame's last display tile", 200000, u_pixels.next, stall_pixel);
+      u_pixels.hold(stall);
+      clock_cycles(2);
+      stall_pixel = u_pixels.next;
+      clock_cycles(stall - 20);
+      if (u_tiles.accepted <= int'(meta[META_LAST_FRAME_BEAT])) begin
+        fail($sformatf("stream still at beat %0d after the stall, short of the next FRAME at %0d",
+                       u_tiles.accepted, meta[META_LAST_FRAME_BEAT]));
+      end
+      if (u_pixels.next != stall_pixel) begin
+        fail($sformatf("pixels moved during the stall (%0d, expected %0d)", u_pixels.next, stall_pixel));
+      end
+    end
+
+    finish_frames(meta[META_FRAMES][15:0]);
+  endtask
+
+  // Core reset on beat 1 of a TILE with the back-end carrying on. The ingress
+  // drops everything up to the next FRAME, which the back-end holds until the
+  // configuration is written again.
+  task automatic reset_at_tile_start();
+    logic [15:0] status_value;
+    int point;
+    int resume;
+    longint start;
+
+    clean_reset();
+    load_case("reset_tile_start");
+    write_config();
+    u_pixels.set_pattern(READY_ALWAYS, 0, seed);
+    resume = int'(meta[META_LAST_FRAME_BEAT]);
+    point = -1;
+    for (int i = resume / 2; i < resume && point < 0; i++) begin
+      if (u_tiles.tile_start(i)) begin
+        point = i + 1;
+      end
+    end
+    if (point < 0) begin
+      give_up("reset_tile_start: no TILE in the second half of the first frame");
+    end
+    u_tiles.limit = u_tiles.count;
+
+    // beat 0 taken, beat 1 offered next
+    start = u_checks.cycle;
+    forever begin
+      between_edges();
+      if (u_tiles.accepted == point) begin
+        break;
+      end
+      if (u_tiles.accepted > point || u_checks.cycle - start > 200000) begin
+        give_up($sformatf("reset_tile_start: missed beat %0d (%0d beats taken)", point, u_tiles.accepted));
+      end
+    end
+    rst_n = 1'b0;
+    u_tiles.limit = resume;
+    $display("core reset after stream beat %0d, pixel %0d", point - 1, u_pixels.next);
+    u_pixels.restart(int'(meta[META_LAST_FRAME_PIXEL]));
+    repeat (4) @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    read_when_ready(REG_STATUS, status_value);
+    if (status_value != STATUS_WAITING_FRAME) begin
+      fail($sformatf("STATUS reads %h after the core reset, expected %h", status_value, STATUS_WAITING_FRAME));
+    end
+    wait_cycles_for("the beats before the next FRAME", 20000, u_tiles.accepted, resume);
+    clock_cycles(20);
+    expect_register(REG_STATUS, STATUS_WAITING_FRAME, 16'hFFFF, "STATUS with the next FRAME held back");
+    write_config();
+    u_tiles.limit = u_tiles.count;
+    wait_cycles_for("the next FRAME", 20000, u_tiles.accepted, resume + 1);
+    wait_cycles_for("the last frame's first pixel", 200000, u_pixels.next, int'(meta[META_LAST_FRAME_PIXEL]) + 1);
+    check_walker_busy();
+    finish_frames(16'd1);
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -691,20 +808,15 @@ module perentie_tbr_tb;
     finish_frames(meta[META_FRAMES][15:0]);
   endtask
 
-  // A stream error holds tile_tready low until rst_n, which clears it.
-  task automatic test_error(input string name);
+  // The stream error of a loaded case: its STATUS bits, tile_tready held low
+  // and the pixels before it.
+  task automatic check_stream_error(input string name);
     logic [15:0] status_value;
-    logic [159:0] frame_beat;
     int taken;
     longint start;
     longint asked;
     longint stalled;
-
-    bring_up();
-    load_case(name);
-    write_config();
-    u_pixels.set_pattern(READY_ALWAYS, 0, seed);
-    u_tiles.limit = u_tiles.count;
+    longint read_allowance;
 
     start = u_checks.cycle;
     status_value = 16'h0000;
@@ -718,11 +830,14 @@ module perentie_tbr_tb;
     u_checks.error_seen = 1'b1;
 
     // The ingress cannot have waited before the last beats it took, which
-    // bounds how early a deadlock may be raised.
+    // bounds how early a deadlock may be raised. The core samples STATUS up
+    // to about twelve ring cycles after the read is sent, so that much is
+    // allowed on top of the ingress buffer's eight cycles.
     stalled = asked - u_tiles.last_accept_cycle;
+    read_allowance = longint'($ceil(12.0 * 10.0 / period_ns));
     if (status_value[2]) begin
       $display("%s: deadlock seen in STATUS %0d cycles after the stream stalled", name, stalled);
-      if (stalled < 1024 - 8) begin
+      if (stalled < 1024 - 8 - read_allowance) begin
         fail($sformatf("deadlock raised %0d cycles after the stream stalled, before 1,024", stalled));
       end
     end
@@ -740,6 +855,19 @@ module perentie_tbr_tb;
     expect_register(REG_STATUS, meta[META_STATUS][15:0] & STATUS_ERRORS, STATUS_ERRORS,
                     "STATUS errors stay set");
     $display("%s: error raised at stream beat %0d of %0d", name, taken, u_tiles.count);
+  endtask
+
+  // A stream error holds tile_tready low until rst_n, which clears it.
+  task automatic test_error(input string name);
+    logic [15:0] status_value;
+    logic [159:0] frame_beat;
+
+    bring_up();
+    load_case(name);
+    write_config();
+    u_pixels.set_pattern(READY_ALWAYS, 0, seed);
+    u_tiles.limit = u_tiles.count;
+    check_stream_error(name);
 
     // rst_n clears the error and a fresh FRAME is taken
     @(negedge clk);
@@ -901,14 +1029,34 @@ module perentie_tbr_tb;
 
     case (test_name)
       "workload": test_workload();
-      "stalls": run_case("stalls", READY_RANDOM, 0);
+      "stalls": begin
+        run_case("stalls", READY_RANDOM, 0);
+        play_case("publish_last_beat");
+        play_case("retire_unpublished");
+        play_case("slot_reuse");
+        play_case("publish_sweep");
+      end
       "edges": run_case("edges", READY_LIGHT, 0);
-      "frames": run_case("frames", READY_ALWAYS, 0);
+      "frames": begin
+        run_case("frames", READY_ALWAYS, 0);
+        play_case("frame_retire_entry");
+        play_case("frame_retire_entry", 3000);
+        play_case("frame_resend");
+      end
       "mesh_late": run_case("mesh_late", READY_ALWAYS, 0);
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        reset_at_tile_start();
+      end
       "ring_reset": test_ring_reset();
       "ring_core_reset": test_ring_core_reset();
-      "error_retire", "error_framing", "error_deadlock": test_error(test_name);
+      "error_retire", "error_framing": test_error(test_name);
+      "error_deadlock": begin
+        test_error(test_name);
+        play_case("error_mesh_early");
+        play_case("error_mesh_late");
+        play_case("retire_before_tile");
+      end
       "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -31,6 +31,11 @@ module pixel_checker
   longint drive_cycle = 0;
 
   task automatic load(input string path, input int expected_count);
+    next = 0;
+    received = 0;
+    hold_left = 0;
+    stall_left = 0;
+    run_left = 0;
     for (int i = 0; i < PIXEL_DEPTH; i++) begin
       expected[i] = '1;
     end

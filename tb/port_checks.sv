@@ -89,11 +89,12 @@ module port_checks
     pix_held = pix_tvalid && !pix_tready && rst_n;
     pix_last_offer = {pix_tuser, pix_tlast, pix_tdata};
 
-    // the bench's own tile beats
-    if (tile_held && (!tile_tvalid || {tile_tlast, tile_tuser, tile_tdata} != tile_last_offer)) begin
+    // The bench's own tile beats. A core reset may end an offer, because a case
+    // played after it starts again from its own first beat.
+    if (tile_held && rst_n && (!tile_tvalid || {tile_tlast, tile_tuser, tile_tdata} != tile_last_offer)) begin
       fail("testbench withdrew or changed a tile beat before it was taken");
     end
-    tile_held = tile_tvalid && !tile_tready;
+    tile_held = tile_tvalid && !tile_tready && rst_n;
     tile_last_offer = {tile_tlast, tile_tuser, tile_tdata};
 
     // watchdog

@@ -28,7 +28,19 @@ module tile_driver
     return '1;
   endfunction
 
+  // A new case starts from its first beat with nothing offered.
+  task automatic restart();
+    limit = 0;
+    index = 0;
+    accepted = 0;
+    idle_left = 0;
+    gap_loaded = 1'b0;
+    taken = 1'b0;
+    tile_tvalid = 1'b0;
+  endtask
+
   task automatic load(input string path, input int expected_count);
+    restart();
     for (int i = 0; i < STREAM_DEPTH; i++) begin
       beats[i] = sentinel();
     end
@@ -54,6 +66,10 @@ module tile_driver
 
   function automatic bit mid_tile(input int position);
     return beats[position][129:128] == KIND_TILE && !beats[position][130] && !beats[position][152];
+  endfunction
+
+  function automatic bit tile_start(input int position);
+    return beats[position][129:128] == KIND_TILE && beats[position][130];
   endfunction
 
   function automatic bit frame_start(input int position);

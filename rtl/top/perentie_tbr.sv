@@ -77,7 +77,6 @@ module perentie_tbr
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
-    .reset_pin_n (rst_n),
     .tile_tvalid (tile_tvalid),
     .tile_tready (tile_tready),
     .tile_tdata  (tile_tdata),
@@ -151,6 +150,8 @@ module perentie_tbr
   logic         stat_waiting;
   logic         stat_busy;
 
+  logic         retire_idle;
+
   tbr_command_unit u_command (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -178,6 +179,7 @@ module perentie_tbr
     .walker_column    (walker_column),
     .walker_row       (walker_row),
     .stat_waiting     (stat_waiting),
+    .retire_idle      (retire_idle),
     .held_eye         (held_eye),
     .held_x           (held_x),
     .held_y           (held_y),
@@ -269,6 +271,7 @@ module perentie_tbr
     .push_y       (held_y),
     .push_tiles   (held_data),
     .full         (retire_full),
+    .idle         (retire_idle),
     .walker_seq   (walker_seq),
     .walker_column(walker_column),
     .walker_row   (walker_row),
@@ -478,7 +481,6 @@ module perentie_tbr
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .reset_pin_n(rst_n),
     .in_valid   (resolve_pix_valid),
     .in_data    (resolve_pix_data),
     .in_sof     (resolve_pix_sof),
@@ -525,7 +527,6 @@ module perentie_tbr
   tbr_ring_node u_ring_node (
     .clk             (ring_node_clk),
     .rst_n           (ring_node_rst_n),
-    .reset_pin_n     (ring_rst_n),
     .ring_in_data    (ring_in_data),
     .ring_in_valid   (ring_in_valid),
     .ring_out_data   (ring_out_data),

@@ -39,6 +39,7 @@ module tbr_command_unit
   input  logic [7:0]   walker_column,
   input  logic [7:0]   walker_row,
   input  logic         stat_waiting,
+  input  logic         retire_idle,
 
   // allocator
   output logic         held_eye,
@@ -255,7 +256,10 @@ module tbr_command_unit
   assign word_skip = mesh_word ? second_skip : cmd_first_skip;
   assign mesh_step = mesh_cmd && mesh_go && (word_skip || load_available);
   assign mesh_finish = mesh_step && (mesh_word || second_skip);
-  assign frame_finish = frame_cmd && same_frame && load_available;
+  // A FRAME waits for every RETIRE ahead of it to be carried out and its clear
+  // sent, so the walker never starts a frame while last frame's descriptors of
+  // a re-sent tile are still valid.
+  assign frame_finish = frame_cmd && same_frame && retire_idle && load_available;
 
   // Execute or hold, per kind of beat. Each kind has its own term, so the allocation and
   // the write bus only see the checks of a TILE beat.
@@ -293,7 +297,7 @@ module tbr_command_unit
     if (clean && mesh_cmd && !mesh_error && mesh_go && !word_skip) begin
       load_request = 1'b1;
     end
-    if (clean && frame_cmd && !single_error && same_frame) begin
+    if (clean && frame_cmd && !single_error && same_frame && retire_idle) begin
       load_request = 1'b1;
       load_kind = LOAD_FRAME;
       load_addr = 16'd0;

@@ -3,7 +3,6 @@ module tbr_ingress_buffer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         reset_pin_n,
 
   input  logic         tile_tvalid,
   output logic         tile_tready,
@@ -92,10 +91,7 @@ module tbr_ingress_buffer (
     end
   end
 
-  // The reset pin also clears ready at once, so that no beat is taken in the cycle that the
-  // asynchronous reset lands in. The pin is used rather than the synchronized reset, whose
-  // large fanout tree would sit in the port's output budget.
-  assign tile_tready = ready && reset_pin_n;
+  assign tile_tready = ready;
 
   // head of the buffer
   assign head = entry[read_pointer];

@@ -8,7 +8,6 @@ module tbr_pixel_egress
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        reset_pin_n,
 
   // from u_resolve
   input  logic        in_valid,
@@ -134,8 +133,7 @@ module tbr_pixel_egress
   end
 
   assign in_ready = ready;
-  // cleared at once by the reset pin, as tile_tready is
-  assign pix_tvalid = out_valid && reset_pin_n;
+  assign pix_tvalid = out_valid;
   assign pix_tdata = out_beat[63:0];
   assign pix_tuser = out_beat[64];
   assign pix_tlast = out_beat[65];

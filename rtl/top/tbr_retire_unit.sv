@@ -18,6 +18,7 @@ module tbr_retire_unit
   input  logic [7:0]   push_y,
   input  logic [127:0] push_tiles,
   output logic         full,
+  output logic         idle,
 
   // walker progress
   input  logic [1:0]   walker_seq,
@@ -110,6 +111,7 @@ module tbr_retire_unit
   end
 
   assign full = count == (POINTER_BITS+1)'(DEPTH);
+  assign idle = (count == '0) && !clear_valid;
 
   // head entry
   logic [1:0]            head_tag;

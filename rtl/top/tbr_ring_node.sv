@@ -9,7 +9,6 @@ module tbr_ring_node
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        reset_pin_n,
 
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_valid,
@@ -183,8 +182,7 @@ module tbr_ring_node
   end
 
   assign ring_out_data = out_data;
-  // cleared at once by the ring reset pin
-  assign ring_out_valid = out_valid && reset_pin_n;
+  assign ring_out_valid = out_valid;
 
   // core access
   always_ff @(posedge clk) begin

@@ -1,0 +1,142 @@
+# Perentie-TBR implementation flow
+
+LEVEL ?= pool_slice
+REVISION ?= base
+LEVELS := pool_slice resolve_engine perentie_tbr
+REVISIONS := base final
+
+RTL ?= rtl
+BUILD ?= build
+OUT := $(BUILD)/$(LEVEL)-$(REVISION)
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -threads 4 -exit
+SIGNOFF ?= signoff
+STAMP := $(PYTHON) flow/stamp.py
+
+# run a stage script into its log, showing the log's end if it fails
+run_openroad = $(OPENROAD) flow/$(1).tcl > $(OUT)/$(2).log 2>&1 || { tail -n 20 $(OUT)/$(2).log; exit 1; }
+
+export LEVEL REVISION OUT BUILD
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow/common.mk
+include flow/$(LEVEL).mk
+
+# sources
+PACKAGES := $(RTL)/common/perentie_pkg.sv $(RTL)/revision/$(REVISION)/perentie_rev_pkg.sv
+COMMON_RTL := $(filter-out %/perentie_pkg.sv,$(sort $(wildcard $(RTL)/common/*.sv)))
+ifeq ($(LEVEL),perentie_tbr)
+LEVEL_RTL := $(foreach dir,pool_slice resolve_engine top,$(sort $(wildcard $(RTL)/$(dir)/*.sv)))
+else
+LEVEL_RTL := $(sort $(wildcard $(RTL)/$(LEVEL)/*.sv))
+endif
+export RTL_FILES := $(PACKAGES) $(COMMON_RTL) $(LEVEL_RTL)
+export SDC_FUNC := constraints/$(LEVEL)_func.sdc constraints/$(LEVEL).sdc
+
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(addprefix $(BUILD)/$(block)-$(REVISION)/abstract/$(block),.lef _ss.lib _ff.lib))
+SETUP := flow/setup.tcl flow/common.mk flow/$(LEVEL).mk
+
+.PHONY: synth floorplan scan pdn global_place place abstract early check-floorplan check-floorplan-bad \
+	cells synth-all ci-flow ci-checks block-views FORCE
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+scan: $(OUT)/3_scan.odb
+pdn: $(OUT)/4_pdn.odb
+global_place: $(OUT)/5_global_place.odb
+place: $(OUT)/6_place.odb
+
+# Each stage runs again only when the content of its inputs changes: its key file is rewritten by
+# stamp.py only when the hash of those inputs moves.
+$(OUT)/1_synth.key: FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl flow/common.mk flow/$(LEVEL).mk -- REVISION
+
+$(OUT)/1_synth.v: $(OUT)/1_synth.key
+	$(YOSYS) -q -l $(OUT)/1_synth.log -c flow/synth.tcl > /dev/null
+	@grep -E "cells$$|Chip area" $(OUT)/synth_stat.txt
+
+$(OUT)/2_floorplan.key: $(OUT)/1_synth.v block-views FORCE
+	@$(STAMP) $@ $< $(BLOCK_VIEWS) $(SETUP) $(SDC_FUNC) flow/floorplan.tcl flow/$(LEVEL)_floorplan.tcl flow/crossbar.tcl --
+
+$(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.key
+	$(call run_openroad,floorplan,2_floorplan)
+
+$(OUT)/3_scan.key: $(OUT)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/scan_swap.tcl --
+
+$(OUT)/3_scan.odb: $(OUT)/3_scan.key
+	$(call run_openroad,scan_swap,3_scan)
+
+$(OUT)/4_pdn.key: $(OUT)/3_scan.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/pdn.tcl --
+
+$(OUT)/4_pdn.odb: $(OUT)/4_pdn.key
+	$(call run_openroad,pdn,4_pdn)
+
+$(OUT)/5_global_place.key: $(OUT)/4_pdn.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/global_place.tcl flow/scan_stitch.tcl --
+
+$(OUT)/5_global_place.odb: $(OUT)/5_global_place.key
+	$(call run_openroad,global_place,5_global_place)
+
+$(OUT)/6_place.key: $(OUT)/5_global_place.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/place.tcl flow/report.tcl --
+
+$(OUT)/6_place.odb: $(OUT)/6_place.key
+	$(call run_openroad,place,6_place)
+	@grep -A4 "^placed summary" $(OUT)/6_place.log
+
+# partition views for the top, one corner a session
+abstract: $(OUT)/abstract/$(LEVEL).lef $(OUT)/abstract/$(LEVEL)_ss.lib $(OUT)/abstract/$(LEVEL)_tt.lib \
+	$(OUT)/abstract/$(LEVEL)_ff.lib
+
+$(OUT)/abstract/$(LEVEL)_%.lib: $(OUT)/6_place.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	CORNER=$* $(call run_openroad,abstract,abstract/$*)
+
+$(OUT)/abstract/$(LEVEL).lef: $(OUT)/abstract/$(LEVEL)_ss.lib
+
+# the top's partitions, each from its own placed database
+block-views:
+	@for block in $(BLOCKS); do $(MAKE) --no-print-directory abstract LEVEL=$$block REVISION=$(REVISION) || exit 1; done
+
+# landing checks: the main partition through global placement
+ci-flow:
+	$(MAKE) --no-print-directory global_place LEVEL=pool_slice REVISION=base
+	$(MAKE) --no-print-directory ci-checks LEVEL=pool_slice REVISION=base
+
+ci-checks: $(OUT)/5_global_place.odb
+	$(call run_openroad,ci_checks,ci_checks)
+	@tail -n 1 $(OUT)/ci_checks.log
+
+# sign-off's early checks on the placed database, or on the netlist where none is placed
+EARLY_INPUT = $(if $(wildcard $(OUT)/6_place.odb),$(OUT)/6_place.odb,$(OUT)/1_synth.v)
+early:
+	$(SIGNOFF) run signoff/$(LEVEL).toml -D revision=$(REVISION) --early $(EARLY_INPUT) \
+		--out $(BUILD)/signoff/$(LEVEL)-$(REVISION).early
+
+# floorplan and scan targets on the placed database
+CHECK_FLOORPLAN = openroad -python -exit flow/check_floorplan.py
+check-floorplan: $(OUT)/6_place.odb
+	$(CHECK_FLOORPLAN) $(LEVEL) $(REVISION) $< flow/common.mk flow/$(LEVEL).mk 2>&1 | grep -v "^\[WARNING ORD-0039\]"; \
+		exit $${PIPESTATUS[0]}
+
+# The same check on settings with one macro or partition turned the wrong way must fail, and say why.
+check-floorplan-bad: $(OUT)/6_place.odb
+	@sed -e 's/^export MACRO_ORIENT = MY R0$$/export MACRO_ORIENT = R0 R0/' \
+		-e 's/u_slice_2 MX/u_slice_2 R0/' flow/$(LEVEL).mk > $(OUT)/turned_macro.mk
+	@! cmp -s flow/$(LEVEL).mk $(OUT)/turned_macro.mk
+	@if $(CHECK_FLOORPLAN) $(LEVEL) $(REVISION) $< flow/common.mk $(OUT)/turned_macro.mk > $(OUT)/turned_macro.log 2>&1; \
+		then echo "check-floorplan passed a turned macro"; exit 1; fi
+	@grep "^FAIL" $(OUT)/turned_macro.log
+	@grep -q "^FAIL settings: \(MACRO_ORIENT\|PARTITIONS\)" $(OUT)/turned_macro.log
+
+cells:
+	@$(PYTHON) flow/cells.py $(BUILD)
+
+synth-all:
+	@for level in $(LEVELS); do for revision in $(REVISIONS); do \
+		$(MAKE) --no-print-directory synth LEVEL=$$level REVISION=$$revision || exit 1; done; done

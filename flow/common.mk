@@ -1,0 +1,11 @@
+# Flow settings shared by every level
+
+# synthesis
+export PROJECT_MACROS = fakeregfile_128x64 fakeram_256x64 fakeram7_64x28
+export CLOCK_PERIOD_PS = 925
+export FLOP_VT = LVT
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export PORT_DRIVER = BUFx2_ASAP7_75t_R
+export ABC_LOAD_FF = 3.898
+export TIEHI_CELL = TIEHIx1_ASAP7_75t_R H
+export TIELO_CELL = TIELOx1_ASAP7_75t_R L

@@ -1,0 +1,25 @@
+# Top flow settings
+
+# synthesis: the partitions are read for their ports only
+export KIT_MACROS =
+export BLOCKS = pool_slice resolve_engine
+export SYNTH_BLACKBOXES = pool_slice resolve_engine
+
+# floorplan: partitions north to south with their orientation, strips and channels in um
+export PARTITIONS = u_slice_0 R0 u_slice_1 R0 u_resolve R0 u_slice_2 MX u_slice_3 MX
+export WEST_STRIP = 18
+export NORTH_STRIP = 12
+export SOUTH_STRIP = 10
+export CHANNEL = 10
+export MACRO_HALO = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# power grid
+export PDN_STYLE = top
+
+# scan: clock, chains, first scan port
+export SCAN_CHAINS = clk 3 12 ring_clk 1 15
+
+# placement
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,213 @@
+# Scan chains stitched by location, one clock domain each
+set block [ord::get_db_block]
+
+proc flop_location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Flops on the far side of a buffer or inverter count as the driver itself.
+proc driving_flops {net depth} {
+  set found {}
+  if {$net eq "NULL" || $depth == 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      lappend found [$inst getName]
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend found {*}[driving_flops [$input getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# domain of every register, from the clocks as constrained
+set domain [dict create]
+foreach {clock count first} $::env(SCAN_CHAINS) {
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    dict set domain [[sta::sta_to_db_inst $cell] getName] $clock
+  }
+}
+
+# The one flop that a net feeds through its D pin, past at most two gates that each feed only the
+# next, or "" if the net feeds anything else. Scan inputs do not count.
+proc only_follower {net depth} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set iterm [lindex $loads 0]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "D"} {
+    return [$inst getName]
+  }
+  if {$depth == 0 || [$master isSequential] || [$inst isBlock]} {
+    return ""
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal]} {
+      return [only_follower [$output getNet] [expr {$depth - 1}]]
+    }
+  }
+  return ""
+}
+
+# A synchronizer's first stage takes its D from another domain only and feeds only the second stage.
+# The chain must go straight on from it into that stage, never to another flop or to scan_out.
+set follower [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $domain $name]} {
+    error "scan flop $name is in no clock domain of SCAN_CHAINS"
+  }
+  set own 0
+  set foreign 0
+  # The reset synchronizers' flops gate every first stage through its synchronous reset, so they
+  # do not count as a source of the flop's own domain.
+  foreach source [lsort -unique [driving_flops [[$inst findITerm D] getNet] 3]] {
+    if {[string match DFFASR* [[[$block findInst $source] getMaster] getName]]} {
+      continue
+    }
+    if {[dict exists $domain $source] && [dict get $domain $source] eq [dict get $domain $name]} {
+      incr own
+    } else {
+      incr foreign
+    }
+  }
+  if {$foreign && !$own} {
+    set next [only_follower [[$inst findITerm QN] getNet] 2]
+    if {$next ne ""} {
+      dict set follower $name $next
+    }
+  }
+}
+puts "synchronizer first stages kept ahead of their second stage: [dict size $follower]"
+set leaders [dict create]
+dict for {first second} $follower {
+  dict set leaders $second $first
+}
+
+# port net past any port buffer
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# The RTL ties scan_out low; the tie's net is cut at the last buffer or at the port.
+proc connect_scan_out {name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set load_term ""
+  set tie_net [$bterm getNet]
+  while {1} {
+    set driver [$tie_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "$name has no driver to replace"
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set load_term [$inst findITerm A]
+    set tie_net [$load_term getNet]
+  }
+  if {![string match TIELO* [[$inst getMaster] getName]]} {
+    error "$name is driven by [$inst getName], not by a tie"
+  }
+  if {$load_term eq ""} {
+    $bterm disconnect
+    $bterm connect $net
+  } else {
+    $load_term disconnect
+    $load_term connect $net
+  }
+  if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+# serpentine order in bands across the core, split into chains of equal length
+set band [ord::microns_to_dbu 5.4]
+foreach {clock count first} $::env(SCAN_CHAINS) {
+  set units {}
+  dict for {name flop_clock} $domain {
+    set inst [$block findInst $name]
+    if {$flop_clock ne $clock || ![string match SDFH* [[$inst getMaster] getName]] || [dict exists $follower $name]} {
+      continue
+    }
+    lassign [flop_location $inst] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    set unit [expr {[dict exists $leaders $name] ? [list [dict get $leaders $name] $name] : [list $name]}]
+    lappend units [list $row $key $unit]
+  }
+  set units [lsort -integer -index 1 $units]
+  set units [lsort -integer -index 0 $units]
+  set total 0
+  foreach unit $units {
+    incr total [llength [lindex $unit 2]]
+  }
+
+  set chain 0
+  set length 0
+  set stitched 0
+  set previous ""
+  set lengths {}
+  foreach unit $units {
+    foreach name [lindex $unit 2] {
+      set inst [$block findInst $name]
+      if {$previous eq ""} {
+        [$inst findITerm SI] connect [port_net "scan_in\[[expr {$first + $chain}]\]"]
+      } else {
+        [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+      }
+      set previous $inst
+      incr length
+      incr stitched
+    }
+    # a chain closes once it holds its share, and never inside a synchronizer
+    if {$stitched >= ($total * ($chain + 1) + $count - 1) / $count && $chain < $count - 1} {
+      connect_scan_out "scan_out\[[expr {$first + $chain}]\]" [[$previous findITerm QN] getNet]
+      lappend lengths $length
+      incr chain
+      set length 0
+      set previous ""
+    }
+  }
+  connect_scan_out "scan_out\[[expr {$first + $chain}]\]" [[$previous findITerm QN] getNet]
+  lappend lengths $length
+  puts "scan chains on $clock: [llength $lengths], lengths $lengths"
+}

@@ -1,0 +1,46 @@
+# Landing checks, model runs and sign-off runs. Included from the Makefile.
+
+SIGNOFF_JOBS ?= 4
+CI_OUT := $(BUILD)/signoff/ci
+
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-floorplan model cases
+
+# Murphi models of the pool protocol, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# reference model tests and case files that match their generator
+ci-model:
+	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) model/gen_cases.py --check
+
+# testbench on the RTL at every level and revision
+ci-bench:
+	@for level in $(LEVELS); do for revision in $(REVISIONS); do \
+		$(SIGNOFF) run signoff/$$level.toml -D revision=$$revision --only lock,design,bench \
+			-j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level-$$revision.bench || exit 1; \
+	done; done
+
+# injected faults against the testbench, base revision at every level
+ci-mutants:
+	@for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -D revision=base --only mutants \
+			-j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level-base.mutants || exit 1; \
+	done
+
+# constraints and taps: the slice on its globally placed database, the others on their netlists
+ci-early:
+	$(SIGNOFF) run signoff/pool_slice.toml -D revision=base -j $(SIGNOFF_JOBS) \
+		--early $(BUILD)/pool_slice-base/5_global_place.odb --out $(CI_OUT)/pool_slice-base.early
+	$(MAKE) --no-print-directory synth LEVEL=resolve_engine REVISION=base
+	$(SIGNOFF) run signoff/resolve_engine.toml -D revision=base -j $(SIGNOFF_JOBS) \
+		--early $(BUILD)/resolve_engine-base/1_synth.v --out $(CI_OUT)/resolve_engine-base.early
+	$(MAKE) --no-print-directory synth LEVEL=perentie_tbr REVISION=base
+	$(SIGNOFF) run signoff/perentie_tbr.toml -D revision=base -j $(SIGNOFF_JOBS) \
+		--early $(BUILD)/perentie_tbr-base/1_synth.v --out $(CI_OUT)/perentie_tbr-base.early
+
+ci: ci-model ci-bench ci-flow ci-floorplan ci-early ci-mutants
+	@echo "ci: all landing checks passed"

@@ -1,0 +1,37 @@
+include = "signoff/pool_slice.limits.toml"
+name = "pool_slice-$revision"
+design = "designs/pool_slice-$revision.json"
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/pool_slice-$revision/1_synth.v"
+odb = "build/pool_slice-$revision/final.odb"
+gds = "build/pool_slice-$revision/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pool_slice_func.sdc", "constraints/pool_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pool_slice_shift.sdc", "constraints/pool_slice.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# A quarter of the period on each crossing belongs to the partition.
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain flops after the floorplan and are stitched into chains after global placement. The RTL ties scan_out low."
