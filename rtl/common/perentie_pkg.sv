@@ -2,7 +2,8 @@
 package perentie_pkg;
 
   // sizing
-  localparam int BLEND_LANES = 4;
+  // set from the first synthesis count: see the run record on the lane choice
+  localparam int BLEND_LANES = 2;
   localparam int EYES = 2;
   localparam int SLICES = 4;
 
