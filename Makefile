@@ -140,3 +140,4 @@ cells:
 synth-all:
 	@for level in $(LEVELS); do for revision in $(REVISIONS); do \
 		$(MAKE) --no-print-directory synth LEVEL=$$level REVISION=$$revision || exit 1; done; done
+include mk/project.mk

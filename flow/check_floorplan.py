@@ -313,6 +313,19 @@ def check_chains(check, block, target):
     check.expect(not missing, f"scan: {len(missing)} scan flops are on no chain, such as {sorted(missing)[:3]}")
 
 
+def pending_kinds(name, path="signoff/pending"):
+    kinds = set()
+    try:
+        lines = open(path).read().splitlines()
+    except FileNotFoundError:
+        return kinds
+    for line in lines:
+        words = line.split()
+        if words and words[0].startswith(name + "/"):
+            kinds.add(words[0][len(name) + 1:])
+    return kinds
+
+
 def main():
     if len(sys.argv) < 5:
         sys.exit("usage: check_floorplan.py LEVEL REVISION DATABASE SETTINGS...")
@@ -349,10 +362,26 @@ def main():
     check.expect(slvt <= 32.0, f"threshold mix: {slvt:.1f}% of cells are SLVT, at most 32%")
     print(f"SLVT {slvt:.1f}% of cells")
 
+    # A miss listed in signoff/pending under check-floorplan/LEVEL-REVISION/KIND stays
+    # open; a listed row under which nothing fails is itself a failure.
+    name = f"check-floorplan/{level}-{revision}"
+    listed = pending_kinds(name)
+    missed = {failure.split(":")[0] for failure in check.failures}
+    stale = sorted(listed - missed)
+    for kind in stale:
+        check.failures.append(f"pending: the row {name}/{kind} covers nothing that fails")
+    verdict = "PASS"
     for failure in check.failures:
-        print(f"FAIL {failure}")
-    print(f"check-floorplan {level}-{revision}: {'FAIL' if check.failures else 'PASS'}")
-    sys.exit(1 if check.failures else 0)
+        kind = failure.split(":")[0]
+        if kind in listed:
+            print(f"OPEN {failure}")
+        else:
+            print(f"FAIL {failure}")
+            verdict = "FAIL"
+    if verdict == "PASS" and check.failures:
+        verdict = "OPEN"
+    print(f"check-floorplan {level}-{revision}: {verdict}")
+    sys.exit(1 if verdict == "FAIL" else 0)
 
 
 main()

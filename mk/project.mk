@@ -44,3 +44,19 @@ ci-early:
 
 ci: ci-model ci-bench ci-flow ci-floorplan ci-early ci-mutants
 	@echo "ci: all landing checks passed"
+
+# floorplan and scan targets on the slice's globally placed database, and the same
+# check on settings with a macro turned, which must fail
+CI_SLICE_DB := $(BUILD)/pool_slice-base/5_global_place.odb
+ci-floorplan:
+	openroad -python -exit flow/check_floorplan.py pool_slice base $(CI_SLICE_DB) \
+		flow/common.mk flow/pool_slice.mk > $(BUILD)/pool_slice-base/ci_floorplan.log 2>&1 \
+		|| { cat $(BUILD)/pool_slice-base/ci_floorplan.log; exit 1; }
+	@grep -v "^\[WARNING ORD-0039\]" $(BUILD)/pool_slice-base/ci_floorplan.log | tail -n 3
+	@sed -e 's/^export MACRO_ORIENT = MY R0$$/export MACRO_ORIENT = R0 R0/' flow/pool_slice.mk \
+		> $(BUILD)/pool_slice-base/ci_turned.mk
+	@if openroad -python -exit flow/check_floorplan.py pool_slice base $(CI_SLICE_DB) flow/common.mk \
+		$(BUILD)/pool_slice-base/ci_turned.mk > $(BUILD)/pool_slice-base/ci_turned.log 2>&1; then \
+		echo "check_floorplan.py passed a turned macro"; exit 1; fi
+	@grep -q "^FAIL settings: MACRO_ORIENT" $(BUILD)/pool_slice-base/ci_turned.log
+	@echo "check_floorplan.py fails on a turned macro, as it must"
