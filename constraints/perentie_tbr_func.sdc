@@ -34,15 +34,19 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The ring chain (scan port 15) shifts on ring_clk in this mode, so its ports are timed on that clock.
 set ring_scan_clock ring_clk
 
-# The tester drives and strobes the scan ports only in shift mode, at 10 ns. In functional mode the
-# core chains' ports get the shift period for setup (11 core cycles), and hold stays at the launch edge.
+# core chains' scan ports
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_multicycle_path 11 -setup -from [get_ports $core_scan_in]
-set_multicycle_path 10 -hold -from [get_ports $core_scan_in]
-set_multicycle_path 11 -setup -to [get_ports $core_scan_out]
-set_multicycle_path 10 -hold -to [get_ports $core_scan_out]
+# Until the flow stitches the chains, the top's own scan ports reach no flop.
+if {[llength [get_cells -quiet -filter "ref_name =~ SDFH*" *]] > 0} {
+  # The tester drives and strobes the scan ports only in shift mode, at 10 ns. In functional mode the
+  # core chains' ports get the shift period for setup (11 core cycles), and hold stays at the launch edge.
+  set_multicycle_path 11 -setup -from [get_ports $core_scan_in]
+  set_multicycle_path 10 -hold -from [get_ports $core_scan_in]
+  set_multicycle_path 11 -setup -to [get_ports $core_scan_out]
+  set_multicycle_path 10 -hold -to [get_ports $core_scan_out]
+}

@@ -201,8 +201,8 @@ pipeline, cycle by cycle).
        were freed before use and the stream hung.
      - serious
      - A RETIRE carries the frame of the latest FRAME and frees its tiles only
-       once the walker has finished that display tile of that frame. The
-       stream runs at most one frame ahead of the walker.
+       once the walker has finished that display tile of that frame. A FRAME
+       waits until every RETIRE ahead of it has been carried out.
      - ``+test=frames`` (the second FRAME arrives while the walker is on the
        first frame's last display tile), and the frame tags in
        ``pool_messages.m``.
@@ -227,3 +227,21 @@ pipeline, cycle by cycle).
        entries are full, so a one-cycle stall costs one beat.
      - ``+test=workload`` (``pix_tready`` low one cycle in 20, pixel rate
        against 0.9), and ``+test=stalls``.
+   * - M1
+     - Found by the protocol models. Frame 1's last RETIREs were still queued
+       when the walker started frame 2, so frame 1's descriptor of a tile
+       that frame 2 sends again with new texels was still valid, and the
+       first pixels of frame 2 read the old copy.
+     - serious
+     - A FRAME waits until the retire queue is empty and its last clear has
+       been sent, so the walker never starts a frame while descriptors of the
+       previous one are valid.
+     - ``+test=frames`` (case ``frame_resend``), which failed before the fix.
+   * - M2
+     - Found by the protocol models. A RETIRE carried out while a re-sent copy
+       of its tile was resident but not yet published freed the new copy.
+     - serious
+     - The head of the retire queue waits while a tile it names is resident
+       but unpublished.
+     - ``+test=stalls`` (case ``retire_unpublished``) and ``+test=error_deadlock``
+       (case ``retire_before_tile``).

@@ -324,7 +324,9 @@ A FRAME is one beat, with its payload ignored. It starts a frame: it must
 precede all the frame's MESH, TILE and RETIRE commands. The walker starts the
 frame once it has finished the previous one, after its last done. The stream may run at most one
 frame ahead of the walker: a FRAME beat waits while an earlier FRAME has not
-yet been started by the walker.
+yet been started by the walker. A FRAME beat also waits until every RETIRE
+ahead of it has been carried out, so the walker never starts a frame while a
+descriptor of the previous frame is still valid.
 
 The configuration registers are sampled when a FRAME is accepted. The
 ingress checks and the walker both use that sample for the whole frame, so

@@ -31,10 +31,10 @@ ci-mutants:
 			-j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level-base.mutants || exit 1; \
 	done
 
-# constraints and taps: the slice on its globally placed database, the others on their netlists
+# constraints and taps: the slice on its placed database, the others on their netlists
 ci-early:
 	$(SIGNOFF) run signoff/pool_slice.toml -D revision=base -j $(SIGNOFF_JOBS) \
-		--early $(BUILD)/pool_slice-base/5_global_place.odb --out $(CI_OUT)/pool_slice-base.early
+		--early $(BUILD)/pool_slice-base/6_place.odb --out $(CI_OUT)/pool_slice-base.early
 	$(MAKE) --no-print-directory synth LEVEL=resolve_engine REVISION=base
 	$(SIGNOFF) run signoff/resolve_engine.toml -D revision=base -j $(SIGNOFF_JOBS) \
 		--early $(BUILD)/resolve_engine-base/1_synth.v --out $(CI_OUT)/resolve_engine-base.early
@@ -45,10 +45,12 @@ ci-early:
 ci: ci-model ci-bench ci-flow ci-floorplan ci-early ci-mutants
 	@echo "ci: all landing checks passed"
 
-# floorplan and scan targets on the slice's globally placed database, and the same
-# check on settings with a macro turned, which must fail
-CI_SLICE_DB := $(BUILD)/pool_slice-base/5_global_place.odb
+# floorplan and scan targets on the slice's legalized placement (keep-outs hold only
+# after detailed placement), and the same check on settings with a macro turned,
+# which must fail
+CI_SLICE_DB := $(BUILD)/pool_slice-base/6_place.odb
 ci-floorplan:
+	$(MAKE) --no-print-directory place LEVEL=pool_slice REVISION=base
 	openroad -python -exit flow/check_floorplan.py pool_slice base $(CI_SLICE_DB) \
 		flow/common.mk flow/pool_slice.mk > $(BUILD)/pool_slice-base/ci_floorplan.log 2>&1 \
 		|| { cat $(BUILD)/pool_slice-base/ci_floorplan.log; exit 1; }
