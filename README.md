@@ -42,8 +42,10 @@ Open at this commit:
 
 - Size: the block places about 152,000 cells against the plan's 103,000 (see
   [the first synthesis record](runs/01-first-synthesis.rst)).
-- Mutants: control-logic catch rate below the bar at the slice (11 of 20) and
-  a top-level run that does not pass on the RTL as Yosys reads it.
+- Mutants: the resolve engine and the top pass both bars; the slice catches
+  11 of 20 control mutants against a bar of 14 (lost resets that the top's
+  two-cycle synchronized reset never exposes). Survivors at every level still
+  need better tests.
 - Utilization of the slice at base (46.8% against about 52%), because the
   final drop adds 16% of cells where the plan had 8%.
 - Clock trees, routing, GDS, sign-off at every level, coverage, scan shift
