@@ -24,34 +24,38 @@ module pool_slice
   // chains are stitched by the flow
   assign scan_out = '0;
 
+  // The reset is registered at the port like every other input, because it reaches every clock
+  // gate's enable. The partition leaves reset one cycle after rst_n.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // write port register
+  // It takes a load enable, not a clock gate, because wr_valid comes from the port late in the cycle
+  // and a gate's enable is due well ahead of the edge.
   logic                      write_valid;
   logic                      write_eye;
   logic                      write_row;
   logic [BANK_ADDR_BITS-1:0] write_address;
   logic [127:0]              write_data;
-  logic                      clk_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_valid <= 1'b0;
     end else begin
       write_valid <= wr_valid;
     end
   end
 
-  perentie_clock_gate u_gate_write (
-    .clk        (clk),
-    .enable     (wr_valid || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (clk_write)
-  );
-
-  always_ff @(posedge clk_write) begin
-    write_eye <= wr_eye;
-    write_row <= wr_row;
-    write_address <= wr_addr;
-    write_data <= wr_data;
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      write_eye <= wr_eye;
+      write_row <= wr_row;
+      write_address <= wr_addr;
+      write_data <= wr_data;
+    end
   end
 
   // Bank 4 eye + 2 (y & 1) + (x & 1). A beat holds texels x to x + 3 of one row, and a
@@ -79,7 +83,7 @@ module pool_slice
   for (genvar eye = 0; eye < EYES; eye++) begin : g_eye
     quad_filter u_filter (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .rst_n            (reset_n),
       .scan_en          (scan_en),
       .req_valid        (req_valid[eye]),
       .req_data         (req_data[REQ_BITS*eye +: REQ_BITS]),

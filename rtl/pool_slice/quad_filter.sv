@@ -51,20 +51,12 @@ module quad_filter
   end
 
   // stage clocks
-  logic clk_request;
   logic clk_address;
   logic clk_read;
   logic clk_texel;
   logic clk_prepared;
   logic clk_lerp;
   logic clk_sample;
-
-  perentie_clock_gate u_gate_request (
-    .clk        (clk),
-    .enable     (req_valid || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (clk_request)
-  );
 
   perentie_clock_gate u_gate_address (
     .clk        (clk),
@@ -109,10 +101,14 @@ module quad_filter
   );
 
   // request register (cycle 1)
+  // It takes a load enable, not a clock gate, because req_valid comes from the port late in the cycle
+  // and a gate's enable is due well ahead of the edge.
   logic [REQ_BITS-1:0] request;
 
-  always_ff @(posedge clk_request) begin
-    request <= req_data;
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      request <= req_data;
+    end
   end
 
   logic [5:0] slot;

@@ -48,19 +48,14 @@ module resolve_blend
   end
 
   for (genvar lane = 0; lane < BLEND_LANES; lane++) begin : g_return
-    logic sample_clk;
-
-    perentie_clock_gate u_sample_gate (
-      .clk        (clk),
-      .enable     (ret_valid[lane] || !rst_n),
-      .test_enable(scan_en),
-      .gated_clk  (sample_clk)
-    );
-
+    // The return register takes a load enable, not a clock gate, because ret_valid comes from the
+    // port late in the cycle and a gate's enable is due well ahead of the edge.
     logic [RET_BITS-1:0] sample;
 
-    always_ff @(posedge sample_clk) begin
-      sample <= ret_data[lane];
+    always_ff @(posedge clk) begin
+      if (ret_valid[lane]) begin
+        sample <= ret_data[lane];
+      end
     end
 
     assign lane_value[lane] = sample;
