@@ -37,7 +37,7 @@ export SDC_FUNC := constraints/$(LEVEL)_func.sdc constraints/$(LEVEL).sdc
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(addprefix $(BUILD)/$(block)-$(REVISION)/abstract/$(block),.lef _ss.lib _ff.lib))
 SETUP := flow/setup.tcl flow/common.mk flow/$(LEVEL).mk
 
-.PHONY: synth floorplan scan pdn global_place place abstract early check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan scan pdn global_place place cts global_route detail_route final abstract early check-floorplan check-floorplan-bad \
 	cells synth-all ci-flow ci-checks block-views FORCE
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -48,6 +48,10 @@ scan: $(OUT)/3_scan.odb
 pdn: $(OUT)/4_pdn.odb
 global_place: $(OUT)/5_global_place.odb
 place: $(OUT)/6_place.odb
+cts: $(OUT)/7_cts.odb
+global_route: $(OUT)/8_global_route.odb
+detail_route: $(OUT)/9_route.odb
+final: $(OUT)/final.gds
 
 # Each stage runs again only when the content of its inputs changes: its key file is rewritten by
 # stamp.py only when the hash of those inputs moves.
@@ -87,19 +91,67 @@ $(OUT)/6_place.key: $(OUT)/5_global_place.odb FORCE
 
 $(OUT)/6_place.odb: $(OUT)/6_place.key
 	$(call run_openroad,place,6_place)
-	@grep -A4 "^placed summary" $(OUT)/6_place.log
+	@grep -A4 "^6_place summary" $(OUT)/6_place.log
+
+$(OUT)/7_cts.key: $(OUT)/6_place.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/cts.tcl flow/report.tcl --
+
+$(OUT)/7_cts.odb: $(OUT)/7_cts.key
+	$(call run_openroad,cts,7_cts)
+	@grep -A4 "^7_cts summary" $(OUT)/7_cts.log
+
+$(OUT)/8_global_route.key: $(OUT)/7_cts.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/global_route.tcl flow/report.tcl --
+
+$(OUT)/8_global_route.odb: $(OUT)/8_global_route.key
+	$(call run_openroad,global_route,8_global_route)
+	@grep -A4 "^8_global_route summary" $(OUT)/8_global_route.log
+
+$(OUT)/9_route.key: $(OUT)/8_global_route.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/detail_route.tcl --
+
+$(OUT)/9_route.odb: $(OUT)/9_route.key
+	$(call run_openroad,detail_route,9_route)
+
+$(OUT)/final.key: $(OUT)/9_route.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/final.tcl flow/report.tcl --
+
+$(OUT)/final.odb: $(OUT)/final.key
+	$(call run_openroad,final,final)
+	@grep -A4 "^final summary" $(OUT)/final.log
+
+# GDS: the kit's cells and the partitions' own streams merged under the routed DEF
+GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(KIT_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	$(foreach block,$(BLOCKS),$(abspath $(BUILD)/$(block)-$(REVISION)/abstract/$(block).lef))
+GDS_STREAMS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(foreach block,$(BLOCKS),$(BUILD)/$(block)-$(REVISION)/final.gds)
+
+$(OUT)/final.gds: $(OUT)/final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(OUT)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(abspath $(OUT))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(OUT)/final.def \
+		-rd in_files="$(GDS_STREAMS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/final_gds.log 2>&1 \
+		|| { tail -n 20 $(OUT)/final_gds.log; rm -f $@; exit 1; }
 
 # partition views for the top, one corner a session
 abstract: $(OUT)/abstract/$(LEVEL).lef $(OUT)/abstract/$(LEVEL)_ss.lib $(OUT)/abstract/$(LEVEL)_tt.lib \
 	$(OUT)/abstract/$(LEVEL)_ff.lib
 
-$(OUT)/abstract/$(LEVEL)_%.lib: $(OUT)/6_place.odb flow/abstract.tcl
+ABSTRACT_STAGE ?= final
+export ABSTRACT_STAGE
+$(OUT)/abstract.key: $(OUT)/$(ABSTRACT_STAGE).odb FORCE
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/abstract.tcl -- ABSTRACT_STAGE
+
+$(OUT)/abstract/$(LEVEL)_%.lib: $(OUT)/abstract.key
 	@mkdir -p $(@D)
 	CORNER=$* $(call run_openroad,abstract,abstract/$*)
 
 $(OUT)/abstract/$(LEVEL).lef: $(OUT)/abstract/$(LEVEL)_ss.lib
 
-# the top's partitions, each from its own placed database
+# the top's partitions, each from its own routed database
 block-views:
 	@for block in $(BLOCKS); do $(MAKE) --no-print-directory abstract LEVEL=$$block REVISION=$(REVISION) || exit 1; done
 
@@ -141,3 +193,6 @@ synth-all:
 	@for level in $(LEVELS); do for revision in $(REVISIONS); do \
 		$(MAKE) --no-print-directory synth LEVEL=$$level REVISION=$$revision || exit 1; done; done
 include mk/project.mk
+include mk/checks.mk
+include mk/scansim.mk
+include mk/fourstate.mk

@@ -1,11 +1,18 @@
 # Partition views for the top: the abstract LEF, and the Liberty of one corner per session
 source flow/setup.tcl
-read_db $out/6_place.odb
+set stage $::env(ABSTRACT_STAGE)
+read_db $out/$stage.odb
+set routed [expr {$stage eq "final"}]
+set ::clock_tree_built $routed
 foreach file $::env(SDC_FUNC) {
   read_sdc $file
 }
 set_parasitics
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $out/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # The port driver would be counted into every arc of the view, so it is taken off here.
 set_drive 0 [all_inputs]
@@ -17,32 +24,38 @@ write_timing_model -library_name ${level}_$corner $view
 
 # Before the tree the clock gates drive their flops unbuffered, and the view would carry that (1 to 3 ns)
 # as the block's clock latency. Clocks stay ideal at every level until the tree is built, so the clock
-# tree paths are taken out of this view.
-set handle [open $view]
-set lines [split [read $handle] \n]
-close $handle
-set kept {}
-set group {}
-set depth 0
-foreach line $lines {
-  if {$depth == 0 && [string trim $line] eq "timing() \{"} {
-    set group [list $line]
-    set depth 1
-    continue
-  }
-  if {$depth > 0} {
-    lappend group $line
-    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-    if {$depth == 0 && ![regexp {_clock_tree_path;} [join $group]]} {
-      lappend kept {*}$group
+# tree paths are taken out of a placed view.
+proc drop_clock_tree_paths {view} {
+  set handle [open $view]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {$depth == 0 && [string trim $line] eq "timing() \{"} {
+      set group [list $line]
+      set depth 1
+      continue
     }
-    continue
+    if {$depth > 0} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0 && ![regexp {_clock_tree_path;} [join $group]]} {
+        lappend kept {*}$group
+      }
+      continue
+    }
+    lappend kept $line
   }
-  lappend kept $line
+  set handle [open $view w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
 }
-set handle [open $view w]
-puts -nonewline $handle [join $kept \n]
-close $handle
+
+if {!$routed} {
+  drop_clock_tree_paths $view
+}
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/abstract/$level.lef
 }

@@ -1,8 +1,8 @@
 """Floorplan and scan targets held against a placed database and the flow's settings."""
+import argparse
+import os
 import re
 import sys
-
-import odb
 
 # targets of the specification, per level
 TARGETS = {
@@ -185,10 +185,16 @@ def check_macros(check, level, block, target):
         found = [word for inst in order for word in (inst.getName(), inst.getOrient())]
         check.expect(found == expected, f"partitions: north to south the column is {' '.join(found)}, "
                                         f"it must be {' '.join(expected)}")
-        for upper, lower in zip(order, order[1:]):
-            gap = microns(block, upper.getBBox().yMin() - lower.getBBox().yMax())
-            check.expect(0 < gap <= 10.0, f"partitions: the channel between {upper.getName()} and "
-                                          f"{lower.getName()} is {gap:.2f} um, at most 10 um")
+        for upper, lower, gap in partition_channels(block):
+            check.expect(0 < gap <= 10.0, f"partitions: the channel between {upper} and {lower} is "
+                                          f"{gap:.2f} um, at most 10 um")
+
+
+def partition_channels(block):
+    # neighbours in the column, north to south, with the space between them in um
+    order = sorted((inst for inst in block.getInsts() if inst.isBlock()), key=lambda inst: -inst.getBBox().yMax())
+    return [(upper.getName(), lower.getName(), microns(block, upper.getBBox().yMin() - lower.getBBox().yMax()))
+            for upper, lower in zip(order, order[1:])]
 
 
 def check_keepouts(check, block, target):
@@ -211,17 +217,48 @@ def check_keepouts(check, block, target):
     check.expect(intruders <= 5, f"keep-out: {intruders} cells in all lie within macro halos")
 
 
-def utilization(block, target):
-    halo = int(target["halo_um"] * block.getDbUnitsPerMicron())
+def cell_kind(master):
+    # ASAP7 fill and decap cells are both CORE SPACER in the LEF
+    kind = master.getType()
+    if master.isBlock():
+        return "macro"
+    if kind == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP")):
+        return "filler"
+    if kind in ("CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"):
+        return "tap"
+    return "cell"
+
+
+def covered_area(boxes):
+    # area of a union of rectangles, on a grid of their own edges
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    ys = sorted({y for box in boxes for y in (box[1], box[3])})
+    area = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(box[0] <= x0 and x1 <= box[2] and box[1] <= y0 and y1 <= box[3] for box in boxes):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def utilization(block, halo_um):
+    # standard cells with taps, without fill and decap, over the core less the macros and
+    # their halos; a halo that reaches past the core edge or into another halo counts once
+    halo = int(round(halo_um * block.getDbUnitsPerMicron()))
     core = block.getCoreArea()
-    free = core.dx() * core.dy()
+    keepouts = []
     cells = 0
     for inst in block.getInsts():
-        box = inst.getBBox()
-        if inst.isBlock():
-            free -= (box.getDX() + 2 * halo) * (box.getDY() + 2 * halo)
-        else:
-            cells += inst.getMaster().getWidth() * inst.getMaster().getHeight()
+        master = inst.getMaster()
+        kind = cell_kind(master)
+        if kind == "macro":
+            box = inst.getBBox()
+            keepouts.append((max(box.xMin() - halo, core.xMin()), max(box.yMin() - halo, core.yMin()),
+                             min(box.xMax() + halo, core.xMax()), min(box.yMax() + halo, core.yMax())))
+        elif kind in ("cell", "tap"):
+            cells += master.getWidth() * master.getHeight()
+    keepouts = [box for box in keepouts if box[0] < box[2] and box[1] < box[3]]
+    free = core.dx() * core.dy() - covered_area(keepouts)
     return 100.0 * cells / free
 
 
@@ -326,21 +363,83 @@ def pending_kinds(name, path="signoff/pending"):
     return kinds
 
 
+def settle(name, failures, listed):
+    # A miss listed in signoff/pending under NAME/KIND stays open; a listed row under
+    # which nothing fails is itself a failure.
+    failures = list(failures)
+    missed = {failure.split(":")[0] for failure in failures}
+    for kind in sorted(listed - missed):
+        failures.append(f"pending: the row {name}/{kind} covers nothing that fails")
+    verdict = "PASS"
+    lines = []
+    for failure in failures:
+        if failure.split(":")[0] in listed:
+            lines.append(f"OPEN {failure}")
+        else:
+            lines.append(f"FAIL {failure}")
+            verdict = "FAIL"
+    if verdict == "PASS" and failures:
+        verdict = "OPEN"
+    return verdict, lines
+
+
+# The plan states whole percents, so a figure up to half a point over still holds it. More
+# than 4 points under, which is about what the final drop adds over the base, means the
+# outline was sized for some other cell count.
+UTILIZATION_ABOVE = 0.5
+UTILIZATION_BELOW = 4.0
+
+
+def check_utilization(check, level, revision, block, settings):
+    if "MACRO_HALO" not in settings:
+        sys.exit(f"check-floorplan: the {level} settings give no MACRO_HALO")
+    placed = utilization(block, float(settings["MACRO_HALO"]))
+    plan = TARGETS[level]["utilization"][revision]
+    figure = f"{placed:.1f}% of the core less macros and halos, planned {plan:.0f}%"
+    check.expect(placed <= plan + UTILIZATION_ABOVE, f"utilization: {figure}, more than {UTILIZATION_ABOVE} points above")
+    check.expect(placed >= plan - UTILIZATION_BELOW, f"utilization: {figure}, more than {UTILIZATION_BELOW:.0f} points below")
+    return figure
+
+
 def main():
-    if len(sys.argv) < 5:
-        sys.exit("usage: check_floorplan.py LEVEL REVISION DATABASE SETTINGS...")
-    level, revision, database = sys.argv[1:4]
-    settings = read_settings(sys.argv[4:])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", choices=["utilization"], help="judge this target alone, on one line")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("revision", choices=["base", "final"])
+    parser.add_argument("database")
+    parser.add_argument("settings", nargs="+")
+    args = parser.parse_args()
+    level, revision = args.level, args.revision
+    settings = read_settings(args.settings)
     target = TARGETS[level]
+    name = f"check-floorplan/{level}-{revision}"
     check = Check()
 
-    check_settings(check, level, settings, target)
-
+    # odb exists only inside OpenROAD's Python, and the round-trip check imports this file without it
+    import odb
+    if not os.path.isfile(args.database):
+        sys.exit(f"check-floorplan: cannot read {args.database}: no such file")
     db = odb.dbDatabase.create()
-    odb.read_db(db, database)
-    block = db.getChip().getBlock()
+    try:
+        odb.read_db(db, args.database)
+    except Exception as error:
+        sys.exit(f"check-floorplan: cannot read {args.database}: {error}")
+    block = db.getChip().getBlock() if db.getChip() else None
     if block is None:
-        sys.exit(f"check-floorplan: {database} holds no design")
+        sys.exit(f"check-floorplan: {args.database} holds no design")
+
+    if args.only == "utilization":
+        if not target["utilization"]:
+            sys.exit(f"check-floorplan: the {level} has no utilization target")
+        figure = check_utilization(check, level, revision, block, settings)
+        listed = pending_kinds(name, args.pending) & {"utilization"}
+        verdict, lines = settle(name, check.failures, listed)
+        detail = "; ".join(line.split(": ", 1)[1] for line in lines) if lines else figure
+        print(f"check-floorplan {level}-{revision} utilization: {verdict} {detail}")
+        sys.exit(1 if verdict == "FAIL" else 0)
+
+    check_settings(check, level, settings, target)
     lanes = 0
     if level == "resolve_engine":
         lanes = sum(1 for bterm in block.getBTerms() if bterm.getName().startswith("req_valid[")) // 2
@@ -350,38 +449,20 @@ def main():
     check_keepouts(check, block, target)
     check_supply_layers(check, block, target)
     check_chains(check, block, target)
-    placed = utilization(block, target)
     if target["utilization"]:
-        plan = target["utilization"][revision]
-        check.expect(abs(placed - plan) <= 4.0,
-                     f"utilization: {placed:.1f}% of the core less macros and halos, planned {plan:.0f}% (within 4 points)")
-    print(f"utilization {placed:.1f}%")
+        print(f"utilization {check_utilization(check, level, revision, block, settings)}")
 
-    cells = [inst.getMaster().getName() for inst in block.getInsts() if not inst.isBlock()]
+    cells = [inst.getMaster().getName() for inst in block.getInsts() if cell_kind(inst.getMaster()) == "cell"]
     slvt = 100.0 * sum(name.endswith("_SL") for name in cells) / len(cells)
     check.expect(slvt <= 32.0, f"threshold mix: {slvt:.1f}% of cells are SLVT, at most 32%")
     print(f"SLVT {slvt:.1f}% of cells")
 
-    # A miss listed in signoff/pending under check-floorplan/LEVEL-REVISION/KIND stays
-    # open; a listed row under which nothing fails is itself a failure.
-    name = f"check-floorplan/{level}-{revision}"
-    listed = pending_kinds(name)
-    missed = {failure.split(":")[0] for failure in check.failures}
-    stale = sorted(listed - missed)
-    for kind in stale:
-        check.failures.append(f"pending: the row {name}/{kind} covers nothing that fails")
-    verdict = "PASS"
-    for failure in check.failures:
-        kind = failure.split(":")[0]
-        if kind in listed:
-            print(f"OPEN {failure}")
-        else:
-            print(f"FAIL {failure}")
-            verdict = "FAIL"
-    if verdict == "PASS" and check.failures:
-        verdict = "OPEN"
+    verdict, lines = settle(name, check.failures, pending_kinds(name, args.pending))
+    for line in lines:
+        print(line)
     print(f"check-floorplan {level}-{revision}: {verdict}")
     sys.exit(1 if verdict == "FAIL" else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -9,3 +9,12 @@ export PORT_DRIVER = BUFx2_ASAP7_75t_R
 export ABC_LOAD_FF = 3.898
 export TIEHI_CELL = TIEHIx1_ASAP7_75t_R H
 export TIELO_CELL = TIELOx1_ASAP7_75t_R L
+
+# clock tree and repair
+export HOLD_MARGIN_PS = 8
+export MACRO_CLOCK_TAP = leaf
+
+# routing
+export ROUTING_ADJUSTMENT = 0.25
+export ROUTE_THREADS = 8
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

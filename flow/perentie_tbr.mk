@@ -23,3 +23,9 @@ export SCAN_CHAINS = clk 3 12 ring_clk 1 15
 
 # placement
 export PLACE_DENSITY = 0.55
+
+# clock tree
+# The partitions hang on the clock port's net, ahead of the top's own tree, because their own
+# insertion delay is about that of the top's tree. Left on the builder's macro tree, the top's
+# registers were delayed through a chain of 37 buffers to meet them.
+export MACRO_CLOCK_TAP = root

@@ -29,5 +29,6 @@ check_power_grid -net VDD {*}$terminals
 check_power_grid -net VSS {*}$terminals
 
 estimate_parasitics -placement
+set stage 6_place
 source flow/report.tcl
 write_db $out/6_place.odb

@@ -41,10 +41,10 @@ foreach inst [$block getInsts] {
 lappend summary "utilization [format %.1f [expr {100 * $cell_area / $free}]] %"
 lappend summary "cells $cells logic $logic area [format %.0f [microns2 $cell_area]] slvt [format %.1f [expr {100.0 * $slvt / $cells}]] %"
 
-set handle [open $out/6_place.summary w]
+set handle [open $out/$stage.summary w]
 puts $handle [join $summary \n]
 close $handle
-puts "placed summary"
+puts "$stage summary"
 puts [join $summary \n]
 
 # worst paths, with increments, by where they start and end
@@ -52,9 +52,9 @@ group_path -name input -from [all_inputs -no_clocks]
 group_path -name output -to [all_outputs]
 group_path -name internal -from [all_registers] -to [all_registers]
 report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew capacitance fanout input_pin} \
-  -digits 1 > $out/6_place_setup.txt
+  -digits 1 > $out/${stage}_setup.txt
 report_checks -path_delay min -scenes ss -group_path_count 3 -fields {slew capacitance input_pin} \
-  -digits 1 > $out/6_place_hold_ss.txt
+  -digits 1 > $out/${stage}_hold_ss.txt
 report_checks -path_delay min -scenes ff -group_path_count 3 -fields {slew capacitance input_pin} \
-  -digits 1 > $out/6_place_hold_ff.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_place_electrical.txt
+  -digits 1 > $out/${stage}_hold_ff.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${stage}_electrical.txt

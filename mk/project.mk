@@ -17,10 +17,10 @@ ci-model:
 	$(PYTHON) -m pytest -q tests/model
 	$(PYTHON) model/gen_cases.py --check
 
-# testbench on the RTL at every level and revision
+# testbench and its coverage on the RTL at every level and revision
 ci-bench:
 	@for level in $(LEVELS); do for revision in $(REVISIONS); do \
-		$(SIGNOFF) run signoff/$$level.toml -D revision=$$revision --only lock,design,bench \
+		$(SIGNOFF) run signoff/$$level.toml -D revision=$$revision --only lock,design,bench,coverage \
 			-j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level-$$revision.bench || exit 1; \
 	done; done
 
@@ -62,3 +62,32 @@ ci-floorplan:
 		echo "check_floorplan.py passed a turned macro"; exit 1; fi
 	@grep -q "^FAIL settings: MACRO_ORIENT" $(BUILD)/pool_slice-base/ci_turned.log
 	@echo "check_floorplan.py fails on a turned macro, as it must"
+
+# Every level and revision to GDS, sign-off at each, then the project's own checks. It takes hours, so
+# it runs outside CI. Partitions are built before the top, which reads their routed views.
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff implement flat-timing
+
+implement:
+	@for revision in $(REVISIONS); do \
+		for level in pool_slice resolve_engine; do \
+			$(MAKE) --no-print-directory final abstract LEVEL=$$level REVISION=$$revision || exit 1; \
+		done; \
+		$(MAKE) --no-print-directory final LEVEL=perentie_tbr REVISION=$$revision || exit 1; \
+	done
+
+flat-timing:
+	$(PYTHON) flow/flat_timing.py $(BUILD)/flat-$(REVISION)
+
+signoff: implement
+	@status=0; for revision in $(REVISIONS); do for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -D revision=$$revision -j $(SIGNOFF_JOBS) \
+			--out $(SIGNOFF_OUT)/$$level-$$revision || status=1; \
+	done; done; \
+	for revision in $(REVISIONS); do \
+		$(MAKE) --no-print-directory flat-timing REVISION=$$revision || status=1; \
+		$(MAKE) --no-print-directory checks REVISION=$$revision CHECK_STAGE=final || status=1; \
+		$(MAKE) --no-print-directory scan-sim REVISION=$$revision SCAN_NETLIST=final || status=1; \
+	done; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	exit $$status

@@ -1,0 +1,21 @@
+# Detailed routing and filler
+source flow/setup.tcl
+set_thread_count $::env(ROUTE_THREADS)
+read_db $out/8_global_route.odb
+set top_layer $::env(MAX_ROUTING_LAYER)
+
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $out/9_route_drc.rpt -save_guide_updates -verbose 1
+write_db $out/9_route_unfilled.odb
+
+# Gaps take the implant of the cells beside them, so filler comes in every threshold flavour.
+set fill {}
+foreach cell $::env(FILL_CELLS) {
+  foreach vt {R L SL} {
+    lappend fill [regsub {_R$} $cell _$vt]
+  }
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+write_db $out/9_route.odb

@@ -1,0 +1,35 @@
+# Global routing, then repair on its parasitics
+source flow/setup.tcl
+read_db $out/7_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
+
+global_route -congestion_iterations 30 -congestion_report_file $out/8_global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on the routes' parasitics. Only the legalization runs inside an incremental route: with the
+# repair inside it too, the router's edge usage underflowed (GRT-0228).
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/8_global_route_congestion_repaired.rpt
+
+global_connect
+estimate_parasitics -global_routing
+write_db $out/8_global_route.odb
+set stage 8_global_route
+source flow/report.tcl
