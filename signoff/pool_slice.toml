@@ -22,6 +22,13 @@ sdc = ["constraints/pool_slice_shift.sdc", "constraints/pool_slice.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# The slice's own bench reaches lost resets and write enables that the top's synchronized reset and
+# crossbar mask. It counts for mutants and coverage.
+[[extra_bench]]
+top = "pool_slice_tb"
+files = ["tb/perentie_tb_pkg.sv", "tb/pool_slice_tb.sv"]
+plusargs = ["+revision=$revision +seed=1", "+revision=$revision +seed=2", "+revision=$revision +seed=3"]
+
 # A quarter of the period on each crossing belongs to the partition.
 [[timing.port]]
 name = ["*"]

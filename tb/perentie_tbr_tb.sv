@@ -95,15 +95,18 @@ module perentie_tbr_tb;
 
   // clocks
   real period_ns = 0.925;
+  real clock_ns = 0.925;
 
+  // clock_ns is the period in use, which a test may lengthen for a while
   initial begin : core_clock
     int period_ps;
     int high_ps;
 
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    high_ps = period_ps / 2;
+    clock_ns = period_ns;
     forever begin
+      period_ps = $rtoi(clock_ns * 1000.0 + 0.5);
+      high_ps = period_ps / 2;
       #(real'(period_ps - high_ps) / 1000.0) clk = 1'b1;
       #(real'(high_ps) / 1000.0) clk = 1'b0;
     end
@@ -538,6 +541,60 @@ module perentie_tbr_tb;
     finish_frames(16'd1);
   endtask
 
+  // rst_n low for exactly one clk cycle while tiles and pixels flow. The block
+  // must come out of it as out of any other core reset, with the back-end held
+  // at the next FRAME until the configuration is written again.
+  task automatic short_core_reset();
+    logic [15:0] status_value;
+    int resume;
+    longint start;
+
+    clean_reset();
+    load_case("core_reset");
+    write_config();
+    write_register(REG_SCRATCH, 16'h3C3C);
+    u_pixels.set_pattern(READY_RANDOM, 0, seed);
+    resume = int'(meta[META_LAST_FRAME_BEAT]);
+    u_tiles.limit = resume;
+
+    // past the first display tile, with a tile beat offered in mid-tile
+    start = u_checks.cycle;
+    forever begin
+      between_edges();
+      if (u_pixels.received > 300 && tile_tvalid && !u_tiles.taken && u_tiles.mid_tile(u_tiles.index)) begin
+        break;
+      end
+      if (u_tiles.index >= resume || u_checks.cycle - start > 200000) begin
+        give_up("no point in mid-tile of the first frame past its first display tile");
+      end
+    end
+    $display("one-cycle core reset at stream beat %0d, pixel %0d", u_tiles.index, u_pixels.next);
+
+    // A pixel taken on the one edge inside the reset is still valid.
+    rst_n = 1'b0;
+    between_edges();
+    u_pixels.restart(int'(meta[META_LAST_FRAME_PIXEL]));
+    rst_n = 1'b1;
+
+    read_when_ready(REG_STATUS, status_value);
+    if (status_value != STATUS_WAITING_FRAME) begin
+      fail($sformatf("STATUS reads %h after a one-cycle core reset, expected %h", status_value,
+                     STATUS_WAITING_FRAME));
+    end
+    expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT after a one-cycle core reset");
+    expect_register(REG_SCRATCH, 16'h0000, 16'hFFFF, "SCRATCH after a one-cycle core reset");
+    expect_register(REG_SRC_HEIGHT, SRC_SIZE_RESET, 16'hFFFF, "SRC_HEIGHT after a one-cycle core reset");
+    expect_register(REG_DST_TILES_X, DST_TILES_RESET, 16'hFFFF, "DST_TILES_X after a one-cycle core reset");
+    wait_cycles_for("the beats before the next FRAME", 20000, u_tiles.accepted, resume);
+    clock_cycles(20);
+    expect_register(REG_STATUS, STATUS_WAITING_FRAME, 16'hFFFF, "STATUS with the next FRAME held back");
+    write_config();
+    u_tiles.limit = u_tiles.count;
+    wait_cycles_for("the last frame's first pixel", 200000, u_pixels.next, int'(meta[META_LAST_FRAME_PIXEL]) + 1);
+    check_walker_busy();
+    finish_frames(16'd1);
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -892,6 +949,64 @@ module perentie_tbr_tb;
     clock_cycles(200);
   endtask
 
+  // Accesses with the core clock slowed down, so that the core takes a request
+  // one or two ring cycles after the packet's last byte. The node must hold the
+  // address and data until then. Each access is answered OK, or NOT_READY with
+  // nothing done. The data's upper byte names another register, and a read
+  // carries one in its data bytes, so an access that reaches the wrong register
+  // shows.
+  task automatic slow_core_accesses();
+    real periods [3] = '{3.0, 4.5, 6.0};
+    logic [15:0] scratch;
+    logic [15:0] pattern;
+    logic [15:0] value;
+    int status;
+    int served = 0;
+
+    write_register(REG_SCRATCH, 16'h0000);
+    scratch = 16'h0000;
+    foreach (periods[p]) begin
+      @(negedge clk);
+      clock_ns = periods[p];
+      for (int k = 0; k < 4; k++) begin
+        pattern = {8'(REG_SRC_WIDTH) + 8'(k), 8'h90 + 8'(4 * p + k)};
+        u_ring.write(REG_SCRATCH, pattern, 1'b0, status);
+        if (status == STATUS_OK) begin
+          scratch = pattern;
+          served++;
+        end else if (status != STATUS_NOT_READY) begin
+          fail($sformatf("write with clk at %.1f ns answered %s", periods[p], status_name(status)));
+        end
+        u_ring.access(RING_READ, REG_SCRATCH, {8'(REG_DST_TILES_Y) - 8'(k), 8'h00}, 1'b0, status, value);
+        if (status == STATUS_OK) begin
+          served++;
+          if (value != scratch) begin
+            fail($sformatf("SCRATCH reads %h with clk at %.1f ns, expected %h", value, periods[p], scratch));
+          end
+        end else if (status != STATUS_NOT_READY) begin
+          fail($sformatf("read with clk at %.1f ns answered %s", periods[p], status_name(status)));
+        end
+      end
+    end
+    @(negedge clk);
+    clock_ns = period_ns;
+    $display("accesses with a slow core clock: %0d of 24 served", served);
+    if (served == 0) begin
+      fail("no access was served with a slow core clock, so none was checked");
+    end
+
+    // the registers that the upper data bytes name are unchanged
+    expect_register(REG_SCRATCH, scratch, 16'hFFFF, "SCRATCH after the slow accesses");
+    expect_register(REG_SRC_WIDTH, 16'hA5A5 & register_mask(REG_SRC_WIDTH), 16'hFFFF,
+                    "SRC_WIDTH after writes of SCRATCH");
+    expect_register(REG_SRC_HEIGHT, 16'hA5A5 & register_mask(REG_SRC_HEIGHT), 16'hFFFF,
+                    "SRC_HEIGHT after writes of SCRATCH");
+    expect_register(REG_DST_TILES_X, 16'hA5A5 & register_mask(REG_DST_TILES_X), 16'hFFFF,
+                    "DST_TILES_X after writes of SCRATCH");
+    expect_register(REG_DST_TILES_Y, 16'hA5A5 & register_mask(REG_DST_TILES_Y), 16'hFFFF,
+                    "DST_TILES_Y after writes of SCRATCH");
+  endtask
+
   task automatic test_registers();
     logic [7:0] read_write [4];
     logic [15:0] patterns [3];
@@ -1005,6 +1120,8 @@ module perentie_tbr_tb;
     u_ring.wait_until(first_header + longint'(NODE_DELAY) + 2);
     expect_register(REG_SCRATCH, 16'h4242, 16'hFFFF, "SCRATCH after packets cut short");
 
+    slow_core_accesses();
+
     // the registers case's frame
     load_case("registers");
     write_config();
@@ -1047,6 +1164,7 @@ module perentie_tbr_tb;
       "core_reset": begin
         test_core_reset();
         reset_at_tile_start();
+        short_core_reset();
       end
       "ring_reset": test_ring_reset();
       "ring_core_reset": test_ring_core_reset();
