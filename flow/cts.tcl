@@ -103,8 +103,12 @@ detailed_placement
 
 # setup at SS, then hold at both corners
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+# The top's first pass bounds its setup repair (REPAIR_ITERATIONS), which otherwise ran on for tens of
+# minutes against a clock tree that misses by hundreds of picoseconds.
+set bound [expr {[info exists ::env(REPAIR_ITERATIONS)] ? "-max_iterations $::env(REPAIR_ITERATIONS)" : ""}]
+repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$bound
+set buffers [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

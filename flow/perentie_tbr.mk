@@ -29,3 +29,6 @@ export PLACE_DENSITY = 0.55
 # insertion delay is about that of the top's tree. Left on the builder's macro tree, the top's
 # registers were delayed through a chain of 37 buffers to meet them.
 export MACRO_CLOCK_TAP = root
+export REPAIR_ITERATIONS = 3000
+# The top's tree is far from balanced in this pass, and hold repair needed more than a fifth of its cells.
+export HOLD_BUFFER_PERCENT = 50
