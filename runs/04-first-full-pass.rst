@@ -87,17 +87,58 @@ Clock-tree hold repair took 2,821 buffers at the slice and 416 at the resolve
 engine, where repair stopped short of the margin (RSZ-0064) because the
 setup side of the same paths had no room.
 
+The top
+-------
+
+With the partitions on the tree builder's macro tree, the builder met their
+insertion delay by delaying the top's registers through a chain of 37 buffers
+(1.5 ns of latency, run on the placed partition views). The top now hangs its
+partitions on the clock port's net and builds its own tree below. Its clock
+tree stage (commit f5ea8ee, routed partition views) ends at:
+
+::
+
+   setup_ss wns -310.6 tns -7458.3
+   hold_ss wns 6.8 tns 0.0
+   hold_ff wns 4.9 tns 0.0
+   latency 284.32 (min) 721.67 (max), skew 437.35
+
+Hold repair took 9,374 buffers, more than half of the top's 17,114 placed
+cells, and needed the bound on hold buffers raised to half the cells
+(RSZ-0060 at a fifth). The worst setup path is ``tile_tvalid`` into the ingress
+buffer's clock-gate enables, the same port-to-gate pattern as in the
+partitions. Global routing then ran all 30 of its extra iterations without
+removing the overflow, dropped the clock nets' non-default rule and started
+another 30. The crossbar channels carry the hold buffers of a tree that is
+437 ps out of balance. The top has no routed database, GDS, sign-off run or
+flat timing in this pass.
+
+RTL changes after the pass
+--------------------------
+
+These follow from the runs above and are in the commit after this record;
+the routed figures above are from the RTL before them.
+
+- The slice's write-port and request registers load on every edge. Their
+  contents are used only with the valid bit that follows them, and the load
+  enable was the slice's worst path.
+- The resolve engine's window centre registers are reset. The four-state run
+  now passes at both revisions.
+- The resolve engine's two assertions are armed only after a reset has been
+  seen, through a 32-bit pattern that a random start can't match.
+- The bench passes at every level and revision, and the slice's and resolve
+  engine's mutants pass both bars on the new RTL.
+
 What was not run or not closed
 ------------------------------
 
-- The top is recorded in the run table once its run is complete.
 - Flat timing, the scan shift simulation on the routed netlists and the
   own target checks on the routed databases were not run in this pass; the
   target checks ran on the placed databases (run table).
-- The four-state run fails on the resolve engine's descriptor window: its
-  centre registers have no reset, and the first publish compares against
-  them, so 36 clock gates latch an unknown enable. Harmless to function, since
-  a bank reset clears the slot state before use, but it is a real unknown.
-- The resolve engine's two RTL assertions fire at the first edge from a
-  random start (sign-off's gate-level run of the slice, seed 2), before the
-  bench's reset has acted.
+- At the RTL of this pass, the four-state run failed on the resolve engine's
+  window: its centre registers had no reset, and the first publish compared
+  against them, so 36 clock gates latched an unknown enable.
+- At the RTL of this pass, the resolve engine's two assertions fired at the
+  first edge from a random start (sign-off's gate-level run of the slice,
+  seed 2), before the bench's reset had acted.
+- The final drop was placed at every level in the same outlines, not routed.

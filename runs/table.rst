@@ -2,8 +2,8 @@ Run table
 =========
 
 Placed figures are before the clock tree, with ideal clocks; hold is before
-repair. Overflow and DRC figures come with global and detailed routing, which
-have not been run.
+repair. Routed figures are sign-off's, on the extracted layout. Clock-tree
+figures are the flow's own, with estimated parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +78,63 @@ have not been run.
      - not routed
      - 3,365
      - 03-placement
+   * - 0cb84bc
+     - pool_slice, base
+     - routed, GDS, sign-off OPEN
+     - -66.3
+     - -5,578
+     - -6.9 / -2.1
+     - 0
+     - 0
+     - 3,300
+     - 04-first-full-pass
+   * - 0cb84bc
+     - resolve_engine, base
+     - routed, GDS, sign-off OPEN
+     - -5.4
+     - -45.8
+     - -33.5 / -13.4
+     - 0
+     - 0
+     - 6,877
+     - 04-first-full-pass
+   * - f5ea8ee
+     - perentie_tbr, base
+     - clock tree; global route did not converge
+     - -310.6
+     - -7,458
+     - +6.8 / +4.9
+     - overflow
+     - not routed
+     - 4,313
+     - 04-first-full-pass
+   * - ca902f4
+     - pool_slice, final
+     - detailed placement
+     - -53.1
+     - -1,178
+     - -9.5 / -11.0
+     - not routed
+     - not routed
+     - 3,490
+     - 04-first-full-pass
+   * - ca902f4
+     - resolve_engine, final
+     - detailed placement
+     - +0.7
+     - 0
+     - -9.5 / -9.2
+     - not routed
+     - not routed
+     - 6,299
+     - 04-first-full-pass
+   * - ca902f4
+     - perentie_tbr, final
+     - detailed placement (placed partition views)
+     - +9.6
+     - 0
+     - +13.5 / +1.3
+     - not routed
+     - not routed
+     - 3,346
+     - 04-first-full-pass

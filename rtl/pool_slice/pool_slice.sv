@@ -33,8 +33,8 @@ module pool_slice
   end
 
   // write port register
-  // It takes a load enable, not a clock gate, because wr_valid comes from the port late in the cycle
-  // and a gate's enable is due well ahead of the edge.
+  // It loads on every edge, because wr_valid comes from the port late in the cycle and can't reach a
+  // clock gate or the selects of 138 load enables in time. Only a valid beat is ever written.
   logic                      write_valid;
   logic                      write_eye;
   logic                      write_row;
@@ -50,12 +50,10 @@ module pool_slice
   end
 
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      write_eye <= wr_eye;
-      write_row <= wr_row;
-      write_address <= wr_addr;
-      write_data <= wr_data;
-    end
+    write_eye <= wr_eye;
+    write_row <= wr_row;
+    write_address <= wr_addr;
+    write_data <= wr_data;
   end
 
   // Bank 4 eye + 2 (y & 1) + (x & 1). A beat holds texels x to x + 3 of one row, and a

@@ -101,14 +101,12 @@ module quad_filter
   );
 
   // request register (cycle 1)
-  // It takes a load enable, not a clock gate, because req_valid comes from the port late in the cycle
-  // and a gate's enable is due well ahead of the edge.
+  // It loads on every edge, because req_valid comes from the port late in the cycle and can't reach a
+  // clock gate or the selects of a load enable in time. The next stage takes it only with request_valid.
   logic [REQ_BITS-1:0] request;
 
   always_ff @(posedge clk) begin
-    if (req_valid) begin
-      request <= req_data;
-    end
+    request <= req_data;
   end
 
   logic [5:0] slot;

@@ -61,9 +61,20 @@ module resolve_blend
     assign lane_value[lane] = sample;
   end
 
+  // The checks below start once a reset has been seen. A 32-bit pattern keeps a random power-up
+  // state from arming them; synthesis drops the register, since only assertions read it.
+  localparam logic [31:0] CHECKS_ARMED = 32'h5A5A_A5A5;
+  logic [31:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= CHECKS_ARMED;
+    end
+  end
+
   // a sample comes back on exactly the lanes that issued a round trip ago
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && (checks_armed == CHECKS_ARMED)) begin
       assert (sample_valid == (return_valid ? return_lanes : '0));
     end
   end

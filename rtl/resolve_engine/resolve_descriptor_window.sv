@@ -169,9 +169,15 @@ module resolve_descriptor_window (
     logic [7:0] column;
     logic [7:0] row;
 
+    // The centre is reset because the first publish compares against it before a bank is claimed.
     always_ff @(posedge centre_clk) begin
-      column <= (recentre && (current_select == 1'(bank))) ? recentre_column : claim_column;
-      row <= (recentre && (current_select == 1'(bank))) ? recentre_row : claim_row;
+      if (!rst_n) begin
+        column <= '0;
+        row <= '0;
+      end else begin
+        column <= (recentre && (current_select == 1'(bank))) ? recentre_column : claim_column;
+        row <= (recentre && (current_select == 1'(bank))) ? recentre_row : claim_row;
+      end
     end
 
     assign bank_column[bank] = column;

@@ -111,9 +111,20 @@ module resolve_output_queue #(
     {pix_sof, pix_last, pix_data} <= entry[read_pointer];
   end
 
+  // The checks below start once a reset has been seen. A 32-bit pattern keeps a random power-up
+  // state from arming them; synthesis drops the register, since only assertions read it.
+  localparam logic [31:0] CHECKS_ARMED = 32'h5A5A_A5A5;
+  logic [31:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= CHECKS_ARMED;
+    end
+  end
+
   // credits bound the pixels in flight, so a push always finds a free entry
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && (checks_armed == CHECKS_ARMED)) begin
       assert (!push || (occupancy != COUNT_BITS'(DEPTH)) || pop);
     end
   end

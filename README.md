@@ -20,51 +20,66 @@ the ring.*
 
 ## Status
 
-Figures below come from commit 79335ac (placement) and the CI run of the landing commit (bench, early, mutants) and the runs named in
-[runs/table.rst](runs/table.rst). The design is **not signed off**: the flow
-stops at detailed placement (no clock tree, routing or GDS yet), so every
-check after placement is open in [signoff/pending](signoff/pending).
+Routed figures below come from commit 0cb84bc (partitions) and f5ea8ee (the
+top's clock tree), in the runs named in [runs/table.rst](runs/table.rst) and
+[the first full pass](runs/04-first-full-pass.rst). The RTL changes that
+those runs called for came after them and have not been through the flow yet.
+The design is **not signed off**. Both partitions are routed to GDS in the
+base revision and give SIGNOFF OPEN. The top reaches its clock tree, and its
+global routing did not converge, so it has no GDS or sign-off run yet. Every
+miss stands in [signoff/pending](signoff/pending) with its figure.
 
 Closed at this commit:
 
 - Interface specification, plan, integration notes and review table in `doc/`.
 - Reference model, render back-end and case generator in `model/`, with 127
   model tests; the pool protocol model-checked in Murphi (`make model`).
-- Full-size RTL of all three levels and both revisions; the self-checking
-  testbench passes all twelve runs on both revisions at every level
-  (`signoff run --only lock,design,bench`).
-- Constraints by clock and interface, synthesis, scan insertion and
-  stitching, designed floorplans, power grids and placement at every level;
-  `signoff run --early` gives PARTIAL (the best an early run gives) at every
-  level.
+- Full-size RTL of all three levels and both revisions. The testbench passes
+  all twelve runs on both revisions at every level, with 100% of lines and
+  over 95% of branches covered at every level; a slice-level bench adds the
+  slice's own resets and write enables.
+- The flow to GDS (`make final`): synthesis, scan insertion and stitching,
+  floorplan, power grid, placement, clock tree, global and detailed routing,
+  extraction, stream-out and partition views. Both partitions route with no
+  router or DRC marker and pass LVS, antenna, grid, equivalence, crossings and
+  mutants at sign-off.
+- Own checks (`make checks`, `make scan-sim`, `make fourstate`,
+  `make flat-timing`), each seen failing on a bad input (`checks-bad`,
+  `scan-sim-bad`, `fourstate-bad`). The scan shift simulation passes every
+  chain of every level on the placed netlists.
 
 Open at this commit:
 
-- Size: the block places about 152,000 cells against the plan's 103,000 (see
-  [the first synthesis record](runs/01-first-synthesis.rst)).
-- Mutants: the resolve engine and the top pass both bars; the slice catches
-  11 of 20 control mutants against a bar of 14 (lost resets that the top's
-  two-cycle synchronized reset never exposes). Survivors at every level still
-  need better tests.
-- Utilization of the slice at base (46.8% against about 52%), because the
-  final drop adds 16% of cells where the plan had 8%.
-- Clock trees, routing, GDS, sign-off at every level, coverage, scan shift
-  simulation, four-state simulation, flat timing: not yet run.
+- The top: its own clock tree spans 284 to 722 ps, hold repair added 9,374
+  buffers, setup misses by 311 ps (the tile port into clock-gate enables) and
+  global routing overflows. No top GDS, no top sign-off, no flat timing.
+- Timing at the partitions: the slice missed setup by 66 ps at SS (a
+  port-driven load enable with 138 loads, removed in the RTL since), the
+  resolve engine hold by 34 ps; clock slew and port skew miss at both.
+- IR drop: 0.91% (slice) and 1.20% (resolve engine) against 0.4%.
+- Size: 154,213 placed cells against about 103,000; utilization below plan.
+- The four-state run and the slice's gate-level runs failed at the RTL of the
+  routed pass (window centre registers without reset, assertions armed before
+  reset). Both are fixed in the RTL since; the four-state run passes, the
+  gate-level runs have not been repeated.
+- The final drop is placed at every level in the same outlines; it is not
+  routed. RTL freeze, with outlines re-derived from routed area, is not yet
+  declared.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | placed setup WNS at SS: slice -3.2 ps, resolve -1.2 ps, top +4.6 ps | placement record |
-| Placed WNS at SS | no worse than -46 ps | see the row above | placement record |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -66.3 ps, resolve -5.4 ps | sign-off, first full pass |
+| Hold with OCV at SS and FF | no violation | slice -6.9 / -2.1 ps, resolve -33.5 / -13.4 ps | sign-off, first full pass |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
-| Placed cells, whole block | about 103,000 | 152,302 (4 x 23,910 + 39,442 + 17,220) | placement record |
-| Slice utilization, base / final | about 52% / 56% | 46.8% / 53.1% | placement record |
-| SLVT share | at most 32% | slice 11.1%, resolve 3.4%, top 3.3% | placement record |
-| Round trip | at most 12 cycles | 8 (assertion in the resolve engine) | every bench run |
-| Channels between partitions | at most 10 um | 10 um | top floorplan |
-| IR drop, partition / top | 0.4% / 2.1% | not run | |
-| Setup and hold with OCV at SS and FF | no violation | not run (no clock tree) | |
+| Placed cells, whole block | about 103,000 | 154,213 placed (4 x 24,190 + 40,225 + 17,228), before tree and repair | `make checks`, placed databases |
+| Utilization, slice / resolve, base | about 52% | 45.0% / 46.1% (core less macros and halos, placed) | `make checks` |
+| SLVT share | at most 32% | block 9.5% (slice 12.7%, resolve 3.5%, top 5.9%), placed | `make checks` |
+| Round trip | at most 12 cycles | 8, measured | `make checks` |
+| Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
+| IR drop, partition | 0.4% | slice 0.91%, resolve 1.20% | sign-off, first full pass |
+| DRC, LVS, antenna | clean | both partitions clean | sign-off, first full pass |
 
 ## Building and testing
 
@@ -85,6 +100,12 @@ sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
 |---|---|
 | `make place LEVEL=pool_slice REVISION=base` | synthesis, floorplan, scan, power grid and placement of one level |
 | `make place LEVEL=perentie_tbr` | the top, building the partitions' views first |
+| `make final LEVEL=... REVISION=...` | one level through routing to `final.odb`, `final.v`, `final.spef` and `final.gds` |
+| `make signoff` | every level and revision to GDS, sign-off at each, then the own checks (hours, outside CI) |
+| `make checks REVISION=... CHECK_STAGE=...` | utilization, channels, SLVT share, placed cell count and round trip |
+| `make scan-sim SCAN_NETLIST=place\|final` | scan shift through every chain of every level |
+| `make fourstate` | four-state Icarus run after reset, both revisions |
+| `make flat-timing REVISION=...` | flat timing across the hierarchy at SS and FF on the routed netlists |
 | `make cells` | synthesized and placed cell counts at every level |
 | `make check-floorplan LEVEL=...` | floorplan and scan targets on a placed level |
 | `make model` | the Murphi models (outside CI) |
