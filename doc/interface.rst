@@ -168,7 +168,8 @@ Tile stream
 -----------
 
 A beat is transferred when ``tile_tvalid`` and ``tile_tready`` are both high.
-Every beat carries its command in ``tile_tuser``:
+While ``tile_tvalid`` is low, ``tile_tdata``, ``tile_tuser`` and ``tile_tlast``
+may take any value, unknown included. Every beat carries its command in ``tile_tuser``:
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +693,8 @@ Partition ports
 ---------------
 
 Every partition port is registered inside the partition. Partition resets
-are synchronous to ``clk``. ``L`` stands for ``BLEND_LANES``. A request
+are synchronous to ``clk`` and registered at the port like every other input,
+so a partition acts on ``rst_n`` one cycle after its port. ``L`` stands for ``BLEND_LANES``. A request
 carries 36 bits: slot in bits 5:0, density in 7:6, ``x0`` in 13:8, ``y0`` in
 19:14, ``fx`` in 27:20 and ``fy`` in 35:28. A return carries R in bits
 11:0, G in 23:12, B in 35:24 and A in 47:36.
