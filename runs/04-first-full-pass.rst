@@ -129,6 +129,10 @@ the routed figures above are from the RTL before them.
 - The bench passes at every level and revision, and the slice's and resolve
   engine's mutants pass both bars on the new RTL.
 
+At commit 605abaf the slice's clock-tree stage, run under make this time
+without the report error, ends at setup -7.1 ps at SS (from -54.9 ps) and hold
++3.3 / +0.3 ps at SS / FF, with 27,305 cells. It has not been routed yet.
+
 What was not run or not closed
 ------------------------------
 
