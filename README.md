@@ -58,6 +58,8 @@ Open at this commit:
   resolve engine hold by 34 ps; clock slew and port skew miss at both.
 - IR drop: 0.91% (slice) and 1.20% (resolve engine) against 0.4%.
 - Size: 154,213 placed cells against about 103,000; utilization below plan.
+  [The cell-count record](runs/05-cell-count.rst) measures changes worth about
+  23,000 cells and shows that the rest needs a change to the requirements.
 - The four-state run and the slice's gate-level runs failed at the RTL of the
   routed pass (window centre registers without reset, assertions armed before
   reset). Both are fixed in the RTL since; the four-state run passes, the
