@@ -7,6 +7,9 @@
     "rtl/common/perentie_clock_mux.sv",
     "rtl/common/perentie_reset_sync.sv",
     "rtl/common/perentie_sync.sv",
+    "rtl/common/booth_encode.sv",
+    "rtl/common/booth_mac.sv",
+    "rtl/common/carry_save_adder.sv",
     "rtl/pool_slice/*.sv",
     "rtl/resolve_engine/*.sv",
     "rtl/top/*.sv"

@@ -13,7 +13,8 @@ module slice_bank
   input  logic [63:0]               write_data
 );
 
-  // every write is a whole word
+  // Every write is a whole word. The mask follows the write enable instead of a constant,
+  // so the flow places no tie cell on each of the 64 mask pins.
   fakeregfile_128x64 u_macro (
     .rclk     (clk),
     .ren_in   (read_enable),
@@ -23,7 +24,7 @@ module slice_bank
     .wen_in   (write_enable),
     .waddr_in (write_address),
     .wdata_in (write_data),
-    .wmask_in ({64{1'b1}})
+    .wmask_in ({64{write_enable}})
   );
 
 endmodule

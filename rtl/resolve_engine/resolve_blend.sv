@@ -174,12 +174,13 @@ module resolve_blend
     assign blend_weight = four ? weight_y : 8'd0;
   end
 
+  // The lerps read a weight of 128 as -128, so a lerp at 128 starts from the far value.
   always_ff @(posedge assemble_clk) begin
     for (int index = 0; index < 4; index++) begin
-      first_base_q[index] <= first_base[index];
+      first_base_q[index] <= lerp_weight[7] ? first_other[index] : first_base[index];
       first_difference_q[index] <= {1'b0, first_other[index]} - {1'b0, first_base[index]};
       if (BOTH_ROWS) begin
-        second_base_q[index] <= second_base[index];
+        second_base_q[index] <= lerp_weight[7] ? second_other[index] : second_base[index];
         second_difference_q[index] <= {1'b0, second_other[index]} - {1'b0, second_base[index]};
       end
     end
@@ -198,7 +199,7 @@ module resolve_blend
     ) u_first (
       .stage_1_clk(lerp_clk),
       .stage_2_clk(lerp_sum_clk),
-      .base       (first_base_q[index]),
+      .start      (first_base_q[index]),
       .difference (first_difference_q[index]),
       .weight     (lerp_weight_q),
       .result     (first_sum[index])
@@ -211,7 +212,7 @@ module resolve_blend
       ) u_second (
         .stage_1_clk(lerp_clk),
         .stage_2_clk(lerp_sum_clk),
-        .base       (second_base_q[index]),
+        .start      (second_base_q[index]),
         .difference (second_difference_q[index]),
         .weight     (lerp_weight_q),
         .result     (second_sum[index])
@@ -265,7 +266,7 @@ module resolve_blend
 
   always_ff @(posedge blend_clk) begin
     for (int index = 0; index < 4; index++) begin
-      blend_base[index] <= upper[index];
+      blend_base[index] <= blend_weight_sum[7] ? lower[index] : upper[index];
       blend_difference[index] <= {1'b0, lower[index]} - {1'b0, upper[index]};
     end
     blend_weight_q <= blend_weight_sum;
@@ -281,7 +282,7 @@ module resolve_blend
     ) u_blend (
       .stage_1_clk(blend_partial_clk),
       .stage_2_clk(blend_sum_clk),
-      .base       (blend_base[index]),
+      .start      (blend_base[index]),
       .difference (blend_difference[index]),
       .weight     (blend_weight_q),
       .result     (blend_sum)
