@@ -42,13 +42,15 @@ module tbr_ingress_buffer (
   assign push = tile_tvalid && ready;
   assign take = pop && (count != 2'd0);
 
-  // storage
+  // Storage. The entry under the write pointer loads on every edge with tile_tready high, beat or
+  // not, because it is free then and only a push moves the pointer. Its clock gate thus never waits
+  // on tile_tvalid, which arrives late in the cycle.
   for (genvar k = 0; k < 2; k++) begin : g_entry
     logic gated_clk;
 
     perentie_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((push && (write_pointer == 1'(k))) || !rst_n),
+      .enable     ((ready && (write_pointer == 1'(k))) || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );

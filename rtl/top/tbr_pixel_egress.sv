@@ -91,18 +91,12 @@ module tbr_pixel_egress
     end
   end
 
-  // output register
-  logic out_clk;
-
-  perentie_clock_gate u_out_gate (
-    .clk        (clk),
-    .enable     (from_queue || from_input || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_beat <= from_queue ? queue[read_pointer] : incoming;
+  // Output register. It has no clock gate, because its load depends on pix_tready, which arrives
+  // late in the cycle.
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_beat <= from_queue ? queue[read_pointer] : incoming;
+    end
   end
 
   always_ff @(posedge clk) begin
