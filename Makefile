@@ -81,7 +81,7 @@ $(OUT)/4_pdn.odb: $(OUT)/4_pdn.key
 	$(call run_openroad,pdn,4_pdn)
 
 $(OUT)/5_global_place.key: $(OUT)/4_pdn.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/global_place.tcl flow/scan_stitch.tcl --
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/global_place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)_global_place.tcl) --
 
 $(OUT)/5_global_place.odb: $(OUT)/5_global_place.key
 	$(call run_openroad,global_place,5_global_place)
@@ -94,14 +94,14 @@ $(OUT)/6_place.odb: $(OUT)/6_place.key
 	@grep -A4 "^6_place summary" $(OUT)/6_place.log
 
 $(OUT)/7_cts.key: $(OUT)/6_place.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/cts.tcl flow/report.tcl --
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/cts.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_clock.tcl) --
 
 $(OUT)/7_cts.odb: $(OUT)/7_cts.key
 	$(call run_openroad,cts,7_cts)
 	@grep -A4 "^7_cts summary" $(OUT)/7_cts.log
 
 $(OUT)/8_global_route.key: $(OUT)/7_cts.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/global_route.tcl flow/report.tcl --
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/global_route.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_global_route.tcl) --
 
 $(OUT)/8_global_route.odb: $(OUT)/8_global_route.key
 	$(call run_openroad,global_route,8_global_route)

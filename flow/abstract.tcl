@@ -56,6 +56,23 @@ proc drop_clock_tree_paths {view} {
 if {!$routed} {
   drop_clock_tree_paths $view
 }
+# mean clock arrival at the registers, which the top's tree allows for at each partition pin
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && [string is double $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  set handle [open $out/abstract/${level}_${corner}_latency.txt w]
+  puts $handle [format "%.1f" [expr {$total / $count}]]
+  close $handle
+}
+
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/abstract/$level.lef
 }

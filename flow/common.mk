@@ -10,9 +10,13 @@ export ABC_LOAD_FF = 3.898
 export TIEHI_CELL = TIEHIx1_ASAP7_75t_R H
 export TIELO_CELL = TIELOx1_ASAP7_75t_R L
 
+# placement
+export PLACE_TIMING_DRIVEN = 1
+
 # clock tree and repair
-export HOLD_MARGIN_PS = 8
-export MACRO_CLOCK_TAP = leaf
+# Hold in a partition read 4 to 6 ps worse in flat timing than alone, and the slice lost 24 ps of fast-
+# corner hold at its SRAM inputs between global and detailed routing.
+export HOLD_MARGIN_PS = 15
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25

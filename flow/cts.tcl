@@ -9,31 +9,6 @@ set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set block [ord::get_db_block]
 
-# SRAM clock pins come off the tree builder's net and join the register tree afterwards. Left on, the
-# builder gives macros a tree of their own and clocks them well ahead of the flops. At the top the
-# partitions stay on, so that the builder balances the top's flops to their insertion delay.
-set tap $::env(MACRO_CLOCK_TAP)
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if {$tap eq "tree" || ![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
-      continue
-    }
-    lappend macro_pins $iterm $net
-    $iterm disconnect
-  }
-}
-puts "macro clock pins taken off the tree: [expr {[llength $macro_pins] / 2}]"
-
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
-
-# Each macro clock pin joins the tree where MACRO_CLOCK_TAP says: on the leaf net whose driver is
-# nearest (arrival with the flops), or on the port's own net (about one insertion delay early).
 proc clock_leaf_nets {root} {
   set leaves {}
   set front [list $root]
@@ -64,36 +39,87 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
-proc net_driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
   }
-  return {}
+  return NULL
 }
 
-foreach {iterm root} $macro_pins {
-  set target $root
-  if {$tap eq "leaf"} {
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set best -1
-    foreach leaf [clock_leaf_nets $root] {
-      set location [net_driver_location $leaf]
-      if {$location eq {}} {
+proc clock_tree_args {} {
+  list -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+    -sink_clustering_enable -balance_levels -repair_clock_nets
+}
+
+# SRAM clock pins come off the tree builder's net, which would otherwise give the macros a tree of their
+# own and clock them well ahead of the flops. Afterwards each SRAM gets a buffer of its own, fed from the
+# net that feeds the nearest leaf buffer, so that it is clocked with the flops around it and no leaf
+# carries the SRAMs' pin load.
+proc build_block_clock {} {
+  set block [ord::get_db_block]
+  set macros [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
         continue
       }
+      dict lappend macros [$inst getName] $iterm
+      dict set root [$inst getName] $net
+      $iterm disconnect
+    }
+  }
+  puts "macros taken off the tree: [dict size $macros]"
+
+  clock_tree_synthesis {*}[clock_tree_args]
+
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  dict for {name pins} $macros {
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best -1
+    set feed [dict get $root $name]
+    foreach leaf [clock_leaf_nets [dict get $root $name]] {
+      set driver [net_driver $leaf]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set location [$driver getLocation]
       set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
       if {$best < 0 || $distance < $best} {
         set best $distance
-        set target $leaf
+        set input [[$driver findITerm A] getNet]
+        set feed [expr {$input eq "NULL" ? $leaf : $input}]
       }
     }
+    set label [string map {[ _ ] _ . _} $name]
+    set buffer [odb::dbInst_create $block $master "clkbuf_macro_$label"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clk_macro_$label"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    puts "macro clock $name on [$feed getName]"
   }
-  $iterm connect $target
-  puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$target getName]"
+}
+
+
+# A level with a clock script of its own (the top) builds its tree there.
+set level_clock flow/${level}_clock.tcl
+if {[file exists $level_clock]} {
+  source $level_clock
+} else {
+  build_block_clock
 }
 
 set_propagated_clock [all_clocks]

@@ -13,7 +13,14 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 # port buffers
 buffer_ports
 
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
+# level's own placement setup (blockages, regions)
+set level_setup flow/${level}_global_place.tcl
+if {[file exists $level_setup]} {
+  source $level_setup
+}
+
+set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement -density $::env(PLACE_DENSITY) {*}$timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 source flow/scan_stitch.tcl
 

@@ -9,6 +9,12 @@ set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
 
+# level's own routing setup
+set level_setup flow/${level}_global_route.tcl
+if {[file exists $level_setup]} {
+  source $level_setup
+}
+
 global_route -congestion_iterations 30 -congestion_report_file $out/8_global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max

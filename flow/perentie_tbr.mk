@@ -7,7 +7,9 @@ export SYNTH_BLACKBOXES = pool_slice resolve_engine
 
 # floorplan: partitions north to south with their orientation, strips and channels in um
 export PARTITIONS = u_slice_0 R0 u_slice_1 R0 u_resolve R0 u_slice_2 MX u_slice_3 MX
-export WEST_STRIP = 18
+# The west strip holds most of the top's own logic. At the plan's 18 um its cells sat at 50 to 70%,
+# and global routing could not remove the overflow on M3 there.
+export WEST_STRIP = 36
 export NORTH_STRIP = 12
 export SOUTH_STRIP = 10
 export CHANNEL = 10
@@ -22,13 +24,12 @@ export PDN_STYLE = top
 export SCAN_CHAINS = clk 3 12 ring_clk 1 15
 
 # placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.45
 
 # clock tree
-# The partitions hang on the clock port's net, ahead of the top's own tree, because their own
-# insertion delay is about that of the top's tree. Left on the builder's macro tree, the top's
-# registers were delayed through a chain of 37 buffers to meet them.
-export MACRO_CLOCK_TAP = root
 export REPAIR_ITERATIONS = 3000
+# The partitions keep the larger hold margin that flat timing asks for inside them. At the top each
+# picosecond of margin costs hold buffers in the strips.
+export HOLD_MARGIN_PS = 10
 # The top's tree is far from balanced in this pass, and hold repair needed more than a fifth of its cells.
 export HOLD_BUFFER_PERCENT = 50

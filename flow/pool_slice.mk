@@ -6,12 +6,11 @@ export BLOCKS =
 export SYNTH_BLACKBOXES =
 
 # floorplan
-# The outline holds the final drop at 56%. Its synthesized cells (3,132 um2 when the outline was set)
-# grow by 15% through scan, tree and repair to 3,602 um2, which needs 6,432 um2 of core. The eight
-# banks with their 2 um halos take 8 x 12.36 x 37.6 = 3,718 um2. A 152.82 um core is then 66.42 um
-# tall (246 rows). The final drop has since shrunk to 2,721 um2 and is re-derived at RTL freeze.
-export DIE_AREA = 0 0 155 68.58
-export CORE_AREA = 1.08 1.08 153.9 67.5
+# Outline fixed at RTL freeze from the final drop's placement in the first full pass: 3,139 um2 of
+# placed cells need 5,605 um2 at 56%. The eight banks with their 2 um halos take 3,388 um2 of the
+# core, so a 152.82 um core is 58.86 um tall (218 rows).
+export DIE_AREA = 0 0 155 61.02
+export CORE_AREA = 1.08 1.08 153.9 59.94
 export MACRO_HALO = 2
 export MACRO_ORIENT = MY R0
 export MIN_ROUTING_LAYER = M2
@@ -25,3 +24,6 @@ export SCAN_CHAINS = clk 2 0
 
 # placement
 export PLACE_DENSITY = 0.62
+# The placer's timing-driven mode left about 4,000 buffers in each slice, and the clock-tree stage reached
+# the same slack without them (-7.2 ps against -7.1 ps at SS).
+export PLACE_TIMING_DRIVEN = 0

@@ -29,6 +29,10 @@ foreach inst [$block getInsts] {
     set free [expr {$free - double([$box getDX] + 2 * $halo) * ([$box getDY] + 2 * $halo)}]
     continue
   }
+  # filler and decap count as neither cells nor area
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   incr cells
   if {[string match *_SL [$master getName]]} {

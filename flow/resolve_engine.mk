@@ -6,11 +6,11 @@ export BLOCKS =
 export SYNTH_BLACKBOXES =
 
 # floorplan
-# The outline holds the final drop at 56%. Its synthesized cells (6,377 um2) grow by 15% to 7,334 um2,
-# which needs 13,096 um2 of core. The mesh macros with 2 um halos take 2 x 20.72 x 46 = 1,906 um2 and
-# the descriptor macros 2 x 18.63 x 10 = 373 um2. A 152.82 um core is then 100.71 um tall (373 rows).
-export DIE_AREA = 0 0 155 102.87
-export CORE_AREA = 1.08 1.08 153.9 101.79
+# Outline fixed at RTL freeze from the final drop's placement in the first full pass: 5,860 um2 of
+# placed cells need 10,464 um2 at 56%. The mesh and descriptor macros with their 2 um halos take
+# 2,096 um2 of the core, so a 152.82 um core is 82.08 um tall (304 rows).
+export DIE_AREA = 0 0 155 84.24
+export CORE_AREA = 1.08 1.08 153.9 83.16
 export MACRO_HALO = 2
 export MACRO_ORIENT = MY R0
 export MIN_ROUTING_LAYER = M2

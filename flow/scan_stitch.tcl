@@ -122,7 +122,20 @@ proc port_net {name} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+
+  # A scan input that the RTL leaves unread got no port buffer, so it gets one here beside its pin.
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(PORT_DRIVER)]
+  set label [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $master "input_$label"]
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block "${label}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
 }
 
 # The RTL ties scan_out low; the tie's net is cut at the last buffer or at the port.
