@@ -98,7 +98,7 @@ proc build_block_clock {} {
         set feed [expr {$input eq "NULL" ? $leaf : $input}]
       }
     }
-    set label [string map {[ _ ] _ . _} $name]
+    set label [string map {\\ {} [ _ ] _ . _} $name]
     set buffer [odb::dbInst_create $block $master "clkbuf_macro_$label"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

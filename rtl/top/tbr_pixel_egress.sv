@@ -51,13 +51,15 @@ module tbr_pixel_egress
   assign from_input = out_free && (back_count == '0) && in_valid;
   assign push = in_valid && !from_input;
 
-  // back entries
+  // Back entries. The entry under the write pointer loads every input beat, also one that goes
+  // straight to the output register, because the ready limit keeps that entry free whenever a beat
+  // arrives and only a push moves the pointer. Its clock gate thus never waits on pix_tready.
   for (genvar k = 0; k < BACK_DEPTH; k++) begin : g_entry
     logic gated_clk;
 
     perentie_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((push && (write_pointer == POINTER_BITS'(k))) || !rst_n),
+      .enable     ((in_valid && (write_pointer == POINTER_BITS'(k))) || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
