@@ -107,4 +107,22 @@ module tbr_ingress_buffer (
   assign head_density = head[149:148];
   assign head_last = head[150];
 
+  // The checks below start once a reset has been seen. A 32-bit pattern keeps a random power-up
+  // state from arming them; synthesis drops the register, since only assertions read it.
+  localparam logic [31:0] CHECKS_ARMED = 32'h5A5A_A5A5;
+  logic [31:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= CHECKS_ARMED;
+    end
+  end
+
+  // the entry loaded while ready is never a full one
+  always_ff @(posedge clk) begin
+    if (rst_n && (checks_armed == CHECKS_ARMED)) begin
+      assert (!ready || (count != 2'd2));
+    end
+  end
+
 endmodule

@@ -134,4 +134,22 @@ module tbr_pixel_egress
   assign pix_tuser = out_beat[64];
   assign pix_tlast = out_beat[65];
 
+  // The checks below start once a reset has been seen. A 32-bit pattern keeps a random power-up
+  // state from arming them; synthesis drops the register, since only assertions read it.
+  localparam logic [31:0] CHECKS_ARMED = 32'h5A5A_A5A5;
+  logic [31:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= CHECKS_ARMED;
+    end
+  end
+
+  // an input beat never lands on a full entry that is not leaving
+  always_ff @(posedge clk) begin
+    if (rst_n && (checks_armed == CHECKS_ARMED)) begin
+      assert (!in_valid || (back_count != (POINTER_BITS+1)'(BACK_DEPTH)) || from_queue);
+    end
+  end
+
 endmodule
