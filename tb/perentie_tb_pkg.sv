@@ -20,6 +20,8 @@ package perentie_tb_pkg;
 
   // tile stream commands
   localparam logic [1:0] KIND_TILE = 2'd0;
+  localparam logic [1:0] KIND_MESH = 2'd1;
+  localparam logic [1:0] KIND_RETIRE = 2'd2;
   localparam logic [1:0] KIND_FRAME = 2'd3;
 
   // register ring

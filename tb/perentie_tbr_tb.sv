@@ -444,10 +444,14 @@ module perentie_tbr_tb;
   endtask
 
   task automatic play_case(input string name, input int stall = 0);
-    int stall_pixel;
-
     clean_reset();
     load_case(name);
+    play_loaded(name, stall);
+  endtask
+
+  task automatic play_loaded(input string name, input int stall);
+    int stall_pixel;
+
     write_config();
     expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT before the first beat");
     u_pixels.set_pattern(READY_ALWAYS, 0, seed);
@@ -480,6 +484,419 @@ module perentie_tbr_tb;
     end
 
     finish_frames(meta[META_FRAMES][15:0]);
+  endtask
+
+  // Blend case built by the bench
+
+  // The bench builds frames of one display tile over a 32 x 32 source, so that each
+  // eye has four source tiles that meet in the middle of the source. The mesh of
+  // each frame puts that meeting point inside the display tile with a random step,
+  // so the x and y weights sweep the range up to 128, and often land on 128
+  // exactly. Alpha texels lie near the levels where the top two bits of the
+  // rounded alpha change, the only place where alpha shows at the ports. The
+  // expected pixels follow the resolve arithmetic of the specification.
+  localparam int BLEND_FRAMES = 48;
+  localparam int BLEND_SOURCE = 32;
+  localparam int BLEND_TILES = (BLEND_SOURCE + 15) >> 4;
+
+  logic [31:0] blend_state;
+  logic [31:0] blend_texel [2][BLEND_TILES][BLEND_TILES][16][16];
+  int          blend_density [2][BLEND_TILES][BLEND_TILES];
+  int          vertex_x [2][2][2];
+  int          vertex_y [2][2][2];
+  int          blend_x_full;
+  int          blend_y_lerp_full;
+  int          blend_y_only_full;
+  int          blend_alpha_close;
+
+  function automatic int blend_below(input int limit);
+    blend_state = next_random(blend_state);
+    return int'(blend_state[30:0] % 31'(limit));
+  endfunction
+
+  function automatic int widen_channel(input logic [7:0] code, input bit linear);
+    int knot [9] = '{0, 64, 224, 480, 864, 1408, 2176, 3072, 4128};
+    int segment;
+    int value;
+
+    if (!linear) begin
+      return int'({code, code[7:4]});
+    end
+    segment = int'(code) >> 5;
+    value = knot[segment] + (((knot[segment + 1] - knot[segment]) * (int'(code) & 31)) >> 5);
+    return (value > 4095) ? 4095 : value;
+  endfunction
+
+  function automatic int encode_channel(input int value);
+    int knot [10] = '{0, 82, 113, 155, 212, 290, 398, 545, 747, 1042};
+    int position;
+    int segment;
+    int mantissa;
+    int result;
+
+    if (value < 16) begin
+      segment = 0;
+      mantissa = value;
+    end else begin
+      position = 11;
+      while (((value >> position) & 1) == 0) begin
+        position--;
+      end
+      segment = position - 3;
+      mantissa = (value >> (position - 4)) & 15;
+    end
+    result = knot[segment] + (((knot[segment + 1] - knot[segment]) * mantissa) >> 4);
+    return (result > 1023) ? 1023 : result;
+  endfunction
+
+  function automatic int round_ten(input int value);
+    int result;
+
+    result = (value + 2) >> 2;
+    return (result > 1023) ? 1023 : result;
+  endfunction
+
+  // tap and weight of one axis, clamped into a tile of the given width
+  function automatic void tap_clamp(input int coordinate, input int fraction, input int width, output int first,
+                                    output int weight);
+    if (coordinate < 0) begin
+      first = 0;
+      weight = 0;
+    end else if (coordinate >= width - 1) begin
+      first = width - 2;
+      weight = 256;
+    end else begin
+      first = coordinate;
+      weight = fraction;
+    end
+  endfunction
+
+  // sample of one tile at a source position, four 12-bit channels
+  function automatic void tile_sample(input int eye, input int tile_x, input int tile_y, input int source_x,
+                                      input int source_y, output int value [4]);
+    int density;
+    int width;
+    int texel_u;
+    int texel_v;
+    int column;
+    int row;
+    int weight_u;
+    int weight_v;
+    logic [31:0] tap [4];
+    longint sum;
+
+    density = blend_density[eye][tile_y][tile_x];
+    width = 16 >> density;
+    texel_u = ((source_x - 4096 * tile_x) >>> density) - 128;
+    texel_v = ((source_y - 4096 * tile_y) >>> density) - 128;
+    // six-bit two's complement in the request
+    tap_clamp(((((texel_u >>> 8) + 32) & 63) - 32), texel_u & 255, width, column, weight_u);
+    tap_clamp(((((texel_v >>> 8) + 32) & 63) - 32), texel_v & 255, width, row, weight_v);
+    tap[0] = blend_texel[eye][tile_y][tile_x][row][column];
+    tap[1] = blend_texel[eye][tile_y][tile_x][row][column + 1];
+    tap[2] = blend_texel[eye][tile_y][tile_x][row + 1][column];
+    tap[3] = blend_texel[eye][tile_y][tile_x][row + 1][column + 1];
+    for (int channel = 0; channel < 4; channel++) begin
+      bit linear;
+
+      linear = (revision == 1) && (channel < 3);
+      sum = longint'(widen_channel(tap[0][8*channel +: 8], linear)) * (256 - weight_u) * (256 - weight_v)
+          + longint'(widen_channel(tap[1][8*channel +: 8], linear)) * weight_u * (256 - weight_v)
+          + longint'(widen_channel(tap[2][8*channel +: 8], linear)) * (256 - weight_u) * weight_v
+          + longint'(widen_channel(tap[3][8*channel +: 8], linear)) * weight_u * weight_v;
+      value[channel] = int'((sum + longint'(32768)) >>> 16);
+    end
+  endfunction
+
+  // edge weight toward the neighbour of one axis, 0 when there is none
+  function automatic void edge_weight(input int position, input int home_density, input int size,
+                                      output int home, output int neighbour, output int weight);
+    int offset;
+    int distance;
+
+    home = position >> 12;
+    offset = position & 4095;
+    if (offset < 2048) begin
+      neighbour = home - 1;
+      distance = offset;
+    end else begin
+      neighbour = home + 1;
+      distance = 4096 - offset;
+    end
+    weight = 128 - (distance >> home_density);
+    if (weight < 0 || neighbour < 0 || neighbour >= ((size + 15) >> 4)) begin
+      weight = 0;
+    end
+  endfunction
+
+  function automatic bit samples_differ(input int first [4], input int second [4]);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (first[channel] != second[channel]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int source_position(input int corner [2][2], input int a, input int b, input int size);
+    int position;
+
+    position = (corner[0][0] * (32 - a) * (32 - b) + corner[1][0] * a * (32 - b) + corner[0][1] * (32 - a) * b
+                + corner[1][1] * a * b) >> 6;
+    if (position < 128) begin
+      position = 128;
+    end
+    if (position > 256 * size - 128) begin
+      position = 256 * size - 128;
+    end
+    return position;
+  endfunction
+
+  // one eye's 32 bits of pixel (i, j), with the counts of what it reaches
+  function automatic logic [31:0] blend_pixel(input int eye, input int i, input int j);
+    int corner_x [2][2];
+    int corner_y [2][2];
+    int source_x;
+    int source_y;
+    int home_x;
+    int home_y;
+    int other_x;
+    int other_y;
+    int weight_x;
+    int weight_y;
+    int density;
+    int tile_x [4];
+    int tile_y [4];
+    longint weight [4];
+    int value [4][4];
+    longint sum;
+    longint margin;
+    int channel_value [4];
+    logic [31:0] word;
+
+    for (int column = 0; column < 2; column++) begin
+      for (int row = 0; row < 2; row++) begin
+        corner_x[column][row] = vertex_x[eye][row][column];
+        corner_y[column][row] = vertex_y[eye][row][column];
+      end
+    end
+    source_x = source_position(corner_x, 2 * i + 1, 2 * j + 1, BLEND_SOURCE);
+    source_y = source_position(corner_y, 2 * i + 1, 2 * j + 1, BLEND_SOURCE);
+    density = blend_density[eye][source_y >> 12][source_x >> 12];
+    edge_weight(source_x, density, BLEND_SOURCE, home_x, other_x, weight_x);
+    edge_weight(source_y, density, BLEND_SOURCE, home_y, other_y, weight_y);
+
+    tile_x = '{home_x, other_x, home_x, other_x};
+    tile_y = '{home_y, home_y, other_y, other_y};
+    weight[0] = longint'(256 - weight_x) * (256 - weight_y);
+    weight[1] = longint'(weight_x) * (256 - weight_y);
+    weight[2] = longint'(256 - weight_x) * weight_y;
+    weight[3] = longint'(weight_x) * weight_y;
+    for (int tile = 0; tile < 4; tile++) begin
+      if (weight[tile] != 0) begin
+        tile_sample(eye, tile_x[tile], tile_y[tile], source_x, source_y, value[tile]);
+      end else begin
+        value[tile] = '{0, 0, 0, 0};
+      end
+    end
+
+    if (weight_x == 128 && samples_differ(value[0], value[1])) begin
+      blend_x_full++;
+    end
+    if (weight_y == 128 && weight_x > 0 && (samples_differ(value[0], value[2]) || samples_differ(value[1], value[3]))) begin
+      blend_y_lerp_full++;
+    end
+    if (weight_y == 128 && weight_x == 0 && samples_differ(value[0], value[2])) begin
+      blend_y_only_full++;
+    end
+
+    for (int channel = 0; channel < 4; channel++) begin
+      sum = longint'(32768);
+      for (int tile = 0; tile < 4; tile++) begin
+        sum += longint'(value[tile][channel]) * weight[tile];
+      end
+      channel_value[channel] = int'(sum >>> 16);
+    end
+
+    // alpha shows only as its top two bits, which change at 1022, 2046 and 3070
+    for (int level = 1022; level <= 3070; level += 1024) begin
+      margin = sum - 65536 * longint'(level);
+      if (margin < 0) begin
+        margin = -margin;
+      end
+      if (margin < 1024) begin
+        blend_alpha_close++;
+      end
+    end
+
+    if (revision == 1) begin
+      word[9:0] = 10'(encode_channel(channel_value[0]));
+      word[19:10] = 10'(encode_channel(channel_value[1]));
+      word[29:20] = 10'(encode_channel(channel_value[2]));
+    end else begin
+      word[9:0] = 10'(round_ten(channel_value[0]));
+      word[19:10] = 10'(round_ten(channel_value[1]));
+      word[29:20] = 10'(round_ten(channel_value[2]));
+    end
+    word[31:30] = 2'(round_ten(channel_value[3]) >> 8);
+    return word;
+  endfunction
+
+  // One axis of a frame's mesh: the start, the step of the source position from one
+  // display pixel to the next, and a shear along the other axis, all in 1/16 pixel.
+  // The start puts the middle of the source at a random pixel, mostly inside the tile.
+  task automatic plan_axis(output int start, output int step, output int shear);
+    int middle;
+
+    step = 6 + blend_below(35);
+    if (blend_below(4) == 0) begin
+      step = -step;
+    end
+    middle = 2 * blend_below(16) + 1;
+    if (blend_below(4) == 0) begin
+      // edge past the tile, for pixels with no neighbour on this axis
+      middle += 2 * (12 + blend_below(8));
+    end
+    start = (256 * BLEND_SOURCE - step * middle) / 32 + blend_below(3) - 1;
+    shear = (blend_below(3) == 0) ? blend_below(13) - 6 : 0;
+  endtask
+
+  // alpha codes on both sides of one level where the top two bits change
+  function automatic logic [7:0] alpha_code(input int level);
+    logic [7:0] below [3] = '{8'h3F, 8'h7F, 8'hBF};
+
+    if (level > 2) begin
+      blend_state = next_random(blend_state);
+      return blend_state[31:24];
+    end
+    return below[level] + 8'(blend_below(2));
+  endfunction
+
+  task automatic blend_beat(input logic [1:0] kind, input bit first, input bit last, input int eye, input int x,
+                            input int y, input int density, input logic [127:0] data);
+    logic [23:0] user;
+    logic [6:0] gap;
+
+    user = {2'b00, 2'(density), 8'(y), 8'(x), 1'(eye), first, kind};
+    gap = (blend_below(4) == 0) ? 7'(blend_below(4)) : 7'd0;
+    u_tiles.append({gap, last, user, data});
+  endtask
+
+  task automatic blend_frame();
+    int start;
+    int step;
+    int shear;
+    int level;
+    int width;
+    int beats;
+    logic [127:0] data;
+
+    // tiles and texels
+    for (int eye = 0; eye < 2; eye++) begin
+      level = blend_below(4);
+      for (int tile_y = 0; tile_y < BLEND_TILES; tile_y++) begin
+        for (int tile_x = 0; tile_x < BLEND_TILES; tile_x++) begin
+          blend_density[eye][tile_y][tile_x] = blend_below(3);
+          for (int row = 0; row < 16; row++) begin
+            for (int column = 0; column < 16; column++) begin
+              blend_state = next_random(blend_state);
+              blend_texel[eye][tile_y][tile_x][row][column] = {alpha_code(level), blend_state[23:0]};
+            end
+          end
+        end
+      end
+
+      // corners
+      plan_axis(start, step, shear);
+      vertex_x[eye][0][0] = start;
+      vertex_x[eye][0][1] = start + step;
+      vertex_x[eye][1][0] = start + shear;
+      vertex_x[eye][1][1] = start + step + shear;
+      plan_axis(start, step, shear);
+      vertex_y[eye][0][0] = start;
+      vertex_y[eye][1][0] = start + step;
+      vertex_y[eye][0][1] = start + shear;
+      vertex_y[eye][1][1] = start + step + shear;
+    end
+
+    // FRAME, the TILEs, their RETIREs, then vertex rows 0 and 1
+    blend_beat(KIND_FRAME, 1'b1, 1'b1, 0, 0, 0, 0, '0);
+    for (int eye = 0; eye < 2; eye++) begin
+      for (int tile_y = 0; tile_y < BLEND_TILES; tile_y++) begin
+        for (int tile_x = 0; tile_x < BLEND_TILES; tile_x++) begin
+          width = 16 >> blend_density[eye][tile_y][tile_x];
+          beats = width * width / 4;
+          for (int beat = 0; beat < beats; beat++) begin
+            for (int n = 0; n < 4; n++) begin
+              data[32*n +: 32] = blend_texel[eye][tile_y][tile_x][beat / (width / 4)][4 * (beat % (width / 4)) + n];
+            end
+            blend_beat(KIND_TILE, beat == 0, beat == beats - 1, eye, tile_x, tile_y,
+                       blend_density[eye][tile_y][tile_x], data);
+          end
+        end
+      end
+    end
+    for (int eye = 0; eye < 2; eye++) begin
+      data = '0;
+      for (int tile = 0; tile < 4; tile++) begin
+        data[32*tile +: 32] = {1'b1, 14'd0, 1'(eye), 8'(tile / 2), 8'(tile % 2)};
+      end
+      blend_beat(KIND_RETIRE, 1'b1, 1'b1, 0, 0, 0, 0, data);
+    end
+    for (int row = 0; row < 2; row++) begin
+      for (int eye = 0; eye < 2; eye++) begin
+        data = '0;
+        for (int column = 0; column < 2; column++) begin
+          data[32*column +: 32] = {16'(vertex_y[eye][row][column]), 16'(vertex_x[eye][row][column])};
+        end
+        blend_beat(KIND_MESH, 1'b1, 1'b1, eye, 0, row, 0, data);
+      end
+    end
+
+    // the frame's 256 pixels
+    for (int j = 0; j < 16; j++) begin
+      for (int i = 0; i < 16; i++) begin
+        u_pixels.append({6'd0, i == 0 && j == 0, i == 15 && j == 15, blend_pixel(1, i, j), blend_pixel(0, i, j)});
+      end
+    end
+  endtask
+
+  task automatic make_blend_case();
+    blend_state = next_random(seed ^ 32'h5EED_B1E0);
+    blend_x_full = 0;
+    blend_y_lerp_full = 0;
+    blend_y_only_full = 0;
+    blend_alpha_close = 0;
+    u_tiles.clear();
+    u_pixels.clear();
+    foreach (meta[i]) begin
+      meta[i] = '0;
+    end
+    for (int frame = 0; frame < BLEND_FRAMES; frame++) begin
+      meta[META_LAST_FRAME_BEAT] = u_tiles.count;
+      meta[META_LAST_FRAME_PIXEL] = u_pixels.total;
+      blend_frame();
+    end
+    meta[META_BEATS] = u_tiles.count;
+    meta[META_PIXELS] = u_pixels.total;
+    meta[META_FRAMES] = BLEND_FRAMES;
+    meta[META_WRITES] = 4;
+    config_writes[0] = {REG_SRC_WIDTH, 16'(BLEND_SOURCE)};
+    config_writes[1] = {REG_SRC_HEIGHT, 16'(BLEND_SOURCE)};
+    config_writes[2] = {REG_DST_TILES_X, 16'd1};
+    config_writes[3] = {REG_DST_TILES_Y, 16'd1};
+    $display("case blend: %0d beats, %0d pixels, %0d frames", meta[META_BEATS], meta[META_PIXELS], BLEND_FRAMES);
+    $display("case blend: weight 128 on x %0d, on y %0d after x and %0d alone, %0d alpha sums within 1/64 of a level",
+             blend_x_full, blend_y_lerp_full, blend_y_only_full, blend_alpha_close);
+    if (blend_x_full < 100 || blend_y_lerp_full < 80 || blend_y_only_full < 5 || blend_alpha_close < 15) begin
+      fail("case blend reaches too few weights of 128 or alpha sums near a level");
+    end
+  endtask
+
+  task automatic play_blend_case();
+    clean_reset();
+    make_blend_case();
+    play_loaded("blend", 0);
   endtask
 
   // Core reset on beat 1 of a TILE with the back-end carrying on. The ingress
@@ -1153,7 +1570,10 @@ module perentie_tbr_tb;
         play_case("slot_reuse");
         play_case("publish_sweep");
       end
-      "edges": run_case("edges", READY_LIGHT, 0);
+      "edges": begin
+        run_case("edges", READY_LIGHT, 0);
+        play_blend_case();
+      end
       "frames": begin
         run_case("frames", READY_ALWAYS, 0);
         play_case("frame_retire_entry");

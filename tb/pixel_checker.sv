@@ -53,6 +53,24 @@ module pixel_checker
     end
   endtask
 
+  // An expectation built by the bench, one pixel at a time
+  task automatic clear();
+    next = 0;
+    received = 0;
+    hold_left = 0;
+    stall_left = 0;
+    run_left = 0;
+    total = 0;
+    for (int i = 0; i < PIXEL_DEPTH; i++) begin
+      expected[i] = '1;
+    end
+  endtask
+
+  task automatic append(input logic [71:0] pixel);
+    expected[total] = pixel;
+    total++;
+  endtask
+
   task automatic set_pattern(input int new_mode, input int new_period, input logic [31:0] seed);
     mode = new_mode;
     period = new_period;

@@ -58,6 +58,15 @@ module tile_driver
     end
   endtask
 
+  // A stream built by the bench is appended to an empty one.
+  task automatic clear();
+    restart();
+    for (int i = 0; i < STREAM_DEPTH; i++) begin
+      beats[i] = sentinel();
+    end
+    count = 0;
+  endtask
+
   // Appended beats follow the case's own, for example a FRAME after an error run.
   task automatic append(input logic [159:0] beat);
     beats[count] = beat;
