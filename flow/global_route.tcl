@@ -15,17 +15,31 @@ if {[file exists $level_setup]} {
   source $level_setup
 }
 
-global_route -congestion_iterations 30 -congestion_report_file $out/8_global_route_congestion.rpt -verbose
+set router [expr {[info exists ::env(GLOBAL_ROUTER)] && $::env(GLOBAL_ROUTER) eq "cugr" ? "-use_cugr" : ""}]
+
+# After each repair the cells are legalized and the changed nets routed again. The incremental route
+# falls back to the stock router, so with CUGR the whole design is routed again instead (seconds).
+proc legalize_and_reroute {} {
+  global router out
+  if {$router eq ""} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/8_global_route_congestion_repaired.rpt
+  } else {
+    detailed_placement
+    global_route {*}$router -congestion_report_file $out/8_global_route_congestion_repaired.rpt -verbose
+    estimate_parasitics -global_routing
+  }
+}
+global_route {*}$router -congestion_iterations 30 -congestion_report_file $out/8_global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
 # Repair on the routes' parasitics. Only the legalization runs inside an incremental route: with the
-# repair inside it too, the router's edge usage underflowed (GRT-0228).
+# repair inside it too, the stock router's edge usage underflowed (GRT-0228).
 repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+legalize_and_reroute
 
 # The top's first pass bounds its setup repair (REPAIR_ITERATIONS), which otherwise ran on for tens of
 # minutes against a clock tree that misses by hundreds of picoseconds.
@@ -33,10 +47,8 @@ set bound [expr {[info exists ::env(REPAIR_ITERATIONS)] ? "-max_iterations $::en
 repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$bound
 set buffers [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $buffers
-global_route -start_incremental
-detailed_placement
+legalize_and_reroute
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/8_global_route_congestion_repaired.rpt
 
 global_connect
 estimate_parasitics -global_routing

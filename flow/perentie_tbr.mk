@@ -22,6 +22,7 @@ export PDN_STYLE = top
 
 # scan: clock, chains, first scan port
 export SCAN_CHAINS = clk 3 12 ring_clk 1 15
+export SCAN_ORDER = clock_gate
 
 # placement
 export PLACE_DENSITY = 0.45
@@ -33,3 +34,8 @@ export REPAIR_ITERATIONS = 3000
 export HOLD_MARGIN_PS = 10
 # The top's tree is far from balanced in this pass, and hold repair needed more than a fifth of its cells.
 export HOLD_BUFFER_PERCENT = 50
+
+# global routing
+# The stock router left 163,000 overflow on M3 and M5 over the partitions, where only M7 is free, and
+# did not remove it in 30 extra iterations; the CUGR router left 310 on the same placement.
+export GLOBAL_ROUTER = cugr

@@ -1,6 +1,6 @@
 # Top clock tree: the builder's tree for the top's own registers, then each partition's clock pin on a
-# buffer of its own, fed from the tree net whose arrival leaves the partition's registers level with the
-# top's. Sourced by the clock-tree stage in place of the blocks' procedure.
+# trunk of its own, delayed so that the partition's registers come level with the top's. Sourced by the
+# clock-tree stage in place of the blocks' procedure.
 
 # the top's registers, by their median arrival at the slow corner
 proc median_register_arrival {} {
@@ -27,59 +27,39 @@ proc partition_latency {master} {
   return $latency
 }
 
-proc choose_feed {root target x y offset} {
-  set best {}
-  set best_cost -1
-  foreach net [concat [list $root] [clock_tree_nets $root]] {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      set arrival 0.0
-      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-      set location [list [$box xMin] [$box yMin]]
-    } else {
-      set arrival [pin_arrival [$driver findITerm Y]]
-      set location [$driver getLocation]
-    }
-    if {![string is double -strict $arrival]} {
-      continue
-    }
-    # microns of wire cost about 0.1 ps each on M5, and distance also counts against the net's load
-    set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / 1000.0}]
-    set cost [expr {abs($arrival + $offset + 0.1 * $distance - $target) + 0.05 * $distance}]
-    if {$best_cost < 0 || $cost < $best_cost} {
-      set best_cost $cost
-      set best $net
-    }
-  }
-  return $best
-}
 
-# nets below the root reached through buffers only, never below a clock gate
-proc clock_tree_nets {root} {
-  set nets {}
-  set front [list $root]
-  while {[llength $front] > 0} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkbuf_partition_* [$inst getName]]} {
-          set output [$inst findITerm Y]
-          if {[$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-    set front $next
+# a chain of delay buffers ahead of a clock pin, grown or shortened to the length asked
+proc set_chain_length {iterm length} {
+  global chains delay_master delay_count
+  set block [ord::get_db_block]
+  set chain [expr {[dict exists $chains $iterm] ? [dict get $chains $iterm] : {}}]
+  while {[llength $chain] > $length} {
+    set last [lindex $chain end]
+    set upstream [[$last findITerm A] getNet]
+    set own [[$last findITerm Y] getNet]
+    $iterm disconnect
+    [$last findITerm A] disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $own
+    $iterm connect $upstream
+    set chain [lrange $chain 0 end-1]
   }
-  return $nets
+  while {[llength $chain] < $length} {
+    set upstream [$iterm getNet]
+    set buffer [odb::dbInst_create $block $delay_master "clkdelay_$delay_count"]
+    set net [odb::dbNet_create $block "clkdelay_net_$delay_count"]
+    incr delay_count
+    $net setSigType CLOCK
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend chain $buffer
+  }
+  dict set chains $iterm $chain
 }
-
 
 # partition clock pins come off the net first
 set block [ord::get_db_block]
@@ -94,56 +74,76 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis {*}[clock_tree_args]
+
+# The builder delays whole branches to balance its clock-gate tree against the free registers, and here
+# it overshot: the free registers came out 300 ps behind the gated ones, through eight delay buffers.
+# Without them the middle 90% of the top's registers spread over about 220 ps.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers [$inst getName]
+  }
+}
+puts "builder's delay buffers removed: [llength $delay_buffers]"
+if {[llength $delay_buffers] > 0} {
+  remove_buffers {*}$delay_buffers
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set top_arrival [median_register_arrival]
 puts "top registers: median clock arrival [format %.1f $top_arrival] ps"
 
-# Candidates are the nets of the free tree, above every clock gate. A buffer and the short wire to the
-# pin add about 30 ps, which the first pass estimates and the second corrects from the timer.
+# The partitions' insertion delay is most of the top's own, so their pins cannot hang below the top's
+# tree. A trunk buffer beside the clock port drives one buffer beside each partition's pin, and a
+# chain of delay buffers ahead of that buffer brings the pin to its target.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set trunk [odb::dbInst_create $block $trunk_master clkbuf_partition_trunk]
+$trunk setLocation [expr {[$port_box xMax] + 2000}] [$port_box yMin]
+$trunk setPlacementStatus PLACED
+set trunk_net [odb::dbNet_create $block clk_partition_trunk]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect [[$block findBTerm clk] getNet]
+[$trunk findITerm Y] connect $trunk_net
+
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set taps {}
 foreach {iterm root} $partition_pins {
   set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  set target [expr {$top_arrival - [partition_latency $master]}]
+  set target [expr {$top_arrival - [partition_latency [[$inst getMaster] getName]]}]
   set box [$iterm getBBox]
-  set x [expr {[$box xMin] - 2000}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set label [$inst getName]
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_partition_$label"]
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {[$box xMin] - 2000}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "clk_partition_$label"]
   $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lappend taps [list $buffer $iterm $root $target $x $y]
+  lappend taps [list [$buffer findITerm A] $iterm $target]
 }
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
 
-set offsets [dict create]
-foreach tap $taps {
-  dict set offsets [lindex $tap 0] 30.0
-}
-for {set pass 1} {$pass <= 2} {incr pass} {
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set chains [dict create]
+set delay_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
   foreach tap $taps {
-    lassign $tap buffer iterm root target x y
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    set feed [choose_feed $root $target $x $y [dict get $offsets $buffer]]
-    $input connect $feed
+    lassign $tap input iterm target
+    set arrival [pin_arrival $iterm]
+    set length [expr {[dict exists $chains $input] ? [llength [dict get $chains $input]] : 0}]
+    set wanted [expr {max(0, $length + int(round(($target - $arrival) / 25.0)))}]
+    puts [format "pass %d: %s clock pin at %.1f ps, target %.1f ps, %d delay buffers" $pass \
+      [[$iterm getInst] getName] $arrival $target $length]
+    set_chain_length $input $wanted
   }
   estimate_parasitics -placement
-  foreach tap $taps {
-    lassign $tap buffer iterm root target x y
-    set arrival [pin_arrival $iterm]
-    set feed_driver [net_driver [[$buffer findITerm A] getNet]]
-    set feed_arrival [expr {$feed_driver eq "NULL" ? 0.0 : [pin_arrival [$feed_driver findITerm Y]]}]
-    dict set offsets $buffer [expr {$arrival - $feed_arrival}]
-    puts [format "pass %d: %s clock pin at %.1f ps, target %.1f ps, fed from %s" $pass [[$iterm getInst] getName] \
-      $arrival $target [[[$buffer findITerm A] getNet] getName]]
-  }
+}
+foreach tap $taps {
+  lassign $tap input iterm target
+  puts [format "%s clock pin at %.1f ps, target %.1f ps" [[$iterm getInst] getName] [pin_arrival $iterm] $target]
 }

@@ -172,10 +172,47 @@ proc connect_scan_out {name net} {
   }
 }
 
+# The flops behind one clock gate share a branch of the tree, and a shift path between two branches
+# needs hold buffers for their skew. With SCAN_ORDER = clock_gate, each gate's flops stay together in
+# the chain, placed in it at their centre; free flops go by their own place.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+
 # serpentine order in bands across the core, split into chains of equal length
 set band [ord::microns_to_dbu 5.4]
+set by_gate [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "clock_gate"}]
 foreach {clock count first} $::env(SCAN_CHAINS) {
   set units {}
+  set centres [dict create]
+  dict for {name flop_clock} $domain {
+    set inst [$block findInst $name]
+    if {$flop_clock ne $clock || ![string match SDFH* [[$inst getMaster] getName]] || [dict exists $follower $name]} {
+      continue
+    }
+    set group [expr {$by_gate ? [clock_group $inst] : ""}]
+    if {$group ne ""} {
+      lassign [flop_location $inst] x y
+      dict lappend centres $group [list $x $y]
+    }
+  }
+  dict for {group points} $centres {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    dict set centres $group [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  }
   dict for {name flop_clock} $domain {
     set inst [$block findInst $name]
     if {$flop_clock ne $clock || ![string match SDFH* [[$inst getMaster] getName]] || [dict exists $follower $name]} {
@@ -184,14 +221,26 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
     lassign [flop_location $inst] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
+    set group [expr {$by_gate ? [clock_group $inst] : ""}]
+    if {$group ne ""} {
+      lassign [dict get $centres $group] group_x group_y
+    } else {
+      set group_x $x
+      set group_y $y
+    }
+    set group_row [expr {$group_y / $band}]
+    set group_key [expr {$group_row % 2 ? -$group_x : $group_x}]
     set unit [expr {[dict exists $leaders $name] ? [list [dict get $leaders $name] $name] : [list $name]}]
-    lappend units [list $row $key $unit]
+    lappend units [list $group_row $group_key $group $row $key $unit]
   }
+  set units [lsort -integer -index 4 $units]
+  set units [lsort -integer -index 3 $units]
+  set units [lsort -index 2 $units]
   set units [lsort -integer -index 1 $units]
   set units [lsort -integer -index 0 $units]
   set total 0
   foreach unit $units {
-    incr total [llength [lindex $unit 2]]
+    incr total [llength [lindex $unit 5]]
   }
 
   set chain 0
@@ -200,7 +249,7 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
   set previous ""
   set lengths {}
   foreach unit $units {
-    foreach name [lindex $unit 2] {
+    foreach name [lindex $unit 5] {
       set inst [$block findInst $name]
       if {$previous eq ""} {
         [$inst findITerm SI] connect [port_net "scan_in\[[expr {$first + $chain}]\]"]
