@@ -197,6 +197,9 @@ def measure(args):
     rtl = args.rtl
     sources = [args.package, os.path.join(rtl, "revision", args.revision, "perentie_rev_pkg.sv"),
                os.path.join(rtl, "common", "perentie_clock_gate.sv"),
+               os.path.join(rtl, "common", "booth_encode.sv"),
+               os.path.join(rtl, "common", "booth_mac.sv"),
+               os.path.join(rtl, "common", "carry_save_adder.sv"),
                os.path.join(rtl, "macros", "fakeregfile_128x64.sv"),
                os.path.join(rtl, "top", "tbr_gather_crossbar.sv"),
                os.path.join(rtl, "resolve_engine", "resolve_weight_delay.sv"),

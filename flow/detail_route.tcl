@@ -5,6 +5,10 @@ read_db $out/8_global_route.odb
 set top_layer $::env(MAX_ROUTING_LAYER)
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+if {[info exists ::env(GLOBAL_ROUTER)] && $::env(GLOBAL_ROUTER) eq "cugr"} {
+  set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
+  global_route -use_cugr -congestion_report_file $out/9_route_congestion.rpt -verbose
+}
 detailed_route -output_drc $out/9_route_drc.rpt -save_guide_updates -verbose 1
 write_db $out/9_route_unfilled.odb
 

@@ -17,8 +17,10 @@ if {[file exists $level_setup]} {
 
 set router [expr {[info exists ::env(GLOBAL_ROUTER)] && $::env(GLOBAL_ROUTER) eq "cugr" ? "-use_cugr" : ""}]
 
-# After each repair the cells are legalized and the changed nets routed again. The incremental route
-# falls back to the stock router, so with CUGR the whole design is routed again instead (seconds).
+# After each repair the cells are legalized and the changed nets routed again. CUGR's incremental mode
+# falls back to the stock router, and a second CUGR run in one session stopped on nets without guides
+# (GRT-0076), so with CUGR the cells are only legalized here and the detailed-routing stage routes the
+# design globally again before it starts.
 proc legalize_and_reroute {} {
   global router out
   if {$router eq ""} {
@@ -27,8 +29,6 @@ proc legalize_and_reroute {} {
     global_route -end_incremental -congestion_report_file $out/8_global_route_congestion_repaired.rpt
   } else {
     detailed_placement
-    global_route {*}$router -congestion_report_file $out/8_global_route_congestion_repaired.rpt -verbose
-    estimate_parasitics -global_routing
   }
 }
 global_route {*}$router -congestion_iterations 30 -congestion_report_file $out/8_global_route_congestion.rpt -verbose
@@ -43,11 +43,14 @@ legalize_and_reroute
 
 # The top's first pass bounds its setup repair (REPAIR_ITERATIONS), which otherwise ran on for tens of
 # minutes against a clock tree that misses by hundreds of picoseconds.
-set bound [expr {[info exists ::env(REPAIR_ITERATIONS)] ? "-max_iterations $::env(REPAIR_ITERATIONS)" : ""}]
-repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$bound
-set buffers [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $buffers
-legalize_and_reroute
+# A level can leave timing repair to its clock-tree stage (GLOBAL_ROUTE_REPAIR = 0).
+if {![info exists ::env(GLOBAL_ROUTE_REPAIR)] || $::env(GLOBAL_ROUTE_REPAIR)} {
+  set bound [expr {[info exists ::env(REPAIR_ITERATIONS)] ? "-max_iterations $::env(REPAIR_ITERATIONS)" : ""}]
+  repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$bound
+  set buffers [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $buffers
+  legalize_and_reroute
+}
 check_placement -verbose
 
 global_connect

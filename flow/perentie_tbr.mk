@@ -39,3 +39,6 @@ export HOLD_BUFFER_PERCENT = 50
 # The stock router left 163,000 overflow on M3 and M5 over the partitions, where only M7 is free, and
 # did not remove it in 30 extra iterations; the CUGR router left 310 on the same placement.
 export GLOBAL_ROUTER = cugr
+# Without the incremental route, hold repair here legalized the whole top on every pass and had not
+# finished after 30 minutes, so the top's timing repair is left to its clock-tree stage in this pass.
+export GLOBAL_ROUTE_REPAIR = 0

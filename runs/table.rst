@@ -138,3 +138,53 @@ figures are the flow's own, with estimated parasitics.
      - not routed
      - 3,346
      - 04-first-full-pass
+   * - 3e00d54
+     - pool_slice, base (new outline)
+     - routed, GDS, sign-off OPEN
+     - -48.9
+     - -409
+     - +1.9 (worst of SS and FF)
+     - 0
+     - 0
+     - 3,031
+     - 06-rtl-freeze
+   * - 3e00d54
+     - resolve_engine, base (new outline)
+     - routed, GDS, sign-off OPEN
+     - -28.5
+     - -1,125
+     - -4.6 / -6.1
+     - 0
+     - 0
+     - 6,597
+     - 06-rtl-freeze
+   * - 9adf413
+     - pool_slice, final (new outline)
+     - detailed placement
+     - -25.4
+     - -388
+     - +11.2 / -11.2
+     - not routed
+     - not routed
+     - 3,136
+     - 06-rtl-freeze
+   * - 9adf413
+     - resolve_engine, final (new outline)
+     - detailed placement
+     - -2.5
+     - -7
+     - +11.2 / -0.4
+     - not routed
+     - not routed
+     - 5,861
+     - 06-rtl-freeze
+   * - 9adf413
+     - perentie_tbr, final
+     - detailed placement (placed partition views)
+     - +3.7
+     - 0
+     - +13.3 / +1.2
+     - not routed
+     - not routed
+     - 3,298
+     - 06-rtl-freeze
