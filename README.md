@@ -20,68 +20,78 @@ the ring.*
 
 ## Status
 
-Routed figures below come from commit 0cb84bc (partitions) and f5ea8ee (the
-top's clock tree), in the runs named in [runs/table.rst](runs/table.rst) and
-[the first full pass](runs/04-first-full-pass.rst). The RTL changes that
-those runs called for came after them and have not been through the flow yet.
-The design is **not signed off**. Both partitions are routed to GDS in the
-base revision and give SIGNOFF OPEN. The top reaches its clock tree, and its
-global routing did not converge, so it has no GDS or sign-off run yet. Every
-miss stands in [signoff/pending](signoff/pending) with its figure.
+The RTL is frozen at commit af18346, and the partition outlines are fixed
+from the final drop's placement in the first full pass:
+
+| Partition | Die | Core | Final drop placed | Base placed |
+|---|---|---|---|---|
+| `pool_slice` | 155 x 61.02 um | 152.82 x 58.86 um | 56.0% | 49.5% |
+| `resolve_engine` | 155 x 84.24 um | 152.82 x 82.08 um | 56.1% | 54.2% |
+
+Utilization is standard-cell area over the core less the macros and their
+halos, on the placed databases of commit 9adf413
+([RTL freeze record](runs/06-rtl-freeze.rst)). The design is **not signed
+off**. Routed partition figures come from commit 3e00d54, in the runs named
+in [runs/table.rst](runs/table.rst). Every miss stands in
+[signoff/pending](signoff/pending) with its figure.
 
 Closed at this commit:
 
 - Interface specification, plan, integration notes and review table in `doc/`.
 - Reference model, render back-end and case generator in `model/`, with 127
   model tests; the pool protocol model-checked in Murphi (`make model`).
-- Full-size RTL of all three levels and both revisions. The testbench passes
-  all twelve runs on both revisions at every level, with 100% of lines and
-  over 95% of branches covered at every level; a slice-level bench adds the
-  slice's own resets and write enables.
-- The flow to GDS (`make final`): synthesis, scan insertion and stitching,
-  floorplan, power grid, placement, clock tree, global and detailed routing,
-  extraction, stream-out and partition views. Both partitions route with no
-  router or DRC marker and pass LVS, antenna, grid, equivalence, crossings and
-  mutants at sign-off.
+- Full-size RTL of all three levels and both revisions, frozen. The testbench
+  passes all twelve runs on both revisions at every level. Coverage: 100% of
+  lines at the partitions and 99.8% at the top, 95.1 to 99.3% of branches.
+  Mutants: slice 29/30 and 18/20, resolve engine 27/30 and 19/20, top 28/30
+  and 17/20.
+- Both partitions routed to GDS in the base revision with no router or DRC
+  marker. Sign-off passes LVS, DRC, antenna, grid, equivalence, crossings,
+  gate-level runs, coverage and mutants at both, and gives SIGNOFF OPEN on
+  setup, clocks and IR drop.
+- The final drop placed at every level in the same outlines, pins and macro
+  placements, at 56.0% and 56.1%.
 - Own checks (`make checks`, `make scan-sim`, `make fourstate`,
   `make flat-timing`), each seen failing on a bad input (`checks-bad`,
-  `scan-sim-bad`, `fourstate-bad`). The scan shift simulation passes every
-  chain of every level on the placed netlists.
+  `scan-sim-bad`, `fourstate-bad`). Utilization, channels, SLVT share and the
+  round trip pass on the placed databases at both revisions; the four-state
+  run passes at both revisions.
 
 Open at this commit:
 
-- The top: its own clock tree spans 284 to 722 ps, hold repair added 9,374
-  buffers, setup misses by 311 ps (the tile port into clock-gate enables) and
-  global routing overflows. No top GDS, no top sign-off, no flat timing.
-- Timing at the partitions: the slice missed setup by 66 ps at SS (a
-  port-driven load enable with 138 loads, removed in the RTL since), the
-  resolve engine hold by 34 ps; clock slew and port skew miss at both.
-- IR drop: 0.91% (slice) and 1.20% (resolve engine) against 0.4%.
-- Size: 154,213 placed cells against about 103,000; utilization below plan.
-  [The cell-count record](runs/05-cell-count.rst) measures changes worth about
-  23,000 cells and shows that the rest needs a change to the requirements.
-- The four-state run and the slice's gate-level runs failed at the RTL of the
-  routed pass (window centre registers without reset, assertions armed before
-  reset). Both are fixed in the RTL since; the four-state run passes, the
-  gate-level runs have not been repeated.
-- The final drop is placed at every level in the same outlines; it is not
-  routed. RTL freeze, with outlines re-derived from routed area, is not yet
-  declared.
+- The top: its clock tree is built on the partitions of this pass (setup
+  -68.7 ps at SS, hold met after 5,079 hold buffers), and it routes globally
+  with CUGR (572 overflow). Detailed routing, GDS, sign-off and flat timing
+  at the top are not done at this commit. The partitions' clock pins arrive
+  100 to 145 ps later than the trunk's targets.
+- Partition timing: the slice misses setup by 48.9 ps at SS inside its filter,
+  the resolve engine by 28.5 ps on its return port, with hold misses of a few
+  picoseconds there; port skew misses by 2 to 14 ps at both, clock slew by
+  16 ps at the slice.
+- IR drop: 0.94% (slice) and 1.14% (resolve engine) against 0.4%. A grid that
+  meets the limit was measured on the slice in a separate run (0.32%) and is
+  not yet in the flow.
+- Size: 129,061 placed cells against about 103,000 (base); the cell-count
+  record shows that the rest needs a change to the requirements.
+- The resolve engine's base sits at 54.2%, 2 points above its plan.
+- A scripted timing ECO on the routed database does not work yet (detailed
+  routing stops on nets whose wires it removed).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -66.3 ps, resolve -5.4 ps | sign-off, first full pass |
-| Hold with OCV at SS and FF | no violation | slice -6.9 / -2.1 ps, resolve -33.5 / -13.4 ps | sign-off, first full pass |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -48.9 ps, resolve -28.5 ps | sign-off, commit 3e00d54 |
+| Hold with OCV at SS and FF | no violation | slice +1.9 ps; resolve -4.6 / -6.1 ps | sign-off, commit 3e00d54 |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
-| Placed cells, whole block | about 103,000 | 154,213 placed (4 x 24,190 + 40,225 + 17,228), before tree and repair | `make checks`, placed databases |
-| Utilization, slice / resolve, base | about 52% | 45.0% / 46.1% (core less macros and halos, placed) | `make checks` |
-| SLVT share | at most 32% | block 9.5% (slice 12.7%, resolve 3.5%, top 5.9%), placed | `make checks` |
+| Placed cells, whole block | about 103,000 | 129,061 base (4 x 19,514 + 34,504 + 16,501), 143,257 final | `make checks`, placed databases of 9adf413 |
+| Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
+| Utilization, base | about 52% | slice 49.5%, resolve 54.2% | `make checks`, placed, 9adf413 |
+| SLVT share | at most 32% | block 15.2% base, 15.9% final | `make checks`, placed, 9adf413 |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice 0.91%, resolve 1.20% | sign-off, first full pass |
-| DRC, LVS, antenna | clean | both partitions clean | sign-off, first full pass |
+| IR drop, partition | 0.4% | slice 0.94%, resolve 1.14% | sign-off, commit 3e00d54 |
+| DRC, LVS, antenna | clean | both partitions clean | sign-off, commit 3e00d54 |
 
 ## Building and testing
 
