@@ -13,10 +13,10 @@ and the final drop that filters in linear light).
 
 ![Placed top level, base revision](runs/layout_top.png)
 
-*The placed top level (base revision, run of the placement record): from
-north to south `u_slice_0`, `u_slice_1`, `u_resolve`, `u_slice_2` and
-`u_slice_3` as abstracts, with the west strip for clocks, resets, scan and
-the ring.*
+*The placed top level (base revision, commit 9adf413, in the outlines fixed
+at RTL freeze): from north to south `u_slice_0`, `u_slice_1`, `u_resolve`,
+`u_slice_2` and `u_slice_3` as abstracts, with the 36 um west strip for the
+top's own logic, clocks, resets, scan and the ring.*
 
 ## Status
 
