@@ -169,9 +169,12 @@ um. Sign-off read 0.324% on VDD and 0.316% on VSS there, with clean DRC and no
 routing overflow. The cause of the old drop: sign-off draws each slice SRAM's
 7.55 mW (its Liberty power plus the specification's 1.6 mW) from the middle of
 its M4 supply bars, and one 0.12 um M5 strap crossed each SRAM. The grid takes
-23% of the slice's M5 tracks instead of 7%. It is not in the flow yet: the
-resolve engine has not been routed with it, and at 64.6% routed utilization
-the extra M5 cost there is a risk.
+23% of the slice's M5 tracks instead of 7%. The grid joined the flow after
+this pass, so the routed figures above are still from the old grid. The slice
+places with it as before (check script 49.6%, setup -13.1 ps at placement,
+early sign-off passes), but neither partition has been routed with it in the
+main flow, and at the resolve engine's 64.6% routed utilization the extra M5
+cost is a risk.
 
 ``resolve_engine`` (flow of commit 3e00d54), sign-off on the routed layout:
 

@@ -68,9 +68,9 @@ Open at this commit:
   the resolve engine by 28.5 ps on its return port, with hold misses of a few
   picoseconds there; port skew misses by 2 to 14 ps at both, clock slew by
   16 ps at the slice.
-- IR drop: 0.94% (slice) and 1.14% (resolve engine) against 0.4%. A grid that
-  meets the limit was measured on the slice in a separate run (0.32%) and is
-  not yet in the flow.
+- IR drop: 0.94% (slice) and 1.14% (resolve engine) against 0.4%, on the old
+  partition grid. The grid now in the flow read 0.32% on the slice in a
+  separate run; neither partition has been routed with it in the main flow.
 - Size: 129,061 placed cells against about 103,000 (base); the cell-count
   record shows that the rest needs a change to the requirements.
 - The resolve engine's base sits at 54.2%, 2 points above its plan.
