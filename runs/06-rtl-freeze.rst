@@ -286,7 +286,14 @@ global-routing stage repairs slew and capacitance only
 (``GLOBAL_ROUTE_REPAIR = 0``), and its timing repair is the clock-tree
 stage's.
 
-Detailed routing of the top had not finished when this record was written.
+Detailed routing of the top (CUGR global route again, then the detailed
+router on ten threads) took 30 minutes for the initial route, which ended
+with 7,092 violations, and was in its first optimization pass (5,258) when
+this pass was closed. The top has no routed database, GDS, sign-off run or
+flat timing yet. The flat timing script was run once on the partitions' routed
+netlists without the top's, and failed as it must (``cannot read file
+build/perentie_tbr-base/final.v``, no parasitic annotation report, no hold
+figure).
 
 The ECO stage
 -------------
