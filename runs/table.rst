@@ -188,3 +188,23 @@ figures are the flow's own, with estimated parasitics.
      - not routed
      - 3,298
      - 06-rtl-freeze
+   * - 9adf413
+     - perentie_tbr, base
+     - clock tree
+     - -68.7
+     - -12,254
+     - +8.6 / +7.9
+     - not routed
+     - not routed
+     - 3,932
+     - 06-rtl-freeze
+   * - a77d97f
+     - perentie_tbr, base
+     - global route (CUGR); detailed route unfinished
+     - -232.0
+     - -62,931
+     - -95.7 / -146.7
+     - 572
+     - 7,092 after the initial route
+     - 3,954
+     - 06-rtl-freeze
