@@ -27,7 +27,6 @@ proc partition_latency {master} {
   return $latency
 }
 
-
 # a chain of delay buffers ahead of a clock pin, grown or shortened to the length asked
 proc set_chain_length {iterm length} {
   global chains delay_master delay_count
@@ -69,7 +68,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set iterm [$inst findITerm clk]
-  lappend partition_pins $iterm [$iterm getNet]
+  lappend partition_pins $iterm
   $iterm disconnect
 }
 
@@ -109,7 +108,7 @@ $trunk_net setSigType CLOCK
 
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set taps {}
-foreach {iterm root} $partition_pins {
+foreach iterm $partition_pins {
   set inst [$iterm getInst]
   set target [expr {$top_arrival - [partition_latency [[$inst getMaster] getName]]}]
   set box [$iterm getBBox]
