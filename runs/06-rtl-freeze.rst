@@ -288,8 +288,9 @@ stage's.
 
 Detailed routing of the top (CUGR global route again, then the detailed
 router on ten threads) took 30 minutes for the initial route, which ended
-with 7,092 violations, and was in its first optimization pass (5,258) when
-this pass was closed. The top has no routed database, GDS, sign-off run or
+with 7,092 violations. The optimization passes brought them to 830 and then
+527 after about 80 minutes, and the router was in its third pass when this
+pass was closed. The top has no routed database, GDS, sign-off run or
 flat timing yet. The flat timing script was run once on the partitions' routed
 netlists without the top's, and failed as it must (``cannot read file
 build/perentie_tbr-base/final.v``, no parasitic annotation report, no hold

@@ -205,6 +205,6 @@ figures are the flow's own, with estimated parasitics.
      - -62,931
      - -95.7 / -146.7
      - 572
-     - 7,092 after the initial route
+     - 527 after two optimization passes (unfinished)
      - 3,954
      - 06-rtl-freeze

@@ -61,9 +61,10 @@ Open at this commit:
 
 - The top: its clock tree is built on the partitions of this pass (setup
   -68.7 ps at SS, hold met after 5,079 hold buffers), and it routes globally
-  with CUGR (572 overflow). Its detailed routing ended the initial route with
-  7,092 violations after 30 minutes and did not finish in this pass, so the
-  top has no GDS, sign-off run or flat timing at this commit. The partitions' clock pins arrive
+  with CUGR (572 overflow). Its detailed routing went from 7,092 violations
+  after the initial route to 527 after two optimization passes (about 80
+  minutes) and did not finish in this pass, so the top has no GDS, sign-off
+  run or flat timing at this commit. The partitions' clock pins arrive
   100 to 145 ps later than the trunk's targets.
 - Partition timing: the slice misses setup by 48.9 ps at SS inside its filter,
   the resolve engine by 28.5 ps on its return port, with hold misses of a few
