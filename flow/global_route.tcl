@@ -38,6 +38,11 @@ report_worst_slack -min
 
 # Repair on the routes' parasitics. Only the legalization runs inside an incremental route: with the
 # repair inside it too, the stock router's edge usage underflowed (GRT-0228).
+# With CUGR the repair reads placement estimates: on routing estimates its changed nets go to the
+# stock router's incremental pass, which stopped on congestion at the top (GRT-0232).
+if {$router ne ""} {
+  estimate_parasitics -placement
+}
 repair_design -slew_margin 10 -cap_margin 10
 legalize_and_reroute
 
@@ -54,7 +59,13 @@ if {![info exists ::env(GLOBAL_ROUTE_REPAIR)] || $::env(GLOBAL_ROUTE_REPAIR)} {
 check_placement -verbose
 
 global_connect
-estimate_parasitics -global_routing
+if {$router eq ""} {
+  estimate_parasitics -global_routing
+} else {
+  # CUGR's routes are not updated once the cells are legalized. The detailed-routing stage routes
+  # globally again, so this stage's report reads placement estimates.
+  estimate_parasitics -placement
+}
 write_db $out/8_global_route.odb
 set stage 8_global_route
 source flow/report.tcl

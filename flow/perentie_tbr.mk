@@ -8,8 +8,9 @@ export SYNTH_BLACKBOXES = pool_slice resolve_engine
 # floorplan: partitions north to south with their orientation, strips and channels in um
 export PARTITIONS = u_slice_0 R0 u_slice_1 R0 u_resolve R0 u_slice_2 MX u_slice_3 MX
 # The west strip holds most of the top's own logic. At the plan's 18 um its cells sat at 50 to 70%,
-# and global routing could not remove the overflow on M3 there.
-export WEST_STRIP = 36
+# and global routing could not remove the overflow on M3 there. At 36 um the write and load buses
+# still crowded M3 and M4 where they turn into the channels (464 overflow); 44 um left 262.
+export WEST_STRIP = 44
 export NORTH_STRIP = 12
 export SOUTH_STRIP = 10
 export CHANNEL = 10
@@ -32,8 +33,6 @@ export REPAIR_ITERATIONS = 3000
 # The partitions keep the larger hold margin that flat timing asks for inside them. At the top each
 # picosecond of margin costs hold buffers in the strips.
 export HOLD_MARGIN_PS = 10
-# The top's tree is far from balanced in this pass, and hold repair needed more than a fifth of its cells.
-export HOLD_BUFFER_PERCENT = 50
 
 # global routing
 # The stock router left 163,000 overflow on M3 and M5 over the partitions, where only M7 is free, and
