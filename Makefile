@@ -195,4 +195,5 @@ synth-all:
 include mk/project.mk
 include mk/checks.mk
 include mk/scansim.mk
+include mk/scanproof.mk
 include mk/fourstate.mk

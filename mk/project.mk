@@ -88,6 +88,7 @@ signoff: implement
 		$(MAKE) --no-print-directory flat-timing REVISION=$$revision || status=1; \
 		$(MAKE) --no-print-directory checks REVISION=$$revision CHECK_STAGE=final || status=1; \
 		$(MAKE) --no-print-directory scan-sim REVISION=$$revision SCAN_NETLIST=final || status=1; \
+		$(MAKE) --no-print-directory scan-exceptions REVISION=$$revision SCAN_NETLIST=final || status=1; \
 	done; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	exit $$status

@@ -93,3 +93,30 @@ module scan_tb;
   end
 
 endmodule
+
+// Tester mode at the DUT's own pins: scan_en (and scan_mode at the top) stays high and the resets stay
+// released for the whole shift, and scan_out is compared only then. The functional-mode multicycle
+// paths to scan_out rest on this, so every level checks it at each clock edge and at any change.
+module scan_tester_mode (
+  input logic clk,
+  input logic scan_en,
+  input logic scan_mode,
+  input logic rst_n,
+  input logic ring_rst_n
+);
+
+  // Time zero is skipped because a partition's pins at the top settle only after the first evaluation.
+  always @(posedge clk or scan_en or scan_mode or rst_n or ring_rst_n) begin
+    assert ($time == 0 || (scan_en === 1'b1 && scan_mode === 1'b1 && rst_n === 1'b1 && ring_rst_n === 1'b1))
+      else $error("scan-sim: scan_out compared outside shift mode at %m (scan_en %b, scan_mode %b, resets %b %b)",
+                  scan_en, scan_mode, rst_n, ring_rst_n);
+  end
+
+endmodule
+
+bind perentie_tbr scan_tester_mode u_tester_mode (.clk(clk), .scan_en(scan_en), .scan_mode(scan_mode), .rst_n(rst_n),
+  .ring_rst_n(ring_rst_n));
+bind resolve_engine scan_tester_mode u_tester_mode (.clk(clk), .scan_en(scan_en), .scan_mode(1'b1), .rst_n(rst_n),
+  .ring_rst_n(1'b1));
+bind pool_slice scan_tester_mode u_tester_mode (.clk(clk), .scan_en(scan_en), .scan_mode(1'b1), .rst_n(rst_n),
+  .ring_rst_n(1'b1));
