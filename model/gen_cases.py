@@ -690,10 +690,91 @@ def check_reset_tile_start(case):
                       f"gave the second frame.")
 
 
+def window_handover():
+    config = FrameConfig(128, 32, 3, 1)
+    # Display tile 0 is tile (1, 0) moved a quarter pixel right and down, so only its last
+    # pixel reaches the diagonal tile (2, 1). Display tile 1 is stretched over tile
+    # columns 2 to 6, and display tile 2 lies inside tile (7, 0).
+    mesh = grid([((16.25, 0.25), (32.25, 0.25), (112.5, 0.5), (127.5, 0.5)),
+                 ((16.25, 16.25), (32.25, 16.25), (112.5, 15.5), (127.5, 15.5))])
+    density = [[0 if tx in (1, 7) else 1 for tx in range(8)], [2] * 8]
+    frame = scene_frame(config, (mesh, mesh), (density, density), (171, 172))
+
+    def arrange(number, groups):
+        narrow = [key for key in groups[2].tiles if key[1:3] == (7, 0)]
+        groups[2].tiles = [key for key in groups[2].tiles if key not in narrow]
+        groups[1].tiles = narrow + groups[1].tiles
+        check_pool(groups)
+
+    def edit(number, commands):
+        for command in pick(commands, "tile", 0, lambda key: key[1:3] == (2, 1)):
+            delay(command, {beat: 120 for beat in range(len(command.beats))})
+        rows = pick(commands, "mesh", test=lambda key: key[1] < 2)
+        return place(commands, rows, commands[0], after=True)
+
+    case = crafted_case(
+        "window_handover",
+        "One frame of 3 x 1 display tiles over a 128 x 32 source. Display tile 0 is tile (1, "
+        "0) moved a quarter pixel right and down, so that its last pixel alone samples the "
+        "diagonal tile (2, 1). Each eye's TILE (2, 1) has 120 idle cycles before every beat, "
+        "and vertex rows 0 and 1 follow the FRAME, so the walker starts at once and then "
+        "waits on that last pixel for several hundred cycles with the next two display tiles "
+        "prepared. Display tile 1 is stretched over tile columns 2 to 6, so its first pixel "
+        "lies two tile columns from the tile under the middle of its corners and the 3 x 3 "
+        "descriptor window is moved on that pixel, in the cycle in which the window of "
+        "display tile 2 is taken. Display tile 2 lies inside tile (7, 0), and every one of its "
+        "pixels samples that tile alone. Its TILEs are sent at the head of display tile 1's "
+        "group, ahead of their place under rule 1 of a well-formed stream, so they are "
+        "published long before display tile 2 starts. The bench requires its 256 pixels in "
+        "the 256 cycles after the last pixel of display tile 1, since a window of display "
+        "tile 2 placed on the wrong tiles costs cycles but changes no pixel.",
+        config, [frame], arrange, edit)
+    case.check = check_window_handover
+    return case
+
+
+def check_window_handover(case):
+    config = case.config
+    mesh = case.frames[0].eyes[0].mesh
+    needs = frame_needs(config, case.frames[0])
+    if any(tile_needs[(2, 1)] != 255 for tile_needs in needs[0]):
+        raise SystemExit("window_handover: display tile 0 reaches tile (2, 1) before its last pixel")
+    corners = (mesh[0][1], mesh[0][2], mesh[1][1], mesh[1][2])
+    middle = sum(x for x, _ in corners) >> 10
+    home = clamp_position(*source_position(*corners, 0, 0), config)[0] >> 12
+    if abs(home - middle) < 2:
+        raise SystemExit(f"window_handover: display tile 1 starts in tile column {home}, "
+                         f"middle {middle}")
+    corners = (mesh[0][2], mesh[0][3], mesh[1][2], mesh[1][3])
+    for pixel in range(256):
+        sx, sy = clamp_position(*source_position(*corners, pixel % 16, pixel // 16), config)
+        tiles = [tile for tile, _ in tile_weights(sx, sy, 0, config.source_tiles_x,
+                                                   config.source_tiles_y)]
+        if tiles != [(7, 0)]:
+            raise SystemExit(f"window_handover: display tile 2 samples {tiles} at pixel {pixel}")
+    model = case.model
+    published = {}
+    for kind, _, _, x, y, time in model.trace:
+        if kind == KIND_TILE:
+            published.setdefault((x, y), []).append(time)
+    landed = max(published[(7, 0)])
+    late = min(published[(2, 1)])
+    if not landed + 256 < model.arrival_times[(1, 2)]:
+        raise SystemExit("window_handover: tile (7, 0) lands too close to display tile 2")
+    if not late > model.arrival_times[(1, 0)] + 256:
+        raise SystemExit("window_handover: tile (2, 1) lands before the walker needs it")
+    case.notes.append(
+        f"In the model's timing the walker reaches display tile 0 at cycle "
+        f"{model.arrival_times[(1, 0)]} and tile (2, 1) is published at cycle {late}. Tile (7, 0) "
+        f"is published at cycle {landed} and display tile 2 starts at cycle "
+        f"{model.arrival_times[(1, 2)]}. Display tile 1 starts in tile column {home}, and the "
+        f"middle of its corners lies in tile column {middle}.")
+
+
 CASES = (workload, stalls, edges, frames_case, mesh_late, core_reset, error_retire, error_framing,
          error_deadlock, registers, publish_last_beat, frame_retire_entry,
          frame_resend, slot_reuse, retire_unpublished, publish_sweep, error_mesh_early,
-         error_mesh_late, retire_before_tile, reset_tile_start)
+         error_mesh_late, retire_before_tile, reset_tile_start, window_handover)
 
 
 # case checks

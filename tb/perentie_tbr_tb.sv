@@ -443,13 +443,36 @@ module perentie_tbr_tb;
     end
   endtask
 
-  task automatic play_case(input string name, input int stall = 0);
+  task automatic play_case(input string name, input int stall = 0, input int paced_tile = 0);
     clean_reset();
     load_case(name);
-    play_loaded(name, stall);
+    play_loaded(name, stall, paced_tile);
   endtask
 
-  task automatic play_loaded(input string name, input int stall);
+  // A display tile whose pixels each sample one tile, published well before, must
+  // follow the last pixel of the tile before in the next 256 cycles. A descriptor
+  // window placed on the wrong tiles shows only here, in lost cycles.
+  task automatic check_paced_tile(input int tile);
+    int first;
+    longint handover;
+
+    first = 256 * tile;
+    if (u_pixels.next >= first) begin
+      fail($sformatf("display tile %0d started before the bench could time it", tile));
+      return;
+    end
+    wait_cycles_for($sformatf("the last pixel before display tile %0d", tile), 200000, u_pixels.next, first);
+    handover = u_pixels.last_cycle;
+    wait_cycles_for($sformatf("the last pixel of display tile %0d", tile), 20000, u_pixels.next, first + 256);
+    $display("display tile %0d: 256 pixels in %0d cycles after the tile before", tile,
+             u_pixels.last_cycle - handover);
+    if (u_pixels.last_cycle - handover != 256) begin
+      fail($sformatf("display tile %0d took %0d cycles after the last pixel of the tile before, expected 256",
+                     tile, u_pixels.last_cycle - handover));
+    end
+  endtask
+
+  task automatic play_loaded(input string name, input int stall, input int paced_tile = 0);
     int stall_pixel;
 
     write_config();
@@ -481,6 +504,10 @@ module perentie_tbr_tb;
       if (u_pixels.next != stall_pixel) begin
         fail($sformatf("pixels moved during the stall (%0d, expected %0d)", u_pixels.next, stall_pixel));
       end
+    end
+
+    if (paced_tile > 0) begin
+      check_paced_tile(paced_tile);
     end
 
     finish_frames(meta[META_FRAMES][15:0]);
@@ -1580,7 +1607,10 @@ module perentie_tbr_tb;
         play_case("frame_retire_entry", 3000);
         play_case("frame_resend");
       end
-      "mesh_late": run_case("mesh_late", READY_ALWAYS, 0);
+      "mesh_late": begin
+        run_case("mesh_late", READY_ALWAYS, 0);
+        play_case("window_handover", 0, 2);
+      end
       "core_reset": begin
         test_core_reset();
         reset_at_tile_start();
