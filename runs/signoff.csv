@@ -3,33 +3,33 @@ pool_slice-base,bench_cycles,36214
 pool_slice-base,bench_first_pixel_ns,1762.6
 pool_slice-base,bench_last_pixel_ns,32955.4
 pool_slice-base,bench_pixel_rate,0.911
-pool_slice-base,cell_area_um2,3031.3
+pool_slice-base,cell_area_um2,3024.31
 pool_slice-base,core_area_um2,8994.99
 pool_slice-base,die_area_um2,9458.1
 pool_slice-base,excepted_endpoints,4
 pool_slice-base,exceptions,4
-pool_slice-base,hold_slack_ns,0.001898
+pool_slice-base,hold_slack_ns,-0.017541
 pool_slice-base,multicycles,21
 pool_slice-base,period_ns,0.925
-pool_slice-base,power_mw,65.5085
-pool_slice-base,setup_slack_ns,-0.048914
+pool_slice-base,power_mw,65.5497
+pool_slice-base,setup_slack_ns,-0.027549
 pool_slice-base,synth_cells,17924
 pool_slice-base,timed_endpoints,8540
-pool_slice-base,wire_length_um,147892
+pool_slice-base,wire_length_um,151597
 resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
 resolve_engine-base,bench_last_pixel_ns,32955.4
 resolve_engine-base,bench_pixel_rate,0.911
-resolve_engine-base,cell_area_um2,6596.52
+resolve_engine-base,cell_area_um2,6649.65
 resolve_engine-base,core_area_um2,12543.5
 resolve_engine-base,die_area_um2,13057.2
 resolve_engine-base,excepted_endpoints,8
 resolve_engine-base,exceptions,4
-resolve_engine-base,hold_slack_ns,-0.006109
+resolve_engine-base,hold_slack_ns,-0.023845
 resolve_engine-base,multicycles,21
 resolve_engine-base,period_ns,0.925
-resolve_engine-base,power_mw,31.9073
-resolve_engine-base,setup_slack_ns,-0.028509
+resolve_engine-base,power_mw,32.1961
+resolve_engine-base,setup_slack_ns,-0.019663
 resolve_engine-base,synth_cells,34367
 resolve_engine-base,timed_endpoints,30334
-resolve_engine-base,wire_length_um,225565
+resolve_engine-base,wire_length_um,231625
