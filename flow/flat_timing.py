@@ -22,11 +22,12 @@ def run(corner, out):
         if re.match(r"(Error|\[ERROR)", line):
             failures.append(f"{corner}: {line}")
     # every net of every level must carry extracted parasitics
-    for match in re.finditer(r"Found (\d+) unannotated drivers", text):
-        if int(match.group(1)) > 0:
-            failures.append(f"{corner}: {match.group(1)} drivers without parasitics")
-    if "unannotated drivers" not in text:
+    loaded = re.findall(r"Found (\d+) unannotated drivers with loads, (\d+) without", text)
+    if not loaded:
         failures.append(f"{corner}: no parasitic annotation report")
+    for with_loads, _ in loaded:
+        if int(with_loads) > 0:
+            failures.append(f"{corner}: {with_loads} drivers with loads but without parasitics")
     figures = {}
     for match in re.finditer(r"^flat (setup|hold) (\w+) wns (\S+) ps tns (\S+) ps$", text, re.M):
         figures[match.group(1)] = (float(match.group(3)), float(match.group(4)))

@@ -30,6 +30,32 @@ foreach instance {u_slice_0 u_slice_1 u_slice_2 u_slice_3} {
 read_spef -path u_resolve $build/resolve_engine-$revision/final.spef
 report_parasitic_annotation
 
+# Drivers with nothing to drive (the tree builder's dummy loads, unread inputs) carry no parasitics and
+# are left out of the count that must be zero.
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set loaded 0
+set floating 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set object [get_pins -quiet $name]
+  if {$object ne ""} {
+    set net [get_nets -quiet -of_objects $object]
+  } else {
+    set object [get_ports -quiet $name]
+    set net [expr {$object eq "" ? "" : [get_nets -quiet $name]}]
+  }
+  set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+  if {$object ne "" && [llength $loads] == 0} {
+    incr floating
+  } else {
+    incr loaded
+  }
+}
+puts "Found $loaded unannotated drivers with loads, $floating without."
+
 set ::clock_tree_built 1
 read_sdc constraints/perentie_tbr_func.sdc
 read_sdc constraints/perentie_tbr.sdc

@@ -208,3 +208,33 @@ figures are the flow's own, with estimated parasitics.
      - 527 after two optimization passes (unfinished)
      - 3,954
      - 06-rtl-freeze
+   * - 6c5e5b8
+     - pool_slice, base
+     - routed, signed off OPEN
+     - -27.5
+     - -90.3
+     - -15.0 / -17.5
+     - 0
+     - 0
+     - 3,024
+     - 08-top-routing
+   * - 6c5e5b8
+     - resolve_engine, base
+     - routed, signed off OPEN
+     - -19.7
+     - -292.9
+     - -23.8 / -8.1
+     - 0
+     - 0
+     - 6,689
+     - 08-top-routing
+   * - 6c5e5b8
+     - perentie_tbr, base
+     - routed, sign-off FAIL
+     - -186.2
+     - -3,555
+     - -77.5 / -86.0
+     - 1,346 (CUGR)
+     - 3 routing, 2,318 M4.W.3
+     - 3,754
+     - 08-top-routing

@@ -88,5 +88,11 @@ reason = "Scan flops replace the plain flops after the floorplan and are stitche
 # M9 straps of its rail under a 16 um pad. The integration notes give this pitch as an assumption for
 # the SoC.
 [power]
-sources.VDD = [["M9", 19.68, 25.0], ["M9", 30.48, 25.0], ["M9", 73.68, 25.0], ["M9", 127.68, 25.0], ["M9", 19.68, 75.0], ["M9", 30.48, 75.0], ["M9", 73.68, 75.0], ["M9", 127.68, 75.0], ["M9", 19.68, 125.0], ["M9", 30.48, 125.0], ["M9", 73.68, 125.0], ["M9", 127.68, 125.0], ["M9", 19.68, 175.0], ["M9", 30.48, 175.0], ["M9", 73.68, 175.0], ["M9", 127.68, 175.0], ["M9", 19.68, 225.0], ["M9", 30.48, 225.0], ["M9", 73.68, 225.0], ["M9", 127.68, 225.0], ["M9", 19.68, 275.0], ["M9", 30.48, 275.0], ["M9", 73.68, 275.0], ["M9", 127.68, 275.0], ["M9", 19.68, 325.0], ["M9", 30.48, 325.0], ["M9", 73.68, 325.0], ["M9", 127.68, 325.0], ["M9", 19.68, 375.0], ["M9", 30.48, 375.0], ["M9", 73.68, 375.0], ["M9", 127.68, 375.0], ["M9", 19.68, 425.0], ["M9", 30.48, 425.0], ["M9", 73.68, 425.0], ["M9", 127.68, 425.0]]
-sources.VSS = [["M9", 49.68, 50.0], ["M9", 92.88, 50.0], ["M9", 103.68, 50.0], ["M9", 146.88, 50.0], ["M9", 157.68, 50.0], ["M9", 49.68, 100.0], ["M9", 92.88, 100.0], ["M9", 103.68, 100.0], ["M9", 146.88, 100.0], ["M9", 157.68, 100.0], ["M9", 49.68, 150.0], ["M9", 92.88, 150.0], ["M9", 103.68, 150.0], ["M9", 146.88, 150.0], ["M9", 157.68, 150.0], ["M9", 49.68, 200.0], ["M9", 92.88, 200.0], ["M9", 103.68, 200.0], ["M9", 146.88, 200.0], ["M9", 157.68, 200.0], ["M9", 49.68, 250.0], ["M9", 92.88, 250.0], ["M9", 103.68, 250.0], ["M9", 146.88, 250.0], ["M9", 157.68, 250.0], ["M9", 49.68, 300.0], ["M9", 92.88, 300.0], ["M9", 103.68, 300.0], ["M9", 146.88, 300.0], ["M9", 157.68, 300.0], ["M9", 49.68, 350.0], ["M9", 92.88, 350.0], ["M9", 103.68, 350.0], ["M9", 146.88, 350.0], ["M9", 157.68, 350.0], ["M9", 49.68, 400.0], ["M9", 92.88, 400.0], ["M9", 103.68, 400.0], ["M9", 146.88, 400.0], ["M9", 157.68, 400.0]]
+sources.VDD = [["M9", 19.68, 25.0], ["M9", 30.48, 25.0], ["M9", 73.68, 25.0], ["M9", 127.68, 25.0], ["M9", 170.88, 25.0], ["M9", 181.68, 25.0], ["M9", 19.68, 75.0], ["M9", 30.48, 75.0], ["M9", 73.68, 75.0], ["M9", 127.68, 75.0], ["M9", 170.88, 75.0], ["M9", 181.68, 75.0], ["M9", 19.68, 125.0], ["M9", 30.48, 125.0], ["M9", 73.68, 125.0], ["M9", 127.68, 125.0], ["M9", 170.88, 125.0], ["M9", 181.68, 125.0], ["M9", 19.68, 175.0], ["M9", 30.48, 175.0], ["M9", 73.68, 175.0], ["M9", 127.68, 175.0], ["M9", 170.88, 175.0], ["M9", 181.68, 175.0], ["M9", 19.68, 225.0], ["M9", 30.48, 225.0], ["M9", 73.68, 225.0], ["M9", 127.68, 225.0], ["M9", 170.88, 225.0], ["M9", 181.68, 225.0], ["M9", 19.68, 275.0], ["M9", 30.48, 275.0], ["M9", 73.68, 275.0], ["M9", 127.68, 275.0], ["M9", 170.88, 275.0], ["M9", 181.68, 275.0], ["M9", 19.68, 325.0], ["M9", 30.48, 325.0], ["M9", 73.68, 325.0], ["M9", 127.68, 325.0], ["M9", 170.88, 325.0], ["M9", 181.68, 325.0], ["M9", 19.68, 375.0], ["M9", 30.48, 375.0], ["M9", 73.68, 375.0], ["M9", 127.68, 375.0], ["M9", 170.88, 375.0], ["M9", 181.68, 375.0]]
+sources.VSS = [["M9", 49.68, 50.0], ["M9", 92.88, 50.0], ["M9", 103.68, 50.0], ["M9", 146.88, 50.0], ["M9", 157.68, 50.0], ["M9", 49.68, 100.0], ["M9", 92.88, 100.0], ["M9", 103.68, 100.0], ["M9", 146.88, 100.0], ["M9", 157.68, 100.0], ["M9", 49.68, 150.0], ["M9", 92.88, 150.0], ["M9", 103.68, 150.0], ["M9", 146.88, 150.0], ["M9", 157.68, 150.0], ["M9", 49.68, 200.0], ["M9", 92.88, 200.0], ["M9", 103.68, 200.0], ["M9", 146.88, 200.0], ["M9", 157.68, 200.0], ["M9", 49.68, 250.0], ["M9", 92.88, 250.0], ["M9", 103.68, 250.0], ["M9", 146.88, 250.0], ["M9", 157.68, 250.0], ["M9", 49.68, 300.0], ["M9", 92.88, 300.0], ["M9", 103.68, 300.0], ["M9", 146.88, 300.0], ["M9", 157.68, 300.0], ["M9", 49.68, 350.0], ["M9", 92.88, 350.0], ["M9", 103.68, 350.0], ["M9", 146.88, 350.0], ["M9", 157.68, 350.0]]
+
+# reserved command bits
+[[allow]]
+what = "unread_input"
+names = ["tile_tuser[22]", "tile_tuser[23]"]
+reason = "Reserved bits of the tile command, which the interface specification (tile stream, command fields) says are sent as zero and ignored"

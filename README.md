@@ -11,12 +11,12 @@ and sends one pixel per eye on every beat. Configuration and status sit on an
 one resolve engine and the top, with 36 SRAM macros, in two revisions (base,
 and the final drop that filters in linear light).
 
-![Placed top level, base revision](runs/layout_top.png)
+![Routed top level, base revision](runs/layout_top.png)
 
-*The placed top level (base revision, commit 9adf413, in the outlines fixed
-at RTL freeze): from north to south `u_slice_0`, `u_slice_1`, `u_resolve`,
-`u_slice_2` and `u_slice_3` as abstracts, with the 36 um west strip for the
-top's own logic, clocks, resets, scan and the ring.*
+*The routed top level (base revision, commit 6c5e5b8): from north to south
+`u_slice_0`, `u_slice_1`, `u_resolve`, `u_slice_2` and `u_slice_3` as
+abstracts, with the 44 um west strip for the top's own logic, clocks, resets,
+scan and the ring, filled with filler cells.*
 
 ## Status
 
@@ -31,8 +31,9 @@ from the final drop's placement in the first full pass:
 Utilization is standard-cell area over the core less the macros and their
 halos, on the placed databases of commit 9adf413
 ([RTL freeze record](runs/06-rtl-freeze.rst)). The design is **not signed
-off**. Routed partition figures come from commit 3e00d54, in the runs named
-in [runs/table.rst](runs/table.rst). Every miss stands in
+off**. Routed figures at every level come from the flow of commit 6c5e5b8
+([first routed top](runs/08-top-routing.rst)), in the runs named in
+[runs/table.rst](runs/table.rst). Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 Closed at this commit:
@@ -44,35 +45,41 @@ Closed at this commit:
   passes all twelve runs on both revisions at every level. Coverage: 100% of
   lines at the partitions and 99.8% at the top, 95.1 to 99.3% of branches.
   Mutants: slice 29/30 and 18/20, resolve engine 27/30 and 19/20, top 28/30
-  and 17/20.
-- Both partitions routed to GDS in the base revision with no router or DRC
-  marker. Sign-off passes LVS, DRC, antenna, grid, equivalence, crossings,
-  gate-level runs, coverage and mutants at both, and gives SIGNOFF OPEN on
-  setup, clocks and IR drop.
+  and 18/20; the window hand-over case catches the one survivor of a second
+  draw at the resolve engine that had no test.
+- Every level routed to GDS in the base revision. Both partitions have no
+  router or DRC marker, pass LVS, DRC, grid, IR drop (0.32% and
+  0.26%), equivalence, crossings, gate-level runs, coverage and mutants, and
+  give SIGNOFF OPEN on setup, hold and clocks. The top's sign-off run passes
+  LVS, equivalence, crossings, grid, bench, gate-level runs, coverage,
+  mutants and power.
+- Flat timing across the hierarchy at SS and FF runs on the routed netlists
+  and parasitics of every level (it fails on the misses below).
+- The scan-port multicycle paths: `make scan-exceptions` proves at every
+  level that nothing depends on `scan_in` in functional mode and that each
+  `scan_out` is a register output, and the shift simulation asserts that
+  `scan_out` is compared only in shift mode
+  ([record](runs/07-scan-exceptions.rst)).
 - The final drop placed at every level in the same outlines, pins and macro
   placements, at 56.0% and 56.1%.
-- Own checks (`make checks`, `make scan-sim`, `make fourstate`,
-  `make flat-timing`), each seen failing on a bad input (`checks-bad`,
-  `scan-sim-bad`, `fourstate-bad`). Utilization, channels, SLVT share and the
-  round trip pass on the placed databases at both revisions; the four-state
-  run passes at both revisions.
+- Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
+  `make fourstate`, `make flat-timing`), each seen failing on a bad input.
+  Utilization, channels, SLVT share and the round trip pass on the placed
+  databases at both revisions; the four-state run passes at both revisions.
 
 Open at this commit:
 
-- The top: its clock tree is built on the partitions of this pass (setup
-  -68.7 ps at SS, hold met after 5,079 hold buffers), and it routes globally
-  with CUGR (572 overflow). Its detailed routing went from 7,092 violations
-  after the initial route to 527 after two optimization passes (about 80
-  minutes) and did not finish in this pass, so the top has no GDS, sign-off
-  run or flat timing at this commit. The partitions' clock pins arrive
-  100 to 145 ps later than the trunk's targets.
-- Partition timing: the slice misses setup by 48.9 ps at SS inside its filter,
-  the resolve engine by 28.5 ps on its return port, with hold misses of a few
-  picoseconds there; port skew misses by 2 to 14 ps at both, clock slew by
-  16 ps at the slice.
-- IR drop: 0.94% (slice) and 1.14% (resolve engine) against 0.4%, on the old
-  partition grid. The grid now in the flow read 0.32% on the slice in a
-  separate run; neither partition has been routed with it in the main flow.
+- The top (sign-off FAIL): setup -186.2 ps at SS, hold -77.5 / -86.0 ps at
+  SS / FF, clock slew 464 ps at TT on 297 pins, port skew 115 ps, slew and
+  capacitance limits, the shift mode's ring port budgets, 3 M6 spacing
+  markers from detailed routing, 2,318 M4.W.3 DRC markers and an IR drop of
+  8.0% / 10.4% against 2.1%. Flat timing: setup -265.8 ps at SS, hold -77.5
+  ps (SS) and -86.0 ps (FF). No timing ECO has run.
+- Partition timing: the slice misses setup by 27.5 ps and hold by 17.5 ps
+  (FF, on `req_data`), clock slew at TT by 15 ps; the resolve engine misses
+  setup by 19.7 ps, hold by 23.8 ps (SS, on `ret_valid`) and port skew by
+  6 ps.
+- The final drop is placed, not routed.
 - Size: 129,061 placed cells against about 103,000 (base); the cell-count
   record shows that the rest needs a change to the requirements.
 - The resolve engine's base sits at 54.2%, 2 points above its plan.
@@ -83,8 +90,8 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -48.9 ps, resolve -28.5 ps | sign-off, commit 3e00d54 |
-| Hold with OCV at SS and FF | no violation | slice +1.9 ps; resolve -4.6 / -6.1 ps | sign-off, commit 3e00d54 |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -27.5 ps, resolve -19.7 ps, top -186.2 ps; flat -265.8 ps | sign-off and `make flat-timing`, flow of 6c5e5b8 |
+| Hold with OCV at SS and FF | no violation | slice -17.5 ps (FF); resolve -23.8 ps (SS); top -86.0 ps (FF); flat -77.5 / -86.0 ps | sign-off and `make flat-timing`, flow of 6c5e5b8 |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 | 129,061 base (4 x 19,514 + 34,504 + 16,501), 143,257 final | `make checks`, placed databases of 9adf413 |
 | Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
@@ -92,8 +99,12 @@ Open at this commit:
 | SLVT share | at most 32% | block 15.2% base, 15.9% final | `make checks`, placed, 9adf413 |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice 0.94%, resolve 1.14% | sign-off, commit 3e00d54 |
-| DRC, LVS, antenna | clean | both partitions clean | sign-off, commit 3e00d54 |
+| IR drop, partition | 0.4% | slice 0.318%, resolve 0.263% | sign-off, flow of 6c5e5b8 |
+| IR drop, top | 2.1% | 7.98% VDD, 10.43% VSS | sign-off, flow of 6c5e5b8 |
+| DRC, LVS | clean | partitions clean; top LVS clean, 3 routing markers and 2,318 M4.W.3 markers | sign-off, flow of 6c5e5b8 |
+
+The kit has no antenna rules, so sign-off's antenna check does not apply at
+any level.
 
 ## Building and testing
 
@@ -118,6 +129,7 @@ sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
 | `make signoff` | every level and revision to GDS, sign-off at each, then the own checks (hours, outside CI) |
 | `make checks REVISION=... CHECK_STAGE=...` | utilization, channels, SLVT share, placed cell count and round trip |
 | `make scan-sim SCAN_NETLIST=place\|final` | scan shift through every chain of every level |
+| `make scan-exceptions SCAN_NETLIST=place\|final` | proofs behind the scan ports' functional-mode multicycle paths, every level |
 | `make fourstate` | four-state Icarus run after reset, both revisions |
 | `make flat-timing REVISION=...` | flat timing across the hierarchy at SS and FF on the routed netlists |
 | `make cells` | synthesized and placed cell counts at every level |
