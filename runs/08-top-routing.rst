@@ -225,16 +225,38 @@ extracted parasitics:
 It also reported 1,393 unannotated drivers at each corner. Read one by one,
 1,383 of them are the tree builder's dummy loads (``clkload*``), which drive
 nothing, and two are the unread ``tile_tuser`` bits. The script now counts
-only unannotated drivers that have loads, and must find none.
+only unannotated drivers that have loads, and must find none: both corners
+read ``Found 0 unannotated drivers with loads, 1393 without``. The same script
+with the resolve engine's parasitics left out read ``Found 46579 unannotated
+drivers with loads, 1624 without`` at SS, which fails it.
+
+Own checks on the routed netlists
+---------------------------------
+
+``make scan-sim SCAN_NETLIST=final`` shifts through all 22 chains of the
+routed netlists and passes (18,871 scan flops, every one on a chain).
+``make checks CHECK_STAGE=final`` passes the channels (9.74 um widest), the
+SLVT share (block 18.5%) and the round trip (8 cycles). On the routed
+databases the slice's utilization reads 54.7% and the resolve engine's 64.0%
+against the plan's 52%, and the block has 158,171 cells (4 x 22,726 + 45,567
++ 21,700). The plan and the pending rows give these figures for placement
+(49.5%, 54.2% and 129,061 cells), and the routed figures add the clock trees
+and the hold and repair buffers. The proof behind the scan-port exceptions
+first stopped on the routed top, because it named each partition after its
+netlist's file (``final``) and so kept the partitions as cells; it now takes
+the module's name from the netlist, and ``make scan-exceptions
+SCAN_NETLIST=final`` proves every level on the routed netlists (31, 83 and 72
+s for the slice, the resolve engine and the top).
 
 Not run or not closed
 ---------------------
 
 - The top misses setup, hold, clock slew, port skew, electrical limits, the
-  shift mode's ring budgets, routing and DRC as listed in signoff/pending.
+  shift mode's ring budgets, routing, DRC and IR drop (7.98% and 10.43%
+  against 2.1%) as listed in signoff/pending.
   No timing ECO was run.
 - The partitions' clock-tree stage still times its ports against a register
   chosen before the tree.
 - The final drop: placed at every level, not routed.
-- The scan shift simulation and the own target checks on the routed netlists
-  of this pass.
+- Utilization on the routed databases (54.7% and 64.0%) against a plan that
+  is stated for placement; no check target holds the routed figure.

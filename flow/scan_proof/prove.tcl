@@ -21,7 +21,10 @@ foreach file $::env(PROOF_MACROS) {
 set blocks {}
 foreach file $::env(PROOF_BLOCKS) {
   read_verilog -lib $file
-  lappend blocks [file rootname [file tail $file]]
+  set handle [open $file]
+  regexp {module\s+(\S+?)\s*\(} [read $handle] -> block
+  close $handle
+  lappend blocks $block
 }
 read_verilog $::env(PROOF_NETLIST)
 set handle [open $::env(PROOF_NETLIST)]

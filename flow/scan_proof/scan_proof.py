@@ -30,13 +30,22 @@ def port_bits(text, direction):
     return bits
 
 
+def module_name(path):
+    """The first module a netlist declares: a routed partition's file is final.v."""
+    with open(path) as handle:
+        match = re.search(r"module\s+(\S+?)\s*\(", handle.read())
+    if not match:
+        raise SystemExit(f"no module in {path}")
+    return match.group(1)
+
+
 def census(netlist, macros, blocks):
     """What the proof must cut: registers, clock gates, macros and partitions, and the output bits."""
     with open(netlist) as handle:
         text = handle.read()
     cells = instances(text)
     macro_names = {os.path.splitext(os.path.basename(path))[0] for path in macros}
-    block_names = {os.path.splitext(os.path.basename(path))[0] for path in blocks}
+    block_names = {module_name(path) for path in blocks}
     return {
         "registers": sum(1 for cell in cells if re.match(r"(SDFH|DFF)", cell)),
         "latches": sum(1 for cell in cells if re.match(r"(DHL|DLL)", cell)),
