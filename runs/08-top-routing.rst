@@ -193,16 +193,20 @@ after the initial route, then 1,060, 597, and 3 from the 41st pass on), with a
 peak of 27 GB. The three markers are M6 spacing where top wires pass the west
 edges of ``u_resolve`` and ``u_slice_1``.
 
-Sign-off at the top (``signoff run``, base) ends SIGNOFF FAIL: LVS,
-equivalence, crossings, grid, bench, gate-level runs, coverage, mutants and
-power pass; routing (3 M6 markers), DRC (2,318 markers of M4.W.3 near the
-mouth of the channel between ``u_slice_0`` and ``u_slice_1``), slack, clocks,
-electrical and the shift mode's ring port budgets fail, and each stands in
-signoff/pending with its figure. Two items were the configuration's: the IR
-drop's bump sites had been set for an older, taller die (``power.sources ...
-lies on no wire of VDD``) and are now placed on this die's M9 straps, and the
-two reserved ``tile_tuser`` bits are listed as unread inputs, as the
-interface specification (tile stream, command fields) says they are ignored.
+Sign-off at the top (``signoff run``, base) passes LVS, equivalence,
+crossings, grid, bench, gate-level runs, coverage, mutants and power.
+Routing (3 M6 markers), DRC (2,318 markers of M4.W.3 near the mouth of the
+channel between ``u_slice_0`` and ``u_slice_1``), slack, clocks, electrical
+limits, the shift mode's ring port budgets and IR drop (7.98% on VDD and
+10.43% on VSS, worst inside ``u_slice_3``) miss, and each stands in
+signoff/pending with its figure. The recorded run ends SIGNOFF FAIL on IR
+drop alone, whose pending row was written while it ran; the rest is open.
+
+Two items of the first run were the configuration's: the IR drop's bump sites
+had been set for an older, taller die (``power.sources ... lies on no wire of
+VDD``) and are now placed on this die's M9 straps, and the two reserved
+``tile_tuser`` bits are listed as unread inputs, as the interface
+specification (tile stream, command fields) says they are ignored.
 
 The setup misses are inside the top's own logic (the command unit's mesh word
 into the load data registers, ingress read pointer into the command decode),

@@ -1,4 +1,22 @@
 name,figure,value
+perentie_tbr-base,bench_cycles,36214
+perentie_tbr-base,bench_first_pixel_ns,1762.6
+perentie_tbr-base,bench_last_pixel_ns,32955.4
+perentie_tbr-base,bench_pixel_rate,0.911
+perentie_tbr-base,cell_area_um2,3753.99
+perentie_tbr-base,core_area_um2,76647.7
+perentie_tbr-base,die_area_um2,77916.3
+perentie_tbr-base,excepted_endpoints,2566
+perentie_tbr-base,exceptions,16
+perentie_tbr-base,hold_slack_ns,-0.470891
+perentie_tbr-base,max_delays_ns,5.925
+perentie_tbr-base,multicycles,21
+perentie_tbr-base,period_ns,0.925
+perentie_tbr-base,power_mw,302.78
+perentie_tbr-base,setup_slack_ns,-0.186154
+perentie_tbr-base,synth_cells,16061
+perentie_tbr-base,timed_endpoints,25193
+perentie_tbr-base,wire_length_um,378379
 pool_slice-base,bench_cycles,36214
 pool_slice-base,bench_first_pixel_ns,1762.6
 pool_slice-base,bench_last_pixel_ns,32955.4

@@ -69,12 +69,13 @@ Closed at this commit:
 
 Open at this commit:
 
-- The top (sign-off FAIL): setup -186.2 ps at SS, hold -77.5 / -86.0 ps at
-  SS / FF, clock slew 464 ps at TT on 297 pins, port skew 115 ps, slew and
-  capacitance limits, the shift mode's ring port budgets, 3 M6 spacing
-  markers from detailed routing, 2,318 M4.W.3 DRC markers and an IR drop of
-  8.0% / 10.4% against 2.1%. Flat timing: setup -265.8 ps at SS, hold -77.5
-  ps (SS) and -86.0 ps (FF). No timing ECO has run.
+- The top (sign-off FAIL on IR drop, the rest open): setup -186.2 ps at SS,
+  hold -77.5 / -86.0 ps at SS / FF, clock slew 464 ps at TT on 297 pins, port
+  skew 115 ps, slew and capacitance limits, the shift mode's ring port
+  budgets, 3 M6 spacing markers from detailed routing, 2,318 M4.W.3 DRC
+  markers and an IR drop of 8.0% / 10.4% against 2.1%. Flat timing: setup
+  -265.8 ps at SS, hold -77.5 ps (SS) and -86.0 ps (FF). No timing ECO has
+  run.
 - Partition timing: the slice misses setup by 27.5 ps and hold by 17.5 ps
   (FF, on `req_data`), clock slew at TT by 15 ps; the resolve engine misses
   setup by 19.7 ps, hold by 23.8 ps (SS, on `ret_valid`) and port skew by
