@@ -24,3 +24,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz on the core clock pin
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 155 x 61.02 um, final drop at 56%
+max = 9458.2
