@@ -37,7 +37,7 @@ export SDC_FUNC := constraints/$(LEVEL)_func.sdc constraints/$(LEVEL).sdc
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(addprefix $(BUILD)/$(block)-$(REVISION)/abstract/$(block),.lef _ss.lib _ff.lib))
 SETUP := flow/setup.tcl flow/common.mk flow/$(LEVEL).mk
 
-.PHONY: synth floorplan scan pdn global_place place cts global_route detail_route final abstract early check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan scan pdn global_place place cts global_route detail_route eco final abstract early check-floorplan check-floorplan-bad \
 	cells synth-all ci-flow ci-checks block-views FORCE
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -51,6 +51,7 @@ place: $(OUT)/6_place.odb
 cts: $(OUT)/7_cts.odb
 global_route: $(OUT)/8_global_route.odb
 detail_route: $(OUT)/9_route.odb
+eco: $(OUT)/10_eco.odb
 final: $(OUT)/final.gds
 
 # Each stage runs again only when the content of its inputs changes: its key file is rewritten by
@@ -94,14 +95,14 @@ $(OUT)/6_place.odb: $(OUT)/6_place.key
 	@grep -A4 "^6_place summary" $(OUT)/6_place.log
 
 $(OUT)/7_cts.key: $(OUT)/6_place.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/cts.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_clock.tcl) --
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/cts.tcl flow/scan_reorder.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_clock.tcl) --
 
 $(OUT)/7_cts.odb: $(OUT)/7_cts.key
 	$(call run_openroad,cts,7_cts)
 	@grep -A4 "^7_cts summary" $(OUT)/7_cts.log
 
 $(OUT)/8_global_route.key: $(OUT)/7_cts.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/global_route.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_global_route.tcl) --
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/global_route.tcl flow/route_bands.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_global_route.tcl) --
 
 $(OUT)/8_global_route.odb: $(OUT)/8_global_route.key
 	$(call run_openroad,global_route,8_global_route)
@@ -113,7 +114,14 @@ $(OUT)/9_route.key: $(OUT)/8_global_route.odb FORCE
 $(OUT)/9_route.odb: $(OUT)/9_route.key
 	$(call run_openroad,detail_route,9_route)
 
-$(OUT)/final.key: $(OUT)/9_route.odb FORCE
+# repair on the extracted layout, then routing again
+$(OUT)/10_eco.key: $(OUT)/9_route.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/eco.tcl flow/route_bands.tcl --
+
+$(OUT)/10_eco.odb: $(OUT)/10_eco.key
+	$(call run_openroad,eco,10_eco)
+
+$(OUT)/final.key: $(OUT)/10_eco.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/final.tcl flow/report.tcl --
 
 $(OUT)/final.odb: $(OUT)/final.key

@@ -48,9 +48,12 @@ proc net_driver {net} {
   return NULL
 }
 
+# Leaf clusters of the default 50 um spread their wire over the slice's bank address registers, whose
+# clock pins reached 75 ps of slew at TT. Clusters of at most 12 sinks within 20 um keep leaves short.
 proc clock_tree_args {} {
   list -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 -balance_levels \
+    -repair_clock_nets
 }
 
 # SRAM clock pins come off the tree builder's net, which would otherwise give the macros a tree of their
@@ -120,7 +123,15 @@ if {[file exists $level_clock]} {
   source $level_clock
 } else {
   build_block_clock
+
+  # The port budgets were set against the mean clock arrival before the tree existed, and so against a
+  # register chosen at random. Read the level's port constraints again (after the mode's clocks) so
+  # that the repairs below time the ports against the tree, as sign-off does.
+  foreach file [lrange $::env(SDC_FUNC) 1 end] {
+    read_sdc $file
+  }
 }
+source flow/scan_reorder.tcl
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -9,6 +9,8 @@ set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
 
+source flow/route_bands.tcl
+
 # level's own routing setup
 set level_setup flow/${level}_global_route.tcl
 if {[file exists $level_setup]} {

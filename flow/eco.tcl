@@ -1,0 +1,78 @@
+# Repair on the routed and extracted design, then routing again
+source flow/setup.tcl
+set_thread_count $::env(ROUTE_THREADS)
+read_db $out/9_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
+source flow/route_bands.tcl
+
+proc extract {name} {
+  global out platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$name.spef
+  read_spef $out/$name.spef
+}
+define_process_corner -ext_model_index 0 X
+extract 10_eco_before
+puts "routed, extracted:"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Every cell that is in place now stays where it is; only new and resized cells are legalized.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Nets that the repair adds or changes have no parasitics until they are routed, so the repair sees
+# them with pin loads only; the report after routing gives the real figures.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Routed again from scratch. On a routed database the router's incremental mode left thousands of
+# untouched nets open (checkConnectivity break, then a crash), and new nets have no guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {[info exists ::env(GLOBAL_ROUTER)] && $::env(GLOBAL_ROUTER) eq "cugr"} {
+  global_route -use_cugr -congestion_report_file $out/10_eco_congestion.rpt -verbose
+} else {
+  global_route -congestion_iterations 30 -congestion_report_file $out/10_eco_congestion.rpt -verbose
+}
+detailed_route -output_drc $out/10_eco_drc.rpt -save_guide_updates -verbose 1
+
+# Gaps take the implant of the cells beside them, so filler comes in every threshold flavour.
+set fill {}
+foreach cell $::env(FILL_CELLS) {
+  foreach vt {R L SL} {
+    lappend fill [regsub {_R$} $cell _$vt]
+  }
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+write_db $out/10_eco.odb
+
+extract 10_eco_after
+puts "after the repair, extracted:"
+report_worst_slack -max
+report_worst_slack -min
