@@ -12,7 +12,7 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+set ring [at_mean_arrival $ring_node_clock]
 
 # tile stream, north edge
 set tile_inputs [get_ports {tile_tvalid tile_tdata* tile_tuser* tile_tlast}]
@@ -28,14 +28,13 @@ set_output_delay {*}$core -min 0 $pixel_outputs
 set_input_delay {*}$core -max 370 [get_ports pix_tready]
 set_input_delay {*}$core -min 0 [get_ports pix_tready]
 
-# register ring, on its own clock
+# register ring, on the clock that the mode gives the ring node
 set_input_delay {*}$ring -max 5000 [get_ports ring_in*]
 set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 5000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
-# scan, with the ring chain's port 15 on the clock that the mode gives it
-set ring_scan [at_mean_arrival $ring_scan_clock]
+# scan, with the ring chain's port 15 on the ring node's clock
 set scan_inputs [get_ports {scan_en scan_mode}]
 set scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -46,7 +45,7 @@ set_input_delay {*}$core -max 2000 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 2000 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
-set_input_delay {*}$ring_scan -max 2000 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_scan -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_scan -max 2000 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring_scan -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$ring -max 2000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]

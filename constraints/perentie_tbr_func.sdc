@@ -31,8 +31,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 925 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# The ring chain (scan port 15) shifts on ring_clk in this mode, so its ports are timed on that clock.
-set ring_scan_clock ring_clk
+# The ring node runs on ring_clk in this mode, so its ports and its chain's scan ports (15) are timed
+# on that clock.
+set ring_node_clock ring_clk
 
 # core chains' scan ports
 set core_scan_in {}

@@ -14,8 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# every chain shifts on clk
-set ring_scan_clock clk
+# The test clock mux gives the ring node clk in this mode, and ring_clk reaches no register, so the
+# ring's ports and every chain are timed on clk.
+set ring_node_clock clk
 
 # Shift mode: scan_mode selects clk for the ring node and bypasses the reset synchronizers, and the
 # scan enable is held high for the whole shift.
