@@ -92,3 +92,20 @@ signoff: implement
 	done; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	exit $$status
+
+# Layout picture of a routed level for the README, drawn from its DEF without the supply nets. At the
+# top the partitions are drawn from their own DEF, with their cells and macros but not their routing.
+.PHONY: picture pictures
+PICTURE = runs/layout_$(if $(BLOCKS),top,$(LEVEL))$(if $(filter-out base,$(REVISION)),_$(REVISION)).png
+PICTURE_LEFS = $(GDS_LEFS) $(foreach macro,$(filter-out $(KIT_MACROS),$(PROJECT_MACROS)),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+PICTURE_DEFS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)-$(REVISION)/final.def)
+# In a partition the M2 and M3 wiring hides every cell at this scale, so only M4 to M6 are drawn there.
+PICTURE_ROUTING = $(if $(BLOCKS),M2 M3 M4 M5 M6 M7,M4 M5 M6)
+
+picture: $(OUT)/final.def $(PICTURE_DEFS)
+	$(PYTHON) flow/picture.py --def $< $(addprefix --lef ,$(PICTURE_LEFS)) \
+		$(foreach block,$(BLOCKS),--block $(block)=$(BUILD)/$(block)-$(REVISION)/final.def) \
+		--routing "$(PICTURE_ROUTING)" --png $(PICTURE)
+
+pictures:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory picture LEVEL=$$level || exit 1; done
