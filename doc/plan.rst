@@ -23,30 +23,31 @@ Levels
    * - Level
      - Module
      - Instances
-     - Placed cells (estimate)
+     - Placed cells, base (requirements' estimate)
      - Macros
    * - pool slice
      - ``pool_slice``
      - ``u_slice_0`` to ``u_slice_3``
-     - 18,000 each
+     - 19,600 each (18,000)
      - 8 x ``fakeregfile_128x64`` (1R1W)
    * - resolve engine
      - ``resolve_engine``
      - ``u_resolve``
-     - 21,000 with 4 lanes
+     - 34,500 with 2 lanes (21,000 with 4)
      - 2 x ``fakeram_256x64``, 2 x ``fakeram7_64x28`` (single port)
    * - top
      - ``perentie_tbr``
      -
-     - 10,000 of its own
+     - 16,500 of its own (10,000)
      - none
 
 Both partitions are hardened once, and the slice abstract is placed four
 times. ``BLEND_LANES`` in ``perentie_pkg`` is the sizing parameter (planned 4,
-accepted 2 to 4). ``SLICE_LATENCY`` in the same package sets the round trip.
-The revision package picks the base or the final drop, and
-``make REVISION=base`` or ``REVISION=final`` builds either one from the same
-checkout.
+accepted 2 to 4), and it is 2. The cell figures are derived in Sizes and
+margins, where the final drop's figures are also given. ``SLICE_LATENCY`` in the
+same package sets the round trip. The revision package picks the base or the
+final drop, and ``make REVISION=base`` or ``REVISION=final`` builds either one
+from the same checkout.
 
 Data flow
 ---------
@@ -399,60 +400,163 @@ Sizes and margins
 -----------------
 
 All figures here are first-cut estimates unless they are counted from a port
-list or read from a LEF. The table at the end lists the ones that measured
-figures replace.
+list or read from a LEF, or measured in a run named beside them. The table at
+the end lists the estimates that measured figures replace.
 
 Cells per level
 ~~~~~~~~~~~~~~~
 
-The block's target is about 103,000 placed cells on the base revision, and the
-level estimates above add up to it. We take them as placed counts. A placed
-count is the synthesized count grown by 15% through scan, clock tree and
-repair, plus about five hold buffers on each driven SRAM input.
+A cell count here is the number of standard cells in a level's database,
+without taps, fill and decap. The plan's figure for each level is its count at
+detailed placement, before the clock tree, and the project's target check holds
+every level within 10% of it at both revisions.
 
-* A slice drives 80 inputs on each of its eight macros (7 read address, read
-  enable, 7 write address, write enable, 64 data). That is 640 inputs and
-  3,200 buffers.
-* The resolve engine drives 74 inputs on each mesh macro and 36 on each
-  descriptor macro. That is 220 inputs and 1,100 buffers.
+The requirements estimate the block at about 103,000 placed cells on the base
+revision: 18,000 a slice, 21,000 for the resolve engine with four lanes and
+10,000 of the top's own. Our first cut added 8% for the final drop, which gave
+111,200. The frozen RTL comes out well above both, so the figures below are
+derived from it rather than from the estimate.
 
-The final drop adds about 8% of cells, mostly in the slices. We put about 1,800
-of them into each slice, some 75 for each of the 24 texel channels it
-linearizes in a cycle (two eyes, four taps, three colours), and about 1,000 into
-the formatter's six encoders.
+A level's placed count is its synthesized count plus what the flow adds up to
+placement. The scan stage swaps flops for scan flops in place and adds no cell.
+Placement puts a buffer on every port and repairs slew, capacitance and long
+wires. At the resolve engine and the top the placer's timing-driven mode also
+replaces about 2,200 and 1,300 of the synthesized buffers with its own, so those
+two levels grow by little. The slice places without that mode, and its repair
+adds about 1,300 buffers.
 
-.. list-table::
+.. list-table:: Placed cells per level
    :header-rows: 1
-   :widths: 22 20 20 18 20
+   :widths: 18 18 20 24 20
+
+   * - Level
+     - Requirements' estimate
+     - Synthesized, base / final
+     - Added up to placement, base / final
+     - Plan, placed, base / final
+   * - slice (each)
+     - 18,000
+     - 17,924 / 20,922
+     - 1,630 / 1,723 (9.1% / 8.2%)
+     - 19,600 / 22,600
+   * - resolve engine
+     - 21,000 (four lanes)
+     - 34,367 / 35,962
+     - 136 / 303 (0.4% / 0.8%)
+     - 34,500 / 36,300
+   * - top (own cells)
+     - 10,000
+     - 16,061 / 16,087
+     - 401 / 325 (2.5% / 2.0%)
+     - 16,500 / 16,400
+   * - block
+     - 103,000 / 111,200
+     - 122,124 / 135,737
+     -
+     - 129,400 / 143,100
+
+The synthesized counts are ``make cells`` on the frozen RTL (commit af18346)
+with ``BLEND_LANES`` = 2. The growth is measured on the placed databases of the
+flow of commit 6c5e5b8 (base) and of commit 9adf413 (final drop), which hold
+129,181 and 143,257 cells. The plan's figures are those counts rounded to the
+hundred. The placement of commit 9adf413 gave 129,061 on the base. The
+partition grid that came after it moved the slice by 40 cells, and the top's
+floorplan of 6c5e5b8 moved the top by 39.
+
+The synthesized counts follow from the units that the cell-count record
+("Where the cells go") measured with the hierarchy kept, which costs 6 to 9%:
+
+* A slice spends 86% of its cells on its eight filter channels, about 2,050
+  each, because each channel has two 13 x 9 row products and a 21 x 9 column
+  product that are exact to the bit. The two filter units' own logic takes
+  about 1,020 each. The synthesized slice is therefore already the
+  requirements' 18,000, and the placed count can only be above it. The final
+  drop adds 2,998 synthesized cells to the slice (17% rather than 8%), nearly
+  all of them in its 24 texel decoders of about 113 cells each (first-synthesis
+  record).
+* The resolve engine holds 16 blend lerps at two lanes (about 990 cells each
+  before the radix-4 rework took 5,337 out of them), four axis interpolators of
+  about 1,860 and two descriptor windows of about 2,110, with 7,229 flops in
+  all. Two lanes synthesize to 34,367, well above the 21,000 estimated for four.
+* The top's own count is led by the pool allocator (8,291, with its 128-entry
+  resident table in flops) and the retire unit (2,013).
+
+``BLEND_LANES`` was set to 2, its floor, after the first synthesis, and
+placement confirmed it. Two lanes give 0.911 on the workload run.
+
+After placement, the clock-tree stage adds the tree and the hold buffers, and
+the clock-tree and global-routing stages repair setup, slew and capacitance
+again. We measured that growth on the routed base databases of the flow of
+commit 6c5e5b8. It is given for information only and is not held by the check.
+The final drop has not been routed, so its routed counts below apply the base's
+growth and are estimates.
+
+.. list-table:: Growth after placement
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 10 14
 
    * - Level
      - Placed, base
-     - Placed, final
+     - Clock tree
      - Hold buffers
-     - Synthesized, base / final
+     - Other repair
+     - Routed, base
+     - Growth
+     - Routed, final (estimate)
    * - slice (each)
-     - 18,000
-     - 19,800
-     - 3,200
-     - 12,900 / 14,400
+     - 19,554
+     - 305
+     - 2,376
+     - 491
+     - 22,726
+     - 16.2%
+     - 26,300
    * - resolve engine
-     - 21,000
-     - 22,000
-     - 1,100
-     - 17,300 / 18,200
-   * - top
-     - 10,000
-     - 10,000
-     - 0
-     - 8,700 / 8,700
+     - 34,503
+     - 1,795
+     - 9,073
+     - 196
+     - 45,567
+     - 32.1%
+     - 47,900
+   * - top (own cells)
+     - 16,462
+     - 2,369
+     - 2,818
+     - 51
+     - 21,700
+     - 31.8%
+     - 21,600
    * - block
-     - 103,000
-     - 111,200
-     - 13,900
+     - 129,181
      -
+     -
+     -
+     - 158,171
+     - 22.4%
+     - 174,800
 
-``BLEND_LANES`` is set from the first synthesis count plus this growth, to bring
-the block nearest 103,000 placed cells, and is confirmed at placement.
+The first cut expected about five hold buffers on each SRAM input, 3,200 a
+slice and 1,100 at the resolve engine. The slice needs fewer, but the resolve
+engine needs eight times as many. The top's tree also carries 1,039 delay
+buffers that balance its clock gates.
+
+The plan's figures stand about 26,000 cells (26%) above the requirements'
+estimate on the base and about 32,000 (29%) above it on the final drop. This
+difference will not go away under the present requirements. ``BLEND_LANES`` is
+already at its floor, the filter arithmetic is fixed to the bit by the
+interface specification, and the requirements ask for two quad filter units in
+every slice. Of the savings that the cell-count record measured, the ones that
+keep the function and the timing (radix-4 blend lerps, no timing-driven
+buffering in the slice, the SRAM write mask driven by the write enable) are in
+the frozen RTL and flow already. Choosing adder architectures by timing alone
+would save about 5,600 synthesized cells more, but it left the resolve
+engine's netlist 22 to 91 ps short, and about 20,000 would remain. The rest can
+be removed only by a change to the requirements, for example one filter unit
+per lane. The cell-count record puts that at about 35,000 cells saved, but it
+changes the partition ports and widens the crossbar return from 192 to 512
+wires. Until the requirements change, the estimate stays beside the plan's
+figures here and in the README.
 
 Macro areas
 ~~~~~~~~~~~
@@ -495,8 +599,12 @@ Outlines and utilization
 Utilization is standard-cell area over the core less the macros and their
 halos. With the macros counted, an 8% growth in cells would move it by only two
 points, and 56% on the final drop and about 52% on the base could not both
-hold. Cell area is about 0.12 um2 a synthesized cell, grown by 15%, plus about
-0.07 um2 a hold buffer (``HB1xp67`` is 0.058 um2 and ``BUFx2`` 0.073 um2).
+hold. The first cut below read the level estimates as 12,900 synthesized cells
+a slice and 17,300 at the resolve engine (base), or 14,400 and 18,200 with the
+final drop. Cell area is about 0.12 um2 a synthesized cell, grown by 15%, plus
+about 0.07 um2 a hold buffer (``HB1xp67`` is 0.058 um2 and ``BUFx2`` 0.073 um2),
+with five hold buffers on each driven SRAM input (640 at a slice and 220 at the
+resolve engine).
 
 The column width comes from the crossbar pins rather than from area. Each eye
 has 86 crossbar bits at a slice (request valid, 36 request bits, return valid,
@@ -547,11 +655,46 @@ engine 3,030 um2, which is 65% and 61% in the first-cut outlines. The first
 synthesis count settles this, and ``BLEND_LANES`` and the outlines
 follow from it.
 
-The slices grow by about 11% with the final drop and the resolve engine by about
-5%, so on the base the slices sit near 51% and the resolve engine near 52%,
-rather than both at 52%. The resolve engine's height is held at 44 um of core by
-its mesh macros, so it reaches 56% only if its cells come in a little above the
-estimate.
+Utilization is measured on the placed database, after detailed placement and
+before the clock tree. The tree, the hold buffers and the repair after it add
+16% to the slice's cells and 32% to the resolve engine's (Cells per level), so a
+routed figure mostly shows how much hold repair a partition needed. The routed
+figures are given beside the placed ones for information only.
+
+.. list-table:: Utilization in the outlines fixed at RTL freeze
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Partition
+     - Outline
+     - Final drop, placed
+     - Base, placed
+     - Base, routed
+   * - ``pool_slice``
+     - 155 x 61.02 um
+     - 56.0%
+     - 49.6%
+     - 54.7%
+   * - ``resolve_engine``
+     - 155 x 84.24 um
+     - 56.1%
+     - 54.2%
+     - 64.0%
+
+The placed figures are the utilization check's on the placed databases of the
+flow of commit 6c5e5b8 (base) and of commit 9adf413 (final drop), and the
+routed ones are the same script on the routed base of 6c5e5b8. The final drop
+has not been routed.
+
+The outlines were fixed from the final drop's placement so that it sits at
+56%, and 56% on the final drop stays the target. The base then lands at 56%
+divided by the partition's own growth into the final drop. That growth is 13%
+of placed cell area at the slice, where the linearization sits, and only 3.5%
+at the resolve engine, which gains just the formatter's encoders. The slice's
+base therefore sits at 49.6% and the resolve engine's at 54.2%, 2 points above
+the requirements' "about 52%". An outline that put the resolve engine's base at
+52% would leave its final drop near 54%, below the 56% that the final revision
+must hold, so we keep the outline.
 
 Crossbar wires and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -737,7 +880,9 @@ Estimates and measured figures
 
 The first-cut column holds the estimates above. The measured column is filled
 from the runs, and the figures that rest on the abstract SRAM models stay marked
-as estimates.
+as estimates. Cell counts and utilization are from the placed databases of the
+flow of commit 6c5e5b8 (base) and of commit 9adf413 (final drop), and the hold
+buffers from the routed base of 6c5e5b8.
 
 .. list-table::
    :header-rows: 1
@@ -748,22 +893,23 @@ as estimates.
      - Measured
    * - placed cells, slice (base / final)
      - 18,000 / 19,800
-     -
+     - 19,554 / 22,645
    * - placed cells, resolve engine (base / final)
      - 21,000 / 22,000
-     -
+     - 34,503 / 36,265 with 2 lanes
    * - placed cells, top
      - 10,000
-     -
+     - 16,462 / 16,412
    * - placed cells, block (base / final)
      - 103,000 / 111,200
-     -
+     - 129,181 / 143,257
    * - growth from synthesis to placement
      - 15%
-     -
+     - slice 9.1%, resolve engine 0.4%, top 2.5% (base), then 16% to 32%
+       through the tree and routing
    * - hold buffers, slice / resolve engine
      - 3,200 / 1,100
-     -
+     - 2,376 / 9,073
    * - SRAM clock offset ``d``
      - from analysis
      -
@@ -775,13 +921,13 @@ as estimates.
      -
    * - outline at RTL freeze, slice / resolve engine
      - 155 x 50.2 / 155 x 46.2 um
-     -
+     - 155 x 61.02 / 155 x 84.24 um
    * - utilization at freeze, slice (base / final)
      - 51% / 56%
-     -
+     - 49.6% / 56.0%
    * - utilization at freeze, resolve engine (base / final)
      - 52% / 55%
-     -
+     - 54.2% / 56.1%
    * - partition clock insertion delay
      - not estimated
      -

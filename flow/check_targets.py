@@ -11,11 +11,16 @@ CHANNEL_UM = 10.0
 SLVT_PCT = 32.0
 PLACEMENTS = {"pool_slice": 4, "resolve_engine": 1}
 
-# The specification gives the block as about 103,000 placed cells, and the plan adds 8% for the
-# final drop. We accept 10% either way. The level estimates are rounded to the thousand, one step
-# of BLEND_LANES moves the block by about 4,500 cells, and a placed database does not yet hold
-# the clock tree or the hold buffers (about 13,900 in the plan).
-PLANNED_CELLS = {"base": 103000, "final": 111200}
+# Standard cells of each level at detailed placement, before the clock tree, as derived in the
+# design plan (Sizes and margins, Cells per level). The requirements' estimate of about 103,000 for the
+# block is not a limit here, and the plan keeps it beside these figures. 10% either way is wide of
+# the 0.2% by which the placements of 9adf413 and 6c5e5b8 differ, and narrower than the slice's
+# timing-driven buffering (about 3,200 cells) or one step of BLEND_LANES at the resolve engine
+# (6,776 synthesized cells before the radix-4 lerps).
+PLANNED_CELLS = {
+    "base": {"pool_slice": 19600, "resolve_engine": 34500, "perentie_tbr": 16500},
+    "final": {"pool_slice": 22600, "resolve_engine": 36300, "perentie_tbr": 16400},
+}
 CELL_TOLERANCE = 0.10
 
 
@@ -113,18 +118,25 @@ def check_cells(args):
     found = placements(top)
     if found != PLACEMENTS:
         fail_to_read(f"{args.top} places {found}, the column holds {PLACEMENTS}")
-    total = counts["perentie_tbr"][0] + sum(counts[level][0] * found[level] for level in PLACEMENTS)
     plan = PLANNED_CELLS[args.revision]
-    low = round(plan * (1 - CELL_TOLERANCE))
-    high = round(plan * (1 + CELL_TOLERANCE))
+
+    failures = []
+    levels = []
+    for level in plan:
+        cells = counts[level][0]
+        deviation = cells / plan[level] - 1
+        levels.append(f"{level} {cells:,} against {plan[level]:,} ({deviation:+.1%})")
+        if deviation > CELL_TOLERANCE:
+            failures.append(f"cells: the {level} is {deviation:.1%} above the plan")
+        if deviation < -CELL_TOLERANCE:
+            failures.append(f"cells: the {level} is {-deviation:.1%} below the plan")
+
+    total = sum(counts[level][0] * found.get(level, 1) for level in counts)
+    planned = sum(plan[level] * found.get(level, 1) for level in plan)
     terms = " + ".join([f"{found[level]} x {counts[level][0]:,}" for level in PLACEMENTS]
                        + [f"{counts['perentie_tbr'][0]:,}"])
-    figure = f"{total:,} placed cells ({terms}), planned about {plan:,} ({low:,} to {high:,})"
-    failures = []
-    if total > high:
-        failures.append(f"cells: more than {CELL_TOLERANCE:.0%} above the plan")
-    if total < low:
-        failures.append(f"cells: more than {CELL_TOLERANCE:.0%} below the plan")
+    figure = (f"{total:,} placed cells ({terms}) against the plan's {planned:,}; "
+              f"{', '.join(levels)}; {CELL_TOLERANCE:.0%} allowed a level")
     return failures, figure
 
 

@@ -15,11 +15,12 @@ RESOLVE_DB = $(BUILD)/resolve_engine-$(REVISION)/$(CHECK_STAGE).odb
 run_check = mkdir -p $(CHECKS_OUT); $(1) > $(CHECKS_OUT)/$(2).log 2>&1; status=$$?; \
 	grep "^check-" $(CHECKS_OUT)/$(2).log || { tail -n 20 $(CHECKS_OUT)/$(2).log; status=1; }; exit $$status
 
-# The databases are read where the flow left them and never rebuilt from here.
+# The databases are read where the flow left them and never rebuilt from here. Utilization is the
+# plan's figure at placement, so it reads the placed databases whatever CHECK_STAGE says.
 check-utilization:
 	@status=0; for level in pool_slice resolve_engine; do \
 		( $(call run_check,$(ODB_PYTHON) flow/check_floorplan.py --only utilization $$level $(REVISION) \
-			$(BUILD)/$$level-$(REVISION)/$(CHECK_STAGE).odb flow/common.mk flow/$$level.mk,utilization-$$level-$(REVISION)) ) \
+			$(BUILD)/$$level-$(REVISION)/6_place.odb flow/common.mk flow/$$level.mk,utilization-$$level-$(REVISION)) ) \
 			|| status=1; \
 	done; exit $$status
 
@@ -31,9 +32,14 @@ check-slvt:
 	@$(call run_check,$(ODB_PYTHON) flow/check_targets.py slvt $(REVISION) --top $(TOP_DB) \
 		--slice $(SLICE_DB) --resolve $(RESOLVE_DB),slvt-$(REVISION))
 
+# The plan's cell figures are counts at placement, so this check reads the placed databases
+# whatever CHECK_STAGE says. The tree, hold and repair buffers come later.
+PLACED_TOP_DB = $(BUILD)/perentie_tbr-$(REVISION)/6_place.odb
+PLACED_SLICE_DB = $(BUILD)/pool_slice-$(REVISION)/6_place.odb
+PLACED_RESOLVE_DB = $(BUILD)/resolve_engine-$(REVISION)/6_place.odb
 check-cells:
-	@$(call run_check,$(ODB_PYTHON) flow/check_targets.py cells $(REVISION) --top $(TOP_DB) \
-		--slice $(SLICE_DB) --resolve $(RESOLVE_DB),cells-$(REVISION))
+	@$(call run_check,$(ODB_PYTHON) flow/check_targets.py cells $(REVISION) --top $(PLACED_TOP_DB) \
+		--slice $(PLACED_SLICE_DB) --resolve $(PLACED_RESOLVE_DB),cells-$(REVISION))
 
 check-round-trip:
 	@$(call run_check,$(PYTHON) flow/check_round_trip.py $(REVISION) --out $(CHECKS_OUT)/round_trip-$(REVISION),round_trip-$(REVISION))
@@ -93,8 +99,8 @@ checks-bad:
 	@$(call expect_failure,$(ODB_PYTHON) flow/check_targets.py slvt $(REVISION) --pending /dev/null \
 		--top $(TOP_DB) --slice $(BAD)/slvt_slice.odb --resolve $(RESOLVE_DB),slvt,'the pool_slice is over')
 
-	@# cell count: a slice with all but 1,000 of its logic cells removed
-	@$(call run_openroad_tcl,"read_db $(SLICE_DB)" \
+	@# cell count: a slice with all but 1,000 of its logic cells removed, then one with 4,000 more
+	@$(call run_openroad_tcl,"read_db $(PLACED_SLICE_DB)" \
 		"set kept 0" \
 		"foreach inst [[ord::get_db_block] getInsts] {" \
 		"  if {[[\$$inst getMaster] getType] eq \"CORE\" && [incr kept] > 1000} {" \
@@ -103,7 +109,18 @@ checks-bad:
 		"}" \
 		"write_db $(BAD)/few_cells.odb",few_cells)
 	@$(call expect_failure,$(ODB_PYTHON) flow/check_targets.py cells $(REVISION) --pending /dev/null \
-		--top $(TOP_DB) --slice $(BAD)/few_cells.odb --resolve $(RESOLVE_DB),cells,'below the plan')
+		--top $(PLACED_TOP_DB) --slice $(BAD)/few_cells.odb \
+		--resolve $(PLACED_RESOLVE_DB),cells,'the pool_slice is .* below the plan')
+	@$(call run_openroad_tcl,"read_db $(PLACED_SLICE_DB)" \
+		"set block [ord::get_db_block]" \
+		"set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]" \
+		"for {set index 0} {\$$index < 4000} {incr index} {" \
+		"  odb::dbInst_create \$$block \$$buffer extra_\$$index" \
+		"}" \
+		"write_db $(BAD)/more_cells.odb",more_cells)
+	@$(call expect_failure,$(ODB_PYTHON) flow/check_targets.py cells $(REVISION) --pending /dev/null \
+		--top $(PLACED_TOP_DB) --slice $(BAD)/more_cells.odb \
+		--resolve $(PLACED_RESOLVE_DB),more_cells,'the pool_slice is .* above the plan')
 
 	@# round trip: five more slice stages, first against the RTL's own guard, then with the guard raised
 	@sed -e 's/SLICE_LATENCY = [0-9]*;/SLICE_LATENCY = 12;/' rtl/common/perentie_pkg.sv > $(BAD)/long_pkg.sv

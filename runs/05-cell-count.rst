@@ -108,3 +108,7 @@ specification's exact arithmetic and two quad filters a slice: the plan's
 about a third to it. One filter per lane would save about 35,000 cells, but
 it contradicts the requirements, changes the partition ports and widens the
 crossbar return from 192 to 512 wires.
+
+The placed databases of commit 9adf413, with the first three changes in, hold
+129,061 cells on the base, about 26,000 over 103,000. The design plan (Sizes
+and margins, Cells per level) gives the corrected figures.
