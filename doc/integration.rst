@@ -123,12 +123,71 @@ comes from a flop.
 Power
 -----
 
-The block has one supply (``VDD``) and one ground (``VSS``). Its top grid is an M8 and M9 mesh, and
-we assume the SoC feeds it at bump sites on M9, one per rail on a 50 um pitch.
-On the first-cut die that is about 18 sites per rail. The static IR-drop limit
-of 2.5% per rail is measured from those sites: 0.4% inside each partition and
-2.1% in the top. Drop in the package and in the SoC's feed to the bumps is not
-part of it.
+The block has one supply (``VDD``) and one ground (``VSS``). The static IR-drop
+limit of 2.5% per rail is measured from the bump sites: 0.4% inside each
+partition and 2.1% in the top. Drop in the package and in the SoC's feed to the
+bumps is not part of it.
+
+Supply pins, grid and bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition carries its grid up to M6, and its supply pins are its M6 straps.
+They run the full width of the partition in ``VSS``/``VDD`` pairs, 0.384 um apart
+centre to centre, with one pair every 4.32 um. The top places a via array
+at every crossing of those pins with its own M7 straps (cut pitch 0.078 um, which
+the V6 spacing rule needs). Above the partitions the top owns M7, M8 and M9, and
+M7 is also the only layer that the crossbar can use there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 12 16 36
+
+   * - Layer
+     - Direction
+     - Width
+     - Spacing
+     - Pitch per rail
+     - Use
+   * - M7
+     - vertical
+     - 0.544 um
+     - 0.256 um
+     - 10.8 um
+     - joins to the partitions' M6 pins; 12% of the M7 tracks
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 1.0 um
+     - 6.0 um
+     - power only
+   * - M9
+     - vertical
+     - 2.0 um
+     - 1.125 um
+     - 6.25 um
+     - power only, bump landing
+
+The drop analysis takes a partition as one load, tied to the point of each M6
+supply pin that lies on the partition's vertical centre line. All five
+partitions share that line (x = 121.5 um on this die), so every partition's
+current reaches the top there, through the nearest M7 vias and along the M6
+pins. We therefore place the M7 and M9 patterns so that one ``VSS`` and ``VDD``
+pair straddles the centre line (``VSS`` to the west), and M8 is as wide as the
+rules allow (2 um straps need 1 um of spacing), so that the current can cross
+to the centre line on M8 from every M9 strap. ``flow/pdn.tcl`` finds the centre
+line from the placed partitions and stops if they are not in one column.
+
+We assume the SoC brings each rail to bump sites on a 50 um pitch, the same
+number of sites for both rails. The sites stand in four columns, at the centre
+line and 50 um and 100 um west and 50 um east of it (x = 21.5, 71.5, 121.5 and
+171.5 um). ``VDD`` sites are at y = 32.17 + 50k um and ``VSS`` sites at
+y = 57.17 + 50k um for k = 0 to 6, 28 per rail, so the ``VSS`` sites are the
+``VDD`` sites mirrored about the middle of the die. A site is a 16 um pad on
+M9. Because the M9 pitch divides 50 um, every pad covers exactly two straps of
+its own rail, and the analysis feeds the rail at points every 2 um along each of
+those straps under the pad (16 points a site). The sites are listed under
+``[power]`` in ``signoff/perentie_tbr.toml``, and an SoC that moves them must
+run the check again.
 
 The SRAM models carry no power, so the macros are taken at fixed figures. The
 rest comes from the workload run on the routed netlist.
