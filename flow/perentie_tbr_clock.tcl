@@ -1,6 +1,7 @@
-# Top clock tree: the builder's tree for the top's own registers, balanced gate by gate with delay
-# chains, and each partition's clock pin on a trunk of its own, delayed so that the partition's
-# registers come level with the top's. Sourced by the clock-tree stage in place of the blocks' procedure.
+# Top clock tree: a balanced trunk up the west strip, a driver for each region's registers and gates on
+# its leaves, and the builder's trees below those drivers and below every clock gate. Each partition's
+# clock pin sits on a trunk of its own, delayed so that the partition's registers come level with the
+# top's. Sourced by the clock-tree stage in place of the blocks' procedure.
 
 # the top's registers, by their median arrival at the slow corner
 proc median_register_arrival {} {
@@ -72,21 +73,260 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-clock_tree_synthesis {*}[clock_tree_args]
+# The top's registers sit in the west strip and in the gaps between the partitions (north strip,
+# channels, south strip). The builder's tree for a net whose registers lie in two gaps spans the
+# partition between them: it moved each clock gate to the middle of its registers, inside the partition,
+# and its branch buffers landed on the partition's far edge, so leaf wires ran 50 to 70 um back to the
+# other gap (the command unit's write data reached 464 ps of slew). Here every net that the builder sees
+# lies in one region, and the regions hang on a trunk that is balanced by its structure.
+set die [$block getCoreArea]
+set outlines {}
+foreach iterm $partition_pins {
+  lappend outlines [[$iterm getInst] getBBox]
+}
+set west_edge [tcl::mathfunc::min {*}[lmap box $outlines { $box xMin }]]
+set gaps {}
+set floor [$die yMin]
+foreach box [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $outlines] {
+  lappend gaps [list $floor [$box yMin]]
+  set floor [$box yMax]
+}
+lappend gaps [list $floor [$die yMax]]
 
-# The builder delays whole branches to balance its clock-gate tree against the free registers, and here
-# it overshot: the free registers came out 300 ps behind the gated ones, through eight delay buffers.
-# Without them the middle 90% of the top's registers spread over about 220 ps.
-set delay_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match delaybuf_* [$inst getName]]} {
-    lappend delay_buffers [$inst getName]
+proc sink_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# the gap that holds a height (a point inside a partition goes to the nearer gap)
+proc gap_of {y} {
+  global gaps
+  set best 0
+  set distance -1
+  set index 0
+  foreach gap $gaps {
+    lassign $gap low high
+    set away [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+    if {$distance < 0 || $away < $distance} {
+      set best $index
+      set distance $away
+    }
+    incr index
+  }
+  return $best
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# clock sinks on the port's net: registers and clock gates (the ring clock's test mux stays at the root)
+set port_net [[$block findBTerm clk] getNet]
+set registers {}
+set gates {}
+foreach iterm [$port_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[string match ICG* [$master getName]]} {
+    lappend gates [$iterm getInst]
+  } elseif {[$master isSequential] && ![$master isBlock]} {
+    lappend registers $iterm
   }
 }
-puts "builder's delay buffers removed: [llength $delay_buffers]"
-if {[llength $delay_buffers] > 0} {
-  remove_buffers {*}$delay_buffers
+set gated {}
+foreach gate $gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend gated $iterm
+    }
+  }
 }
+
+# The trunk spans the lowest and the highest gap that hold registers, which are the pixel and the tile
+# ports' registers. It is a binary tree along the west strip's edge: every buffer sits in the middle of
+# its two children, so each leaf is the same number of buffers and the same length of wire from the
+# clock port. Leaves are at most 40 um apart.
+set heights [dict create]
+foreach iterm [concat $registers $gated] {
+  lassign [sink_location $iterm] x y
+  if {$x >= $west_edge} {
+    dict lappend heights [gap_of $y] $y
+  }
+}
+set ends [lmap {gap ys} $heights { mean $ys }]
+set low [tcl::mathfunc::min {*}$ends]
+set high [tcl::mathfunc::max {*}$ends]
+set levels [expr {max(1, int(ceil(log(($high - $low) / [ord::microns_to_dbu 40]) / log(2))))}]
+set pitch [expr {($high - $low) / double((1 << $levels) - 1)}]
+set trunk_x [expr {$west_edge - [ord::microns_to_dbu 4]}]
+
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+proc trunk_buffer {name x y input} {
+  global block trunk_master
+  set buffer [odb::dbInst_create $block $trunk_master clkbuf_$name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+set leaves {}
+proc trunk_level {name low high level input} {
+  global trunk_x levels leaves
+  set buffer [trunk_buffer $name $trunk_x [expr {($low + $high) / 2}] $input]
+  set output [[$buffer findITerm Y] getNet]
+  if {$level == $levels} {
+    lappend leaves [list [expr {($low + $high) / 2}] $output]
+    return
+  }
+  set half [expr {($low + $high) / 2}]
+  trunk_level ${name}0 $low $half [expr {$level + 1}] $output
+  trunk_level ${name}1 $half $high [expr {$level + 1}] $output
+}
+
+# the root sits beside the clock port and drives the trunk's middle
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set top_root [trunk_buffer trunk_root [expr {[$port_box xMax] + [ord::microns_to_dbu 2]}] [$port_box yMin] $port_net]
+trunk_level trunk [expr {$low - $pitch / 2}] [expr {$high + $pitch / 2}] 0 [[$top_root findITerm Y] getNet]
+puts [format "clock trunk at x %.1f um, %d leaves from %.1f to %.1f um, %d levels" [ord::dbu_to_microns $trunk_x] \
+  [llength $leaves] [ord::dbu_to_microns [expr {int($low)}]] [ord::dbu_to_microns [expr {int($high)}]] [expr {$levels + 1}]]
+
+proc nearest_leaf {y} {
+  global leaves
+  set best 0
+  for {set index 1} {$index < [llength $leaves]} {incr index} {
+    if {abs([lindex $leaves $index 0] - $y) < abs([lindex $leaves $best 0] - $y)} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+# A gap is one region, and the west strip is cut into one band a leaf.
+proc region_of {iterm} {
+  global west_edge
+  lassign [sink_location $iterm] x y
+  if {$x < $west_edge} {
+    return west[nearest_leaf $y]
+  }
+  return gap[gap_of $y]
+}
+
+# Each clock gate whose registers lie in more than one region gets a copy in each further region, with
+# the same enable and test enable. Every copy, and the original, is placed among its own registers.
+set region_gates [dict create]
+set clone_count 0
+foreach gate $gates {
+  set groups [dict create]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend groups [region_of $iterm] $iterm
+    }
+  }
+  set order {}
+  dict for {region sinks} $groups {
+    lappend order [list $region [llength $sinks]]
+  }
+  set order [lmap item [lsort -integer -decreasing -index 1 $order] { lindex $item 0 }]
+  set first 1
+  foreach region $order {
+    set sinks [dict get $groups $region]
+    if {$first} {
+      set copy $gate
+      set first 0
+    } else {
+      set label [string map {\\ {} [ _ ] _ . _} [$gate getName]]
+      set copy [odb::dbInst_create $block [$gate getMaster] "${label}_$region"]
+      set net [odb::dbNet_create $block "${label}_${region}_gclk"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clone_count
+    }
+    set x [mean [lmap iterm $sinks { lindex [sink_location $iterm] 0 }]]
+    set y [mean [lmap iterm $sinks { lindex [sink_location $iterm] 1 }]]
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    dict lappend region_gates $region [$copy findITerm CLK]
+  }
+}
+puts "clock gates copied into a further region: $clone_count"
+
+# Each region's free registers get a driver on the nearest leaf, and its clock gates others, so that
+# a gated register passes the same number of cells as a free one (leaf, driver, gate or the builder's
+# first buffer, the builder's tree). A gates' driver takes at most 12 neighbouring gates and gets no
+# tree: one driver for the allocator's 120 entry gates came out 140 ps behind the rest.
+set free [dict create]
+foreach iterm $registers {
+  dict lappend free [region_of $iterm] $iterm
+}
+set groups [dict create]
+dict for {region sinks} $free {
+  dict set groups ${region}_regs $sinks
+}
+dict for {region pins} $region_gates {
+  set axis [expr {[string match west* $region] ? 1 : 0}]
+  set pins [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [sink_location $a] $axis] - [lindex [sink_location $b] $axis]}
+  }} $axis] $pins]
+  set count [expr {int(ceil([llength $pins] / 12.0))}]
+  set size [expr {int(ceil([llength $pins] / double($count)))}]
+  for {set part 0} {$part < $count} {incr part} {
+    dict set groups ${region}_gates$part [lrange $pins [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+  }
+}
+set driver_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set tree_nets {}
+set free_drivers {}
+dict for {label sinks} $groups {
+  set x [mean [lmap iterm $sinks { lindex [sink_location $iterm] 0 }]]
+  set y [mean [lmap iterm $sinks { lindex [sink_location $iterm] 1 }]]
+  set leaf [lindex $leaves [nearest_leaf $y] 1]
+  set driver [odb::dbInst_create $block $driver_master clkbuf_$label]
+  $driver setLocation [expr {int($x)}] [expr {int($y)}]
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_$label]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $leaf
+  [$driver findITerm Y] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {[string match *_regs $label]} {
+    lappend tree_nets [$net getName]
+    lappend free_drivers $driver
+  }
+}
+
+# every gated net, and the ring clock's net behind its test mux
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend tree_nets [$net getName]
+    }
+  }
+}
+foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend tree_nets [[$output getNet] getName]
+    }
+  }
+}
+puts "builder nets: [llength $tree_nets]"
+
+# names go in as the database spells them, hence a plain string rather than a Tcl list
+clock_tree_synthesis {*}[clock_tree_args] -clk_nets [join $tree_nets " "]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -143,7 +383,7 @@ foreach iterm $roots {
   $iterm connect $root_net
 }
 set first [odb::dbInst_create $block $delay_master clkdelay_root]
-$first setLocation {*}[[[lindex $roots 0] getInst] getLocation]
+$first setLocation {*}[$top_root getLocation]
 $first setPlacementStatus PLACED
 [$first findITerm A] connect $port_net
 [$first findITerm Y] connect $root_net
@@ -228,48 +468,31 @@ proc median_arrival {pins} {
   lindex $arrivals [expr {[llength $arrivals] / 2}]
 }
 
-# The builder gives the free registers a tree of their own (clk_regs) beside the clock gates' tree and
-# balanced the two with delay buffers that overshot. Without those, the gated registers spread over
-# 300 ps at SS (a gate's subtree is two to five levels deep), and hold repair stopped on paths between
-# early and late branches. Each gate, and the free registers' root, gets a chain that brings its
-# registers' median level with the latest one's.
-set gate_inputs {}
-set front [list $root_net]
-while {[llength $front] > 0} {
-  set next {}
-  foreach net $front {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match ICG* $master]} {
-        lappend gate_inputs $iterm
-      } elseif {[string match BUF* $master] && [[$iterm getInst] getName] ne "clkbuf_regs_0_clk"} {
-        set output_net [[[$iterm getInst] findITerm Y] getNet]
-        if {$output_net ne "NULL"} {
-          lappend next $output_net
-        }
-      }
+# The free registers of each region and the registers of each gate come level with the latest of
+# them, by a chain ahead of the region's driver or of the gate.
+set branches {}
+foreach driver $free_drivers {
+  lappend branches [list [$driver findITerm A] [registers_below [[$driver findITerm Y] getNet]]]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend branches [list [$inst findITerm CLK] [registers_below $net]]
     }
   }
-  set front $next
 }
-set branches {}
-foreach iterm $roots {
-  if {[[$iterm getInst] getName] eq "clkbuf_regs_0_clk"} {
-    lappend branches [list $iterm [registers_below [[[$iterm getInst] findITerm Y] getNet]]]
-  }
-}
-foreach iterm $gate_inputs {
-  lappend branches [list $iterm [registers_below [[[$iterm getInst] findITerm GCLK] getNet]]]
-}
-set latest_branch 0.0
+set medians {}
 foreach branch $branches {
   lassign $branch iterm pins
   if {[llength $pins] > 0} {
-    set latest_branch [expr {max($latest_branch, [median_arrival $pins])}]
+    lappend medians [list [[$iterm getInst] getName] [median_arrival $pins] [llength $pins]]
   }
+}
+set medians [lsort -real -decreasing -index 1 $medians]
+set latest_branch [lindex $medians 0 1]
+foreach item [lrange $medians 0 7] {
+  puts [format "latest branches: %s %.1f ps (%d registers)" {*}$item]
 }
 set items {}
 foreach branch $branches {
@@ -278,8 +501,7 @@ foreach branch $branches {
     lappend items [list [[$iterm getInst] getName] [list median_arrival $pins] $iterm $latest_branch]
   }
 }
-puts [format "%d clock gates and the free registers' root balanced to %.1f ps" [llength $gate_inputs] \
-  $latest_branch]
+puts [format "%d region drivers and clock gates balanced to %.1f ps" [llength $items] $latest_branch]
 balance $items
 
 # Each partition's registers sit at its pin's arrival plus its own insertion delay. Where the slowest
@@ -310,6 +532,10 @@ foreach tap $taps {
   set target [expr {$top_arrival - [partition_latency [[$inst getMaster] getName]]}]
   puts [format "%s clock pin at %.1f ps, target %.1f ps" [$inst getName] [pin_arrival $iterm] $target]
 }
+
+# Setup repair swapped some of the tree's buffers to SLVT, which moved their branches by up to 40 ps
+# against the rest, so the tree is held as built.
+set_dont_touch [get_cells -quiet {clkbuf_* clkdelay_*}]
 
 # The port budgets were set against the mean arrival before the tree existed, and so against a register
 # chosen at random. Read the level's port constraints again (after the mode's clocks, which stay) so
