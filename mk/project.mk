@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 4
 CI_OUT := $(BUILD)/signoff/ci
 
-.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-floorplan model cases
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-early-pool_slice ci-floorplan model cases
 
 # Murphi models of the pool protocol, outside CI
 model:
@@ -18,32 +18,32 @@ ci-model:
 	$(PYTHON) model/gen_cases.py --check
 
 # testbench and its coverage on the RTL at every level and revision
-ci-bench:
-	@for level in $(LEVELS); do for revision in $(REVISIONS); do \
-		$(SIGNOFF) run signoff/$$level.toml -D revision=$$revision --only lock,design,bench,coverage \
-			-j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level-$$revision.bench || exit 1; \
-	done; done
+CI_BENCHES := $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),ci-bench-$(level)-$(revision)))
+ci-bench: $(CI_BENCHES)
+
+ci-bench-%: FORCE
+	$(SIGNOFF) run signoff/$(word 1,$(subst -, ,$*)).toml -D revision=$(word 2,$(subst -, ,$*)) \
+		--only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$*.bench
 
 # injected faults against the testbench, base revision at every level
-ci-mutants:
-	@for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -D revision=base --only mutants \
-			-j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level-base.mutants || exit 1; \
-	done
+CI_MUTANTS := $(addprefix ci-mutants-,$(LEVELS))
+ci-mutants: $(CI_MUTANTS)
 
-# constraints and taps: the slice on its placed database, the others on their netlists
-ci-early:
+ci-mutants-%: FORCE
+	$(SIGNOFF) run signoff/$*.toml -D revision=base --only mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$*-base.mutants
+
+# constraints and taps: the slice on its placed database (from ci-floorplan), the others on their netlists
+CI_EARLY := $(addprefix ci-early-,$(LEVELS))
+ci-early: $(CI_EARLY)
+
+ci-early-pool_slice:
 	$(SIGNOFF) run signoff/pool_slice.toml -D revision=base -j $(SIGNOFF_JOBS) \
 		--early $(BUILD)/pool_slice-base/6_place.odb --out $(CI_OUT)/pool_slice-base.early
-	$(MAKE) --no-print-directory synth LEVEL=resolve_engine REVISION=base
-	$(SIGNOFF) run signoff/resolve_engine.toml -D revision=base -j $(SIGNOFF_JOBS) \
-		--early $(BUILD)/resolve_engine-base/1_synth.v --out $(CI_OUT)/resolve_engine-base.early
-	$(MAKE) --no-print-directory synth LEVEL=perentie_tbr REVISION=base
-	$(SIGNOFF) run signoff/perentie_tbr.toml -D revision=base -j $(SIGNOFF_JOBS) \
-		--early $(BUILD)/perentie_tbr-base/1_synth.v --out $(CI_OUT)/perentie_tbr-base.early
 
-ci: ci-model ci-bench ci-flow ci-floorplan ci-early ci-mutants
-	@echo "ci: all landing checks passed"
+ci-early-%: FORCE
+	$(MAKE) --no-print-directory synth LEVEL=$* REVISION=base
+	$(SIGNOFF) run signoff/$*.toml -D revision=base -j $(SIGNOFF_JOBS) \
+		--early $(BUILD)/$*-base/1_synth.v --out $(CI_OUT)/$*-base.early
 
 # floorplan and scan targets on the slice's legalized placement (keep-outs hold only
 # after detailed placement), and the same check on settings with a macro turned,
@@ -62,6 +62,54 @@ ci-floorplan:
 		echo "check_floorplan.py passed a turned macro"; exit 1; fi
 	@grep -q "^FAIL settings: MACRO_ORIENT" $(BUILD)/pool_slice-base/ci_turned.log
 	@echo "check_floorplan.py fails on a turned macro, as it must"
+
+# Every part of CI runs in one of these lanes, which run side by side. A lane takes its parts in order
+# and gives each the cores before its colon, which signoff takes as -j. The slice's flow runs OpenROAD
+# with 4 threads, so its lane has 4, and the placed database that ci-early-pool_slice reads comes from
+# ci-floorplan earlier in that lane. The lanes are filled to end at about the time of the longest part,
+# the top's mutants, and together they may hold at most CI_CORES.
+CI_CORES := 15
+CI_LANES := \
+	4:ci-mutants-perentie_tbr \
+	4:ci-flow,ci-floorplan,ci-early-pool_slice \
+	3:ci-mutants-resolve_engine,ci-mutants-pool_slice \
+	1:ci-bench-pool_slice-base,ci-bench-pool_slice-final \
+	1:ci-bench-resolve_engine-base,ci-bench-resolve_engine-final \
+	1:ci-bench-perentie_tbr-base,ci-bench-perentie_tbr-final \
+	1:ci-model,ci-early-resolve_engine,ci-early-perentie_tbr
+CI_PARTS := ci-model $(CI_BENCHES) ci-flow ci-floorplan $(CI_EARLY) $(CI_MUTANTS)
+CI_LOGS := $(BUILD)/ci
+
+# Each part logs to its own file and prints one line when it ends. Every part runs even when another
+# has failed. The logs are then printed whole in the order above, and the failed parts' tails last.
+ci:
+	@lanes="$(CI_LANES)"; cores=0; parts=""; \
+	for lane in $$lanes; do cores=$$((cores + $${lane%%:*})); parts="$$parts $$(echo $${lane#*:} | tr , ' ')"; done; \
+	[ $$cores -le $(CI_CORES) ] || { echo "ci: the lanes hold $$cores cores, more than $(CI_CORES)"; exit 1; }; \
+	for part in $(CI_PARTS); do [ $$(echo $$parts | tr ' ' '\n' | grep -cx $$part) = 1 ] \
+		|| { echo "ci: $$part is not in exactly one lane"; exit 1; }; done; \
+	for part in $$parts; do echo " $(CI_PARTS) " | grep -q " $$part " || { echo "ci: $$part is not a part of CI"; exit 1; }; done
+
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	for lane in $(CI_LANES); do \
+		( cores=$${lane%%:*}; \
+		for part in $$(echo $${lane#*:} | tr , ' '); do \
+			begin=$$(date +%s); \
+			if $(MAKE) --no-print-directory $$part SIGNOFF_JOBS=$$cores > $(CI_LOGS)/$$part.log 2>&1; then result=passed; \
+			else result=FAILED; echo $$part >> $(CI_LOGS)/failed; fi; \
+			echo "$$part: $$result in $$(( $$(date +%s) - begin )) s on $$cores of $(CI_CORES) cores"; \
+		done ) & \
+	done; \
+	wait; \
+	echo "ci: lanes done in $$(( $$(date +%s) - start )) s"
+
+	@for part in $(CI_PARTS); do echo; echo "== $$part"; cat $(CI_LOGS)/$$part.log; done
+	@if [ -s $(CI_LOGS)/failed ]; then \
+		for part in $$(cat $(CI_LOGS)/failed); do echo; echo "== $$part failed, the end of $(CI_LOGS)/$$part.log:"; \
+			tail -n 30 $(CI_LOGS)/$$part.log; done; \
+		echo; echo "ci: failed:" $$(cat $(CI_LOGS)/failed); exit 1; fi
+	@echo; echo "ci: all landing checks passed"
 
 # Every level and revision to GDS, sign-off at each, then the project's own checks. It takes hours, so
 # it runs outside CI. Partitions are built before the top, which reads their routed views.
