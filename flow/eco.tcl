@@ -24,27 +24,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Every cell that is in place now stays where it is; only new and resized cells are legalized.
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 
 # Nets that the repair adds or changes have no parasitics until they are routed, so the repair sees
 # them with pin loads only; the report after routing gives the real figures.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
+# Cells are not locked: a resized cell must be free to move off its neighbour, and every net is
+# routed again below anyway.
 detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 # Routed again from scratch. On a routed database the router's incremental mode left thousands of
 # untouched nets open (checkConnectivity break, then a crash), and new nets have no guides.
