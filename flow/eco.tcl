@@ -27,9 +27,11 @@ report_check_types -max_slew -max_capacitance -violators
 remove_fillers
 
 # Nets that the repair adds or changes have no parasitics until they are routed, so the repair sees
-# them with pin loads only; the report after routing gives the real figures.
+# them with pin loads only; the report after routing gives the real figures. Setup is not repaired
+# here: on the extracted layout OpenROAD's setup repair stopped with a segmentation fault at the
+# resolve engine and at the slice's final drop, with and without buffering, so setup is closed before
+# routing.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
 # Cells are not locked: a resized cell must be free to move off its neighbour, and every net is
 # routed again below anyway.
