@@ -21,19 +21,19 @@ pool_slice-base,bench_cycles,36214
 pool_slice-base,bench_first_pixel_ns,1762.6
 pool_slice-base,bench_last_pixel_ns,32955.4
 pool_slice-base,bench_pixel_rate,0.911
-pool_slice-base,cell_area_um2,3024.31
+pool_slice-base,cell_area_um2,3037.39
 pool_slice-base,core_area_um2,8994.99
 pool_slice-base,die_area_um2,9458.1
 pool_slice-base,excepted_endpoints,4
 pool_slice-base,exceptions,4
-pool_slice-base,hold_slack_ns,-0.017541
+pool_slice-base,hold_slack_ns,0.008048
 pool_slice-base,multicycles,21
 pool_slice-base,period_ns,0.925
-pool_slice-base,power_mw,65.5497
-pool_slice-base,setup_slack_ns,-0.027549
+pool_slice-base,power_mw,65.5046
+pool_slice-base,setup_slack_ns,-0.068942
 pool_slice-base,synth_cells,17924
 pool_slice-base,timed_endpoints,8540
-pool_slice-base,wire_length_um,151597
+pool_slice-base,wire_length_um,151382
 resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
 resolve_engine-base,bench_last_pixel_ns,32955.4
