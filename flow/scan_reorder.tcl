@@ -174,10 +174,14 @@ foreach bterm [$block getBTerms] {
     dict set centres $leaf [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
   }
 
-  # leaves in nearest-neighbour order from the first flop's leaf, flops likewise within each leaf
-  set here [location [lindex $flops 0]]
-  set leaf [[[lindex $flops 0] findITerm CLK] getNet]
-  set order {}
+  # The stitcher put the chain's first flop beside the scan input, and it stays first: a first flop
+  # far from the port missed hold from scan_in by 23 ps at the resolve engine, with no room to repair.
+  # Then leaves in nearest-neighbour order from the first flop's leaf, flops likewise within each leaf.
+  set first_unit [lindex $units 0]
+  set leaf [[[lindex $first_unit 0] findITerm CLK] getNet]
+  dict set groups $leaf [lrange [dict get $groups $leaf] 1 end]
+  set order $first_unit
+  set here [location [lindex $first_unit end]]
   set left [dict remove $groups $leaf]
   while {1} {
     set members [dict get $groups $leaf]
