@@ -220,26 +220,27 @@ foreach bterm [$block getBTerms] {
     error "scan chain from [$bterm getName]: reordered [llength $order] of [llength $flops] flops"
   }
 
-  # the scan output's load: the port itself or the first buffer towards it
-  set tail_net [[$old_last findITerm QN] getNet]
-  set tail_term ""
-  foreach bt [$tail_net getBTerms] {
-    if {$bt eq $tail_port} {
-      set tail_term $bt
-    }
-  }
-  if {$tail_term eq ""} {
-    foreach iterm [$tail_net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-          && [lsearch -exact [loads_through_buffers [[$inst findITerm Y] getNet]] [list bterm $tail_port]] >= 0} {
-        set tail_term $iterm
+  # The scan output's load: the port itself, or the first of the buffers before it that serve the port
+  # alone. A buffer that repair shared between the port and functional loads stays on the old flop.
+  set tail_term $tail_port
+  while {1} {
+    set net [$tail_term getNet]
+    set loads [llength [$net getBTerms]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
       }
     }
+    if {$loads != 1 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+        || [string match clk* [$driver getName]]} {
+      break
+    }
+    set tail_term [$driver findITerm A]
   }
-  if {$tail_term eq ""} {
-    error "scan chain from [$bterm getName]: no path from [$old_last getName] to [$tail_port getName]"
-  }
+  set tail_net [$tail_term getNet]
 
   # stitch again
   set loose {}
