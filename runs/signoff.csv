@@ -34,6 +34,22 @@ pool_slice-base,setup_slack_ns,-0.068942
 pool_slice-base,synth_cells,17924
 pool_slice-base,timed_endpoints,8540
 pool_slice-base,wire_length_um,151382
+pool_slice-final,bench_cycles,36214
+pool_slice-final,bench_first_pixel_ns,1763.5
+pool_slice-final,bench_last_pixel_ns,32955.4
+pool_slice-final,bench_pixel_rate,0.911
+pool_slice-final,cell_area_um2,3428.87
+pool_slice-final,core_area_um2,8994.99
+pool_slice-final,die_area_um2,9458.1
+pool_slice-final,excepted_endpoints,4
+pool_slice-final,exceptions,4
+pool_slice-final,hold_slack_ns,-0.012125
+pool_slice-final,multicycles,21
+pool_slice-final,period_ns,0.925
+pool_slice-final,setup_slack_ns,-0.014363
+pool_slice-final,synth_cells,20922
+pool_slice-final,timed_endpoints,8732
+pool_slice-final,wire_length_um,148095
 resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
 resolve_engine-base,bench_last_pixel_ns,32955.4

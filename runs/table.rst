@@ -238,3 +238,33 @@ figures are the flow's own, with estimated parasitics.
      - 3 routing, 2,318 M4.W.3
      - 3,754
      - 08-top-routing
+   * - efe5198
+     - pool_slice, base
+     - routed, repair stage, sign-off OPEN
+     - -68.9
+     - -1,608
+     - +8.0 (worst corner)
+     - 0
+     - 0
+     - 3,037
+     - 09-partition-closure
+   * - a75a63e
+     - pool_slice, final
+     - routed, repair stage, sign-off OPEN (equivalence fails)
+     - -14.4
+     - -55
+     - -12.1 at FF
+     - 0
+     - 0
+     - 3,429
+     - 09-partition-closure
+   * - 3c52e60
+     - perentie_tbr, base (scratch: new slice view, old resolve view)
+     - global route
+     - -0.5
+     - -0.5
+     - +3.8 / +1.3
+     - 35 (CUGR)
+     - not routed
+     - 4,109
+     - 11-top-clock

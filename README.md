@@ -13,79 +13,90 @@ and the final drop that filters in linear light).
 
 ![Routed top level, base revision](runs/layout_top.png)
 
-*The routed top level (base revision, commit 6c5e5b8): from north to south
-`u_slice_0`, `u_slice_1`, `u_resolve`, `u_slice_2` and `u_slice_3` as
-abstracts, with the 44 um west strip for the top's own logic, clocks, resets,
-scan and the ring, filled with filler cells.*
+*The routed top level in the base revision (flow of commit 6c5e5b8, the last
+routed top), drawn by `make pictures`. From north to south are `u_slice_0`,
+`u_slice_1`, `u_resolve`, `u_slice_2` and `u_slice_3` (the last two mirrored),
+each drawn from its own routed DEF with its SRAM macros (blue) and placed cells
+(grey). The top's own logic sits in the 44 um west strip. The top's signal
+routing is coloured by layer (M2 blue, M3 red, M4 green, M5 orange, M6 purple,
+M7 teal), and M7 runs over the partitions. Supply nets and the partitions' own
+routing are not drawn. The partitions alone are in
+[runs/layout_pool_slice.png](runs/layout_pool_slice.png) and
+[runs/layout_resolve_engine.png](runs/layout_resolve_engine.png).*
 
 ## Status
 
 The RTL is frozen at commit af18346, and the partition outlines are fixed
-from the final drop's placement in the first full pass:
+from the final drop's placement in the first full pass (they are goals of the
+locked limits):
 
-| Partition | Die | Core | Final drop placed | Base placed |
+| Level | Die | Core | Final drop placed | Base placed |
 |---|---|---|---|---|
 | `pool_slice` | 155 x 61.02 um | 152.82 x 58.86 um | 56.0% | 49.5% |
 | `resolve_engine` | 155 x 84.24 um | 152.82 x 82.08 um | 56.1% | 54.2% |
+| `perentie_tbr` | 200.124 x 389.34 um | | | |
 
 Utilization is standard-cell area over the core less the macros and their
-halos, on the placed databases of commit 9adf413
-([RTL freeze record](runs/06-rtl-freeze.rst)). The design is **not signed
-off**. Routed figures at every level come from the flow of commit 6c5e5b8
-([first routed top](runs/08-top-routing.rst)), in the runs named in
-[runs/table.rst](runs/table.rst). Every miss stands in
+halos, at placement (databases of commit 9adf413,
+[RTL freeze record](runs/06-rtl-freeze.rst)); the plan says why it is judged
+there. The design is **not signed off**. The figures below name the flow that
+made them: partition figures of this pass come from the flows of commits
+efe5198 and a75a63e ([partition record](runs/09-partition-closure.rst)), the
+top's routed figures still from the flow of commit 6c5e5b8
+([first routed top](runs/08-top-routing.rst)), and its new grid, clock and
+floorplan trials from scratch runs ([grid](runs/10-top-power-grid.rst),
+[clock](runs/11-top-clock.rst), [floorplan](runs/12-top-floorplan.rst)). The
+runs are listed in [runs/table.rst](runs/table.rst), and every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 Closed at this commit:
 
 - Interface specification, plan, integration notes and review table in `doc/`.
+  The plan gives each level's placed cell count for both revisions, derived
+  from the frozen RTL, and the own check holds each level within 10% of it.
 - Reference model, render back-end and case generator in `model/`, with 127
   model tests; the pool protocol model-checked in Murphi (`make model`).
 - Full-size RTL of all three levels and both revisions, frozen. The testbench
   passes all twelve runs on both revisions at every level. Coverage: 100% of
   lines at the partitions and 99.8% at the top, 95.1 to 99.3% of branches.
   Mutants: slice 29/30 and 18/20, resolve engine 27/30 and 19/20, top 28/30
-  and 18/20; the window hand-over case catches the one survivor of a second
-  draw at the resolve engine that had no test.
-- Every level routed to GDS in the base revision. Both partitions have no
-  router or DRC marker, pass LVS, DRC, grid, IR drop (0.32% and
-  0.26%), equivalence, crossings, gate-level runs, coverage and mutants, and
-  give SIGNOFF OPEN on setup, hold and clocks. The top's sign-off run passes
-  LVS, equivalence, crossings, grid, bench, gate-level runs, coverage,
-  mutants and power.
-- Flat timing across the hierarchy at SS and FF runs on the routed netlists
-  and parasitics of every level (it fails on the misses below).
-- The scan-port multicycle paths: `make scan-exceptions` proves at every
-  level that nothing depends on `scan_in` in functional mode and that each
-  `scan_out` is a register output, and the shift simulation asserts that
-  `scan_out` is compared only in shift mode
-  ([record](runs/07-scan-exceptions.rst)).
-- The final drop placed at every level in the same outlines, pins and macro
-  placements, at 56.0% and 56.1%.
+  and 18/20.
+- Every level routed to GDS in the base revision, and the slice's final drop
+  routed (see the table for which flow). The slice base passes LVS, DRC, grid,
+  IR drop (0.32%), equivalence, crossings, gate-level runs, coverage, mutants
+  and hold at every corner, and gives SIGNOFF OPEN on setup, clock slew and
+  slew limits.
+- The top's new power grid and bump plan read 1.91% (VDD) and 1.99% (VSS)
+  against 2.1% in sign-off's IR check, on the old routed top with the new grid
+  in place of the old one.
+- The top's new clock tree (a balanced trunk and one region for every net the
+  builder sees) gives, on the flow's estimates, 25 ps of clock slew at TT and
+  port registers within 29 ps of their mean at SS. With the new slice view,
+  the new grid and the new tree, the top's global route has 35 overflow
+  (1,346 before) and -0.5 ps of setup, with hold met (scratch run, not yet
+  routed in detail).
+- A repair stage on the routed, extracted layout (`make eco`) at every level.
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`), each seen failing on a bad input.
-  Utilization, channels, SLVT share and the round trip pass on the placed
-  databases at both revisions; the four-state run passes at both revisions.
+- CI runs in seven lanes side by side (19 minutes on a loaded machine).
 
 Open at this commit:
 
-- The top (sign-off FAIL on IR drop, the rest open): setup -186.2 ps at SS,
-  hold -77.5 / -86.0 ps at SS / FF, clock slew 464 ps at TT on 297 pins, port
-  skew 115 ps, slew and capacitance limits, the shift mode's ring port
-  budgets, 3 M6 spacing markers from detailed routing, 2,318 M4.W.3 DRC
-  markers and an IR drop of 8.0% / 10.4% against 2.1%. Flat timing: setup
-  -265.8 ps at SS, hold -77.5 ps (SS) and -86.0 ps (FF). No timing ECO has
-  run.
-- Partition timing: the slice misses setup by 27.5 ps and hold by 17.5 ps
-  (FF, on `req_data`), clock slew at TT by 15 ps; the resolve engine misses
-  setup by 19.7 ps, hold by 23.8 ps (SS, on `ret_valid`) and port skew by
-  6 ps.
-- The final drop is placed, not routed.
-- Size: 129,061 placed cells against about 103,000 (base); the cell-count
-  record shows that the rest needs a change to the requirements.
-- The resolve engine's base sits at 54.2%, 2 points above its plan.
-- A scripted timing ECO on the routed database does not work yet (detailed
-  routing stops on nets whose wires it removed).
+- The top has not been routed with this pass's partitions, grid and clock
+  tree, so its recorded sign-off (FAIL on IR drop, the rest open) and flat
+  timing are still those of the flow of 6c5e5b8. The reworked floorplans that
+  were tried all routed worse at global route than the current one.
+- The top's 2,318 M4.W.3 markers lie inside the partitions, over the SRAMs,
+  where sign-off knows the SRAMs only by their models; the fix is in the top's
+  sign-off configuration (see the floorplan record).
+- Slice base: setup -68.9 ps (the shared row product across channels), clock
+  slew 96.5 ps on 8 bank address pins, 10 slew pins.
+- The repair stage repairs no setup: OpenROAD's setup repair on the extracted
+  layout stops with a segmentation fault.
+- The resolve engine's final drop is placed, not routed, and no final-drop
+  level has a recorded sign-off yet.
+- The resolve engine's base sits at 54.2% placed against about 52%, which its
+  smaller growth into the final drop explains (see the plan).
 
 ## Targets and measured results
 
@@ -94,15 +105,15 @@ Open at this commit:
 | Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -27.5 ps, resolve -19.7 ps, top -186.2 ps; flat -265.8 ps | sign-off and `make flat-timing`, flow of 6c5e5b8 |
 | Hold with OCV at SS and FF | no violation | slice -17.5 ps (FF); resolve -23.8 ps (SS); top -86.0 ps (FF); flat -77.5 / -86.0 ps | sign-off and `make flat-timing`, flow of 6c5e5b8 |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
-| Placed cells, whole block | about 103,000 | 129,061 base (4 x 19,514 + 34,504 + 16,501), 143,257 final | `make checks`, placed databases of 9adf413 |
+| Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,181 base (4 x 19,554 + 34,503 + 16,462), 143,257 final (4 x 22,645 + 36,265 + 16,412) | `make check-cells`, placed databases of 6c5e5b8 (base) and 9adf413 (final) |
 | Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
 | Utilization, base | about 52% | slice 49.5%, resolve 54.2% | `make checks`, placed, 9adf413 |
 | SLVT share | at most 32% | block 15.2% base, 15.9% final | `make checks`, placed, 9adf413 |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
 | IR drop, partition | 0.4% | slice 0.318%, resolve 0.263% | sign-off, flow of 6c5e5b8 |
-| IR drop, top | 2.1% | 7.98% VDD, 10.43% VSS | sign-off, flow of 6c5e5b8 |
-| DRC, LVS | clean | partitions clean; top LVS clean, 3 routing markers and 2,318 M4.W.3 markers | sign-off, flow of 6c5e5b8 |
+| IR drop, top | 2.1% | 7.98% VDD, 10.43% VSS (routed top of 6c5e5b8); 1.91% / 1.99% with the grid of 83691e6 | sign-off; the second figure from `--only ir` on the old routed top with the new grid put in |
+| DRC, LVS | clean | partitions clean (slice base again with the flow of efe5198); top LVS clean, 3 routing markers and 2,318 M4.W.3 markers, which lie over the SRAMs inside the partitions | sign-off, flow of 6c5e5b8 |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
@@ -115,7 +126,8 @@ against their generator, runs `signoff run --only lock,design,bench` at every
 level and revision, takes `pool_slice` through global placement with its
 landing checks, runs the floorplan and scan check (and shows it failing on a
 turned macro), runs `signoff run --early` at every level, and runs the
-mutants at every level.
+mutants at every level. The parts run in seven lanes side by side within 15 cores, each
+logging to `build/ci/PART.log`, and every part runs even when another fails.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
@@ -127,6 +139,8 @@ sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
 | `make place LEVEL=pool_slice REVISION=base` | synthesis, floorplan, scan, power grid and placement of one level |
 | `make place LEVEL=perentie_tbr` | the top, building the partitions' views first |
 | `make final LEVEL=... REVISION=...` | one level through routing to `final.odb`, `final.v`, `final.spef` and `final.gds` |
+| `make eco LEVEL=... REVISION=...` | the repair stage on the routed, extracted layout, then routing again |
+| `make pictures` | the layout pictures of every level from the routed DEFs |
 | `make signoff` | every level and revision to GDS, sign-off at each, then the own checks (hours, outside CI) |
 | `make checks REVISION=... CHECK_STAGE=...` | utilization, channels, SLVT share, placed cell count and round trip |
 | `make scan-sim SCAN_NETLIST=place\|final` | scan shift through every chain of every level |
@@ -150,4 +164,4 @@ sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
 | `model/` | reference model, render back-end, case generator, Murphi models |
 | `tests/` | generated cases, model tests, unit tests of the RTL blocks |
 | `constraints/`, `flow/`, `designs/`, `signoff/` | constraints by mode, flow scripts and settings, design descriptions, sign-off configurations and open items |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records and the layout pictures |
