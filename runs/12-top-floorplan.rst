@@ -24,9 +24,15 @@ The SRAM cells carry no shapes in the GDS. At the partitions, sign-off takes
 them as their LEF pins ("black boxes with no layout, taken as their LEF pins"),
 so the 96 nm pad lands on the SRAM's 96 nm supply bar and leaves no edge. At
 the top the SRAMs are known only by their models, so each pad stands alone. The
-markers are not a fault of the top's routing or floorplan; the fix is in the
-top's sign-off configuration, which must name the SRAMs' LEF as it does for any
-black box.
+markers are not a fault of the top's routing or floorplan. Giving the three
+SRAMs their kit LEF and Liberty in a scratch copy of the top's sign-off
+configuration did not change them: sign-off's DRC check of the same GDS
+(``--only drc``, 5,041 s) found the same 2,318 M4.W.3 markers, so sign-off does
+not draw an SRAM's pins where the SRAM sits inside a partition's GDS. The
+remaining ways to remove the cause are in the partition: via arrays between the
+SRAMs' M4 bars and the M5 straps whose M4 pad is not an even multiple of the
+minimum width, or the SRAMs' LEF pin shapes written into their empty cells when
+the partition's GDS is merged. Neither has been tried.
 
 Floorplan trials
 ----------------

@@ -258,7 +258,7 @@ figures are the flow's own, with estimated parasitics.
      - 0
      - 3,429
      - 09-partition-closure
-   * - 3c52e60
+   * - b12d538
      - perentie_tbr, base (scratch: new slice view, old resolve view)
      - global route
      - -0.5

@@ -86,9 +86,14 @@ Open at this commit:
   tree, so its recorded sign-off (FAIL on IR drop, the rest open) and flat
   timing are still those of the flow of 6c5e5b8. The reworked floorplans that
   were tried all routed worse at global route than the current one.
-- The top's 2,318 M4.W.3 markers lie inside the partitions, over the SRAMs,
-  where sign-off knows the SRAMs only by their models; the fix is in the top's
-  sign-off configuration (see the floorplan record).
+- The top's 2,318 M4.W.3 markers lie inside the partitions, on the M4 pads of
+  the vias from the partitions' M5 straps down to the SRAMs' supply bars, which
+  stand alone in the GDS because the SRAM cells there are empty. Naming the
+  SRAMs' LEF in the top's configuration did not change them (see the floorplan
+  record).
+- The slice's final drop fails equivalence in one filter channel after the
+  clock-tree stage's repairs (the stage without them is equivalent); the
+  repair at fault is not yet found.
 - Slice base: setup -68.9 ps (the shared row product across channels), clock
   slew 96.5 ps on 8 bank address pins, 10 slew pins.
 - The repair stage repairs no setup: OpenROAD's setup repair on the extracted
