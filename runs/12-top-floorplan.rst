@@ -5,7 +5,7 @@ Runs: six scratch builds of the top from the floorplan through global routing
 (t0 to t5), each on a private copy of the flow taken at commit e12a1f7 with the
 partition views of the flow of 6c5e5b8, four threads; a KLayout probe of the
 routed top's GDS (flow of 6c5e5b8) at the DRC markers; and sign-off's DRC check
-of that GDS again with the SRAMs given their kit LEF and Liberty (see below).
+of that GDS again with the SRAMs given their kit LEF and Liberty.
 No trial was routed in detail.
 
 The M4.W.3 markers
