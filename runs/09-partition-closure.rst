@@ -134,12 +134,14 @@ loads onto the new last flop. That did not happen in these runs (the stage
 without repairs is equivalent), and the reorder now moves only buffers that
 serve the scan output alone.
 
-The resolve engine's base revision was routed again with this flow and
-finished its repair stage (flow of a75a63e); sign-off has not yet judged it, so
-its pending rows still give the figures of 6c5e5b8. The flow's own report on
-the extracted layout reads setup -32.5 ps at SS, hold -16.4 ps at SS and -6.3 ps
-at FF; the repair stage's hold repair stopped on scan-input paths into chains
-whose first flop the reorder had moved away from the port (fixed since, in the
-reorder). Routed, it holds 41,210 cells at 61.0% (46,912 and 64.0% in the flow
-of 6c5e5b8), with 3,548 hold buffers (259 um2). Its final drop was placed again and
+The resolve engine's base revision was routed again with this flow (repair
+stage of a75a63e). Sign-off reads setup -29.2 ps at SS (49 endpoints, from
+``ret_valid`` into the return-sample registers) and -7.1 ps on three
+``req_slice`` outputs, hold -14.5 ps at SS on two paths from ``scan_in[2]``
+into the first flop of a chain, which the reorder of that flow had moved away
+from the port (the reorder keeps the first flop since), and port skew now
+passes (52.2 ps before). Everything else passes, equivalence, gate-level runs,
+IR drop and DRC among them. Routed, it holds 41,210 cells at 61.0% (46,912
+and 64.0% in the flow of 6c5e5b8), with 3,548 hold buffers (259 um2), and
+sign-off's cell area fell from 6,649.6 to 6,219.7 um2. Its final drop was placed again and
 stopped in detailed routing to give the base runs the machine.

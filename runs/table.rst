@@ -268,3 +268,13 @@ figures are the flow's own, with estimated parasitics.
      - not routed
      - 4,109
      - 11-top-clock
+   * - a75a63e
+     - resolve_engine, base
+     - routed, repair stage, sign-off (see record)
+     - -29.2
+     - -857
+     - -14.5 at SS
+     - 0
+     - 0
+     - 6,220
+     - 09-partition-closure

@@ -96,10 +96,10 @@ Open at this commit:
   repair at fault is not yet found.
 - Slice base: setup -68.9 ps (the shared row product across channels), clock
   slew 96.5 ps on 8 bank address pins, 10 slew pins.
-- The resolve engine's base is routed again with this pass's flow (flow of
-  a75a63e) but not yet judged by sign-off; the flow's own report reads setup
-  -32.5 ps and hold -16.4 ps at SS, and 41,210 routed cells at 61.0% (46,912
-  and 64.0% before).
+- Resolve engine base, routed again (flow of a75a63e): setup -29.2 ps from
+  `ret_valid`, -7.1 ps on three outputs, hold -14.5 ps on two scan-input paths;
+  port skew, equivalence, gate-level runs, IR drop and DRC pass. It holds
+  41,210 routed cells at 61.0% (46,912 and 64.0% before).
 - The repair stage repairs no setup: OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault.
 - The resolve engine's final drop is placed, not routed, and no final-drop
@@ -111,8 +111,8 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -68.9 ps (efe5198), slice final -14.4 ps (a75a63e); resolve -19.7 ps, top -186.2 ps, flat -265.8 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
-| Hold with OCV at SS and FF | no violation | slice passes (+8.0 ps, efe5198), slice final -12.1 ps at FF (a75a63e); resolve -23.8 ps (SS), top -86.0 ps (FF), flat -77.5 / -86.0 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -68.9 ps (efe5198), slice final -14.4 ps (a75a63e); resolve -29.2 ps (a75a63e); top -186.2 ps, flat -265.8 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
+| Hold with OCV at SS and FF | no violation | slice passes (+8.0 ps, efe5198), slice final -12.1 ps at FF (a75a63e); resolve -14.5 ps at SS (a75a63e); top -86.0 ps (FF), flat -77.5 / -86.0 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,181 base (4 x 19,554 + 34,503 + 16,462), 143,257 final (4 x 22,645 + 36,265 + 16,412) | `make check-cells`, placed databases of 6c5e5b8 (base) and 9adf413 (final) |
 | Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
