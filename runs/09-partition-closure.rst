@@ -135,7 +135,7 @@ without repairs is equivalent), and the reorder now moves only buffers that
 serve the scan output alone.
 
 The resolve engine's base revision was routed again with this flow (repair
-stage of a75a63e). Sign-off reads setup -29.2 ps at SS (49 endpoints, from
+stage of a75a63e) and ends SIGNOFF OPEN on slack alone. Sign-off reads setup -29.2 ps at SS (49 endpoints, from
 ``ret_valid`` into the return-sample registers) and -7.1 ps on three
 ``req_slice`` outputs, hold -14.5 ps at SS on two paths from ``scan_in[2]``
 into the first flop of a chain, which the reorder of that flow had moved away

@@ -96,7 +96,8 @@ Open at this commit:
   repair at fault is not yet found.
 - Slice base: setup -68.9 ps (the shared row product across channels), clock
   slew 96.5 ps on 8 bank address pins, 10 slew pins.
-- Resolve engine base, routed again (flow of a75a63e): setup -29.2 ps from
+- Resolve engine base, routed again (flow of a75a63e), SIGNOFF OPEN on slack
+  only: setup -29.2 ps from
   `ret_valid`, -7.1 ps on three outputs, hold -14.5 ps on two scan-input paths;
   port skew, equivalence, gate-level runs, IR drop and DRC pass. It holds
   41,210 routed cells at 61.0% (46,912 and 64.0% before).
