@@ -21,6 +21,7 @@ export LEVEL REVISION OUT BUILD
 export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/common.mk
+include flow/repair.mk
 include flow/$(LEVEL).mk
 
 # sources
@@ -95,14 +96,14 @@ $(OUT)/6_place.odb: $(OUT)/6_place.key
 	@grep -A4 "^6_place summary" $(OUT)/6_place.log
 
 $(OUT)/7_cts.key: $(OUT)/6_place.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/cts.tcl flow/scan_reorder.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_clock.tcl) --
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/repair.mk flow/cts.tcl flow/scan_reorder.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_clock.tcl) --
 
 $(OUT)/7_cts.odb: $(OUT)/7_cts.key
 	$(call run_openroad,cts,7_cts)
 	@grep -A4 "^7_cts summary" $(OUT)/7_cts.log
 
 $(OUT)/8_global_route.key: $(OUT)/7_cts.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/global_route.tcl flow/route_bands.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_global_route.tcl) --
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/repair.mk flow/global_route.tcl flow/route_bands.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_global_route.tcl) --
 
 $(OUT)/8_global_route.odb: $(OUT)/8_global_route.key
 	$(call run_openroad,global_route,8_global_route)
@@ -116,7 +117,7 @@ $(OUT)/9_route.odb: $(OUT)/9_route.key
 
 # repair on the extracted layout, then routing again
 $(OUT)/10_eco.key: $(OUT)/9_route.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/eco.tcl flow/route_bands.tcl --
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/repair.mk flow/eco.tcl flow/route_bands.tcl --
 
 $(OUT)/10_eco.odb: $(OUT)/10_eco.key
 	$(call run_openroad,eco,10_eco)

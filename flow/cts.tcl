@@ -117,12 +117,97 @@ proc build_block_clock {} {
 }
 
 
+# Below a clock gate the builder draws a small H-tree and ignores the sink clustering limits there: in
+# the slice one leaf of g_eye[1].u_filter.clk_address drove 13 registers spread over 47 x 24 um, and
+# its clock pins reached 96.5 ps of slew at TT. Each leaf whose sinks span more than LEAF_SPAN_UM
+# (half perimeter) is split in two along its longer side, again until every part is within the span;
+# each part gets a buffer of the leaf's own master, fed from the leaf buffer's input net, so that every
+# register keeps the same depth.
+proc split_wide_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set units [[$block getTech] getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $units}]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend queue $inst
+    }
+  }
+  set count 0
+  while {[llength $queue] > 0} {
+    set buffer [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+      continue
+    }
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {$dx + $dy <= $limit} {
+      continue
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set moved [lrange $sorted $half end]
+    set input [[$buffer findITerm A] getNet]
+    set name [$buffer getName]_split$count
+    set new [odb::dbInst_create $block [$buffer getMaster] $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    [$new findITerm A] connect $input
+    [$new findITerm Y] connect $new_net
+    set sx 0
+    set sy 0
+    foreach sink $moved {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $new_net
+      set sx [expr {$sx + [lindex $sink 1]}]
+      set sy [expr {$sy + [lindex $sink 2]}]
+    }
+    $new setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+    $new setPlacementStatus PLACED
+    set kept [lrange $sorted 0 [expr {$half - 1}]]
+    set sx 0
+    set sy 0
+    foreach sink $kept {
+      set sx [expr {$sx + [lindex $sink 1]}]
+      set sy [expr {$sy + [lindex $sink 2]}]
+    }
+    $buffer setLocation [expr {$sx / [llength $kept]}] [expr {$sy / [llength $kept]}]
+    puts [format "leaf %s split: %d sinks over %.1f x %.1f um" [$buffer getName] [llength $sinks] \
+      [expr {double($dx) / $units}] [expr {double($dy) / $units}]]
+    lappend queue $buffer $new
+    incr count
+  }
+  puts "wide leaves split: $count"
+}
+
 # A level with a clock script of its own (the top) builds its tree there.
 set level_clock flow/${level}_clock.tcl
 if {[file exists $level_clock]} {
   source $level_clock
 } else {
   build_block_clock
+  split_wide_leaves $::env(LEAF_SPAN_UM)
 
   # The port budgets were set against the mean clock arrival before the tree existed, and so against a
   # register chosen at random. Read the level's port constraints again (after the mode's clocks) so
@@ -143,7 +228,7 @@ estimate_parasitics -placement
 # The top's first pass bounds its setup repair (REPAIR_ITERATIONS), which otherwise ran on for tens of
 # minutes against a clock tree that misses by hundreds of picoseconds.
 set bound [expr {[info exists ::env(REPAIR_ITERATIONS)] ? "-max_iterations $::env(REPAIR_ITERATIONS)" : ""}]
-repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$bound
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 {*}$bound
 set buffers [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $buffers
 detailed_placement

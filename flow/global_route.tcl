@@ -53,7 +53,7 @@ legalize_and_reroute
 # A level can leave timing repair to its clock-tree stage (GLOBAL_ROUTE_REPAIR = 0).
 if {![info exists ::env(GLOBAL_ROUTE_REPAIR)] || $::env(GLOBAL_ROUTE_REPAIR)} {
   set bound [expr {[info exists ::env(REPAIR_ITERATIONS)] ? "-max_iterations $::env(REPAIR_ITERATIONS)" : ""}]
-  repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$bound
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 {*}$bound
   set buffers [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $buffers
   legalize_and_reroute

@@ -1,0 +1,9 @@
+# Clock tree and repair settings shared by every level (read by the stages from the clock tree on)
+
+# Below a clock gate, clock leaves are split until their sinks span at most this (half perimeter).
+export LEAF_SPAN_UM = 50
+
+# Setup after the tree and after global routing is repaired to a margin: the slice lost 30 to 60 ps
+# and the resolve engine about 27 ps of setup between the global-routing stage and the extracted
+# layout, and the repair after routing repairs no setup.
+export SETUP_MARGIN_PS = 20
