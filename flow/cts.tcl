@@ -219,6 +219,10 @@ if {[file exists $level_clock]} {
 source flow/scan_reorder.tcl
 
 set_propagated_clock [all_clocks]
+if {![file exists $level_clock]} {
+  source flow/useful_skew.tcl
+  useful_skew $::env(USEFUL_SKEW_STEPS)
+}
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement

@@ -7,3 +7,7 @@ export LEAF_SPAN_UM = 50
 # and the resolve engine about 27 ps of setup between the global-routing stage and the extracted
 # layout, and the repair after routing repairs no setup.
 export SETUP_MARGIN_PS = 20
+
+# Partitions: a clock leaf whose registers capture with negative slack and launch with slack to spare
+# is clocked up to this many buffers later, before timing repair (flow/useful_skew.tcl).
+export USEFUL_SKEW_STEPS = 3
