@@ -96,7 +96,7 @@ $(OUT)/6_place.odb: $(OUT)/6_place.key
 	@grep -A4 "^6_place summary" $(OUT)/6_place.log
 
 $(OUT)/7_cts.key: $(OUT)/6_place.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/repair.mk flow/cts.tcl flow/scan_reorder.tcl flow/useful_skew.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_clock.tcl) --
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/repair.mk flow/cts.tcl flow/balance_clock.tcl flow/scan_reorder.tcl flow/useful_skew.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_clock.tcl) --
 
 $(OUT)/7_cts.odb: $(OUT)/7_cts.key
 	$(call run_openroad,cts,7_cts)

@@ -208,6 +208,8 @@ if {[file exists $level_clock]} {
 } else {
   build_block_clock
   split_wide_leaves $::env(LEAF_SPAN_UM)
+  source flow/balance_clock.tcl
+  balance_clock_groups $::env(CLOCK_BALANCE_STEP_PS) 6
 
   # The port budgets were set against the mean clock arrival before the tree existed, and so against a
   # register chosen at random. Read the level's port constraints again (after the mode's clocks) so

@@ -11,3 +11,8 @@ export SETUP_MARGIN_PS = 20
 # Partitions: a clock leaf whose registers capture with negative slack and launch with slack to spare
 # is clocked up to this many buffers later, before timing repair (flow/useful_skew.tcl).
 export USEFUL_SKEW_STEPS = 3
+
+# Partitions: each group of registers (free, or behind one clock gate) is moved to within half a step
+# of the mean clock arrival after the tree is built (flow/balance_clock.tcl); a step is one delay
+# buffer, about 35 ps at SS.
+export CLOCK_BALANCE_STEP_PS = 35
