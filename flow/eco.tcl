@@ -24,6 +24,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# A layout without slew, capacitance or hold misses on its extraction is kept as routed.
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set hold [sta::worst_slack -min]
+puts "slew and capacitance misses $misses, worst hold slack [format %.1f $hold] ps (the constraints count in ps)"
+if {$misses == 0 && $hold >= 0} {
+  puts "nothing to repair: the routed layout is kept"
+  write_db $out/10_eco.odb
+  exit
+}
+
 remove_fillers
 
 # Nets that the repair adds or changes have no parasitics until they are routed, so the repair sees
@@ -38,7 +48,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
 detailed_placement
 
 # Routed again from scratch. On a routed database the router's incremental mode left thousands of
-# untouched nets open (checkConnectivity break, then a crash), and new nets have no guides.
+# untouched nets open (checkConnectivity break, then a crash), and new nets have no guides. With the
+# cells locked around the legalizer, the incremental global route for the changed nets and the other
+# nets' wires kept, detailed routing's first pass in the slice ended with 701,031 violations (the
+# kept wires were not taken as routed) and then stopped on a checkConnectivity break.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
