@@ -330,11 +330,39 @@ them.
 Clocking
 --------
 
-The ``clk`` trunk runs down the west strip and branches into each channel to
-the partition's ``clk`` pin on its west edge. Each partition builds its own
-tree. The top balances its own flops in the strips and channels to the
-partitions' insertion delay, so that a crossing sees only the skew between two
-partitions. A flat timing run across all levels is the check.
+The ``clk`` trunk is a binary tree of ``BUFx16f`` buffers 4 um west of the
+partitions, every buffer midway between its two children, with its end leaves
+at the lowest and highest gaps that hold registers, where the pixel and tile
+port registers are. Each region of the top (the west strip, the north and
+south strips and each channel) hangs on the nearest trunk leaf: its free
+registers get one driver, each group of at most 12 neighbouring clock gates
+another, and a clock gate whose registers lie in several regions has a copy in
+each. The tree builder runs only below those drivers and gates; regions and
+gates are then brought level by short chains of delay buffers. Each
+partition's ``clk`` pin gets a chain of its own, so that the partition's mean
+register arrival (written with its timing views) comes level with the top's
+registers. A flat timing run across all levels is the check.
+
+Each partition builds its own tree from its ``clk`` pin, in this order:
+
+* the tree builder, with leaf clusters of at most 12 sinks within 20 um, and
+  the SRAMs' clock pins taken off (see below);
+* below a clock gate the builder draws a small H-tree and ignores the cluster
+  limits, so a leaf whose sinks span more than 50 um (half perimeter) is split
+  in two, again until every part is within the span;
+* the registers' groups (the free registers, and those behind each clock gate)
+  are moved to within half a step of the mean clock arrival of all registers,
+  a step being one delay buffer (about 35 ps at SS): the free group takes off
+  or adds one of the builder's delay buffers ahead of its tree, and an early
+  gated group gets a buffer ahead of its gate. The builder's own balancing had
+  left groups up to 120 ps apart, and the port budgets are set against the
+  mean;
+* the port constraints are read again against the built tree, and the scan
+  chains are reordered leaf by leaf;
+* useful skew: a leaf whose registers capture with negative slack while the
+  paths they launch have slack to spare is clocked up to three buffers later.
+  Port registers keep their clock;
+* setup repair to a 20 ps margin, then hold repair to 15 ps.
 
 ``ring_clk`` reaches only the ring node, through the test clock mux
 (``perentie_clock_mux``), which selects ``clk`` while ``scan_mode`` is high. Scan
@@ -347,14 +375,12 @@ Clock gates are the kit's integrated gate behind ``perentie_clock_gate``. The
 synchronized reset forces every gate's enable high, so that gated flops see the
 edges that reset them, and the test enable opens the gates during shift.
 
-The SRAMs' clock pins are taken off the tree builder's macro tree and hung on
-the register tree after it is built, with an arrival chosen by analysis. Every
-macro input has 50 ps of hold. If the macro clock arrives ``d`` earlier than the
-clock of the registers that drive it, the input hold improves by ``d``, the read
-path into the cycle-3 register gains ``d``, and the address and data paths
-into the macro lose ``d``. We choose ``d`` per macro type from the input hold at
-FF and the input and read paths at SS, to keep the hold buffers down. The chosen offsets
-and the resulting buffer counts go into the run records.
+The SRAMs' clock pins are taken off the tree builder's macro tree, which would
+otherwise clock them well ahead of the registers. Once the tree is built, each
+SRAM gets a buffer of its own, fed from the net that feeds the leaf buffer
+nearest to the SRAM's clock pin, so that it is clocked with the registers
+around it. Every macro input has 50 ps of hold, which the hold repair meets
+with buffers on the address and data paths.
 
 Power
 -----
@@ -367,15 +393,18 @@ Power
      - Grid
      - Fed at
    * - partitions
-     - Rails on M1 and M2, straps on M5 and M6. M5 straps cross the macros'
-       M4 supply pins.
-     - Supply pins on the M6 straps.
+     - Rails on M1 and M2, straps on M5 (0.216 um, 2.16 um pitch) and M6. M5
+       straps cross the macros' M4 supply pins.
+     - Supply pins on the M6 straps, a ``VSS``/``VDD`` pair every 4.32 um.
    * - top
      - Its own cells in the strips and channels get the same rails and
-       straps. An M8 and M9 mesh covers the die and reaches the partitions'
-       M6 straps through via stacks, at a pitch that leaves M7 tracks free
-       between them.
-     - Bump sites on M9, one per rail on a 50 um pitch.
+       straps. M7 straps (0.544 um, a pair every 10.8 um, 12% of the M7
+       tracks) cross the partitions' M6 pins with a via array at every
+       crossing, and one pair straddles the partitions' centre line. M8 and
+       M9 are 2.0 um wide at pitches of 6.0 um and 6.25 um a rail.
+     - 28 bump sites a rail on a 50 um pitch in four columns, ``VSS``
+       mirrored from ``VDD`` about the die's middle (``flow/bump_sites.py``).
+       A 16 um pad feeds the two M9 straps under it.
 
 The static IR-drop limit of 2.5% per rail is split into 0.4% inside each
 partition and 2.1% for the top, since the drops add. The bump pitch is an
