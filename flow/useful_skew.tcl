@@ -13,8 +13,10 @@ proc is_register {inst} {
   expr {[string match SDF* $master] || [string match DFF* $master]}
 }
 
-# Registers that a data port reaches, or that reach an output port, through logic alone (the reset
-# and scan ports, which reach every register, are left out, and so are scan inputs of registers)
+# Registers that an input port reaches, or that reach an output port, through logic alone. The reset
+# and the scan enable, which reach every register, are left out; the first register of each scan chain
+# counts, as sign-off's port skew check counts it (one such register in the slice's final drop, clocked
+# two buffers later, stood 70.8 ps after the mean).
 proc port_registers {} {
   set block [ord::get_db_block]
   set found [dict create]
@@ -23,7 +25,7 @@ proc port_registers {} {
     foreach bterm [$block getBTerms] {
       set net [$bterm getNet]
       if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]
-          || [regexp {^(rst|scan)} [$bterm getName]]} {
+          || [regexp {^(rst|scan_en)} [$bterm getName]]} {
         continue
       }
       if {($direction eq "forward") == ([$bterm getIoType] eq "INPUT")} {
@@ -45,7 +47,7 @@ proc port_registers {} {
             continue
           }
           if {[is_register $inst]} {
-            if {[[$iterm getMTerm] getName] ni {SE SI}} {
+            if {[[$iterm getMTerm] getName] ne "SE"} {
               dict set found [$inst getName] 1
             }
             continue
