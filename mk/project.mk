@@ -157,3 +157,32 @@ picture: $(OUT)/final.def $(PICTURE_DEFS)
 
 pictures:
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory picture LEVEL=$$level || exit 1; done
+
+# Views for chip integration of every level of one revision, under build/handoff/REVISION: GDS, LEF,
+# Liberty at SS, TT and FF, netlist, DEF, the database, sign-off's parasitics, timing and drop reports
+# and its verdict, and each mode's constraints written out whole. Each level is built first, and its
+# sign-off runs again when its database is newer than its report.
+.PHONY: handoff handoff-level handoff-sdc
+HANDOFF_DIR = $(BUILD)/handoff/$(REVISION)
+handoff:
+	@for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory final abstract LEVEL=$$level REVISION=$(REVISION) || exit 1; \
+		$(MAKE) --no-print-directory handoff-level LEVEL=$$level REVISION=$(REVISION) || exit 1; \
+	done
+
+# one level from its routed database and views as they stand
+handoff-level:
+	@report=$(SIGNOFF_OUT)/$(LEVEL)-$(REVISION)/report.json; \
+	if [ ! $$report -nt $(OUT)/final.odb ]; then \
+		$(SIGNOFF) run signoff/$(LEVEL).toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) \
+			--out $(SIGNOFF_OUT)/$(LEVEL)-$(REVISION); \
+	fi; \
+	[ -f $$report ] || { echo "handoff: no sign-off report for $(LEVEL)"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/$(LEVEL)
+	@for mode in func shift; do \
+		$(MAKE) --no-print-directory handoff-sdc LEVEL=$(LEVEL) REVISION=$(REVISION) MODE=$$mode || exit 1; \
+	done
+	$(PYTHON) flow/handoff.py $(BUILD) $(LEVEL) $(REVISION) $(HANDOFF_DIR)/$(LEVEL)
+
+handoff-sdc:
+	HANDOFF_DIR=$(HANDOFF_DIR)/$(LEVEL) MODE=$(MODE) $(call run_openroad,handoff,handoff_$(MODE))
