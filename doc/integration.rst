@@ -5,8 +5,8 @@ The headset SoC has one Perentie-TBR. It takes tiles and warp meshes from the
 render back-end on a 128-bit AXI4-Stream at its north edge, and gives one pixel
 per eye a beat to the display write-back path on a 64-bit AXI4-Stream at its
 south edge. Configuration and status sit on the SoC's 8-bit register ring, and
-clocks, resets, the ring and scan enter on the west edge. The first-cut die is
-173 x 322 um.
+clocks, resets, the ring and scan enter on the west edge. The die is
+200.124 x 389.34 um.
 
 Two revisions are delivered, the base and the final drop. They have the same
 pins, outline and macro placement, and differ only in pixel values (the final

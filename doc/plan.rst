@@ -270,35 +270,39 @@ From north to south, with 10 um channels between partitions:
    :widths: 22 22 56
 
    * - Region
-     - Size (first cut)
+     - Size
      - Contents
    * - north strip
      - 12 um
      - Tile stream pins, ingress, allocator, head of the write bus.
    * - ``u_slice_0`` (R0)
-     - 155 x 53 um
+     - 155 x 61.02 um
      - Pins on its south edge.
    * - ``u_slice_1`` (R0)
-     - 155 x 53 um
+     - 155 x 61.02 um
      - Pins face the resolve engine.
    * - ``u_resolve`` (R0)
-     - 155 x 48 um
+     - 155 x 84.24 um
      - Lane pins on the north and south edges.
    * - ``u_slice_2`` (MX)
-     - 155 x 53 um
+     - 155 x 61.02 um
      - Pins face the resolve engine.
    * - ``u_slice_3`` (MX)
-     - 155 x 53 um
+     - 155 x 61.02 um
      - Pins on its north edge.
    * - south strip
      - 10 um
      - Pixel egress and pixel stream pins.
    * - west strip
-     - 18 um wide, full height
-     - Clock, reset, scan and ring pins, ring node, register file, clock
-       trunk.
+     - 44 um wide, full height
+     - Clock, reset, scan and ring pins, the clock trunk, and most of the
+       top's own logic, where the placer puts it.
 
-The die is then 173 x 322 um. The tile stream enters on the north edge, the
+The partition outlines were fixed at the RTL freeze from the final drop's
+placement at 56% (a goal of the locked limits), and the strips from the top's
+own placement: the die is 200.124 x 389.34 um. Five reworked floorplans that
+moved the top's units next to the channels they feed routed worse at global
+route than this one (record "Top floorplan trials and the M4.W.3 markers"). The tile stream enters on the north edge, the
 pixel stream leaves on the south edge, and the ring, clocks, resets and scan
 are on the west edge.
 
