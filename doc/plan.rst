@@ -353,7 +353,8 @@ Each partition builds its own tree from its ``clk`` pin, in this order:
   the SRAMs' clock pins taken off (see below);
 * below a clock gate the builder draws a small H-tree and ignores the cluster
   limits, so a leaf whose sinks span more than 50 um (half perimeter) is split
-  in two, again until every part is within the span;
+  in two, again until every part is within the span, and a leaf buffer that
+  stands more than 25 um from its sinks' centre moves there;
 * the registers' groups (the free registers, and those behind each clock gate)
   are moved to within half a step of the mean clock arrival of all registers,
   a step being one delay buffer (about 35 ps at SS): the free group takes off

@@ -134,6 +134,7 @@ proc split_wide_leaves {limit_um} {
     }
   }
   set count 0
+  set moved_leaves 0
   while {[llength $queue] > 0} {
     set buffer [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -162,6 +163,18 @@ proc split_wide_leaves {limit_um} {
     set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
     set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
     if {$dx + $dy <= $limit} {
+      # A compact leaf whose buffer stands far from it: in the slice's base the builder left the leaf
+      # buffer of ten clk_prepared registers 30 um west of them, and their clock pins reached 65.7 ps
+      # of slew at TT. The buffer moves to its sinks' centre.
+      set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set box [$buffer getBBox]
+      set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set by [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($bx - $cx) + abs($by - $cy) > $limit / 2} {
+        $buffer setLocation $cx $cy
+        incr moved_leaves
+      }
       continue
     }
     set axis [expr {$dx >= $dy ? 1 : 2}]
@@ -198,7 +211,7 @@ proc split_wide_leaves {limit_um} {
     lappend queue $buffer $new
     incr count
   }
-  puts "wide leaves split: $count"
+  puts "wide leaves split: $count, far leaf buffers moved to their sinks: $moved_leaves"
 }
 
 # A level with a clock script of its own (the top) builds its tree there.
