@@ -19,6 +19,13 @@ proc extract {name} {
 }
 define_process_corner -ext_model_index 0 X
 extract 10_eco_before
+# The port budgets' reference register is chosen when the constraints are read, from the parasitics
+# then known, so they are read again on the extraction. Sign-off chooses it one corner at a time, and
+# this session holds two corners, so the choice can still differ: on the slice's routed final drop the
+# flow chose g_eye[1].u_filter.g_channel[0].u_channel.value[1] and sign-off write_data[7] at SS.
+foreach file [lrange $::env(SDC_FUNC) 1 end] {
+  read_sdc $file
+}
 puts "routed, extracted:"
 report_worst_slack -max
 report_worst_slack -min

@@ -35,6 +35,11 @@ proc legalize_and_reroute {} {
 }
 global_route {*}$router -congestion_iterations 30 -congestion_report_file $out/8_global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets' reference register is chosen when the constraints are read, from the parasitics
+# then known, so they are read again on the routes' parasitics.
+foreach file [lrange $::env(SDC_FUNC) 1 end] {
+  read_sdc $file
+}
 report_worst_slack -max
 report_worst_slack -min
 
