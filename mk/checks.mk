@@ -1,6 +1,7 @@
 # Targets of the specification that sign-off does not measure. Included from the Makefile.
 
-.PHONY: checks checks-bad check-utilization check-channels check-slvt check-cells check-round-trip
+.PHONY: checks checks-bad check-utilization check-channels check-slvt check-cells check-round-trip \
+	check-sram-markers check-sram-markers-bad
 
 CHECK_STAGE ?= 6_place
 CHECKS_OUT = $(BUILD)/checks
@@ -43,6 +44,23 @@ check-cells:
 
 check-round-trip:
 	@$(call run_check,$(PYTHON) flow/check_round_trip.py $(REVISION) --out $(CHECKS_OUT)/round_trip-$(REVISION),round_trip-$(REVISION))
+
+# The top's M4.W.3 markers against the SRAM footprints inside the partitions. It stands in for the part of
+# sign-off's DRC at the top that reads the SRAMs inside the partitions' GDS as empty cells (see the top's
+# drc row in signoff/pending), and reads that run's markers.
+TOP_VIOLATIONS = $(SIGNOFF_OUT)/perentie_tbr-$(REVISION)/drc/violations.txt
+SRAM_MARKERS = $(PYTHON) flow/check_sram_markers.py
+SRAM_MARKER_VIEWS = $(BUILD)/perentie_tbr-$(REVISION)/final.def $(FLOW_HOME)/platforms/asap7/lef \
+	pool_slice=$(BUILD)/pool_slice-$(REVISION)/final.def resolve_engine=$(BUILD)/resolve_engine-$(REVISION)/final.def
+check-sram-markers:
+	@$(call run_check,$(SRAM_MARKERS) $(TOP_VIOLATIONS) $(SRAM_MARKER_VIEWS),sram-markers-$(REVISION))
+
+# the same markers moved 1 mm east, off every SRAM, must fail
+check-sram-markers-bad:
+	@mkdir -p $(BAD)
+	@awk '$$1 == "M4.W.3" { $$2 += 1000; $$4 += 1000 } { print }' $(TOP_VIOLATIONS) > $(BAD)/moved_markers.txt
+	@! cmp -s $(TOP_VIOLATIONS) $(BAD)/moved_markers.txt
+	@$(call expect_failure,$(SRAM_MARKERS) $(BAD)/moved_markers.txt $(SRAM_MARKER_VIEWS),sram_markers,'marker outside every SRAM')
 
 # every check runs, and the target fails if any of them failed
 CHECKS := check-utilization check-channels check-slvt check-cells check-round-trip

@@ -278,3 +278,23 @@ figures are the flow's own, with estimated parasitics.
      - 0
      - 6,220
      - 09-partition-closure
+   * - 07003f0
+     - pool_slice, base
+     - routed, repair stage, sign-off OPEN
+     - -30.0
+     - -3,611
+     - +5.5 (worst corner)
+     - 0
+     - 0
+     - 3,021
+     - 13-partition-clock-groups
+   * - 07003f0
+     - pool_slice, final
+     - routed, repair stage, sign-off OPEN
+     - -6.3
+     - -51
+     - -6.2 at FF
+     - 0
+     - 0
+     - 3,412
+     - 13-partition-clock-groups
