@@ -21,35 +21,36 @@ pool_slice-base,bench_cycles,36214
 pool_slice-base,bench_first_pixel_ns,1762.6
 pool_slice-base,bench_last_pixel_ns,32955.4
 pool_slice-base,bench_pixel_rate,0.911
-pool_slice-base,cell_area_um2,3037.39
+pool_slice-base,cell_area_um2,3021.25
 pool_slice-base,core_area_um2,8994.99
 pool_slice-base,die_area_um2,9458.1
 pool_slice-base,excepted_endpoints,4
 pool_slice-base,exceptions,4
-pool_slice-base,hold_slack_ns,0.008048
+pool_slice-base,hold_slack_ns,0.005548
 pool_slice-base,multicycles,21
 pool_slice-base,period_ns,0.925
-pool_slice-base,power_mw,65.5046
-pool_slice-base,setup_slack_ns,-0.068942
+pool_slice-base,power_mw,65.4733
+pool_slice-base,setup_slack_ns,-0.029996
 pool_slice-base,synth_cells,17924
 pool_slice-base,timed_endpoints,8540
-pool_slice-base,wire_length_um,151382
+pool_slice-base,wire_length_um,150669
 pool_slice-final,bench_cycles,36214
 pool_slice-final,bench_first_pixel_ns,1763.5
 pool_slice-final,bench_last_pixel_ns,32955.4
 pool_slice-final,bench_pixel_rate,0.911
-pool_slice-final,cell_area_um2,3428.87
+pool_slice-final,cell_area_um2,3411.6
 pool_slice-final,core_area_um2,8994.99
 pool_slice-final,die_area_um2,9458.1
 pool_slice-final,excepted_endpoints,4
 pool_slice-final,exceptions,4
-pool_slice-final,hold_slack_ns,-0.012125
+pool_slice-final,hold_slack_ns,-0.006179
 pool_slice-final,multicycles,21
 pool_slice-final,period_ns,0.925
-pool_slice-final,setup_slack_ns,-0.014363
+pool_slice-final,power_mw,65.5419
+pool_slice-final,setup_slack_ns,-0.006271
 pool_slice-final,synth_cells,20922
 pool_slice-final,timed_endpoints,8732
-pool_slice-final,wire_length_um,148095
+pool_slice-final,wire_length_um,148063
 resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
 resolve_engine-base,bench_last_pixel_ns,32955.4
