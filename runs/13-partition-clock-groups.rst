@@ -7,8 +7,11 @@ routing, then ``signoff run`` at each routed level. The slice in both
 revisions ran the flow of commit 07003f0 throughout. The resolve engine's base
 ran the clock-tree, global-routing and detailed-routing stages of commit
 2eee08f (before the group balance and the useful skew existed) and the repair
-stage of commit 07003f0. Its final drop is placed and was not routed in this
-pass. Path reports are the flow's own (placement or global-routing
+stage of commit f55e025; a first run of that stage (commit 07003f0, setup
+-21.4 ps and hold -9.4 ps before the repair, -38.4 ps and -5.5 ps after its
+reroute) was lost when its script changed under it. Its final drop ran the
+flow of commit f55e025 to global routing; its detailed routing was stopped
+twice to free memory for the other runs and has not finished. Path reports are the flow's own (placement or global-routing
 parasitics, one corner a report) unless they name sign-off.
 
 Causes
@@ -110,12 +113,91 @@ Results
 Setup and hold at the stages are the flow's own summaries; routed figures
 before the repair stage are its extraction; the last columns are sign-off's.
 
-RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Level, revision (flow)
+     - After the tree: setup / hold FF
+     - After global routing: setup / hold FF
+     - Routed, before repair: setup / hold
+     - Sign-off setup / hold
+     - Sign-off clocks
+     - Sign-off verdict
+   * - slice base, before (efe5198)
+     - (not kept)
+     - -17 repaired, -115 after its reroute
+     - (not kept)
+     - -68.9 / +8.0 ps
+     - slew 96.5 ps on 8 pins
+     - OPEN
+   * - slice base (07003f0)
+     - +2.1 / -1.1 ps
+     - -32.2 / -3.1 ps
+     - -14.5 / -12.5 ps
+     - -30.0 / +5.5 ps
+     - slew 65.7 ps on 10 pins; port skew 72.4 ps on 1 of 314
+     - OPEN (slack, clocks)
+   * - slice final, before (a75a63e)
+     - (not kept)
+     - (not kept)
+     - (not kept)
+     - -14.4 / -12.1 ps
+     - port skew 59.1 ps on 4 of 314
+     - OPEN; equivalence failed
+   * - slice final (07003f0)
+     - -4.5 / -17.0 ps
+     - +1.4 / -27.4 ps
+     - +4.6 / -15.7 ps
+     - -6.3 / -6.2 ps
+     - port skew 70.8 ps on 1 of 314; slew passes
+     - OPEN (slack, clocks)
+   * - resolve base, before (a75a63e)
+     - (not kept)
+     - (not kept)
+     - (not kept)
+     - -29.2 / -14.5 ps
+     - passes
+     - OPEN (slack)
+   * - resolve base (2eee08f, repair stage f55e025)
+     - -24.3 / -2.5 ps
+     - -29.7 / -9.7 ps
+     - -32.9 / -3.3 ps
+     - -33.5 / -1.3 ps
+     - passes
+     - FAIL (electrical: 5 pins 0.8 ps over), OPEN (slack)
+   * - resolve final (f55e025), not routed
+     - -6.5 / -15.2 ps
+     - -21.1 / -10.3 ps
+     - 
+     - 
+     - 
+     - 
+
+What the results show
+---------------------
+
+In the slice the filter's own paths now pass; what is left of setup is on
+port paths, which carry hold buffers. The flow chooses the port budgets'
+reference register when it reads the constraints, with the slow and fast
+corners loaded together, and sign-off chooses it one corner at a time; on the
+slice's routed final drop the flow chose
+``g_eye[1].u_filter.g_channel[0].u_channel.value[1]`` and sign-off
+``write_data[7]`` at SS. Hold buffers repaired against the one reference can
+then cost setup against the other; this is read from the two choices and the
+failing paths' buffers, and no path was timed against both references. The flow now reads the port constraints again
+once the routes' parasitics or the extraction are known (commit f55e025),
+which narrows but does not close that gap. The repair stage's full reroute
+moved the resolve engine's setup by -17 ps in its first run, so a repair that
+adds four hold buffers costs more than it gains there.
 
 Not checked
 -----------
 
 The resolve engine's base was not built with the group balance and the
-useful skew, and its final drop was not routed. The slice's final drop was not
+useful skew, and its final drop was not routed. The later changes (leaf
+buffers moved to their sinks, commit f6e7f58; chain-first registers kept,
+commit 232da78; port constraints read again in global routing, commit
+f55e025) have not been
+judged by sign-off on any level. The slice's final drop was not
 built again after commit 232da78. No level was judged by flat timing in this
 pass, since the top has not been routed with these partitions.

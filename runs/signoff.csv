@@ -55,16 +55,16 @@ resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
 resolve_engine-base,bench_last_pixel_ns,32955.4
 resolve_engine-base,bench_pixel_rate,0.911
-resolve_engine-base,cell_area_um2,6219.68
+resolve_engine-base,cell_area_um2,6254.47
 resolve_engine-base,core_area_um2,12543.5
 resolve_engine-base,die_area_um2,13057.2
 resolve_engine-base,excepted_endpoints,8
 resolve_engine-base,exceptions,4
-resolve_engine-base,hold_slack_ns,-0.014461
+resolve_engine-base,hold_slack_ns,-0.001315
 resolve_engine-base,multicycles,21
 resolve_engine-base,period_ns,0.925
-resolve_engine-base,power_mw,31.3955
-resolve_engine-base,setup_slack_ns,-0.02922
+resolve_engine-base,power_mw,31.4992
+resolve_engine-base,setup_slack_ns,-0.033461
 resolve_engine-base,synth_cells,34367
 resolve_engine-base,timed_endpoints,30334
-resolve_engine-base,wire_length_um,233823
+resolve_engine-base,wire_length_um,234697

@@ -298,3 +298,13 @@ figures are the flow's own, with estimated parasitics.
      - 0
      - 3,412
      - 13-partition-clock-groups
+   * - 2eee08f, repair stage f55e025
+     - resolve_engine, base
+     - routed, repair stage, sign-off OPEN
+     - -33.5
+     - -1,710
+     - -1.3 at FF
+     - 0
+     - 0
+     - 6,255
+     - 13-partition-clock-groups

@@ -38,13 +38,16 @@ locked limits):
 
 Utilization is standard-cell area over the core less the macros and their
 halos, at placement (databases of commit 9adf413,
-[RTL freeze record](runs/06-rtl-freeze.rst)); the plan says why it is judged
-there. The design is **not signed off**. The figures below name the flow that
-made them: partition figures of this pass come from the flows of commits
-efe5198 and a75a63e ([partition record](runs/09-partition-closure.rst)), the
-top's routed figures still from the flow of commit 6c5e5b8
+[RTL freeze record](runs/06-rtl-freeze.rst); placed again in this pass with
+the same figures); the plan says why it is judged there. The design is **not
+signed off**. The figures below name the flow that made them: partition
+figures of this pass come from the flow of commit 07003f0 (slice, both
+revisions) and from commits 2eee08f and f55e025 (resolve engine base: clock
+tree to detailed routing, then the repair stage), recorded in
+[the partitions' clock record](runs/13-partition-clock-groups.rst); the top's
+routed figures are still those of the flow of commit 6c5e5b8
 ([first routed top](runs/08-top-routing.rst)), and its new grid, clock and
-floorplan trials from scratch runs ([grid](runs/10-top-power-grid.rst),
+floorplan trials come from scratch runs ([grid](runs/10-top-power-grid.rst),
 [clock](runs/11-top-clock.rst), [floorplan](runs/12-top-floorplan.rst)). The
 runs are listed in [runs/table.rst](runs/table.rst), and every miss stands in
 [signoff/pending](signoff/pending) with its figure.
@@ -54,6 +57,7 @@ Closed at this commit:
 - Interface specification, plan, integration notes and review table in `doc/`.
   The plan gives each level's placed cell count for both revisions, derived
   from the frozen RTL, and the own check holds each level within 10% of it.
+  The plan describes the floorplan, clocking and power grid as built.
 - Reference model, render back-end and case generator in `model/`, with 127
   model tests; the pool protocol model-checked in Murphi (`make model`).
 - Full-size RTL of all three levels and both revisions, frozen. The testbench
@@ -61,11 +65,19 @@ Closed at this commit:
   lines at the partitions and 99.8% at the top, 95.1 to 99.3% of branches.
   Mutants: slice 29/30 and 18/20, resolve engine 27/30 and 19/20, top 28/30
   and 18/20.
-- Every level routed to GDS in the base revision, and the slice's final drop
-  routed (see the table for which flow). The slice base passes LVS, DRC, grid,
-  IR drop (0.32%), equivalence, crossings, gate-level runs, coverage, mutants
-  and hold at every corner, and gives SIGNOFF OPEN on setup, clock slew and
-  slew limits.
+- The slice, both revisions, routed again with this pass's clock-tree steps
+  (wide leaves split, register groups balanced to the mean arrival, useful
+  skew, setup repaired to a 20 ps margin) and recorded: SIGNOFF OPEN on slack
+  and clocks only. Base: setup -30.0 ps (was -68.9), hold +5.5 ps, clock slew
+  65.7 ps on 10 pins (was 96.5 ps on 8), slew limits now pass. Final drop:
+  setup -6.3 ps (was -14.4), hold -6.2 ps (was -12.1); its equivalence,
+  RTL check, gate-level runs, power and IR drop (0.38%) now pass. Both pass
+  LVS, DRC, grid, crossings, coverage and mutants.
+- The resolve engine's base routed again (clock tree to detailed routing
+  with the flow of 2eee08f, before the group balance; repair stage of
+  f55e025) and recorded: SIGNOFF OPEN on slack and on slew limits (5 pins,
+  0.8 ps over). Port skew, clock slew, equivalence, gate-level runs, power,
+  IR drop (0.26%), DRC and LVS pass; hold -1.3 ps at FF (was -14.5 ps at SS).
 - The top's new power grid and bump plan read 1.91% (VDD) and 1.99% (VSS)
   against 2.1% in sign-off's IR check, on the old routed top with the new grid
   in place of the old one.
@@ -75,9 +87,16 @@ Closed at this commit:
   the new grid and the new tree, the top's global route has 35 overflow
   (1,346 before) and -0.5 ps of setup, with hold met (scratch run, not yet
   routed in detail).
-- A repair stage on the routed, extracted layout (`make eco`) at every level.
+- A repair stage on the routed, extracted layout (`make eco`) at every level;
+  a layout with nothing to repair is kept as routed.
+- `make handoff REVISION=base|final` builds every level's views for chip
+  integration under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
+  netlist, DEF, database, sign-off's parasitics, timing and drop reports,
+  each mode's constraints written out whole, and a manifest). Run on the
+  slice's final drop only.
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
-  `make fourstate`, `make flat-timing`), each seen failing on a bad input.
+  `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
+  failing on a bad input.
 - CI runs in seven lanes side by side (19 minutes on a loaded machine).
 
 Open at this commit:
@@ -86,25 +105,34 @@ Open at this commit:
   tree, so its recorded sign-off (FAIL on IR drop, the rest open) and flat
   timing are still those of the flow of 6c5e5b8. The reworked floorplans that
   were tried all routed worse at global route than the current one.
-- The top's 2,318 M4.W.3 markers lie inside the partitions, on the M4 pads of
-  the vias from the partitions' M5 straps down to the SRAMs' supply bars, which
-  stand alone in the GDS because the SRAM cells there are empty. Naming the
-  SRAMs' LEF in the top's configuration did not change them (see the floorplan
-  record).
-- The slice's final drop fails equivalence in one filter channel after the
-  clock-tree stage's repairs (the stage without them is equivalent); the
-  repair at fault is not yet found.
-- Slice base: setup -68.9 ps (the shared row product across channels), clock
-  slew 96.5 ps on 8 bank address pins, 10 slew pins.
-- Resolve engine base, routed again (flow of a75a63e), SIGNOFF OPEN on slack
-  only: setup -29.2 ps from
-  `ret_valid`, -7.1 ps on three outputs, hold -14.5 ps on two scan-input paths;
-  port skew, equivalence, gate-level runs, IR drop and DRC pass. It holds
-  41,210 routed cells at 61.0% (46,912 and 64.0% before).
+- The top's M4.W.3 markers (2,318 at 6c5e5b8) lie inside the partitions, on
+  the M4 pads of the vias onto the SRAMs' 96 nm supply bars. Sign-off's DRC at
+  the top reads the SRAMs inside the partitions' GDS as empty cells, while each
+  partition's own DRC takes its SRAMs as their LEF pins and passes the same
+  shapes. This is listed as a tool limit (`tool:` in signoff/pending), and
+  `make check-sram-markers` stands in for it: it fails unless every M4.W.3
+  marker lies on an SRAM inside a partition. It has been seen failing on a
+  synthetic wrong input (a marker off every SRAM, and an unreadable line),
+  and has not yet run on a routed top.
+- Slice: the port paths from `wr_data` and `req_data` carry hold buffers and
+  miss setup at SS in the base (-30.0 ps, 211 endpoints); the flow chooses the
+  ports' reference register with two corners loaded and sign-off one corner at
+  a time, so the two time the ports against different registers. One
+  chain-first register per revision sits 71 to 72 ps from the mean (port skew),
+  which the useful skew of commit 232da78 no longer moves, and the base's
+  clock slew comes from a leaf buffer 30 um from its registers, which commit
+  f6e7f58 moves; neither is rerun yet.
+- Resolve engine base: setup -33.5 ps from `ret_valid` into the
+  return-sample registers (124 endpoints; -29.2 ps before), whose free clock
+  group that tree leaves about 61 ps before the mean arrival; the group
+  balance corrects that but has not run on this revision. -5.6 ps on one
+  `req_slice` output, hold -1.3 ps on two scan-input paths, slew 320.8 ps on
+  5 scan-enable pins (limit 320).
 - The repair stage repairs no setup: OpenROAD's setup repair on the extracted
-  layout stops with a segmentation fault.
-- The resolve engine's final drop is placed, not routed, and no final-drop
-  level has a recorded sign-off yet.
+  layout stops with a segmentation fault. An incremental reroute of the
+  repaired nets failed (701,031 violations), so every net is routed again.
+- The resolve engine's final drop is not routed, and the top's final drop
+  not built.
 - The resolve engine's base sits at 54.2% placed against about 52%, which its
   smaller growth into the final drop explains (see the plan).
 
@@ -112,8 +140,8 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -68.9 ps (efe5198), slice final -14.4 ps (a75a63e); resolve -29.2 ps (a75a63e); top -186.2 ps, flat -265.8 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
-| Hold with OCV at SS and FF | no violation | slice passes (+8.0 ps, efe5198), slice final -12.1 ps at FF (a75a63e); resolve -14.5 ps at SS (a75a63e); top -86.0 ps (FF), flat -77.5 / -86.0 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -30.0 ps, slice final -6.3 ps (07003f0); resolve -33.5 ps (2eee08f, repair stage f55e025); top -186.2 ps, flat -265.8 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
+| Hold with OCV at SS and FF | no violation | slice passes (+5.5 ps), slice final -6.2 ps at FF (07003f0); resolve -1.3 ps at FF (same flow); top -86.0 ps (FF), flat -77.5 / -86.0 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,181 base (4 x 19,554 + 34,503 + 16,462), 143,257 final (4 x 22,645 + 36,265 + 16,412) | `make check-cells`, placed databases of 6c5e5b8 (base) and 9adf413 (final) |
 | Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
@@ -121,9 +149,9 @@ Open at this commit:
 | SLVT share | at most 32% | block 15.2% base, 15.9% final | `make checks`, placed, 9adf413 |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice 0.318%, resolve 0.263% | sign-off, flow of 6c5e5b8 |
+| IR drop, partition | 0.4% | slice 0.32% (base), 0.38% (final drop), 07003f0; resolve 0.26% (2eee08f / f55e025) | sign-off, flows as named |
 | IR drop, top | 2.1% | 7.98% VDD, 10.43% VSS (routed top of 6c5e5b8); 1.91% / 1.99% with the grid of 83691e6 | sign-off; the second figure from `--only ir` on the old routed top with the new grid put in |
-| DRC, LVS | clean | partitions clean (slice base again with the flow of efe5198); top LVS clean, 3 routing markers and 2,318 M4.W.3 markers, which lie over the SRAMs inside the partitions | sign-off, flow of 6c5e5b8 |
+| DRC, LVS | clean | partitions clean (slice both revisions, 07003f0; resolve base, 2eee08f / f55e025); top LVS clean, 3 routing markers and 2,318 M4.W.3 markers, which lie over the SRAMs inside the partitions (6c5e5b8) | sign-off |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
