@@ -36,6 +36,42 @@ Clocks
      - Ring node only. While ``scan_mode`` is high the ring node runs on
        ``clk`` instead, so scan needs no ``ring_clk``.
 
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition builds its own tree from its ``clk`` pin, and writes its mean
+register arrival (insertion delay from the pin) with its timing views. The
+top gives each partition's pin a chain of delay buffers so that this mean
+comes level with the top's own registers; port budgets at every level are
+counted from the mean arrival, and each level's port registers are held
+within 46.25 ps (5% of the period) of it. Mean arrivals of the routed
+partitions, from their views (slice: flow of commit 07003f0; resolve engine:
+clock tree of commit 2eee08f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, revision
+     - SS
+     - TT
+     - FF
+   * - ``pool_slice``, base
+     - 392.6 ps
+     - 271.2 ps
+     - 202.0 ps
+   * - ``pool_slice``, final drop
+     - 391.1 ps
+     - 269.7 ps
+     - 200.4 ps
+   * - ``resolve_engine``, base
+     - 437.0 ps
+     - 302.9 ps
+     - 227.1 ps
+
+The block's own insertion delay at its ``clk`` port, and the skew between its
+port registers, come from the routed top, which has not been routed with
+these partitions; the SoC should not rely on a figure before then.
+
 Resets
 ------
 
