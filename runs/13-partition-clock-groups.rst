@@ -4,7 +4,8 @@ Partition clock trees: wide leaves, group balance and useful skew
 Runs: every partition level and revision built again from synthesis on a
 clean build folder, four threads a stage and four to eight in detailed
 routing, then ``signoff run`` at each routed level. The slice in both
-revisions ran the flow of commit 07003f0 throughout. The resolve engine's base
+revisions ran the flow of commit 07003f0 throughout, and the final drop ran
+again with the flow of commit f55e025 (recorded). The resolve engine's base
 ran the clock-tree, global-routing and detailed-routing stages of commit
 2eee08f (before the group balance and the useful skew existed) and the repair
 stage of commit f55e025; a first run of that stage (commit 07003f0, setup
@@ -151,6 +152,13 @@ before the repair stage are its extraction; the last columns are sign-off's.
      - -6.3 / -6.2 ps
      - port skew 70.8 ps on 1 of 314; slew passes
      - OPEN (slack, clocks)
+   * - slice final (f55e025)
+     - -4.7 / -17.0 ps
+     - +0.1 / -23.0 ps
+     - +2.7 / -12.9 ps
+     - +0.7 / -10.8 ps
+     - pass
+     - OPEN (slack)
    * - resolve base, before (a75a63e)
      - (not kept)
      - (not kept)
@@ -198,6 +206,6 @@ useful skew, and its final drop was not routed. The later changes (leaf
 buffers moved to their sinks, commit f6e7f58; chain-first registers kept,
 commit 232da78; port constraints read again in global routing, commit
 f55e025) have not been
-judged by sign-off on any level. The slice's final drop was not
-built again after commit 232da78. No level was judged by flat timing in this
+judged by sign-off except on the slice's final drop, whose second run has
+them all. No level was judged by flat timing in this
 pass, since the top has not been routed with these partitions.

@@ -1,8 +1,8 @@
 Top: second routing with this pass's partitions (not finished)
 =============================================================
 
-Run: ``make final LEVEL=perentie_tbr REVISION=base ROUTE_THREADS=10`` at commit
-5ecadba, with the partition views of the slice base (flow of commit 07003f0)
+Run: ``make final LEVEL=perentie_tbr REVISION=base ROUTE_THREADS=10`` with the
+flow of commit f55e025, with the partition views of the slice base (flow of commit 07003f0)
 and the resolve engine base (clock tree of commit 2eee08f, repair stage of
 commit f55e025), the grid of commit 83691e6 and the clock script of commit
 021ca94. Four threads a stage, ten in detailed routing. The run was still in

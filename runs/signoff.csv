@@ -38,19 +38,19 @@ pool_slice-final,bench_cycles,36214
 pool_slice-final,bench_first_pixel_ns,1763.5
 pool_slice-final,bench_last_pixel_ns,32955.4
 pool_slice-final,bench_pixel_rate,0.911
-pool_slice-final,cell_area_um2,3411.6
+pool_slice-final,cell_area_um2,3407.65
 pool_slice-final,core_area_um2,8994.99
 pool_slice-final,die_area_um2,9458.1
 pool_slice-final,excepted_endpoints,4
 pool_slice-final,exceptions,4
-pool_slice-final,hold_slack_ns,-0.006179
+pool_slice-final,hold_slack_ns,-0.010838
 pool_slice-final,multicycles,21
 pool_slice-final,period_ns,0.925
-pool_slice-final,power_mw,65.5419
-pool_slice-final,setup_slack_ns,-0.006271
+pool_slice-final,power_mw,65.536
+pool_slice-final,setup_slack_ns,0.000715
 pool_slice-final,synth_cells,20922
 pool_slice-final,timed_endpoints,8732
-pool_slice-final,wire_length_um,148063
+pool_slice-final,wire_length_um,148107
 resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
 resolve_engine-base,bench_last_pixel_ns,32955.4

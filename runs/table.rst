@@ -308,3 +308,13 @@ figures are the flow's own, with estimated parasitics.
      - 0
      - 6,255
      - 13-partition-clock-groups
+   * - f55e025
+     - pool_slice, final
+     - routed, repair stage, sign-off OPEN
+     - +0.7
+     - 0
+     - -10.8 at FF
+     - 0
+     - 0
+     - 3,408
+     - 13-partition-clock-groups

@@ -41,8 +41,8 @@ halos, at placement (databases of commit 9adf413,
 [RTL freeze record](runs/06-rtl-freeze.rst); placed again in this pass with
 the same figures); the plan says why it is judged there. The design is **not
 signed off**. The figures below name the flow that made them: partition
-figures of this pass come from the flow of commit 07003f0 (slice, both
-revisions) and from commits 2eee08f and f55e025 (resolve engine base: clock
+figures of this pass come from the flows of commits 07003f0 (slice base)
+and f55e025 (slice final drop) and from commits 2eee08f and f55e025 (resolve engine base: clock
 tree to detailed routing, then the repair stage), recorded in
 [the partitions' clock record](runs/13-partition-clock-groups.rst); the top's
 routed figures are still those of the flow of commit 6c5e5b8
@@ -67,12 +67,15 @@ Closed at this commit:
   and 18/20.
 - The slice, both revisions, routed again with this pass's clock-tree steps
   (wide leaves split, register groups balanced to the mean arrival, useful
-  skew, setup repaired to a 20 ps margin) and recorded: SIGNOFF OPEN on slack
-  and clocks only. Base: setup -30.0 ps (was -68.9), hold +5.5 ps, clock slew
-  65.7 ps on 10 pins (was 96.5 ps on 8), slew limits now pass. Final drop:
-  setup -6.3 ps (was -14.4), hold -6.2 ps (was -12.1); its equivalence,
-  RTL check, gate-level runs, power and IR drop (0.38%) now pass. Both pass
-  LVS, DRC, grid, crossings, coverage and mutants.
+  skew, setup repaired to a 20 ps margin) and recorded. Base (flow of
+  07003f0): SIGNOFF OPEN on slack and clocks, setup -30.0 ps (was -68.9),
+  hold +5.5 ps, clock slew 65.7 ps on 10 pins (was 96.5 ps on 8), slew limits
+  now pass. Final drop (flow of f55e025, which also moves far leaf buffers and
+  keeps chain-first registers' clock): SIGNOFF OPEN on slack alone, setup
+  +0.7 ps (was -14.4), hold -10.8 ps at FF on 4 port paths (was -12.1), port
+  skew and clock slew pass, and equivalence, RTL check, gate-level runs, power
+  and IR drop (0.38%) now pass. Both pass LVS, DRC, grid, crossings, coverage
+  and mutants.
 - The resolve engine's base routed again (clock tree to detailed routing
   with the flow of 2eee08f, before the group balance; repair stage of
   f55e025) and recorded: SIGNOFF OPEN on slack and on slew limits (5 pins,
@@ -101,9 +104,12 @@ Closed at this commit:
 
 Open at this commit:
 
-- The top has not been routed with this pass's partitions, grid and clock
-  tree, so its recorded sign-off (FAIL on IR drop, the rest open) and flat
-  timing are still those of the flow of 6c5e5b8. The reworked floorplans that
+- The top has not been routed to the end with this pass's partitions, grid
+  and clock tree, so its recorded sign-off (FAIL on IR drop, the rest open)
+  and flat timing are still those of the flow of 6c5e5b8. A run with them
+  reached global routing with 14 overflow and detailed routing down to one M6
+  spacing marker, and had not finished when this was written
+  ([second top routing](runs/14-top-second-routing.rst)). The reworked floorplans that
   were tried all routed worse at global route than the current one.
 - The top's M4.W.3 markers (2,318 at 6c5e5b8) lie inside the partitions, on
   the M4 pads of the vias onto the SRAMs' 96 nm supply bars. Sign-off's DRC at
@@ -117,11 +123,12 @@ Open at this commit:
 - Slice: the port paths from `wr_data` and `req_data` carry hold buffers and
   miss setup at SS in the base (-30.0 ps, 211 endpoints); the flow chooses the
   ports' reference register with two corners loaded and sign-off one corner at
-  a time, so the two time the ports against different registers. One
-  chain-first register per revision sits 71 to 72 ps from the mean (port skew),
-  which the useful skew of commit 232da78 no longer moves, and the base's
-  clock slew comes from a leaf buffer 30 um from its registers, which commit
-  f6e7f58 moves; neither is rerun yet.
+  a time, so the two time the ports against different registers. In the final
+  drop the filter request registers sit about 60 ps after the mean at FF and
+  miss hold from `req_data` by 10.8 ps, where a hold buffer would break setup.
+  The base's chain-first register (port skew 72.4 ps) and its far leaf buffer
+  (clock slew) are fixed in the flow of the final drop's run, which has not
+  been run on the base.
 - Resolve engine base: setup -33.5 ps from `ret_valid` into the
   return-sample registers (124 endpoints; -29.2 ps before), whose free clock
   group that tree leaves about 61 ps before the mean arrival; the group
@@ -140,8 +147,8 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -30.0 ps, slice final -6.3 ps (07003f0); resolve -33.5 ps (2eee08f, repair stage f55e025); top -186.2 ps, flat -265.8 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
-| Hold with OCV at SS and FF | no violation | slice passes (+5.5 ps), slice final -6.2 ps at FF (07003f0); resolve -1.3 ps at FF (same flow); top -86.0 ps (FF), flat -77.5 / -86.0 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -30.0 ps (07003f0), slice final +0.7 ps (f55e025); resolve -33.5 ps (2eee08f, repair stage f55e025); top -186.2 ps, flat -265.8 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
+| Hold with OCV at SS and FF | no violation | slice passes (+5.5 ps, 07003f0), slice final -10.8 ps at FF (f55e025); resolve -1.3 ps at FF (same flow); top -86.0 ps (FF), flat -77.5 / -86.0 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,181 base (4 x 19,554 + 34,503 + 16,462), 143,257 final (4 x 22,645 + 36,265 + 16,412) | `make check-cells`, placed databases of 6c5e5b8 (base) and 9adf413 (final) |
 | Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
@@ -149,9 +156,9 @@ Open at this commit:
 | SLVT share | at most 32% | block 15.2% base, 15.9% final | `make checks`, placed, 9adf413 |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice 0.32% (base), 0.38% (final drop), 07003f0; resolve 0.26% (2eee08f / f55e025) | sign-off, flows as named |
+| IR drop, partition | 0.4% | slice 0.32% (base, 07003f0), 0.38% (final drop, f55e025); resolve 0.26% (2eee08f / f55e025) | sign-off, flows as named |
 | IR drop, top | 2.1% | 7.98% VDD, 10.43% VSS (routed top of 6c5e5b8); 1.91% / 1.99% with the grid of 83691e6 | sign-off; the second figure from `--only ir` on the old routed top with the new grid put in |
-| DRC, LVS | clean | partitions clean (slice both revisions, 07003f0; resolve base, 2eee08f / f55e025); top LVS clean, 3 routing markers and 2,318 M4.W.3 markers, which lie over the SRAMs inside the partitions (6c5e5b8) | sign-off |
+| DRC, LVS | clean | partitions clean (slice base 07003f0, final drop f55e025; resolve base, 2eee08f / f55e025); top LVS clean, 3 routing markers and 2,318 M4.W.3 markers, which lie over the SRAMs inside the partitions (6c5e5b8) | sign-off |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
