@@ -192,6 +192,8 @@ sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
 | `make scan-exceptions SCAN_NETLIST=place\|final` | proofs behind the scan ports' functional-mode multicycle paths, every level |
 | `make fourstate` | four-state Icarus run after reset, both revisions |
 | `make flat-timing REVISION=...` | flat timing across the hierarchy at SS and FF on the routed netlists |
+| `make handoff REVISION=...` | every level's views for chip integration under `build/handoff/REVISION` |
+| `make check-sram-markers REVISION=...` | the top's M4.W.3 markers against the SRAM footprints in the partitions (stands in for part of the top's DRC) |
 | `make cells` | synthesized and placed cell counts at every level |
 | `make check-floorplan LEVEL=...` | floorplan and scan targets on a placed level |
 | `make model` | the Murphi models (outside CI) |
