@@ -337,8 +337,10 @@ timeout of 1,024 cycles) set a sticky STATUS bit and stop the stream until
 Hand-off
 --------
 
-Each revision is handed over as a set, built from one checkout with
-``REVISION=base`` or ``REVISION=final``:
+Each revision is handed over as a set, built from one checkout by
+``make handoff REVISION=base`` or ``REVISION=final`` into
+``build/handoff/REVISION/LEVEL``, with a manifest that names each file's
+source and checksum and the sign-off verdict of its level:
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +365,9 @@ Each revision is handed over as a set, built from one checkout with
    * - SPEF
      - Extracted parasitics of each level at each corner.
    * - SDC
-     - The constraints of each level for ``func`` and ``shift``.
+     - The constraints of each level for ``func`` and ``shift``, written out
+       whole from the routed database, with the port budgets' reference
+       registers resolved.
    * - reports
      - Timing at every mode and corner, static IR drop per rail, and the
        power of the workload run.
