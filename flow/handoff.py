@@ -34,6 +34,7 @@ def views(build, level, revision):
         mode, corner = report.parent.parent.name, report.parent.name
         items.append((f"timing report, {mode} mode at {corner}", report,
                       f"reports/timing_{mode}_{corner}_{report.name}"))
+    items.append(("power report of the workload run", sign / "power" / "power.log", "reports/power.log"))
     for rail in ("VDD", "VSS"):
         items.append((f"IR drop log, {rail}", sign / "ir" / f"{rail}.log", f"reports/ir_{rail}.log"))
         items.append((f"IR drop voltage map, {rail}", sign / "ir" / f"{rail}.voltage.csv",
