@@ -110,7 +110,7 @@ $(OUT)/8_global_route.odb: $(OUT)/8_global_route.key
 	@grep -A4 "^8_global_route summary" $(OUT)/8_global_route.log
 
 $(OUT)/9_route.key: $(OUT)/8_global_route.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/detail_route.tcl --
+	@$(STAMP) $@ $< $(SETUP) flow/detail_route.tcl -- DROUTE_END_ITER
 
 $(OUT)/9_route.odb: $(OUT)/9_route.key
 	$(call run_openroad,detail_route,9_route)

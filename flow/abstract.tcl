@@ -4,9 +4,16 @@ set stage $::env(ABSTRACT_STAGE)
 read_db $out/$stage.odb
 set routed [expr {$stage eq "final"}]
 set ::clock_tree_built $routed
+# write_timing_model counts an input's driving cell into every arc of the view, the clock port's too
+# (about 25 ps of clock-to-output), while at the top the real driver is timed anyway: the views are
+# written from the constraints without their set_driving_cell.
+rename set_driving_cell set_driving_cell_in_constraints
+proc set_driving_cell {args} {}
 foreach file $::env(SDC_FUNC) {
   read_sdc $file
 }
+rename set_driving_cell {}
+rename set_driving_cell_in_constraints set_driving_cell
 set_parasitics
 if {$routed} {
   read_spef $out/final.spef
@@ -14,8 +21,6 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# The port driver would be counted into every arc of the view, so it is taken off here.
-set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNER)

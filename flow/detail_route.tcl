@@ -9,7 +9,14 @@ if {[info exists ::env(GLOBAL_ROUTER)] && $::env(GLOBAL_ROUTER) eq "cugr"} {
   set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
   global_route -use_cugr -congestion_report_file $out/9_route_congestion.rpt -verbose
 }
-detailed_route -output_drc $out/9_route_drc.rpt -save_guide_updates -verbose 1
+# Each iteration's markers are written (9_route_drc.rpt-N.rpt), so that a marker the router keeps can be
+# found while it runs. Where the router's single-threaded guide passes cannot clear a last marker, the
+# level bounds the iterations (DROUTE_END_ITER) and the marker is left to the repair stage.
+set limit {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  set limit [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+detailed_route -output_drc $out/9_route_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1 {*}$limit
 write_db $out/9_route_unfilled.odb
 
 # Gaps take the implant of the cells beside them, so filler comes in every threshold flavour.

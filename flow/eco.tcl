@@ -58,7 +58,10 @@ detailed_placement
 # untouched nets open (checkConnectivity break, then a crash), and new nets have no guides. With the
 # cells locked around the legalizer, the incremental global route for the changed nets and the other
 # nets' wires kept, detailed routing's first pass in the slice ended with 701,031 violations (the
-# kept wires were not taken as routed) and then stopped on a checkConnectivity break.
+# kept wires were not taken as routed) and then stopped on a checkConnectivity break. With the guides
+# of the kept nets cleared as well, so that only the 392 changed nets had guides (2,415), the first
+# pass still counted 766,181 violations and the router printed "bp.y() >= ep.y()" for the kept wires'
+# segments: this router does not take a routed database's wires as routed.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

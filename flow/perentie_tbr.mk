@@ -41,3 +41,8 @@ export GLOBAL_ROUTER = cugr
 # Without the incremental route, hold repair here legalized the whole top on every pass and had not
 # finished after 30 minutes, so the top's timing repair is left to its clock-tree stage in this pass.
 export GLOBAL_ROUTE_REPAIR = 0
+
+# detailed routing: the top's last marker outlived twelve single-threaded guide passes of about six
+# minutes each (iterations 6 to 23 of the second routing), so the router stops after eight iterations
+# and the repair stage takes what is left.
+export DROUTE_END_ITER = 8
