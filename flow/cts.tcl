@@ -123,10 +123,16 @@ proc build_block_clock {} {
 # (half perimeter) is split in two along its longer side, again until every part is within the span;
 # each part gets a buffer of the leaf's own master, fed from the leaf buffer's input net, so that every
 # register keeps the same depth.
-proc split_wide_leaves {limit_um} {
+# A net between tree levels is split the same way where its loads span more than TRUNK_SPAN_UM: in the
+# slice's routed final drop one such net of the free tree carried eleven leaf buffers and the eight
+# SRAM clock buffers over 138 x 57 um (54.8 fF); the slew at its far leaf clocked that leaf's
+# registers 31 ps after the mean at FF, and two req_data ports missed hold there by 10.8 ps.
+proc split_wide_leaves {limit_um {trunk_um 0}} {
   set block [ord::get_db_block]
   set units [[$block getTech] getDbUnitsPerMicron]
   set limit [expr {$limit_um * $units}]
+  set trunk_limit [expr {$trunk_um * $units}]
+  set trunks 0
   set queue {}
   foreach inst [$block getInsts] {
     if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
@@ -150,19 +156,21 @@ proc split_wide_leaves {limit_um} {
       }
       if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set leaf 0
-        break
       }
       set box [[$iterm getInst] getBBox]
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    if {!$leaf || [llength $sinks] < 2} {
+    if {[llength $sinks] < 2 || (!$leaf && $trunk_limit <= 0)} {
       continue
     }
     set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
     set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
     set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
     set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {$dx + $dy <= $limit} {
+    if {!$leaf && $dx + $dy <= $trunk_limit} {
+      continue
+    }
+    if {$leaf && $dx + $dy <= $limit} {
       # A compact leaf whose buffer stands far from it: in the slice's base the builder left the leaf
       # buffer of ten clk_prepared registers 30 um west of them, and their clock pins reached 65.7 ps
       # of slew at TT. The buffer moves to its sinks' centre.
@@ -206,12 +214,16 @@ proc split_wide_leaves {limit_um} {
       set sy [expr {$sy + [lindex $sink 2]}]
     }
     $buffer setLocation [expr {$sx / [llength $kept]}] [expr {$sy / [llength $kept]}]
-    puts [format "leaf %s split: %d sinks over %.1f x %.1f um" [$buffer getName] [llength $sinks] \
-      [expr {double($dx) / $units}] [expr {double($dy) / $units}]]
+    puts [format "%s %s split: %d loads over %.1f x %.1f um" [expr {$leaf ? "leaf" : "trunk"}] \
+      [$buffer getName] [llength $sinks] [expr {double($dx) / $units}] [expr {double($dy) / $units}]]
     lappend queue $buffer $new
-    incr count
+    if {$leaf} {
+      incr count
+    } else {
+      incr trunks
+    }
   }
-  puts "wide leaves split: $count, far leaf buffers moved to their sinks: $moved_leaves"
+  puts "wide leaves split: $count, wide trunk nets split: $trunks, far leaf buffers moved to their sinks: $moved_leaves"
 }
 
 # A level with a clock script of its own (the top) builds its tree there.
@@ -220,7 +232,7 @@ if {[file exists $level_clock]} {
   source $level_clock
 } else {
   build_block_clock
-  split_wide_leaves $::env(LEAF_SPAN_UM)
+  split_wide_leaves $::env(LEAF_SPAN_UM) $::env(TRUNK_SPAN_UM)
   source flow/balance_clock.tcl
   balance_clock_groups $::env(CLOCK_BALANCE_STEP_PS) 6
 

@@ -3,6 +3,10 @@
 # Below a clock gate, clock leaves are split until their sinks span at most this (half perimeter).
 export LEAF_SPAN_UM = 50
 
+# Partitions: a net between clock-tree levels whose loads span more than this (half perimeter) is split
+# the same way, so that no leaf buffer sits at the slow end of a long trunk net.
+export TRUNK_SPAN_UM = 100
+
 # Setup after the tree and after global routing is repaired to a margin: the slice lost 30 to 60 ps
 # and the resolve engine about 27 ps of setup between the global-routing stage and the extracted
 # layout, and the repair after routing repairs no setup.
