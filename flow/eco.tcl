@@ -72,7 +72,11 @@ if {[info exists ::env(GLOBAL_ROUTER)] && $::env(GLOBAL_ROUTER) eq "cugr"} {
 } else {
   global_route -congestion_iterations 30 -congestion_report_file $out/10_eco_congestion.rpt -verbose
 }
-detailed_route -output_drc $out/10_eco_drc.rpt -save_guide_updates -verbose 1
+set limit {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  set limit [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+detailed_route -output_drc $out/10_eco_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1 {*}$limit
 
 # Gaps take the implant of the cells beside them, so filler comes in every threshold flavour.
 set fill {}
