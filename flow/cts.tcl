@@ -154,7 +154,11 @@ proc split_wide_leaves {limit_um {trunk_um 0}} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      # A buffer that drives nothing is one of the builder's dummy loads, and counts as a sink: in the
+      # slice's base one leaf of clk_texel kept its buffer 30 um from its registers beside such a load,
+      # and a register's clock pin reached 120 ps of slew at FF.
+      set output [[$iterm getInst] findITerm Y]
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
         set leaf 0
       }
       set box [[$iterm getInst] getBBox]
