@@ -24,6 +24,6 @@ export SCAN_CHAINS = clk 4 0
 
 # placement
 export PLACE_DENSITY = 0.62
-# Each blend lane's return registers are placed within this distance of their return port's edge
+# Each blend lane's return registers are placed in this many rows along their return port's edge
 # (flow/resolve_engine_global_place.tcl).
-export RETURN_BAND_UM = 12
+export RETURN_ROWS = 2
