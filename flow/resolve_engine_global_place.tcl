@@ -61,6 +61,21 @@ set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [lindex [$row
 set rows [lmap item $rows {lindex $item 1}]
 set edge_rows [dict create south [lrange $rows 0 [expr {$depth - 1}]] north [lrange $rows end-[expr {$depth - 1}] end]]
 set taken [dict create]
+# Cells already placed there (the tap cells) are kept clear of, and every cell keeps the placement
+# padding of one site on each side, so each span is widened by two sites.
+set pad [expr {2 * [[[lindex $rows 0] getSite] getWidth]}]
+foreach row [concat {*}[dict values $edge_rows]] {
+  set y [lindex [$row getOrigin] 1]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] <= $y && [$box yMax] > $y} {
+      dict lappend taken $row [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
+    }
+  }
+}
 
 # the free x nearest to the wanted one in a row, on the site grid, or "" where the row has no room
 proc free_x {row want width} {
@@ -128,7 +143,7 @@ for {set port 0} {$port < $lanes} {incr port} {
     $inst setOrient [$row getOrient]
     $inst setLocation $x [lindex [$row getOrigin] 1]
     $inst setPlacementStatus FIRM
-    dict lappend taken $row [list $x [expr {$x + $width}]]
+    dict lappend taken $row [list [expr {$x - $pad}] [expr {$x + $width + $pad}]]
     set far [expr {max($far, abs($x - $want))}]
     incr count
   }
