@@ -534,7 +534,9 @@ foreach tap $taps {
 }
 
 # Setup repair swapped some of the tree's buffers to SLVT, which moved their branches by up to 40 ps
-# against the rest, so the tree is held as built.
+# against the rest, so the tree is held as built. global_connect skips cells held so, so the tree's
+# buffers are tied to the supplies first.
+global_connect
 set_dont_touch [get_cells -quiet {clkbuf_* clkdelay_*}]
 
 # The port budgets were set against the mean arrival before the tree existed, and so against a register
