@@ -31,12 +31,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# A layout without slew, capacitance or hold misses on its extraction is kept as routed.
+# Threshold swaps first (flow/vt_swap.tcl), which need no new routing. A layout then without slew or
+# capacitance misses, and with no hold miss beyond REROUTE_HOLD_PS, is kept as routed: the hold repair
+# below routes every net again, and on the slice's base that reroute took setup from -35.1 to -79.5 ps
+# for a hold miss of 23.5 ps.
+source flow/vt_swap.tcl
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$misses == 0} {
+  puts "threshold swaps: [vt_swap::run 5] cells"
+}
 set hold [sta::worst_slack -min]
-puts "slew and capacitance misses $misses, worst hold slack [format %.1f $hold] ps (the constraints count in ps)"
-if {$misses == 0 && $hold >= 0} {
-  puts "nothing to repair: the routed layout is kept"
+puts "slew and capacitance misses $misses, worst setup slack [format %.1f [sta::worst_slack -max]] ps, worst hold slack [format %.1f $hold] ps (the constraints count in ps)"
+if {$misses == 0 && $hold >= -$::env(REROUTE_HOLD_PS)} {
+  puts "no repair that needs routing: the routed layout is kept"
   write_db $out/10_eco.odb
   exit
 }

@@ -20,3 +20,10 @@ export USEFUL_SKEW_STEPS = 3
 # of the mean clock arrival after the tree is built (flow/balance_clock.tcl); a step is one delay
 # buffer, about 35 ps at SS.
 export CLOCK_BALANCE_STEP_PS = 35
+
+# Repair stage (flow/eco.tcl): threshold swaps keep VT_SWAP_HOLD_MARGIN_PS of hold when they speed a
+# cell up and VT_SWAP_SETUP_MARGIN_PS of setup when they slow one down; only a hold miss beyond
+# REROUTE_HOLD_PS on the extraction then sends the layout to hold repair and a full reroute.
+export VT_SWAP_HOLD_MARGIN_PS = 5
+export VT_SWAP_SETUP_MARGIN_PS = 10
+export REROUTE_HOLD_PS = 5
