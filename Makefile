@@ -117,7 +117,7 @@ $(OUT)/9_route.odb: $(OUT)/9_route.key
 
 # repair on the extracted layout, then routing again
 $(OUT)/10_eco.key: $(OUT)/9_route.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/repair.mk flow/eco.tcl flow/vt_swap.tcl flow/route_bands.tcl -- DROUTE_END_ITER
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/repair.mk flow/eco.tcl flow/extract.tcl flow/vt_swap.tcl flow/route_bands.tcl -- DROUTE_END_ITER
 
 $(OUT)/10_eco.odb: $(OUT)/10_eco.key
 	$(call run_openroad,eco,10_eco)

@@ -11,14 +11,17 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
 source flow/route_bands.tcl
 
-proc extract {name} {
-  global out platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$name.spef
+# The routed layout is extracted in a session of its own (flow/extract.tcl): extract_parasitics drops
+# the router's patches from the database it runs on, and a layout kept as routed lost its min-area
+# patches so (8,682 M2 markers at sign-off on the slice's final drop).
+proc extract {name database} {
+  global out
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $out/$name.spef
+  exec openroad -no_init -no_splash -exit flow/extract.tcl > $out/$name.log 2>@1
   read_spef $out/$name.spef
 }
-define_process_corner -ext_model_index 0 X
-extract 10_eco_before
+extract 10_eco_before $out/9_route.odb
 # The port budgets' reference register is chosen when the constraints are read, from the parasitics
 # then known, so they are read again on the extraction. Sign-off chooses it one corner at a time, and
 # this session holds two corners, so the choice can still differ: on the slice's routed final drop the
@@ -97,7 +100,7 @@ global_connect
 check_placement -verbose
 write_db $out/10_eco.odb
 
-extract 10_eco_after
+extract 10_eco_after $out/10_eco.odb
 puts "after the repair, extracted:"
 report_worst_slack -max
 report_worst_slack -min
