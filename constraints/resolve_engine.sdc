@@ -13,11 +13,11 @@ foreach macro {fakeram_256x64 fakeram7_64x28} {
 }
 
 # port environment: the top drives the clock pin with a BUFx12 of its own placed two microns away (its
-# clock-tree script), and the data pins through its buffers. With a BUFx2 on the clock pin too, the
-# clock entered at 170 ps of slew at SS and the partition's insertion delay carried about 100 ps that
-# the top does not have, with its share of on-chip variation on every port path.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx12_ASAP7_75t_R -pin Y [get_ports clk]
+# clock-tree script), and the data pins through its own buffers. With a BUFx2 on the clock pin, the
+# clock entered at 170 ps of slew at SS and the partition's insertion delay carried about 90 ps that
+# the top does not have, with its share of on-chip variation on every port path. Every input is
+# driven by a BUFx8 here, the strongest driver that sign-off's port check takes.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Every port is registered inside the partition, which gets a quarter of the period on each crossing.

@@ -41,10 +41,11 @@ Clock insertion and skew
 
 Each partition builds its own tree from its ``clk`` pin, and writes its mean
 register arrival (insertion delay from the pin) with its timing views. Its
-constraints, its views and its sign-off take that pin as driven by a
-``BUFx12_ASAP7_75t_R`` (the top places one two microns from each partition's
-pin), and its data pins by a ``BUFx2_ASAP7_75t_R``; the views carry no
-driving cell, since the top times its own drivers. The
+constraints and its sign-off take every input pin, the clock pin too, as
+driven by a ``BUFx8_ASAP7_75t_R``, the strongest driver that sign-off's port
+check takes (the top drives each partition's clock pin with a
+``BUFx12_ASAP7_75t_R`` two microns away); the views carry no driving cell,
+since the top times its own drivers. The
 top gives each partition's pin a chain of delay buffers so that this mean
 comes level with the top's own registers; port budgets at every level are
 counted from the mean arrival, and each level's port registers are held

@@ -34,7 +34,9 @@ plusargs = ["+revision=$revision +seed=1", "+revision=$revision +seed=2", "+revi
 name = ["*"]
 input_pct = [0, 75]
 output_pct = [0, 75]
-driver = "BUFx2_ASAP7_75t_R"
+# The top drives every partition input through its own buffers (a BUFx12 on the clock pin); BUFx8,
+# the strongest driver that the port check takes, stands for them.
+driver = "BUFx8_ASAP7_75t_R"
 load_ff = 10
 
 [[inserted]]

@@ -31,7 +31,9 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 name = ["*"]
 input_pct = [0, 75]
 output_pct = [0, 75]
-driver = "BUFx2_ASAP7_75t_R"
+# The top drives every partition input through its own buffers (a BUFx12 on the clock pin); BUFx8,
+# the strongest driver that the port check takes, stands for them.
+driver = "BUFx8_ASAP7_75t_R"
 load_ff = 10
 
 [[inserted]]
