@@ -27,6 +27,12 @@ set outside [at_mean_arrival clk]
 set budget [expr {0.75 * [get_property [get_clocks clk] period]}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# The earliest input: in flat timing at FF of the routed top (base; top of commit 8b1da88 with the
+# partitions of commits 07003f0 and 2eee08f, no repair stage), the first data at any partition input
+# came 35.9 ps after that partition's mean register clock arrival (u_slice_2's scan_in[0]; 38.1 ps at
+# u_slice_1's wr_valid, 36.2 ps at u_resolve's scan_in[0]), behind the top's launching register or
+# scan port and its wire. 20 ps of it is taken here, which leaves 15.9 ps for the top's tree to move
+# when it is balanced again on new partition views; flat timing at FF judges the rest.
+set_input_delay {*}$outside -min 20 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -29,10 +29,11 @@ top = "pool_slice_tb"
 files = ["tb/perentie_tb_pkg.sv", "tb/pool_slice_tb.sv"]
 plusargs = ["+revision=$revision +seed=1", "+revision=$revision +seed=2", "+revision=$revision +seed=3"]
 
-# A quarter of the period on each crossing belongs to the partition.
+# A quarter of the period on each crossing belongs to the partition. The earliest input comes at least
+# 20 ps after the mean arrival (derived from flat timing at FF, see the constraints).
 [[timing.port]]
 name = ["*"]
-input_pct = [0, 75]
+input_pct = [2.2, 75]
 output_pct = [0, 75]
 # The top drives every partition input through its own buffers (a BUFx12 on the clock pin); BUFx8,
 # the strongest driver that the port check takes, stands for them.

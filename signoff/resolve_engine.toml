@@ -26,10 +26,11 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
 
-# A quarter of the period on each crossing belongs to the partition.
+# A quarter of the period on each crossing belongs to the partition. The earliest input comes at least
+# 20 ps after the mean arrival (derived from flat timing at FF, see the constraints).
 [[timing.port]]
 name = ["*"]
-input_pct = [0, 75]
+input_pct = [2.2, 75]
 output_pct = [0, 75]
 # The top drives every partition input through its own buffers (a BUFx12 on the clock pin); BUFx8,
 # the strongest driver that the port check takes, stands for them.
