@@ -69,3 +69,8 @@ foreach side $sides {
   set check [expr {$side eq "max" ? "setup" : "hold"}]
   puts [format "flat %s %s wns %.1f ps tns %.1f ps" $check $corner $worst $total]
 }
+
+# the earliest data at each partition's inputs, against which the partitions' minimum input delay is set
+if {$corner eq "ff"} {
+  source flow/partition_input_min.tcl
+}
