@@ -49,29 +49,32 @@ since the top times its own drivers. The
 top gives each partition's pin a chain of delay buffers so that this mean
 comes level with the top's own registers; port budgets at every level are
 counted from the mean arrival, and each level's port registers are held
-within 46.25 ps (5% of the period) of it. Mean arrivals of the routed
-partitions, from their views (slice: flow of commit 07003f0; resolve engine:
-clock tree of commit 2eee08f):
+within 46.25 ps (5% of the period) of it. A partition's inputs are timed
+with their earliest data 20 ps after its mean arrival: flat timing at FF of
+the routed top (base) put the earliest data at any partition input 35.9 ps
+after that partition's mean, behind the top's launching registers, scan ports
+and wires, and the top must keep it at 20 ps or more. Mean arrivals of the
+routed partitions, from their views (the views carry no port driver):
 
 .. list-table::
    :header-rows: 1
 
-   * - Level, revision
+   * - Level, revision (flow)
      - SS
      - TT
      - FF
-   * - ``pool_slice``, base
-     - 392.6 ps
-     - 271.2 ps
-     - 202.0 ps
-   * - ``pool_slice``, final drop
-     - 391.1 ps
-     - 269.7 ps
-     - 200.4 ps
-   * - ``resolve_engine``, base
-     - 437.0 ps
-     - 302.9 ps
-     - 227.1 ps
+   * - ``pool_slice``, base (07003f0)
+     - 320.1 ps
+     - 229.8 ps
+     - 177.3 ps
+   * - ``pool_slice``, final drop (d6fbe87)
+     - 318.6 ps
+     - 227.6 ps
+     - 174.7 ps
+   * - ``resolve_engine``, base (2eee08f, repair stage f55e025)
+     - 359.9 ps
+     - 260.7 ps
+     - 202.3 ps
 
 The block's own insertion delay at its ``clk`` port, and the skew between its
 port registers, come from the routed top, which has not been routed with

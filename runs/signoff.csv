@@ -21,50 +21,50 @@ pool_slice-base,bench_cycles,36214
 pool_slice-base,bench_first_pixel_ns,1762.6
 pool_slice-base,bench_last_pixel_ns,32955.4
 pool_slice-base,bench_pixel_rate,0.911
-pool_slice-base,cell_area_um2,3021.25
+pool_slice-base,cell_area_um2,3010.81
 pool_slice-base,core_area_um2,8994.99
 pool_slice-base,die_area_um2,9458.1
 pool_slice-base,excepted_endpoints,4
 pool_slice-base,exceptions,4
-pool_slice-base,hold_slack_ns,0.005548
+pool_slice-base,hold_slack_ns,0.00585
 pool_slice-base,multicycles,21
 pool_slice-base,period_ns,0.925
-pool_slice-base,power_mw,65.4733
-pool_slice-base,setup_slack_ns,-0.029996
+pool_slice-base,power_mw,65.5243
+pool_slice-base,setup_slack_ns,-0.045318
 pool_slice-base,synth_cells,17924
 pool_slice-base,timed_endpoints,8540
-pool_slice-base,wire_length_um,150669
+pool_slice-base,wire_length_um,150268
 pool_slice-final,bench_cycles,36214
 pool_slice-final,bench_first_pixel_ns,1763.5
 pool_slice-final,bench_last_pixel_ns,32955.4
 pool_slice-final,bench_pixel_rate,0.911
-pool_slice-final,cell_area_um2,3407.65
+pool_slice-final,cell_area_um2,3328.26
 pool_slice-final,core_area_um2,8994.99
 pool_slice-final,die_area_um2,9458.1
 pool_slice-final,excepted_endpoints,4
 pool_slice-final,exceptions,4
-pool_slice-final,hold_slack_ns,-0.010838
+pool_slice-final,hold_slack_ns,0.00991
 pool_slice-final,multicycles,21
 pool_slice-final,period_ns,0.925
-pool_slice-final,power_mw,65.536
-pool_slice-final,setup_slack_ns,0.000715
+pool_slice-final,power_mw,65.4644
+pool_slice-final,setup_slack_ns,0.001196
 pool_slice-final,synth_cells,20922
 pool_slice-final,timed_endpoints,8732
-pool_slice-final,wire_length_um,148107
+pool_slice-final,wire_length_um,145487
 resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
 resolve_engine-base,bench_last_pixel_ns,32955.4
 resolve_engine-base,bench_pixel_rate,0.911
-resolve_engine-base,cell_area_um2,6254.47
+resolve_engine-base,cell_area_um2,6163.16
 resolve_engine-base,core_area_um2,12543.5
 resolve_engine-base,die_area_um2,13057.2
 resolve_engine-base,excepted_endpoints,8
 resolve_engine-base,exceptions,4
-resolve_engine-base,hold_slack_ns,-0.001315
+resolve_engine-base,hold_slack_ns,0.009899
 resolve_engine-base,multicycles,21
 resolve_engine-base,period_ns,0.925
-resolve_engine-base,power_mw,31.4992
-resolve_engine-base,setup_slack_ns,-0.033461
+resolve_engine-base,power_mw,31.2896
+resolve_engine-base,setup_slack_ns,0.004478
 resolve_engine-base,synth_cells,34367
 resolve_engine-base,timed_endpoints,30334
-resolve_engine-base,wire_length_um,234697
+resolve_engine-base,wire_length_um,226510
