@@ -144,4 +144,99 @@ wires as routed.
 Results
 -------
 
-Filled in below from the runs' summaries and sign-off.
+Stage figures are the flow's own summaries (setup at SS / hold at FF);
+"routed" is the repair stage's extraction before any change; the last
+columns are sign-off's, with the constraints of commit 687b086 for the
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, revision (flow)
+     - After the tree
+     - After global routing
+     - Routed
+     - Repair stage
+     - Sign-off setup / hold
+     - Sign-off verdict
+   * - slice final (d6fbe87)
+     - -3.2 / +2.3 ps
+     - -3.4 / +0.9 ps
+     - -1.9 / -0.4 ps
+     - 2 threshold swaps, kept as routed
+     - +1.2 / +9.9 ps
+     - **PASS** (28 checks)
+   * - slice final, first run (constraints of d88410a, clock tree of ee467ad,
+       repair stage of 45b6898)
+     - -4.6 / +2.9 ps
+     - -2.4 / +2.1 ps
+     - -0.9 / -1.0 ps
+     - 2 threshold swaps, kept as routed
+     - hold -0.1 ps at FF (constraints of d6fbe87, before the earliest input)
+     - OPEN (slack)
+   * - slice base (d6fbe87)
+     - -7.1 / +10.1 ps
+     - -49.3 / -5.1 ps
+     - -45.3 / +2.7 ps (after the earliest input was set)
+     - 2 threshold swaps, kept as routed
+     - -45.3 ps (9 endpoints) / pass
+     - OPEN (slack)
+   * - slice base (bbd8e31)
+     - -11.5 / +11.1 ps
+     - -43.6 / -24.9 ps
+     - -35.1 / -23.5 ps
+     - 201 hold buffers and a full reroute: -79.5 / -14.7 ps
+     - not run
+     - 
+   * - resolve base (7777439, repair stage 687b086)
+     - +0.5 / -8.0 ps
+     - -0.2 / -0.4 ps
+     - +4.5 / +8.6 ps
+     - kept as routed
+     - pass / pass
+     - FAIL (clocks: port skew 63.4 ps on 1 of 552 port registers)
+   * - resolve base, before the return registers were placed (constraints of
+       d88410a)
+     - -21.2 / -20.6 ps
+     - -49.7 / +2.3 ps
+     - (stopped)
+     - 
+     - 
+     - 
+   * - top base (8b1da88, final views ce455c2, partitions of 07003f0 and
+       2eee08f)
+     - +24.2 / +6.4 ps
+     - +13.5 / +9.4 ps (CUGR overflow 46)
+     - -34.7 / -24.0 ps at SS
+     - not run
+     - -34.7 / -17.7 ps (SS), -10.0 ps (FF), shift mode -286.0 ps
+     - FAIL (slack, electrical: 76 slew and 3 capacitance misses, routing:
+       2 markers, DRC: 2,444 M4.W.3 markers over the SRAMs; IR 1.91% /
+       1.98%, clocks, shift constraints, equivalence and LVS pass)
+
+The top's detailed routing ran eight iterations in 2 hours at ten threads
+(7,619, 1,131, 738, 21, 7, 7, then 2 markers). Flat timing at FF of that top
+with its partitions (``flow/flat_timing.tcl`` with the earliest-input report
+of ``flow/partition_input_min.tcl``) read hold -15.1 ps and put the earliest
+data at any partition input 35.9 ps after that partition's mean clock
+arrival; the partitions' constraints take 20 ps of it. Flat setup at SS was
+not run on that top.
+
+What the results show
+---------------------
+
+The slice's final drop closes once its ports are timed against the
+environment the top gives them: the first run of it missed hold by 0.1 ps on
+a scan input, and the second by 0.7 ps, both with the earliest input at the
+mean arrival. The resolve engine's base, missing setup by 33.5 ps before,
+passes setup and hold with its return registers at their ports and its clock
+pin on a mid-size driver. In the slice's base the filter's cross-channel path
+is what is left: its launching clock gate's subtree comes 88 ps after the
+capturing one at SS in the routed layout (358.8 against 270.4 ps at the two
+registers; the ``ICGx1`` of ``clk_prepared`` took 56.4 ps against 29.2 ps for
+that of ``clk_lerp``), where the groups were balanced on placement
+parasitics. A full reroute after a hold repair moved the slice base's setup
+by 44 ps, which is why the repair stage now keeps a layout whose hold misses
+by 5 ps or less; the 20 ps earliest input then left no hold miss at any
+partition. The top's remaining misses are those of a layout that no repair
+stage has seen, and of the ring node's clock in shift mode.

@@ -318,3 +318,43 @@ figures are the flow's own, with estimated parasitics.
      - 0
      - 3,408
      - 13-partition-clock-groups
+   * - d6fbe87, constraints 687b086
+     - pool_slice, final
+     - routed, repair stage (swaps), sign-off PASS
+     - +1.2
+     - 0
+     - +9.9 at FF
+     - 0
+     - 0
+     - 3,328
+     - 15-port-environment-and-repair
+   * - d6fbe87, constraints 687b086
+     - pool_slice, base
+     - routed, repair stage (swaps), sign-off OPEN
+     - -45.3
+     - -130
+     - pass
+     - 0
+     - 0
+     - 3,015
+     - 15-port-environment-and-repair
+   * - 7777439, repair stage 687b086
+     - resolve_engine, base
+     - routed, repair stage (kept), sign-off FAIL (port skew)
+     - pass
+     - 0
+     - pass
+     - 0
+     - 0
+     - 6,156
+     - 15-port-environment-and-repair
+   * - 8b1da88, final views ce455c2
+     - perentie_tbr, base
+     - routed, no repair stage, sign-off FAIL
+     - -34.7
+     - -82
+     - -17.7 / -10.0
+     - 46 (CUGR)
+     - 2 routing, 2,444 M4.W.3 over SRAMs
+     - 3,983
+     - 15-port-environment-and-repair

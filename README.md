@@ -13,16 +13,16 @@ and the final drop that filters in linear light).
 
 ![Routed top level, base revision](runs/layout_top.png)
 
-*The routed top level in the base revision (flow of commit 6c5e5b8, the last
-routed top), drawn by `make pictures`. From north to south are `u_slice_0`,
-`u_slice_1`, `u_resolve`, `u_slice_2` and `u_slice_3` (the last two mirrored),
-each drawn from its own routed DEF with its SRAM macros (blue) and placed cells
-(grey). The top's own logic sits in the 44 um west strip. The top's signal
-routing is coloured by layer (M2 blue, M3 red, M4 green, M5 orange, M6 purple,
-M7 teal), and M7 runs over the partitions. Supply nets and the partitions' own
-routing are not drawn. The partitions alone are in
-[runs/layout_pool_slice.png](runs/layout_pool_slice.png) and
-[runs/layout_resolve_engine.png](runs/layout_resolve_engine.png).*
+*The routed top level in the base revision (flow of commit 8b1da88, final
+views of commit ce455c2, before any repair stage), drawn by `make pictures`.
+From north to south are `u_slice_0`, `u_slice_1`, `u_resolve`, `u_slice_2`
+and `u_slice_3` (the last two mirrored), each drawn from its own routed DEF
+with its SRAM macros (blue) and placed cells (grey). The top's own logic sits
+in the 44 um west strip. The top's signal routing is coloured by layer (M2
+blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal), and M7 runs over the
+partitions. Supply nets and the partitions' own routing are not drawn. The
+partitions alone are in [runs/layout_pool_slice.png](runs/layout_pool_slice.png)
+and [runs/layout_resolve_engine.png](runs/layout_resolve_engine.png).*
 
 ## Status
 
@@ -40,15 +40,17 @@ Utilization is standard-cell area over the core less the macros and their
 halos, at placement (databases of commit 9adf413,
 [RTL freeze record](runs/06-rtl-freeze.rst); placed again in this pass with
 the same figures); the plan says why it is judged there. The design is **not
-signed off**. The figures below name the flow that made them: partition
-figures of this pass come from the flows of commits 07003f0 (slice base)
-and f55e025 (slice final drop) and from commits 2eee08f and f55e025 (resolve engine base: clock
-tree to detailed routing, then the repair stage), recorded in
-[the partitions' clock record](runs/13-partition-clock-groups.rst); the top's
-routed figures are still those of the flow of commit 6c5e5b8
-([first routed top](runs/08-top-routing.rst)), and its new grid, clock and
-floorplan trials come from scratch runs ([grid](runs/10-top-power-grid.rst),
-[clock](runs/11-top-clock.rst), [floorplan](runs/12-top-floorplan.rst)). The
+signed off** as a whole: of the levels, the slice's final drop passes
+sign-off. The figures below name the flow that made them. This pass's
+partition figures come from runs built from synthesis with the flows of
+commits d6fbe87 (slice, both revisions) and 7777439 (resolve engine base, up
+to detailed routing, with the repair stage of 687b086), signed off with the
+constraints of commit 687b086, which changed only the partitions' earliest
+input (no layout stage ran again for it). The top's figures come from the top
+routed with the flow of commit 8b1da88 on the partitions of commits 07003f0
+(slice base) and 2eee08f / f55e025 (resolve engine base), with the final
+views of commit ce455c2 and without its repair stage
+([record of this pass](runs/15-port-environment-and-repair.rst)). The
 runs are listed in [runs/table.rst](runs/table.rst), and every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
@@ -65,33 +67,29 @@ Closed at this commit:
   lines at the partitions and 99.8% at the top, 95.1 to 99.3% of branches.
   Mutants: slice 29/30 and 18/20, resolve engine 27/30 and 19/20, top 28/30
   and 18/20.
-- The slice, both revisions, routed again with this pass's clock-tree steps
-  (wide leaves split, register groups balanced to the mean arrival, useful
-  skew, setup repaired to a 20 ps margin) and recorded. Base (flow of
-  07003f0): SIGNOFF OPEN on slack and clocks, setup -30.0 ps (was -68.9),
-  hold +5.5 ps, clock slew 65.7 ps on 10 pins (was 96.5 ps on 8), slew limits
-  now pass. Final drop (flow of f55e025, which also moves far leaf buffers and
-  keeps chain-first registers' clock): SIGNOFF OPEN on slack alone, setup
-  +0.7 ps (was -14.4), hold -10.8 ps at FF on 4 port paths (was -12.1), port
-  skew and clock slew pass, and equivalence, RTL check, gate-level runs, power
-  and IR drop (0.38%) now pass. Both pass LVS, DRC, grid, crossings, coverage
-  and mutants.
-- The resolve engine's base routed again (clock tree to detailed routing
-  with the flow of 2eee08f, before the group balance; repair stage of
-  f55e025) and recorded: SIGNOFF OPEN on slack and on slew limits (5 pins,
-  0.8 ps over). Port skew, clock slew, equivalence, gate-level runs, power,
-  IR drop (0.26%), DRC and LVS pass; hold -1.3 ps at FF (was -14.5 ps at SS).
-- The top's new power grid and bump plan read 1.91% (VDD) and 1.99% (VSS)
-  against 2.1% in sign-off's IR check, on the old routed top with the new grid
-  in place of the old one.
-- The top's new clock tree (a balanced trunk and one region for every net the
-  builder sees) gives, on the flow's estimates, 25 ps of clock slew at TT and
-  port registers within 29 ps of their mean at SS. With the new slice view,
-  the new grid and the new tree, the top's global route has 35 overflow
-  (1,346 before) and -0.5 ps of setup, with hold met (scratch run, not yet
-  routed in detail).
-- A repair stage on the routed, extracted layout (`make eco`) at every level;
-  a layout with nothing to repair is kept as routed.
+- **`pool_slice` final drop: SIGNOFF PASS** (28 checks; layout of the flow
+  of d6fbe87, constraints of 687b086): setup +1.2 ps, hold +9.9 ps, port skew,
+  clock slew, electrical limits, IR drop, DRC, LVS, equivalence, gate-level
+  runs, coverage and mutants all pass.
+- `pool_slice` base (flow of d6fbe87): everything passes but setup, -45.3 ps
+  on nine filter paths (was -30.0 ps on port paths with the flow of 07003f0);
+  clocks now pass.
+- `resolve_engine` base (flow of 7777439, repair stage of 687b086): setup
+  (was -33.5 ps), hold, electrical limits, IR drop, DRC and LVS now pass; one
+  of 552 port registers stands 63.4 ps before the mean at SS (port skew,
+  at most 46.25 ps).
+- The top, routed again on its new grid, clock tree and floorplan: IR drop
+  1.91% (VDD) and 1.98% (VSS) against 2.1% from the bump sites, clock slew and
+  port skew, the shift mode's constraints, equivalence, structure, LVS, power,
+  gate-level runs and coverage pass. Setup is -34.7 ps (was -186.2).
+- The partitions' constraints and views model the top as it is: views without
+  a port driver, every partition input driven by a `BUFx8` (the clock pin had a
+  `BUFx2`, which put about 90 ps into the resolve engine's insertion delay),
+  and the earliest input 20 ps after the mean arrival, derived from flat timing
+  at FF of the routed top (35.9 ps at the earliest partition input).
+- A repair stage on the routed, extracted layout (`make eco`) at every level:
+  threshold swaps first, which need no new routing (RVT, LVT and SLVT cells
+  share one layout), and a full reroute only for a hold miss beyond 5 ps.
 - `make handoff REVISION=base|final` builds every level's views for chip
   integration under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
@@ -100,46 +98,37 @@ Closed at this commit:
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
   failing on a bad input.
-- CI runs in seven lanes side by side (19 minutes on a loaded machine).
+- CI runs in seven lanes side by side (15 minutes on a loaded machine, clean
+  clone of commit 4f9e105).
 
 Open at this commit:
 
-- The top has not been routed to the end with this pass's partitions, grid
-  and clock tree, so its recorded sign-off (FAIL on IR drop, the rest open)
-  and flat timing are still those of the flow of 6c5e5b8. A run with them
-  reached global routing with 14 overflow and detailed routing down to one M6
-  spacing marker, and had not finished when this was written
-  ([second top routing](runs/14-top-second-routing.rst)). The reworked floorplans that
-  were tried all routed worse at global route than the current one.
-- The top's M4.W.3 markers (2,318 at 6c5e5b8) lie inside the partitions, on
-  the M4 pads of the vias onto the SRAMs' 96 nm supply bars. Sign-off's DRC at
-  the top reads the SRAMs inside the partitions' GDS as empty cells, while each
-  partition's own DRC takes its SRAMs as their LEF pins and passes the same
-  shapes. This is listed as a tool limit (`tool:` in signoff/pending), and
-  `make check-sram-markers` stands in for it: it fails unless every M4.W.3
-  marker lies on an SRAM inside a partition. It has been seen failing on a
-  synthetic wrong input (a marker off every SRAM, and an unreadable line),
-  and has not yet run on a routed top.
-- Slice: the port paths from `wr_data` and `req_data` carry hold buffers and
-  miss setup at SS in the base (-30.0 ps, 211 endpoints); the flow chooses the
-  ports' reference register with two corners loaded and sign-off one corner at
-  a time, so the two time the ports against different registers. In the final
-  drop the filter request registers sit about 60 ps after the mean at FF and
-  miss hold from `req_data` by 10.8 ps, where a hold buffer would break setup.
-  The base's chain-first register (port skew 72.4 ps) and its far leaf buffer
-  (clock slew) are fixed in the flow of the final drop's run, which has not
-  been run on the base.
-- Resolve engine base: setup -33.5 ps from `ret_valid` into the
-  return-sample registers (124 endpoints; -29.2 ps before), whose free clock
-  group that tree leaves about 61 ps before the mean arrival; the group
-  balance corrects that but has not run on this revision. -5.6 ps on one
-  `req_slice` output, hold -1.3 ps on two scan-input paths, slew 320.8 ps on
-  5 scan-enable pins (limit 320).
-- The repair stage repairs no setup: OpenROAD's setup repair on the extracted
-  layout stops with a segmentation fault. An incremental reroute of the
-  repaired nets failed (701,031 violations), so every net is routed again.
-- The resolve engine's final drop is not routed, and the top's final drop
-  not built.
+- The top's repair stage has not run on this routing, so 76 pins miss the
+  slew limit and 3 the capacitance limit; its hold misses by 17.7 ps at SS
+  and 10.0 ps at FF on scan paths. In shift mode the ring node, which runs on
+  `clk` through the test clock mux, is clocked at least 286 ps before the core
+  registers, so 80 paths from it into core registers' D pins miss hold, and
+  the ring outputs miss their output hold by 178.7 ps. Two routing markers
+  remain on one net that runs along `u_slice_1`'s west edge. The top has not
+  been routed on this pass's partition views, and its final drop not built.
+- The top's M4.W.3 markers (2,444) lie inside the partitions, on the M4 pads
+  of the vias onto the SRAMs' 96 nm supply bars. Sign-off's DRC at the top
+  (version 1.6d, run again) reads the SRAMs inside the partitions' GDS as
+  empty cells, while each partition's own DRC takes its SRAMs as their LEF
+  pins and passes the same shapes. This is listed as a tool limit (`tool:` in
+  signoff/pending), and `make check-sram-markers` stands in for it: it passed
+  on that run's markers (all 2,444 inside the 36 SRAM footprints) and failed
+  on the same markers moved 1 mm east.
+- Slice base: setup -45.3 ps from one filter channel's row product into
+  another's column step. The launching clock gate's subtree comes about 90 ps
+  after the capturing one at SS once routed (its `ICGx1` drives a long net),
+  while the register groups are balanced on placement parasitics.
+- Resolve engine base: port skew on one register (above). Its final drop is
+  not routed with this pass's flow.
+- The repair stage repairs no setup (OpenROAD's setup repair on the extracted
+  layout stops with a segmentation fault), and a hold repair routes every net
+  again: an incremental reroute was tried twice and this router does not take
+  a routed database's wires as routed.
 - The resolve engine's base sits at 54.2% placed against about 52%, which its
   smaller growth into the final drop explains (see the plan).
 
@@ -147,8 +136,8 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice -30.0 ps (07003f0), slice final +0.7 ps (f55e025); resolve -33.5 ps (2eee08f, repair stage f55e025); top -186.2 ps, flat -265.8 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
-| Hold with OCV at SS and FF | no violation | slice passes (+5.5 ps, 07003f0), slice final -10.8 ps at FF (f55e025); resolve -1.3 ps at FF (same flow); top -86.0 ps (FF), flat -77.5 / -86.0 ps (6c5e5b8) | sign-off and `make flat-timing`, flows as named |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps, slice base -45.3 ps (d6fbe87); resolve base passes (7777439 / 687b086); top -34.7 ps (8b1da88, no repair stage); flat setup not run on that top | sign-off, flows as named |
+| Hold with OCV at SS and FF | no violation | slice final +9.9 ps, slice base passes (d6fbe87); resolve base passes (7777439 / 687b086); top -17.7 ps (SS), -10.0 ps (FF), shift mode -286.0 ps (8b1da88, no repair stage); flat hold at FF -15.1 ps on that top with the partitions of 07003f0 and 2eee08f | sign-off, flows as named; flat figure from flow/flat_timing.tcl on that top |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,181 base (4 x 19,554 + 34,503 + 16,462), 143,257 final (4 x 22,645 + 36,265 + 16,412) | `make check-cells`, placed databases of 6c5e5b8 (base) and 9adf413 (final) |
 | Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
@@ -156,9 +145,9 @@ Open at this commit:
 | SLVT share | at most 32% | block 15.2% base, 15.9% final | `make checks`, placed, 9adf413 |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice 0.32% (base, 07003f0), 0.38% (final drop, f55e025); resolve 0.26% (2eee08f / f55e025) | sign-off, flows as named |
-| IR drop, top | 2.1% | 7.98% VDD, 10.43% VSS (routed top of 6c5e5b8); 1.91% / 1.99% with the grid of 83691e6 | sign-off; the second figure from `--only ir` on the old routed top with the new grid put in |
-| DRC, LVS | clean | partitions clean (slice base 07003f0, final drop f55e025; resolve base, 2eee08f / f55e025); top LVS clean, 3 routing markers and 2,318 M4.W.3 markers, which lie over the SRAMs inside the partitions (6c5e5b8) | sign-off |
+| IR drop, partition | 0.4% | slice final 0.30% / 0.32%, slice base 0.32% / 0.31% (VDD / VSS, d6fbe87); resolve base 0.26% / 0.21% (7777439 / 687b086) | sign-off, flows as named |
+| IR drop, top | 2.1% | 1.91% VDD, 1.98% VSS (top of 8b1da88) | sign-off, sources at the bump sites |
+| DRC, LVS | clean | partitions clean (slice d6fbe87, resolve base 7777439 / 687b086); top LVS clean, 2 routing markers and 2,444 M4.W.3 markers, all over the SRAMs inside the partitions (8b1da88; `make check-sram-markers` passes on them) | sign-off |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
