@@ -354,7 +354,10 @@ Each partition builds its own tree from its ``clk`` pin, in this order:
 * below a clock gate the builder draws a small H-tree and ignores the cluster
   limits, so a leaf whose sinks span more than 50 um (half perimeter) is split
   in two, again until every part is within the span, and a leaf buffer that
-  stands more than 25 um from its sinks' centre moves there;
+  stands more than 25 um from its sinks' centre moves there (the builder's
+  dummy loads count as sinks); a net between tree levels whose loads span more
+  than 100 um is split the same way, so that no leaf buffer sits at the slow
+  end of a long trunk net;
 * the registers' groups (the free registers, and those behind each clock gate)
   are moved to within half a step of the mean clock arrival of all registers,
   a step being one delay buffer (about 35 ps at SS): the free group takes off
@@ -368,6 +371,18 @@ Each partition builds its own tree from its ``clk`` pin, in this order:
   paths they launch have slack to spare is clocked up to three buffers later.
   Port registers keep their clock;
 * setup repair to a 20 ps margin, then hold repair to 15 ps.
+
+The partitions' constraints drive every input, the clock pin too, with a
+``BUFx8`` (the top drives the clock pins with a ``BUFx12``), and take the
+earliest input 20 ps after the mean arrival, from flat timing at FF of the
+routed top. After routing, the repair stage first changes the threshold
+flavour of cells on failing paths (RVT, LVT and SLVT share one layout, so the
+wires stay), and routes every net again only for a hold miss beyond 5 ps.
+
+In the resolve engine each blend lane's 48 return registers are placed before
+global placement in the two rows along their return port's edge, at the x of
+their ``ret_data`` pin: ``ret_valid`` arrives three quarters into the cycle and
+fans out to all 48.
 
 ``ring_clk`` reaches only the ring node, through the test clock mux
 (``perentie_clock_mux``), which selects ``clk`` while ``scan_mode`` is high. Scan

@@ -336,7 +336,7 @@ figures are the flow's own, with estimated parasitics.
      - pass
      - 0
      - 0
-     - 3,015
+     - 3,011
      - 15-port-environment-and-repair
    * - 7777439, repair stage 687b086
      - resolve_engine, base
@@ -346,7 +346,7 @@ figures are the flow's own, with estimated parasitics.
      - pass
      - 0
      - 0
-     - 6,156
+     - 6,163
      - 15-port-environment-and-repair
    * - 8b1da88, final views ce455c2
      - perentie_tbr, base
