@@ -98,8 +98,8 @@ Closed at this commit:
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
   failing on a bad input.
-- CI runs in seven lanes side by side (15 minutes on a loaded machine, clean
-  clone of commit 4f9e105).
+- CI runs in seven lanes side by side (8 minutes on a loaded machine, clean
+  clone of commit 8f2095b).
 
 Open at this commit:
 
