@@ -87,7 +87,7 @@ setup -35.1 ps and hold -23.5 ps; the repair inserted 201 hold buffers and,
 after its reroute, setup was -79.5 ps and hold -14.7 ps at FF.
 
 **A layout kept as routed lost its patches.** The repair stage extracted
-the routed database in its own session and then wrote it unchanged where
+the routed database in the same session and then wrote it unchanged where
 nothing needed repair; ``extract_parasitics`` drops the router's patches from
 the database it runs on, and sign-off then read 8,682 M2 min-area markers and
 1,821 M3 corner-spacing markers on the slice's final drop.
