@@ -117,6 +117,71 @@ proc build_block_clock {} {
 }
 
 
+# The builder hangs a lone register on a branch net beside the branch's leaf buffers when no cluster
+# takes it: on the resolve engine's base (flow of commit 7777439) one port register of the free tree,
+# g_eye[1].u_requests.g_lane[1].u_lane.request_valid, sat on a level-3 net with seven leaf buffers and
+# was clocked one leaf stage (63 ps at SS) before the mean, over the port skew limit. Every register
+# on a net that also drives tree buffers moves to the nearest leaf net below that net. Clock gates stay:
+# the group balance that follows moves each gate's registers as a whole.
+proc move_branch_sinks {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] && ![string match clkbuf_macro_* [[$iterm getInst] getName]]} {
+        incr buffers
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers == 0 || [llength $registers] == 0} {
+      continue
+    }
+    set leaves {}
+    foreach leaf [clock_leaf_nets $net] {
+      # an SRAM's own buffer (build_block_clock) is no leaf for registers
+      set leaf_driver [net_driver $leaf]
+      if {$leaf ne $net && $leaf_driver ne "NULL" && ![string match clkbuf_macro_* [$leaf_driver getName]]} {
+        lappend leaves $leaf
+      }
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best -1
+      foreach leaf $leaves {
+        lassign [[net_driver $leaf] getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+          set target $leaf
+        }
+      }
+      if {$best < 0} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+      puts [format "branch sink %s moved from %s to %s (%.1f um from its driver)" [[$iterm getInst] getName] \
+        [$net getName] [$target getName] [ord::dbu_to_microns $best]]
+    }
+  }
+  puts "registers moved from branch nets to leaves: $moved"
+}
+
 # Below a clock gate the builder draws a small H-tree and ignores the sink clustering limits there: in
 # the slice one leaf of g_eye[1].u_filter.clk_address drove 13 registers spread over 47 x 24 um, and
 # its clock pins reached 96.5 ps of slew at TT. Each leaf whose sinks span more than LEAF_SPAN_UM
@@ -236,6 +301,7 @@ if {[file exists $level_clock]} {
   source $level_clock
 } else {
   build_block_clock
+  move_branch_sinks
   split_wide_leaves $::env(LEAF_SPAN_UM) $::env(TRUNK_SPAN_UM)
   source flow/balance_clock.tcl
   balance_clock_groups $::env(CLOCK_BALANCE_STEP_PS) 6

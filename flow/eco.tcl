@@ -58,7 +58,7 @@ remove_fillers
 # here: on the extracted layout OpenROAD's setup repair stopped with a segmentation fault at the
 # resolve engine and at the slice's final drop, with and without buffering, so setup is closed before
 # routing.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
 # Cells are not locked: a resized cell must be free to move off its neighbour, and every net is
 # routed again below anyway.

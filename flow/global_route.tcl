@@ -50,7 +50,7 @@ report_worst_slack -min
 if {$router ne ""} {
   estimate_parasitics -placement
 }
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
 legalize_and_reroute
 
 # The top's first pass bounds its setup repair (REPAIR_ITERATIONS), which otherwise ran on for tens of

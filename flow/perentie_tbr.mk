@@ -31,8 +31,16 @@ export PLACE_DENSITY = 0.45
 # clock tree
 export REPAIR_ITERATIONS = 3000
 # The partitions keep the larger hold margin that flat timing asks for inside them. At the top each
-# picosecond of margin costs hold buffers in the strips.
+# picosecond of margin costs hold buffers in the strips: at 10 ps the tree stage inserted about 2,000,
+# and the routed top of commit 8b1da88 missed hold by 17.7 ps at SS (an input port into a scan input)
+# and by 10.0 ps at FF (57 endpoints); at 20 ps 4,453 endpoints missed and the stage stopped at its
+# buffer limit (RSZ-0060, 4,836 buffers).
 export HOLD_MARGIN_PS = 10
+# The top's nets between the strips and the channels run round the partitions, over which only M7 is
+# free, while placement estimates take them straight across: on the routed top of commit 8b1da88, 76
+# pins at SS missed the slew limit (worst 599.9 ps at 114.4 fF, at most 92.16) after repair to a 10%
+# margin on those estimates.
+export REPAIR_MARGIN_PCT = 40
 
 # global routing
 # The stock router left 163,000 overflow on M3 and M5 over the partitions, where only M7 is free, and

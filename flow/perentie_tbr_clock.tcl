@@ -533,6 +533,46 @@ foreach tap $taps {
   puts [format "%s clock pin at %.1f ps, target %.1f ps" [$inst getName] [pin_arrival $iterm] $target]
 }
 
+# In scan mode the test clock mux passes clk to the ring node. Its clk input sits on the root net,
+# ahead of the top tree, so the ring node's registers were clocked about 290 ps before the core's in
+# shift mode (hold -286 ps into the core registers and -178.7 ps at ring_out_data on the routed top of
+# commit 8b1da88). A chain ahead of that input brings them level with the top's registers with
+# scan_mode at 1; in functional mode the mux passes ring_clk, and the chain carries no clock.
+set ring_mux_inputs {}
+foreach iterm [$root_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$iterm isInputSignal] && ![string match BUF* [$master getName]] &&
+      ![string match ICG* [$master getName]] && ![$master isSequential]} {
+    lappend ring_mux_inputs $iterm
+  }
+}
+set ring_nets {}
+foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend ring_nets [$output getNet]
+    }
+  }
+}
+if {[llength $ring_mux_inputs] != 1 || [llength $ring_nets] != 1} {
+  error "ring node clock: expected one mux input on the root net and one mux output, found\
+    [llength $ring_mux_inputs] and [llength $ring_nets]"
+}
+set ring_pins [registers_below [lindex $ring_nets 0]]
+proc ring_shift_arrival {} {
+  global ring_pins
+  set_case_analysis 1 [get_ports scan_mode]
+  set arrival [median_arrival $ring_pins]
+  set_case_analysis 0 [get_ports scan_mode]
+  return $arrival
+}
+puts [format "ring node: %d registers at %.1f ps in scan mode, top registers at %.1f ps" \
+  [llength $ring_pins] [ring_shift_arrival] $top_arrival]
+balance [list [list "ring node in scan mode" ring_shift_arrival [lindex $ring_mux_inputs 0] $top_arrival]]
+set ring_chain [expr {[dict exists $chains [lindex $ring_mux_inputs 0]] ?
+  [llength [dict get $chains [lindex $ring_mux_inputs 0]]] : 0}]
+puts [format "ring node: %.1f ps in scan mode after a chain of %d buffers" [ring_shift_arrival] $ring_chain]
+
 # Setup repair swapped some of the tree's buffers to SLVT, which moved their branches by up to 40 ps
 # against the rest, so the tree is held as built. global_connect skips cells held so, so the tree's
 # buffers are tied to the supplies first.

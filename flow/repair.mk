@@ -27,3 +27,7 @@ export CLOCK_BALANCE_STEP_PS = 35
 export VT_SWAP_HOLD_MARGIN_PS = 5
 export VT_SWAP_SETUP_MARGIN_PS = 10
 export REROUTE_HOLD_PS = 5
+
+# Slew and capacitance are repaired to this margin (percent) at global routing and in the repair stage.
+# A level can raise it (the top does: its estimates take no detour round the partitions).
+export REPAIR_MARGIN_PCT ?= 10
