@@ -347,10 +347,20 @@ partition's ``clk`` pin gets a chain of its own, so that the partition's mean
 register arrival (written with its timing views) comes level with the top's
 registers. A flat timing run across all levels is the check.
 
+In scan mode the test clock mux gives the ring node ``clk``. Its ``clk`` input
+sits on the top's root net, ahead of the top tree, so it gets a chain of delay
+buffers of its own, sized with ``scan_mode`` held at 1 until the ring node's
+registers come level with the top's (on the placed top, 10 buffers took them
+from 258.8 to 591.7 ps against the top registers' 582.5 ps). In functional
+mode the mux passes ``ring_clk`` and the chain carries no clock.
+
 Each partition builds its own tree from its ``clk`` pin, in this order:
 
 * the tree builder, with leaf clusters of at most 12 sinks within 20 um, and
   the SRAMs' clock pins taken off (see below);
+* a register that the builder leaves on a net between tree levels, beside
+  that level's buffers, moves to the nearest leaf below that net (otherwise it
+  is clocked one leaf stage, about 60 ps at SS, before its neighbours);
 * below a clock gate the builder draws a small H-tree and ignores the cluster
   limits, so a leaf whose sinks span more than 50 um (half perimeter) is split
   in two, again until every part is within the span, and a leaf buffer that

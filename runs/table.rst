@@ -358,3 +358,23 @@ figures are the flow's own, with estimated parasitics.
      - 2 routing, 2,444 M4.W.3 over SRAMs
      - 3,983
      - 15-port-environment-and-repair
+   * - 075a48e
+     - pool_slice, base
+     - routed, repair stage (kept), sign-off OPEN
+     - -31.2
+     - -50
+     - pass
+     - 0
+     - 0
+     - 2,988
+     - 16-scan-clock-and-branch-sinks
+   * - 5b6445f
+     - resolve_engine, final
+     - routed, repair stage (kept), sign-off FAIL (port skew)
+     - pass
+     - 0
+     - pass
+     - 0
+     - 0
+     - 6,352
+     - 16-scan-clock-and-branch-sinks
