@@ -41,12 +41,13 @@ halos, at placement (databases of commit 9adf413,
 [RTL freeze record](runs/06-rtl-freeze.rst); placed again in this pass with
 the same figures); the plan says why it is judged there. The design is **not
 signed off** as a whole: of the levels, the slice's final drop passes
-sign-off. The figures below name the flow that made them. This pass's
-partition figures come from runs built from synthesis with the flows of
-commits d6fbe87 (slice, both revisions) and 7777439 (resolve engine base, up
-to detailed routing, with the repair stage of 687b086), signed off with the
-constraints of commit 687b086, which changed only the partitions' earliest
-input (no layout stage ran again for it). The top's figures come from the top
+sign-off. The figures below name the flow that made them. The partition
+figures come from runs built from synthesis with the flows of commits
+d6fbe87 (slice final drop), 075a48e (slice base), 5b6445f (resolve engine
+final drop) and 7777439 (resolve engine base, up to detailed routing, with
+the repair stage of 687b086), signed off with the constraints of commit
+687b086 or later, which changed only the partitions' earliest input
+([last record](runs/16-scan-clock-and-branch-sinks.rst)). The top's figures come from the top
 routed with the flow of commit 8b1da88 on the partitions of commits 07003f0
 (slice base) and 2eee08f / f55e025 (resolve engine base), with the final
 views of commit ce455c2 and without its repair stage
@@ -71,9 +72,11 @@ Closed at this commit:
   of d6fbe87, constraints of 687b086): setup +1.2 ps, hold +9.9 ps, port skew,
   clock slew, electrical limits, IR drop, DRC, LVS, equivalence, gate-level
   runs, coverage and mutants all pass.
-- `pool_slice` base (flow of d6fbe87): everything passes but setup, -45.3 ps
-  on nine filter paths (was -30.0 ps on port paths with the flow of 07003f0);
-  clocks now pass.
+- `pool_slice` base (flow of 075a48e): everything passes but setup, -31.2 ps
+  on three filter paths (-45.3 ps on nine with the flow of d6fbe87).
+- `resolve_engine` final drop (flow of 5b6445f): everything passes but port
+  skew on one register (51.4 ps, at most 46.25), the same register as in the
+  base; setup +15.7 ps, hold +10.0 ps.
 - `resolve_engine` base (flow of 7777439, repair stage of 687b086): setup
   (was -33.5 ps), hold, electrical limits, IR drop, DRC and LVS now pass; one
   of 552 port registers stands 63.4 ps before the mean at SS (port skew,
@@ -119,12 +122,15 @@ Open at this commit:
   signoff/pending), and `make check-sram-markers` stands in for it: it passed
   on that run's markers (all 2,444 inside the 36 SRAM footprints) and failed
   on the same markers moved 1 mm east.
-- Slice base: setup -45.3 ps from one filter channel's row product into
-  another's column step. The launching clock gate's subtree comes about 90 ps
-  after the capturing one at SS once routed (its `ICGx1` drives a long net),
-  while the register groups are balanced on placement parasitics.
-- Resolve engine base: port skew on one register (above). Its final drop is
-  not routed with this pass's flow.
+- Slice base: setup -31.2 ps from one filter channel's row product into
+  another's column step. After global routing the launching register's clock
+  comes 98.7 ps after the capturing one's at SS, most of it inside the two
+  clock gates' groups, which are balanced as wholes
+  ([record](runs/16-scan-clock-and-branch-sinks.rst)).
+- Resolve engine, both revisions: port skew on one register, which the tree
+  builder leaves on a branch net beside leaf buffers. The flow of commit
+  075a48e moves such registers to the nearest leaf; the base is being routed
+  with it, and the final drop has not been.
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault), and a hold repair routes every net
   again: an incremental reroute was tried twice and this router does not take
@@ -136,8 +142,8 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps, slice base -45.3 ps (d6fbe87); resolve base passes (7777439 / 687b086); top -34.7 ps (8b1da88, no repair stage); flat setup not run on that top | sign-off, flows as named |
-| Hold with OCV at SS and FF | no violation | slice final +9.9 ps, slice base passes (d6fbe87); resolve base passes (7777439 / 687b086); top -17.7 ps (SS), -10.0 ps (FF), shift mode -286.0 ps (8b1da88, no repair stage); flat hold at FF -15.1 ps on that top with the partitions of 07003f0 and 2eee08f | sign-off, flows as named; flat figure from flow/flat_timing.tcl on that top |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps (d6fbe87), slice base -31.2 ps (075a48e); resolve base passes (7777439 / 687b086), resolve final +15.7 ps (5b6445f); top -34.7 ps (8b1da88, no repair stage); flat setup not run on that top | sign-off, flows as named |
+| Hold with OCV at SS and FF | no violation | slice final +9.9 ps (d6fbe87), slice base +9.4 ps (075a48e); resolve base passes (7777439 / 687b086), resolve final +10.0 ps (5b6445f); top -17.7 ps (SS), -10.0 ps (FF), shift mode -286.0 ps (8b1da88, no repair stage); flat hold at FF -15.1 ps on that top with the partitions of 07003f0 and 2eee08f | sign-off, flows as named; flat figure from flow/flat_timing.tcl on that top |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,181 base (4 x 19,554 + 34,503 + 16,462), 143,257 final (4 x 22,645 + 36,265 + 16,412) | `make check-cells`, placed databases of 6c5e5b8 (base) and 9adf413 (final) |
 | Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
@@ -145,7 +151,7 @@ Open at this commit:
 | SLVT share | at most 32% | block 15.2% base, 15.9% final | `make checks`, placed, 9adf413 |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice final 0.30% / 0.32%, slice base 0.32% / 0.31% (VDD / VSS, d6fbe87); resolve base 0.26% / 0.21% (7777439 / 687b086) | sign-off, flows as named |
+| IR drop, partition | 0.4% | slice final 0.30% / 0.32% (VDD / VSS, d6fbe87), slice base 0.32% / 0.31% (075a48e); resolve base 0.26% / 0.21% (7777439 / 687b086), resolve final 0.26% / 0.21% (5b6445f) | sign-off, flows as named |
 | IR drop, top | 2.1% | 1.91% VDD, 1.98% VSS (top of 8b1da88) | sign-off, sources at the bump sites |
 | DRC, LVS | clean | partitions clean (slice d6fbe87, resolve base 7777439 / 687b086); top LVS clean, 2 routing markers and 2,444 M4.W.3 markers, all over the SRAMs inside the partitions (8b1da88; `make check-sram-markers` passes on them) | sign-off |
 
