@@ -34,7 +34,10 @@ Clocks
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``clk``
      - Ring node only. While ``scan_mode`` is high the ring node runs on
-       ``clk`` instead, so scan needs no ``ring_clk``.
+       ``clk`` instead, so scan needs no ``ring_clk``; the block delays that
+       ``clk`` branch so that the ring node is clocked level with the core
+       registers in scan mode, and the ring ports are timed against that
+       mean in shift mode.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -63,18 +66,22 @@ routed partitions, from their views (the views carry no port driver):
      - SS
      - TT
      - FF
-   * - ``pool_slice``, base (07003f0)
-     - 320.1 ps
+   * - ``pool_slice``, base (d6fbe87)
+     - 320.7 ps
      - 229.8 ps
-     - 177.3 ps
+     - 177.1 ps
    * - ``pool_slice``, final drop (d6fbe87)
      - 318.6 ps
      - 227.6 ps
      - 174.7 ps
-   * - ``resolve_engine``, base (2eee08f, repair stage f55e025)
-     - 359.9 ps
-     - 260.7 ps
-     - 202.3 ps
+   * - ``resolve_engine``, base (7777439, repair stage 687b086)
+     - 374.1 ps
+     - 271.2 ps
+     - 210.8 ps
+   * - ``resolve_engine``, final drop (5b6445f)
+     - 366.3 ps
+     - 265.7 ps
+     - 206.7 ps
 
 The block's own insertion delay at its ``clk`` port, and the skew between its
 port registers, come from the routed top, which has not been routed with
