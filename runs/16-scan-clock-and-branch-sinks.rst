@@ -111,6 +111,13 @@ last columns are sign-off's.
      - -31.2 ps (3 endpoints) / +9.4 ps
      - OPEN (slack only); port skew 24.1 ps, clock slew 39.9 ps, IR 0.32% /
        0.31%, DRC and LVS clean
+   * - resolve base (075a48e)
+     - +4.9 / +13.3 ps
+     - +6.7 / +9.0 ps
+     - +7.3 / +5.6 ps, no swap, kept as routed
+     - +7.5 / +6.8 ps
+     - **PASS** (28 checks); port skew 25.5 ps (63.4 ps before the change),
+       clock slew 31.8 ps, IR 0.26% / 0.21%, DRC and LVS clean
    * - resolve final (5b6445f)
      - -0.8 / +8.1 ps
      - +4.9 / +11.8 ps
@@ -118,3 +125,72 @@ last columns are sign-off's.
      - +15.7 / +10.0 ps
      - FAIL (clocks only: port skew 51.4 ps at SS on ``request_valid``, the
        branch-net register)
+
+The top (flow of commit 075a48e, partitions as named above): after the tree
++21.8 / +8.9 ps (2,053 hold buffers at the 10 ps margin); after global
+routing +14.1 / +4.8 ps, CUGR overflow 9 (46 on the last run); detailed
+routing 7,823 -> 2 markers in eight iterations (about 2 h 10 min at eight
+threads, 28.4 GB at its peak); the repair stage's extraction read setup -13.2 ps, hold
+-10.9 ps and 23 slew or capacitance misses, so it would have routed every net
+again, and was stopped: the final views and sign-off come from the routed
+database as it stands (``build`` scratch folder, final stage of commit
+075a48e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off
+     - Routed top of 8b1da88 (last record)
+     - Routed top of 075a48e
+   * - setup at SS
+     - -34.7 ps (3 endpoints)
+     - -13.2 ps (3 endpoints), ``u_resolve/req_slice[5]`` to
+       ``u_slice_3/req_data[71]`` through ``_22192_`` (AO22x1)
+   * - functional hold SS / TT / FF
+     - -17.7 / -9.2 / -10.0 ps
+     - -9.5 / -8.5 / -11.8 ps (21 endpoints at FF, scan inputs)
+   * - shift-mode hold
+     - -286.0 ps, ring node into core D pins (80 endpoints)
+     - -52.9 ps at SS from ``ring_in_valid`` into the ring node (40
+       endpoints); -26.3 ps at FF from the ring node into a core
+       synchronizer
+   * - shift-mode output hold at ``ring_out_data``
+     - -178.7 ps
+     - passes
+   * - slew / capacitance at SS
+     - 76 / 3 pins (worst 599.9 ps)
+     - 23 / 0 pins (worst 469.8 ps at ``_22192_/Y``)
+   * - clocks, sdc, LVS, equivalence, gate-level
+     - pass
+     - pass
+   * - IR drop VDD / VSS (at most 2.1%)
+     - 1.91% / 1.98%
+     - 1.91% / 1.99% (power, IR and levels run alone with the partitions'
+       own sign-off runs in place; the full run, which found none, counted
+       the partitions at their Liberty power and read 0.48% / 0.53%)
+   * - routing markers
+     - 2 (``net2714`` at ``u_slice_1``'s west edge)
+     - 2 (``net204`` M4 at ``u_slice_2``'s west edge, ``net199`` M6 at
+       ``u_resolve``'s), both at x 44.0 um
+
+What is left at the top, and why:
+
+* In scan mode the ring node is now clocked with the core, so its input
+  ports' hold, counted from the mean arrival with a minimum input delay of
+  0, carries the on-chip variation of the whole insertion delay (about 5% of
+  590 ps) with no hold repair in that mode: the flow repairs hold on the
+  functional constraints only, where the ring ports sit on ``ring_clk``.
+* Flat timing on the same netlists (``make flat-timing``): setup -137.0 ps at
+  SS on the same crossbar net into ``u_slice_3``: behind the 470 ps slew at
+  ``_22192_/Y`` the slice's input hold buffer ``hold4336`` takes 271 ps, which
+  the slice's timing view, characterized at the partitions' own input slews,
+  does not show at the top; hold -9.5 ps (SS) and -11.8 ps (FF), as at the top.
+  The slew miss is the cause of both: the global-routing stage repairs on
+  placement estimates, which take the net straight across the partitions.
+* The levels check fails: the partitions' own runs of the GDS that the top
+  used (slice base of d6fbe87, resolve engine base of 7777439) did not pass.
+  The slice base is open on setup; the resolve engine's base passes with the
+  flow of 075a48e, and the top has not been routed on that view.
+* The last two routing markers, in both routed tops, are line ends at a
+  partition's west edge (x 44.016 um), 61 to 69 nm from the partition's
+  obstruction.

@@ -3,20 +3,20 @@ perentie_tbr-base,bench_cycles,36214
 perentie_tbr-base,bench_first_pixel_ns,1762.6
 perentie_tbr-base,bench_last_pixel_ns,32955.4
 perentie_tbr-base,bench_pixel_rate,0.911
-perentie_tbr-base,cell_area_um2,3753.99
+perentie_tbr-base,cell_area_um2,4011.5
 perentie_tbr-base,core_area_um2,76647.7
 perentie_tbr-base,die_area_um2,77916.3
-perentie_tbr-base,excepted_endpoints,2566
+perentie_tbr-base,excepted_endpoints,3178
 perentie_tbr-base,exceptions,16
-perentie_tbr-base,hold_slack_ns,-0.470891
+perentie_tbr-base,hold_slack_ns,-0.05293
 perentie_tbr-base,max_delays_ns,5.925
 perentie_tbr-base,multicycles,21
 perentie_tbr-base,period_ns,0.925
-perentie_tbr-base,power_mw,302.78
-perentie_tbr-base,setup_slack_ns,-0.186154
+perentie_tbr-base,power_mw,8.93897
+perentie_tbr-base,setup_slack_ns,-0.01319
 perentie_tbr-base,synth_cells,16061
-perentie_tbr-base,timed_endpoints,25193
-perentie_tbr-base,wire_length_um,378379
+perentie_tbr-base,timed_endpoints,25805
+perentie_tbr-base,wire_length_um,326365
 pool_slice-base,bench_cycles,36214
 pool_slice-base,bench_first_pixel_ns,1762.6
 pool_slice-base,bench_last_pixel_ns,32955.4
@@ -55,19 +55,19 @@ resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
 resolve_engine-base,bench_last_pixel_ns,32955.4
 resolve_engine-base,bench_pixel_rate,0.911
-resolve_engine-base,cell_area_um2,6163.16
+resolve_engine-base,cell_area_um2,6174.72
 resolve_engine-base,core_area_um2,12543.5
 resolve_engine-base,die_area_um2,13057.2
 resolve_engine-base,excepted_endpoints,8
 resolve_engine-base,exceptions,4
-resolve_engine-base,hold_slack_ns,0.009899
+resolve_engine-base,hold_slack_ns,0.006845
 resolve_engine-base,multicycles,21
 resolve_engine-base,period_ns,0.925
-resolve_engine-base,power_mw,31.2896
-resolve_engine-base,setup_slack_ns,0.004478
+resolve_engine-base,power_mw,31.1986
+resolve_engine-base,setup_slack_ns,0.007472
 resolve_engine-base,synth_cells,34367
 resolve_engine-base,timed_endpoints,30334
-resolve_engine-base,wire_length_um,226510
+resolve_engine-base,wire_length_um,224885
 resolve_engine-final,bench_cycles,36214
 resolve_engine-final,bench_first_pixel_ns,1763.5
 resolve_engine-final,bench_last_pixel_ns,32955.4

@@ -378,3 +378,23 @@ figures are the flow's own, with estimated parasitics.
      - 0
      - 6,352
      - 16-scan-clock-and-branch-sinks
+   * - 075a48e
+     - resolve_engine, base
+     - routed, repair stage (kept), sign-off PASS
+     - +7.5
+     - 0
+     - pass
+     - 0
+     - 0
+     - 6,175
+     - 16-scan-clock-and-branch-sinks
+   * - 075a48e, partitions d6fbe87 and 7777439
+     - perentie_tbr, base
+     - routed, repair stage stopped, sign-off FAIL (levels)
+     - -13.2
+     - -18
+     - -9.5 / -11.8
+     - 9 (CUGR)
+     - 2 routing, 2,318 M4.W.3 over SRAMs
+     - 4,011
+     - 16-scan-clock-and-branch-sinks

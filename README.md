@@ -13,8 +13,8 @@ and the final drop that filters in linear light).
 
 ![Routed top level, base revision](runs/layout_top.png)
 
-*The routed top level in the base revision (flow of commit 8b1da88, final
-views of commit ce455c2, before any repair stage), drawn by `make pictures`.
+*The routed top level in the base revision (flow of commit 075a48e, without
+its repair stage), drawn by `make pictures`.
 From north to south are `u_slice_0`, `u_slice_1`, `u_resolve`, `u_slice_2`
 and `u_slice_3` (the last two mirrored), each drawn from its own routed DEF
 with its SRAM macros (blue) and placed cells (grey). The top's own logic sits
@@ -40,18 +40,19 @@ Utilization is standard-cell area over the core less the macros and their
 halos, at placement (databases of commit 9adf413,
 [RTL freeze record](runs/06-rtl-freeze.rst); placed again in this pass with
 the same figures); the plan says why it is judged there. The design is **not
-signed off** as a whole: of the levels, the slice's final drop passes
-sign-off. The figures below name the flow that made them. The partition
+signed off** as a whole: of the levels, the slice's final drop and the
+resolve engine's base pass sign-off. The figures below name the flow that made them. The partition
 figures come from runs built from synthesis with the flows of commits
 d6fbe87 (slice final drop), 075a48e (slice base), 5b6445f (resolve engine
-final drop) and 7777439 (resolve engine base, up to detailed routing, with
-the repair stage of 687b086), signed off with the constraints of commit
+final drop) and 075a48e (resolve engine base), signed off with the constraints of commit
 687b086 or later, which changed only the partitions' earliest input
 ([last record](runs/16-scan-clock-and-branch-sinks.rst)). The top's figures come from the top
-routed with the flow of commit 8b1da88 on the partitions of commits 07003f0
-(slice base) and 2eee08f / f55e025 (resolve engine base), with the final
-views of commit ce455c2 and without its repair stage
-([record of this pass](runs/15-port-environment-and-repair.rst)). The
+routed with the flow of commit 075a48e on the partitions of commits d6fbe87
+(slice base) and 7777439 with the repair stage of 687b086 (resolve engine
+base), its final views made from the routed database without the repair
+stage, which would have routed every net again
+([same record](runs/16-scan-clock-and-branch-sinks.rst)); flat timing ran on
+the same netlists. The
 runs are listed in [runs/table.rst](runs/table.rst), and every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
@@ -77,14 +78,20 @@ Closed at this commit:
 - `resolve_engine` final drop (flow of 5b6445f): everything passes but port
   skew on one register (51.4 ps, at most 46.25), the same register as in the
   base; setup +15.7 ps, hold +10.0 ps.
-- `resolve_engine` base (flow of 7777439, repair stage of 687b086): setup
-  (was -33.5 ps), hold, electrical limits, IR drop, DRC and LVS now pass; one
-  of 552 port registers stands 63.4 ps before the mean at SS (port skew,
-  at most 46.25 ps).
-- The top, routed again on its new grid, clock tree and floorplan: IR drop
-  1.91% (VDD) and 1.98% (VSS) against 2.1% from the bump sites, clock slew and
-  port skew, the shift mode's constraints, equivalence, structure, LVS, power,
-  gate-level runs and coverage pass. Setup is -34.7 ps (was -186.2).
+- **`resolve_engine` base: SIGNOFF PASS** (flow of 075a48e): setup +7.5 ps,
+  hold +6.8 ps, port skew 25.5 ps (63.4 ps with the flow of 7777439, on one
+  register that the tree builder had left on a branch net), clock slew, IR
+  drop 0.26% / 0.21%, DRC, LVS, equivalence and gate-level runs pass. The
+  top of this pass used the views of its earlier run (7777439).
+- The top, routed on this pass's partition views: IR drop 1.91% (VDD) and
+  1.99% (VSS) against 2.1% from the bump sites (a run of sign-off's power, IR
+  and levels checks alone with the partitions' own runs in place; the
+  recorded full run found no partition runs beside it, counted the
+  partitions at their Liberty power only and read 0.48% / 0.53%), clock slew and port skew, the
+  shift mode's constraints, equivalence, structure, LVS, power, gate-level
+  runs and coverage pass. Setup is -13.2 ps (-34.7 ps on the last routed top),
+  and in scan mode the ring node is clocked level with the core (shift-mode
+  hold -52.9 ps, was -286.0 ps; the ring outputs' hold now passes).
 - The partitions' constraints and views model the top as it is: views without
   a port driver, every partition input driven by a `BUFx8` (the clock pin had a
   `BUFx2`, which put about 90 ps into the resolve engine's insertion delay),
@@ -101,19 +108,21 @@ Closed at this commit:
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
   failing on a bad input.
-- CI runs in seven lanes side by side (8 minutes on a loaded machine, clean
-  clone of commit 8f2095b).
+- CI runs in seven lanes side by side (10 minutes on a loaded machine, clean
+  clone of commit 4b0ef85).
 
 Open at this commit:
 
-- The top's repair stage has not run on this routing, so 76 pins miss the
-  slew limit and 3 the capacitance limit; its hold misses by 17.7 ps at SS
-  and 10.0 ps at FF on scan paths. In shift mode the ring node, which runs on
-  `clk` through the test clock mux, is clocked at least 286 ps before the core
-  registers, so 80 paths from it into core registers' D pins miss hold, and
-  the ring outputs miss their output hold by 178.7 ps. Two routing markers
-  remain on one net that runs along `u_slice_1`'s west edge. The top has not
-  been routed on this pass's partition views, and its final drop not built.
+- The top: 23 pins miss the slew limit at SS (worst 469.8 ps on a crossbar
+  net into `u_slice_3`; the global-routing stage repairs on placement
+  estimates, which take nets straight across the partitions), and the repair
+  stage, which would route every net again, was stopped. That net also gives
+  the setup miss (-13.2 ps) and flat timing's -137.0 ps at SS, where the
+  slice's input hold buffer takes 271 ps behind the slow slew. Hold misses by
+  9.5 ps (SS) and 11.8 ps (FF) on scan inputs, and in shift mode by 52.9 ps
+  at the ring node's input ports (the flow repairs hold on the functional
+  constraints only). Two routing markers remain, both line ends at a
+  partition's west edge. The top's final drop is not routed.
 - The top's M4.W.3 markers (2,444) lie inside the partitions, on the M4 pads
   of the vias onto the SRAMs' 96 nm supply bars. Sign-off's DRC at the top
   (version 1.6d, run again) reads the SRAMs inside the partitions' GDS as
@@ -127,10 +136,10 @@ Open at this commit:
   comes 98.7 ps after the capturing one's at SS, most of it inside the two
   clock gates' groups, which are balanced as wholes
   ([record](runs/16-scan-clock-and-branch-sinks.rst)).
-- Resolve engine, both revisions: port skew on one register, which the tree
-  builder leaves on a branch net beside leaf buffers. The flow of commit
-  075a48e moves such registers to the nearest leaf; the base is being routed
-  with it, and the final drop has not been.
+- Resolve engine final drop: port skew on one register, which the tree
+  builder left on a branch net beside leaf buffers. The flow of commit
+  075a48e moves such registers to the nearest leaf, and closed the base with
+  it; the final drop has not been routed with it.
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault), and a hold repair routes every net
   again: an incremental reroute was tried twice and this router does not take
@@ -142,8 +151,8 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps (d6fbe87), slice base -31.2 ps (075a48e); resolve base passes (7777439 / 687b086), resolve final +15.7 ps (5b6445f); top -34.7 ps (8b1da88, no repair stage); flat setup not run on that top | sign-off, flows as named |
-| Hold with OCV at SS and FF | no violation | slice final +9.9 ps (d6fbe87), slice base +9.4 ps (075a48e); resolve base passes (7777439 / 687b086), resolve final +10.0 ps (5b6445f); top -17.7 ps (SS), -10.0 ps (FF), shift mode -286.0 ps (8b1da88, no repair stage); flat hold at FF -15.1 ps on that top with the partitions of 07003f0 and 2eee08f | sign-off, flows as named; flat figure from flow/flat_timing.tcl on that top |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps (d6fbe87), slice base -31.2 ps (075a48e); resolve base +7.5 ps (075a48e), resolve final +15.7 ps (5b6445f); top -13.2 ps, flat -137.0 ps (075a48e, no repair stage) | sign-off, flows as named |
+| Hold with OCV at SS and FF | no violation | slice final +9.9 ps (d6fbe87), slice base +9.4 ps (075a48e); resolve base +6.8 ps (075a48e), resolve final +10.0 ps (5b6445f); top -9.5 ps (SS), -11.8 ps (FF), shift mode -52.9 ps (075a48e, no repair stage); flat hold -9.5 ps (SS), -11.8 ps (FF) on that top | sign-off, flows as named; flat figures from `make flat-timing` on that top |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,181 base (4 x 19,554 + 34,503 + 16,462), 143,257 final (4 x 22,645 + 36,265 + 16,412) | `make check-cells`, placed databases of 6c5e5b8 (base) and 9adf413 (final) |
 | Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
@@ -151,9 +160,9 @@ Open at this commit:
 | SLVT share | at most 32% | block 15.2% base, 15.9% final | `make checks`, placed, 9adf413 |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice final 0.30% / 0.32% (VDD / VSS, d6fbe87), slice base 0.32% / 0.31% (075a48e); resolve base 0.26% / 0.21% (7777439 / 687b086), resolve final 0.26% / 0.21% (5b6445f) | sign-off, flows as named |
-| IR drop, top | 2.1% | 1.91% VDD, 1.98% VSS (top of 8b1da88) | sign-off, sources at the bump sites |
-| DRC, LVS | clean | partitions clean (slice d6fbe87, resolve base 7777439 / 687b086); top LVS clean, 2 routing markers and 2,444 M4.W.3 markers, all over the SRAMs inside the partitions (8b1da88; `make check-sram-markers` passes on them) | sign-off |
+| IR drop, partition | 0.4% | slice final 0.30% / 0.32% (VDD / VSS, d6fbe87), slice base 0.32% / 0.31% (075a48e); resolve base 0.26% / 0.21% (075a48e), resolve final 0.26% / 0.21% (5b6445f) | sign-off, flows as named |
+| IR drop, top | 2.1% | 1.91% VDD, 1.99% VSS (top of 075a48e, with the partitions' power from their own runs) | sign-off, sources at the bump sites |
+| DRC, LVS | clean | partitions clean (slice d6fbe87 and 075a48e, resolve base 075a48e, resolve final 5b6445f); top LVS clean, 2 routing markers and 2,318 M4.W.3 markers (075a48e; see the DRC row of signoff/pending) | sign-off |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
