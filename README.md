@@ -123,14 +123,20 @@ Open at this commit:
   at the ring node's input ports (the flow repairs hold on the functional
   constraints only). Two routing markers remain, both line ends at a
   partition's west edge. The top's final drop is not routed.
-- The top's M4.W.3 markers (2,444) lie inside the partitions, on the M4 pads
-  of the vias onto the SRAMs' 96 nm supply bars. Sign-off's DRC at the top
-  (version 1.6d, run again) reads the SRAMs inside the partitions' GDS as
+- The top's M4.W.3 markers (2,318 on this run) lie inside the partitions, on
+  the M4 pads of the vias onto the SRAMs' 96 nm supply bars. Sign-off's DRC
+  at the top (version 1.6d) reads the SRAMs inside the partitions' GDS as
   empty cells, while each partition's own DRC takes its SRAMs as their LEF
   pins and passes the same shapes. This is listed as a tool limit (`tool:` in
   signoff/pending), and `make check-sram-markers` stands in for it: it passed
-  on that run's markers (all 2,444 inside the 36 SRAM footprints) and failed
+  on this run's markers (all 2,318 inside the 36 SRAM footprints) and failed
   on the same markers moved 1 mm east.
+- The top's levels check: the partition runs of the views that this top used
+  did not pass (slice base open on setup; resolve engine base of 7777439 on
+  port skew, since closed with the flow of 075a48e but not yet under a top).
+- The top and the slice base and the resolve engine's final drop have not
+  been routed again with the flow of 075a48e together; `make handoff` has
+  run on the slice's final drop only, and release 1.0 is not made.
 - Slice base: setup -31.2 ps from one filter channel's row product into
   another's column step. After global routing the launching register's clock
   comes 98.7 ps after the capturing one's at SS, most of it inside the two
