@@ -134,9 +134,9 @@ Open at this commit:
 - The top's levels check: the partition runs of the views that this top used
   did not pass (slice base open on setup; resolve engine base of 7777439 on
   port skew, since closed with the flow of 075a48e but not yet under a top).
-- The top and the slice base and the resolve engine's final drop have not
-  been routed again with the flow of 075a48e together; `make handoff` has
-  run on the slice's final drop only, and release 1.0 is not made.
+- The top has not been routed on the partition views of 075a48e, nor the
+  resolve engine's final drop with that flow; `make handoff` has run on the
+  slice's final drop only, and release 1.0 is not made.
 - Slice base: setup -31.2 ps from one filter channel's row product into
   another's column step. After global routing the launching register's clock
   comes 98.7 ps after the capturing one's at SS, most of it inside the two
