@@ -108,8 +108,8 @@ Closed at this commit:
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
   failing on a bad input.
-- CI runs in seven lanes side by side (10 minutes on a loaded machine, clean
-  clone of commit 4b0ef85).
+- CI runs in seven lanes side by side (8.5 minutes on a loaded machine, clean
+  clone of commit 665810c; later commits change the README only).
 
 Open at this commit:
 
