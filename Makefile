@@ -34,6 +34,7 @@ LEVEL_RTL := $(sort $(wildcard $(RTL)/$(LEVEL)/*.sv))
 endif
 export RTL_FILES := $(PACKAGES) $(COMMON_RTL) $(LEVEL_RTL)
 export SDC_FUNC := constraints/$(LEVEL)_func.sdc constraints/$(LEVEL).sdc
+export SDC_SHIFT := constraints/$(LEVEL)_shift.sdc constraints/$(LEVEL).sdc
 
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(addprefix $(BUILD)/$(block)-$(REVISION)/abstract/$(block),.lef _ss.lib _ff.lib))
 SETUP := flow/setup.tcl flow/common.mk flow/$(LEVEL).mk
@@ -103,7 +104,7 @@ $(OUT)/7_cts.odb: $(OUT)/7_cts.key
 	@grep -A4 "^7_cts summary" $(OUT)/7_cts.log
 
 $(OUT)/8_global_route.key: $(OUT)/7_cts.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/repair.mk flow/global_route.tcl flow/route_bands.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_global_route.tcl) --
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/repair.mk flow/global_route.tcl flow/route_bands.tcl flow/balance_clock.tcl flow/report.tcl $(wildcard flow/$(LEVEL)_global_route.tcl) --
 
 $(OUT)/8_global_route.odb: $(OUT)/8_global_route.key
 	$(call run_openroad,global_route,8_global_route)
@@ -117,10 +118,12 @@ $(OUT)/9_route.odb: $(OUT)/9_route.key
 
 # repair on the extracted layout, then routing again
 $(OUT)/10_eco.key: $(OUT)/9_route.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/repair.mk flow/eco.tcl flow/extract.tcl flow/vt_swap.tcl flow/route_bands.tcl -- DROUTE_END_ITER
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/repair.mk flow/eco.tcl flow/extract.tcl flow/vt_swap.tcl flow/route_bands.tcl -- DROUTE_END_ITER
 
+# two sessions (flow/eco.tcl); the second reads its own log for the pin at which the router stopped
 $(OUT)/10_eco.odb: $(OUT)/10_eco.key
-	$(call run_openroad,eco,10_eco)
+	ECO_PASS=func $(call run_openroad,eco,10_eco_func)
+	ECO_PASS=route ECO_LOG=$(OUT)/10_eco.log $(call run_openroad,eco,10_eco)
 
 $(OUT)/final.key: $(OUT)/10_eco.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/final.tcl flow/report.tcl --

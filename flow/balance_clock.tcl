@@ -173,4 +173,49 @@ proc balance_clock_groups {step_ps rounds} {
       [expr {$sum / [dict get $counts $group]}]]
   }
   detailed_placement
+  keep_gates_at_roots $::env(GATE_ROOT_UM)
+}
+
+# A clock gate drives its tree's root buffer alone, and the balance above measures each gated group
+# with the root where the tree builder put it, beside its gate. Later legalizations make room for
+# repair buffers and can push a wide root buffer away: in the slice's base (flow of commit 075a48e)
+# two gates of one eye ended 19 to 20 um from their roots, and an ICGx1 driving that wire put their
+# groups about 40 ps behind the others at global routing (gate 54 to 56 ps against 28 to 35 ps, root
+# 64 ps against 45 ps), which set the filter's worst setup paths. After each legalization, a gate
+# further than limit_um from its root moves beside the root (its own input comes from a leaf buffer,
+# which drives the longer wire more easily), and the moved gates are legalized.
+proc keep_gates_at_roots {limit_um} {
+  set block [ord::get_db_block]
+  set units [[$block getTech] getDbUnitsPerMicron]
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      continue
+    }
+    set root [lindex $loads 0]
+    lassign [$gate getLocation] gx gy
+    lassign [$root getLocation] rx ry
+    if {abs($gx - $rx) + abs($gy - $ry) <= $limit_um * $units} {
+      continue
+    }
+    $gate setLocation [expr {$rx - [[$gate getMaster] getWidth]}] $ry
+    incr moved
+  }
+  if {$moved > 0} {
+    detailed_placement
+  }
+  puts "clock gates moved beside their roots: $moved"
 }

@@ -323,6 +323,9 @@ if {![file exists $level_clock]} {
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+if {![file exists $level_clock]} {
+  keep_gates_at_roots $::env(GATE_ROOT_UM)
+}
 
 # setup at SS, then hold at both corners
 estimate_parasitics -placement
@@ -333,6 +336,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 {*}$b
 set buffers [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $buffers
 detailed_placement
+if {![file exists $level_clock]} {
+  keep_gates_at_roots $::env(GATE_ROOT_UM)
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -1,15 +1,33 @@
-# Repair on the routed and extracted design, then routing again
+# Repair stage on the routed database, in two sessions (ECO_PASS):
+#   func   reads the routed layout (9_route.odb) on its extraction with the functional constraints,
+#          swaps thresholds, repairs slew, capacitance and hold, legalizes the changed cells and takes
+#          the wires off every net whose pins changed or moved (10_eco_func.odb, not routed);
+#   route  reads that with the scan shift mode's constraints where the level has them, repairs hold
+#          in that mode, and routes the changed nets again, incrementally (10_eco.odb).
+# Two sessions, since a port's delay set against a reference pin (the port budgets at the mean clock
+# arrival) can be neither replaced nor unset in OpenSTA, and the top's ring ports are timed on
+# ring_clk in the functional mode and on clk in shift mode.
 source flow/setup.tcl
 set_thread_count $::env(ROUTE_THREADS)
-read_db $out/9_route.odb
+set pass $::env(ECO_PASS)
+set shift [expr {$pass eq "route" && [info exists ::env(SDC_SHIFT)] && $::env(SDC_SHIFT) ne ""}]
+read_db $out/[expr {$pass eq "func" ? "9_route" : "10_eco_func"}].odb
 set ::clock_tree_built 1
-read_constraints
+if {$shift} {
+  # the shift mode's constraints as sign-off reads them: scan_en and scan_mode held at 1
+  foreach file $::env(SDC_SHIFT) {
+    read_sdc $file
+  }
+} else {
+  read_constraints
+}
 set_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
 source flow/route_bands.tcl
+set block [ord::get_db_block]
 
 # The routed layout is extracted in a session of its own (flow/extract.tcl): extract_parasitics drops
 # the router's patches from the database it runs on, and a layout kept as routed lost its min-area
@@ -21,72 +39,194 @@ proc extract {name database} {
   exec openroad -no_init -no_splash -exit flow/extract.tcl > $out/$name.log 2>@1
   read_spef $out/$name.spef
 }
-extract 10_eco_before $out/9_route.odb
-# The port budgets' reference register is chosen when the constraints are read, from the parasitics
-# then known, so they are read again on the extraction. Sign-off chooses it one corner at a time, and
-# this session holds two corners, so the choice can still differ: on the slice's routed final drop the
-# flow chose g_eye[1].u_filter.g_channel[0].u_channel.value[1] and sign-off write_data[7] at SS.
-foreach file [lrange $::env(SDC_FUNC) 1 end] {
-  read_sdc $file
-}
-puts "routed, extracted:"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
 
-# Threshold swaps first (flow/vt_swap.tcl), which need no new routing. A layout then without slew or
-# capacitance misses, and with no hold miss beyond REROUTE_HOLD_PS, is kept as routed: the hold repair
-# below routes every net again, and on the slice's base that reroute took setup from -35.1 to -79.5 ps
-# for a hold miss of 23.5 ps.
-source flow/vt_swap.tcl
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$misses == 0} {
-  puts "threshold swaps: [vt_swap::run 5] cells"
+# Each cell's master and place, so that the cells a repair adds, resizes or moves can be found
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
 }
-set hold [sta::worst_slack -min]
-puts "slew and capacitance misses $misses, worst setup slack [format %.1f [sta::worst_slack -max]] ps, worst hold slack [format %.1f $hold] ps (the constraints count in ps)"
-if {$misses == 0 && $hold >= -$::env(REROUTE_HOLD_PS)} {
+
+# Cells that the repair left as they were are locked while the new and resized ones are legalized;
+# then every net on a new, resized or moved cell, and each net in extra, loses its wires.
+proc legalize_and_unroute {before extra} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && $status ni {LOCKED FIRM COVER}} {
+      lappend locked [list $inst $status]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach pair $locked {
+    [lindex $pair 0] setPlacementStatus [lindex $pair 1]
+  }
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach name $extra {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again ($destroyed had wires)"
+}
+
+if {$pass eq "func"} {
+  extract 10_eco_before $out/9_route.odb
+  # The port budgets' reference register is chosen when the constraints are read, from the parasitics
+  # then known, so they are read again on the extraction. Sign-off chooses it one corner at a time,
+  # and this session holds two corners, so the choice can still differ: on the slice's routed final
+  # drop the flow chose g_eye[1].u_filter.g_channel[0].u_channel.value[1] and sign-off write_data[7].
+  foreach file [lrange $::env(SDC_FUNC) 1 end] {
+    read_sdc $file
+  }
+  puts "routed, extracted:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+
+  # Threshold swaps first (flow/vt_swap.tcl), which need no new routing.
+  source flow/vt_swap.tcl
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$misses == 0} {
+    puts "threshold swaps: [vt_swap::run 5] cells"
+  }
+  set hold [sta::worst_slack -min]
+  puts "slew and capacitance misses $misses, worst setup slack [format %.1f [sta::worst_slack -max]] ps, worst hold slack [format %.1f $hold] ps (the constraints count in ps)"
+
+  # Nets that the detailed router left with a marker are routed again too.
+  set marked {}
+  set handle [open $out/9_route_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name ni $marked} {
+          lappend marked $name
+        }
+      }
+    }
+  }
+  close $handle
+  puts "nets with routing markers: [llength $marked]"
+
+  if {$misses == 0 && $hold >= -$::env(REROUTE_HOLD_PS) && [llength $marked] == 0} {
+    puts "no functional repair that needs routing"
+    write_db $out/10_eco_func.odb
+    exit
+  }
+  remove_fillers
+  set before [cell_states]
+  # Nets that the repair adds or changes have no parasitics until they are routed, so the repair sees
+  # them with pin loads only; the report after routing gives the real figures. Setup is not repaired
+  # here: on the extracted layout OpenROAD's setup repair stopped with a segmentation fault at the
+  # resolve engine and at the slice's final drop, with and without buffering, so setup is closed
+  # before routing. Slew and capacitance are repaired to ECO_REPAIR_MARGIN_PCT: these parasitics are
+  # the routed ones, where the earlier stages' margins allow for estimates.
+  repair_design -slew_margin $::env(ECO_REPAIR_MARGIN_PCT) -cap_margin $::env(ECO_REPAIR_MARGIN_PCT)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
+  legalize_and_unroute $before $marked
+  write_db $out/10_eco_func.odb
+  exit
+}
+
+# route pass: the routed layout's extraction for the nets that kept their wires
+read_spef $out/10_eco_before.spef
+if {$shift} {
+  foreach file [lrange $::env(SDC_SHIFT) 1 end] {
+    read_sdc $file
+  }
+  puts "shift mode, before this pass:"
+  report_worst_slack -min
+  report_checks -path_delay min -format end -group_path_count 10
+}
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unrouted $net
+  }
+}
+set hold [expr {$shift ? [sta::worst_slack -min] : 0}]
+puts "nets to route: [llength $unrouted], worst shift-mode hold slack [format %.1f $hold] ps"
+if {[llength $unrouted] == 0 && $hold >= -$::env(REROUTE_HOLD_PS)} {
   puts "no repair that needs routing: the routed layout is kept"
   write_db $out/10_eco.odb
   exit
 }
 
 remove_fillers
-
-# Nets that the repair adds or changes have no parasitics until they are routed, so the repair sees
-# them with pin loads only; the report after routing gives the real figures. Setup is not repaired
-# here: on the extracted layout OpenROAD's setup repair stopped with a segmentation fault at the
-# resolve engine and at the slice's final drop, with and without buffering, so setup is closed before
-# routing.
-repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
-# Cells are not locked: a resized cell must be free to move off its neighbour, and every net is
-# routed again below anyway.
-detailed_placement
-
-# Routed again from scratch. On a routed database the router's incremental mode left thousands of
-# untouched nets open (checkConnectivity break, then a crash), and new nets have no guides. With the
-# cells locked around the legalizer, the incremental global route for the changed nets and the other
-# nets' wires kept, detailed routing's first pass in the slice ended with 701,031 violations (the
-# kept wires were not taken as routed) and then stopped on a checkConnectivity break. With the guides
-# of the kept nets cleared as well, so that only the 392 changed nets had guides (2,415), the first
-# pass still counted 766,181 violations and the router printed "bp.y() >= ep.y()" for the kept wires'
-# segments: this router does not take a routed database's wires as routed.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set before [cell_states]
+global_route -start_incremental
+# The nets that the functional pass left without wires join the incremental route: a pin taken off
+# and put back marks its net as changed.
+foreach net $unrouted {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
-if {[info exists ::env(GLOBAL_ROUTER)] && $::env(GLOBAL_ROUTER) eq "cugr"} {
-  global_route -use_cugr -congestion_report_file $out/10_eco_congestion.rpt -verbose
-} else {
-  global_route -congestion_iterations 30 -congestion_report_file $out/10_eco_congestion.rpt -verbose
+if {$hold < -$::env(REROUTE_HOLD_PS)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
 }
+legalize_and_unroute $before {}
+global_route -end_incremental -congestion_report_file $out/10_eco_congestion.rpt
+
+# The router can stop before its first pass on a pin left without an access point (DRT-1231), on a
+# net that the repair did not touch: that net loses its wires too, and the router starts again. The
+# pin is read from this stage's log, the only place the router names it.
 set limit {}
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set limit [list -droute_end_iter $::env(DROUTE_END_ITER)]
 }
-detailed_route -output_drc $out/10_eco_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1 {*}$limit
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out/10_eco_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1 {*}$limit} message]} {
+    break
+  }
+  set handle [open $::env(ECO_LOG)]
+  set pin ""
+  foreach line [split [read $handle] \n] {
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+  }
+  close $handle
+  if {$pin eq "" || $attempt > 20} {
+    error "detailed routing stopped: $message"
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "detailed routing stopped on pin $pin, whose cell is not found"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  puts "repair: pin $pin has no access point, net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # Gaps take the implant of the cells beside them, so filler comes in every threshold flavour.
 set fill {}
@@ -101,6 +241,6 @@ check_placement -verbose
 write_db $out/10_eco.odb
 
 extract 10_eco_after $out/10_eco.odb
-puts "after the repair, extracted:"
+puts "after the repair, extracted[expr {$shift ? ", shift mode" : ""}]:"
 report_worst_slack -max
 report_worst_slack -min

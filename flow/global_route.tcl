@@ -10,6 +10,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
 
 source flow/route_bands.tcl
+source flow/balance_clock.tcl
 
 # level's own routing setup
 set level_setup flow/${level}_global_route.tcl
@@ -24,10 +25,14 @@ set router [expr {[info exists ::env(GLOBAL_ROUTER)] && $::env(GLOBAL_ROUTER) eq
 # (GRT-0076), so with CUGR the cells are only legalized here and the detailed-routing stage routes the
 # design globally again before it starts.
 proc legalize_and_reroute {} {
-  global router out
+  global router out level
   if {$router eq ""} {
     global_route -start_incremental
     detailed_placement
+    # partitions: clock gates kept beside their tree roots (flow/balance_clock.tcl)
+    if {![file exists flow/${level}_clock.tcl]} {
+      keep_gates_at_roots $::env(GATE_ROOT_UM)
+    }
     global_route -end_incremental -congestion_report_file $out/8_global_route_congestion_repaired.rpt
   } else {
     detailed_placement

@@ -21,6 +21,10 @@ export USEFUL_SKEW_STEPS = 3
 # buffer, about 35 ps at SS.
 export CLOCK_BALANCE_STEP_PS = 35
 
+# Partitions: after each legalization a clock gate further than this from its tree's root buffer moves
+# beside it (flow/balance_clock.tcl).
+export GATE_ROOT_UM = 5
+
 # Repair stage (flow/eco.tcl): threshold swaps keep VT_SWAP_HOLD_MARGIN_PS of hold when they speed a
 # cell up and VT_SWAP_SETUP_MARGIN_PS of setup when they slow one down; only a hold miss beyond
 # REROUTE_HOLD_PS on the extraction then sends the layout to hold repair and a full reroute.
@@ -31,3 +35,6 @@ export REROUTE_HOLD_PS = 5
 # Slew and capacitance are repaired to this margin (percent) at global routing and in the repair stage.
 # A level can raise it (the top does: its estimates take no detour round the partitions).
 export REPAIR_MARGIN_PCT ?= 10
+
+# The repair stage repairs slew and capacitance on the extracted layout, to this margin (percent).
+export ECO_REPAIR_MARGIN_PCT = 10
