@@ -375,6 +375,11 @@ Each partition builds its own tree from its ``clk`` pin, in this order:
   gated group gets a buffer ahead of its gate. The builder's own balancing had
   left groups up to 120 ps apart, and the port budgets are set against the
   mean;
+* after each legalization (here and in the global-routing stage's repair) a
+  clock gate more than 5 um from its subtree's root buffer moves beside it:
+  the balance measures each group with its root beside the gate, and a root
+  pushed 20 um away by later legalization put an ``ICGx1``'s group about
+  40 ps late in the slice;
 * the port constraints are read again against the built tree, and the scan
   chains are reordered leaf by leaf;
 * useful skew: a leaf whose registers capture with negative slack while the
@@ -387,7 +392,12 @@ The partitions' constraints drive every input, the clock pin too, with a
 earliest input 20 ps after the mean arrival, from flat timing at FF of the
 routed top. After routing, the repair stage first changes the threshold
 flavour of cells on failing paths (RVT, LVT and SLVT share one layout, so the
-wires stay), and routes every net again only for a hold miss beyond 5 ps.
+wires stay). For slew or capacitance misses, a hold miss beyond 5 ps, or a
+marker the router left, it repairs on the extracted layout (slew and
+capacitance to a 10% margin, hold on the functional constraints, then, in a
+second session, hold on the scan shift mode's), legalizes the changed cells
+with every other cell locked, and routes only the nets on changed cells
+again; the other wires stay as routed. Setup is not repaired there.
 
 In the resolve engine each blend lane's 48 return registers are placed before
 global placement in the two rows along their return port's edge, at the x of

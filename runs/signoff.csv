@@ -21,19 +21,19 @@ pool_slice-base,bench_cycles,36214
 pool_slice-base,bench_first_pixel_ns,1762.6
 pool_slice-base,bench_last_pixel_ns,32955.4
 pool_slice-base,bench_pixel_rate,0.911
-pool_slice-base,cell_area_um2,2988.27
+pool_slice-base,cell_area_um2,2993.23
 pool_slice-base,core_area_um2,8994.99
 pool_slice-base,die_area_um2,9458.1
 pool_slice-base,excepted_endpoints,4
 pool_slice-base,exceptions,4
-pool_slice-base,hold_slack_ns,0.009447
+pool_slice-base,hold_slack_ns,0.012061
 pool_slice-base,multicycles,21
 pool_slice-base,period_ns,0.925
-pool_slice-base,power_mw,65.4892
-pool_slice-base,setup_slack_ns,-0.031173
+pool_slice-base,power_mw,65.4751
+pool_slice-base,setup_slack_ns,0.00801
 pool_slice-base,synth_cells,17924
 pool_slice-base,timed_endpoints,8540
-pool_slice-base,wire_length_um,149925
+pool_slice-base,wire_length_um,149311
 pool_slice-final,bench_cycles,36214
 pool_slice-final,bench_first_pixel_ns,1763.5
 pool_slice-final,bench_last_pixel_ns,32955.4
@@ -72,16 +72,16 @@ resolve_engine-final,bench_cycles,36214
 resolve_engine-final,bench_first_pixel_ns,1763.5
 resolve_engine-final,bench_last_pixel_ns,32955.4
 resolve_engine-final,bench_pixel_rate,0.911
-resolve_engine-final,cell_area_um2,6352
+resolve_engine-final,cell_area_um2,6353.57
 resolve_engine-final,core_area_um2,12543.5
 resolve_engine-final,die_area_um2,13057.2
 resolve_engine-final,excepted_endpoints,8
 resolve_engine-final,exceptions,4
-resolve_engine-final,hold_slack_ns,0.009993
+resolve_engine-final,hold_slack_ns,0.009876
 resolve_engine-final,multicycles,21
 resolve_engine-final,period_ns,0.925
-resolve_engine-final,power_mw,31.9881
-resolve_engine-final,setup_slack_ns,0.01574
+resolve_engine-final,power_mw,31.9898
+resolve_engine-final,setup_slack_ns,0.013921
 resolve_engine-final,synth_cells,35962
 resolve_engine-final,timed_endpoints,30846
-resolve_engine-final,wire_length_um,229831
+resolve_engine-final,wire_length_um,229954

@@ -1,0 +1,169 @@
+Clock gates beside their roots, and a repair stage that routes only what it changed
+====================================================================================
+
+Runs: the slice's base from the placed database of the previous record's run
+(flow of commit 075a48e) through the clock tree, routing and repair stage with
+the flow of commit 543a197 and its repair stage as finished here (four
+threads); the resolve engine's final drop from the global-routing database of
+the previous record's run (its clock-tree stage is the one of 075a48e) through
+detailed routing, repair and final views; the top's final drop from synthesis
+on the partition views of the slice's final drop (flow of d6fbe87) and that
+resolve engine final drop (ten threads in detailed routing); and repair-stage
+trials on the previous record's routed slice base and routed top base.
+Sign-off is ``signoff run`` on each level's files, recorded with
+``--record``. Path figures are the flow's own unless they name sign-off.
+
+The slice base's filter paths
+-----------------------------
+
+**Diagnosis.** The previous record left the slice base 31.2 ps short at SS
+on paths from a row product behind ``g_eye[1].u_filter.u_gate_prepared`` into
+a column step behind ``u_gate_lerp``. Every clock gate of the slice drives
+one root buffer of its own subtree. Measured on the routed database's global
+routes (flow of 075a48e, slow corner, clock arrival in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (``g_eye[1].u_filter``)
+     - Gate to root
+     - Gate delay
+     - Root output
+   * - ``u_gate_prepared``
+     - 20.4 um
+     - 56.4
+     - 301.6
+   * - ``u_gate_texel``
+     - 19.3 um
+     - 54.9
+     - 303.8
+   * - ``u_gate_lerp``
+     - 0.3 um
+     - 33.5
+     - 260.6
+   * - the other nine gates
+     - 0.3 to 2.8 um
+     - 28.3 to 35.3
+     - 252.2 to 324.5
+
+The two gates whose roots stood 19 to 20 um away are ``ICGx1`` cells driving
+that wire and a ``BUFx12`` input: about 23 ps more in the gate and 17 ps more
+in the root than their neighbours, so their whole groups came about 40 ps
+late. The group balance measured them with the roots where the tree builder
+put them (4.5 um from the gate); the legalizations that follow the balance
+and the timing repairs moved the roots (a wide buffer, in the densest part of
+the filter) away. The registers behind ``u_gate_prepared`` then launched at
+396 to 417 ps, against 344 to 352 ps for the capturing leaves behind
+``u_gate_lerp``, which is the gap that set the worst paths.
+
+**Fix** (``flow/balance_clock.tcl``, ``keep_gates_at_roots``; commit
+543a197). After each legalization in the partitions' clock-tree stage and in
+the global-routing stage's repair, a clock gate further than
+``GATE_ROOT_UM`` (5 um) from its root moves beside the root and is legalized
+again; the gate's own input comes from a leaf buffer, which drives the longer
+wire more easily. In the slice base it moved two gates, once, right after the
+group balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice base
+     - Before (flow of 075a48e)
+     - After (flow of 543a197)
+   * - ``u_gate_prepared`` to its root, gate delay
+     - 20.4 um, 56.4 ps
+     - 1.0 um, 30.5 ps
+   * - ``u_gate_texel`` to its root, gate delay
+     - 19.3 um, 54.9 ps
+     - 1.0 um, 30.6 ps
+   * - Setup after the clock tree (SS)
+     - -7.1 ps
+     - +7.9 ps
+   * - Setup at global routing (SS)
+     - -39.3 ps
+     - +5.8 ps
+   * - Setup, sign-off (SS)
+     - -31.2 ps
+     - +8.0 ps
+
+Sign-off of the slice base with the flow of 543a197 and the repair stage as
+finished here: **SIGNOFF PASS**, 28 checks. Setup +8.0 ps at SS (the same
+filter path, now from ``u_mac.negative[1]``), hold +12.1 ps at FF, port skew
+25.9 ps at SS, clock slew 36.8 ps at TT, IR drop 0.32% / 0.31%; DRC, LVS,
+equivalence, gate-level runs, coverage and mutants pass. The repair stage
+found 8 slew misses on the extraction (setup +8.1 ps, hold +3.5 ps), resized
+and buffered them and added hold buffers to the 15 ps margin (219 cells, 430
+nets routed again, 0 markers after the incremental route); shift-mode hold
+was +15.0 ps and needed nothing. Its pending row is removed.
+
+The repair stage on the routed database
+---------------------------------------
+
+**Diagnosis.** The repair stage of the previous records routed every net
+again once it changed a cell, since this router did not take a routed
+database's wires as routed, and at the top that meant about two hours for a
+handful of slew and hold misses; the routed top of the previous record went
+to its final views without the stage. Its misses were all of the kind the
+stage repairs: 23 pins over the slew limit (469.8 ps at the crossbar's
+``_22192_/Y``, on routes that go round the partitions where the placement
+estimates went straight across), functional hold -10.9 ps into scan inputs
+of the command unit, and in scan shift mode hold -44.2 ps at the ring node's
+inputs (flow figures on the extraction), which no stage repaired: the flow
+repairs hold on the functional constraints, where the ring node runs on
+``ring_clk``.
+
+Trial on the routed slice base of the previous record (one session, hold
+repaired to a 20 ps margin so that there was work to route): the cells the
+repair added, resized or moved were legalized with every other cell locked,
+the wires of each net on them were taken off (2,059 nets, 1,057 cells
+added), and ``global_route -start_incremental`` / ``-end_incremental`` round
+the edits gave those nets guides. Detailed routing first stopped before its
+first pass on ``DRT-1231`` (no access point) at the scan-enable pin of
+``g_eye[0].u_filter.g_channel[2].u_channel.value[7]``, a net the repair had
+not touched; with that net's wires taken off as well it ran to 0 markers
+(984 after the first pass), with every net wired, in 14 min 51 s at four
+threads and 8.9 GB. The other wires were kept as routed.
+
+**Fix** (``flow/eco.tcl``, ``make eco``). The stage now runs in two sessions,
+since a port delay set against a reference pin (the port budgets at the mean
+clock arrival) can be neither replaced nor unset in OpenSTA, and the top's
+ring ports are timed on ``ring_clk`` in the functional mode and on ``clk`` in
+shift mode (reading the shift constraints over the functional ones stopped
+on ``ring_in_valid``):
+
+* functional pass: the routed layout's extraction, threshold swaps, then
+  (only if slew, capacitance, hold beyond 5 ps, or a marker the router left
+  asks for it) repair of slew and capacitance to ``ECO_REPAIR_MARGIN_PCT``
+  (10%, on the extracted parasitics) and of hold, legalization of the new and
+  changed cells with the others locked, and the wires taken off every net on
+  them and every net named in the router's last marker report;
+* route pass, on the shift mode's constraints where the level has them: hold
+  repaired in that mode, the same legalization, and the incremental route;
+  a pin that stops the router with ``DRT-1231`` has its net's wires taken off
+  and the router starts again (the pin is read from the stage's log); the
+  stage fails if any net with two pins or more is left without wires.
+
+The first full run of the two passes on the slice base left 219 nets open at
+sign-off (LVS, routing and parasitics failed on them): the hold buffers'
+nets made in the functional pass got no guides, since the incremental router
+takes only nets changed after its start, and touching a pin of each did not
+count. Each such net is now made again under its own name in the route pass,
+with its pins (and port) moved over. The stage's check after routing was not
+run on that database itself; a script with the same test (a net with two
+pins or more and no wire), run on it, counted the same 219 nets.
+
+The resolve engine's final drop
+-------------------------------
+
+The previous record's final drop (flow of 5b6445f) failed sign-off on port
+skew alone (51.4 ps on ``request_valid``, the register that the tree builder
+had left on a branch net). Routed again from the global-routing database of
+the run with the flow of 075a48e, whose clock stage moves such registers to
+a leaf, with the repair stage of this record (nothing to repair: setup
++14.6 ps, hold +7.8 ps, no slew or capacitance miss, no marker, shift-mode
+hold +7.8 ps on the extraction, so the routed layout was kept):
+**SIGNOFF PASS**, 28 checks. Setup +13.9 ps at SS (``req_slice[4]``), hold
++9.9 ps at FF, port skew 18.6 ps at SS (at most 46.25; 51.4 before), clock
+slew 30.2 ps at TT, IR drop 0.26% / 0.21%, DRC, LVS, equivalence and
+gate-level runs pass. Detailed routing took 1 h 38 min at four threads (peak
+14.8 GB) and ended with no marker. Its pending row is removed.
