@@ -181,15 +181,33 @@ if {[llength $unrouted] == 0 && $hold >= -$::env(REROUTE_HOLD_PS)} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-# The nets that the functional pass left without wires join the incremental route: a pin taken off
-# and put back marks its net as changed.
+# The nets that the functional pass left without wires join the incremental route. The router takes
+# only nets changed after its start (a pin taken off and put back did not count: on the slice's base
+# 219 such nets were left unrouted and open), so each is made again under its own name, with its
+# pins moved over.
+set remade 0
 foreach net $unrouted {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+  set name [$net getName]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  $net rename "${name}_unrouted"
+  set new [odb::dbNet_create $block $name]
+  $new setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $new setNonDefaultRule [$net getNonDefaultRule]
   }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $new
+  }
+  odb::dbNet_destroy $net
+  incr remade
 }
+puts "nets made again for routing: $remade"
 if {$hold < -$::env(REROUTE_HOLD_PS)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
 }
@@ -226,6 +244,18 @@ for {set attempt 1} {1} {incr attempt} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+
+# Every net with two pins or more has wires again, or the stage fails.
+set open {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open] > 0} {
+  error "[llength $open] nets left without wires after routing: [lrange $open 0 9]"
 }
 
 # Gaps take the implant of the cells beside them, so filler comes in every threshold flavour.
