@@ -3,10 +3,11 @@ Clock gates beside their roots, and a repair stage that routes only what it chan
 
 Runs: the slice's base from the placed database of the previous record's run
 (flow of commit 075a48e) through the clock tree, routing and repair stage with
-the flow of commit 543a197 and its repair stage as finished here (four
-threads); the resolve engine's final drop from the global-routing database of
-the previous record's run (its clock-tree stage is the one of 075a48e) through
-detailed routing, repair and final views; the top's final drop from synthesis
+the flow of commit bce9cc7 (four threads); the resolve engine's final drop
+from the global-routing database of the previous record's run (its clock-tree
+stage is the one of 075a48e) through detailed routing, the repair stage of
+543a197 (which had nothing to repair, so the layout stands as routed) and
+final views; the top's final drop from synthesis
 on the partition views of the slice's final drop (flow of d6fbe87) and that
 resolve engine final drop (ten threads in detailed routing); and repair-stage
 trials on the previous record's routed slice base and routed top base.
@@ -69,7 +70,7 @@ group balance.
 
    * - Slice base
      - Before (flow of 075a48e)
-     - After (flow of 543a197)
+     - After (flow of bce9cc7)
    * - ``u_gate_prepared`` to its root, gate delay
      - 20.4 um, 56.4 ps
      - 1.0 um, 30.5 ps
@@ -86,8 +87,8 @@ group balance.
      - -31.2 ps
      - +8.0 ps
 
-Sign-off of the slice base with the flow of 543a197 and the repair stage as
-finished here: **SIGNOFF PASS**, 28 checks. Setup +8.0 ps at SS (the same
+Sign-off of the slice base with the flow of bce9cc7: **SIGNOFF PASS**, 28
+checks. Setup +8.0 ps at SS (the same
 filter path, now from ``u_mac.negative[1]``), hold +12.1 ps at FF, port skew
 25.9 ps at SS, clock slew 36.8 ps at TT, IR drop 0.32% / 0.31%; DRC, LVS,
 equivalence, gate-level runs, coverage and mutants pass. The repair stage
