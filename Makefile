@@ -121,8 +121,10 @@ $(OUT)/10_eco.key: $(OUT)/9_route.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/repair.mk flow/eco.tcl flow/extract.tcl flow/vt_swap.tcl flow/route_bands.tcl -- DROUTE_END_ITER
 
 # two sessions (flow/eco.tcl); the second reads its own log for the pin at which the router stopped
-$(OUT)/10_eco.odb: $(OUT)/10_eco.key
+$(OUT)/10_eco_func.odb: $(OUT)/10_eco.key
 	ECO_PASS=func $(call run_openroad,eco,10_eco_func)
+
+$(OUT)/10_eco.odb: $(OUT)/10_eco_func.odb
 	ECO_PASS=route ECO_LOG=$(OUT)/10_eco.log $(call run_openroad,eco,10_eco)
 
 $(OUT)/final.key: $(OUT)/10_eco.odb FORCE
