@@ -127,7 +127,14 @@ $(OUT)/10_eco_func.odb: $(OUT)/10_eco.key
 $(OUT)/10_eco.odb: $(OUT)/10_eco_func.odb
 	ECO_PASS=route ECO_LOG=$(OUT)/10_eco.log $(call run_openroad,eco,10_eco)
 
-$(OUT)/final.key: $(OUT)/10_eco.odb FORCE
+# threshold swaps on the repaired layout's extraction (no routing)
+$(OUT)/10_swap.key: $(OUT)/10_eco.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/eco_swap.tcl flow/vt_swap.tcl --
+
+$(OUT)/10_swap.odb: $(OUT)/10_swap.key
+	$(call run_openroad,eco_swap,10_swap)
+
+$(OUT)/final.key: $(OUT)/10_swap.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/final.tcl flow/report.tcl --
 
 $(OUT)/final.odb: $(OUT)/final.key

@@ -1,6 +1,6 @@
 # Final database, netlist and DEF, with timing on extracted parasitics
 source flow/setup.tcl
-read_db $out/10_eco.odb
+read_db $out/10_swap.odb
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
