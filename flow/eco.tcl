@@ -1,9 +1,13 @@
-# Repair stage on the routed database, in two sessions (ECO_PASS):
-#   func   reads the routed layout (9_route.odb) on its extraction with the functional constraints,
+# Repair stage on the routed database, in rounds (ECO_IN, the routed database a round starts from, and
+# ECO_NAME, the name of its results: 9_route and 10_eco for the first, 10_eco and 10_eco2 for the
+# second), each in two sessions (ECO_PASS):
+#   func   reads the routed layout (ECO_IN.odb) on its extraction with the functional constraints,
 #          swaps thresholds, repairs slew, capacitance and hold, legalizes the changed cells and takes
-#          the wires off every net whose pins changed or moved (10_eco_func.odb, not routed);
+#          the wires off every net whose pins changed or moved (ECO_NAME_func.odb, not routed);
 #   route  reads that with the scan shift mode's constraints where the level has them, repairs hold
-#          in that mode, and routes the changed nets again, incrementally (10_eco.odb).
+#          in that mode, and routes the changed nets again, incrementally (ECO_NAME.odb).
+# A round repairs nets it adds with their pin loads only, since they have no parasitics before they
+# are routed; the second round repairs what the first one's routes still miss.
 # Two sessions, since a port's delay set against a reference pin (the port budgets at the mean clock
 # arrival) can be neither replaced nor unset in OpenSTA, and the top's ring ports are timed on
 # ring_clk in the functional mode and on clk in shift mode.
@@ -11,7 +15,9 @@ source flow/setup.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set pass $::env(ECO_PASS)
 set shift [expr {$pass eq "route" && [info exists ::env(SDC_SHIFT)] && $::env(SDC_SHIFT) ne ""}]
-read_db $out/[expr {$pass eq "func" ? "9_route" : "10_eco_func"}].odb
+set in $::env(ECO_IN)
+set name $::env(ECO_NAME)
+read_db $out/[expr {$pass eq "func" ? $in : "${name}_func"}].odb
 set ::clock_tree_built 1
 if {$shift} {
   # the shift mode's constraints as sign-off reads them: scan_en and scan_mode held at 1
@@ -96,7 +102,7 @@ proc legalize_and_unroute {before extra} {
 }
 
 if {$pass eq "func"} {
-  extract 10_eco_before $out/9_route.odb
+  extract ${name}_before $out/$in.odb
   # The port budgets' reference register is chosen when the constraints are read, from the parasitics
   # then known, so they are read again on the extraction. Sign-off chooses it one corner at a time,
   # and this session holds two corners, so the choice can still differ: on the slice's routed final
@@ -120,7 +126,7 @@ if {$pass eq "func"} {
 
   # Nets that the detailed router left with a marker are routed again too.
   set marked {}
-  set handle [open $out/9_route_drc.rpt]
+  set handle [open $out/${in}_drc.rpt]
   foreach line [split [read $handle] \n] {
     if {[regexp {^\s*srcs:} $line]} {
       foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
@@ -133,13 +139,45 @@ if {$pass eq "func"} {
   close $handle
   puts "nets with routing markers: [llength $marked]"
 
-  if {$misses == 0 && $hold >= -$::env(REROUTE_HOLD_PS) && [llength $marked] == 0} {
+  # An output port that shares its net with other loads (the top's scan reordering hangs a chain's
+  # scan output on its last register's net, which also feeds that register's own logic) gets a
+  # buffer of its own, as every other port has.
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend bare $bterm
+  }
+  puts "output ports without a buffer of their own: [llength $bare]"
+
+  if {$misses == 0 && $hold >= -$::env(REROUTE_HOLD_PS) && [llength $marked] == 0 && [llength $bare] == 0} {
     puts "no functional repair that needs routing"
-    write_db $out/10_eco_func.odb
+    write_db $out/${name}_func.odb
     exit
   }
   remove_fillers
   set before [cell_states]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  foreach bterm $bare {
+    set port [$bterm getName]
+    set label [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$label"]
+    set net [odb::dbNet_create $block [expr {[$block findNet $port] eq "NULL" ? $port : "${label}_port"}]]
+    [$buffer findITerm A] connect [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    [$buffer findITerm Y] connect $net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "port buffer on $port"
+  }
   # Nets that the repair adds or changes have no parasitics until they are routed, so the repair sees
   # them with pin loads only; the report after routing gives the real figures. Setup is not repaired
   # here: on the extracted layout OpenROAD's setup repair stopped with a segmentation fault at the
@@ -149,12 +187,12 @@ if {$pass eq "func"} {
   repair_design -slew_margin $::env(ECO_REPAIR_MARGIN_PCT) -cap_margin $::env(ECO_REPAIR_MARGIN_PCT)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
   legalize_and_unroute $before $marked
-  write_db $out/10_eco_func.odb
+  write_db $out/${name}_func.odb
   exit
 }
 
 # route pass: the routed layout's extraction for the nets that kept their wires
-read_spef $out/10_eco_before.spef
+read_spef $out/${name}_before.spef
 if {$shift} {
   foreach file [lrange $::env(SDC_SHIFT) 1 end] {
     read_sdc $file
@@ -174,7 +212,9 @@ set hold [expr {$shift ? [sta::worst_slack -min] : 0}]
 puts "nets to route: [llength $unrouted], worst shift-mode hold slack [format %.1f $hold] ps"
 if {[llength $unrouted] == 0 && $hold >= -$::env(REROUTE_HOLD_PS)} {
   puts "no repair that needs routing: the routed layout is kept"
-  write_db $out/10_eco.odb
+  write_db $out/$name.odb
+  # the router's last markers stand for this round's result as well
+  file copy -force $out/${in}_drc.rpt $out/${name}_drc.rpt
   exit
 }
 
@@ -212,7 +252,7 @@ if {$hold < -$::env(REROUTE_HOLD_PS)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
 }
 legalize_and_unroute $before {}
-global_route -end_incremental -congestion_report_file $out/10_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${name}_congestion.rpt
 
 # A net that keeps its wires keeps none of the tree's non-default rules for this route: its wires
 # already meet the rule, while the router checked them against the rule's double spacing at the
@@ -237,7 +277,7 @@ if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set limit [list -droute_end_iter $::env(DROUTE_END_ITER)]
 }
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out/10_eco_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1 {*}$limit} message]} {
+  if {![catch {detailed_route -output_drc $out/${name}_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1 {*}$limit} message]} {
     break
   }
   set handle [open $::env(ECO_LOG)]
@@ -287,9 +327,9 @@ foreach cell $::env(FILL_CELLS) {
 filler_placement $fill
 global_connect
 check_placement -verbose
-write_db $out/10_eco.odb
+write_db $out/$name.odb
 
-extract 10_eco_after $out/10_eco.odb
+extract ${name}_after $out/$name.odb
 puts "after the repair, extracted[expr {$shift ? ", shift mode" : ""}]:"
 report_worst_slack -max
 report_worst_slack -min
