@@ -148,11 +148,9 @@ if {$pass eq "func"} {
     if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
-      continue
+    if {[llength [$net getITerms]] > 1} {
+      lappend bare $bterm
     }
-    lappend bare $bterm
   }
   puts "output ports without a buffer of their own: [llength $bare]"
 
