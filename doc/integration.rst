@@ -66,26 +66,29 @@ routed partitions, from their views (the views carry no port driver):
      - SS
      - TT
      - FF
-   * - ``pool_slice``, base (d6fbe87)
-     - 320.7 ps
-     - 229.8 ps
-     - 177.1 ps
+   * - ``pool_slice``, base (bce9cc7)
+     - 310.7 ps
+     - 224.0 ps
+     - 173.4 ps
    * - ``pool_slice``, final drop (d6fbe87)
      - 318.6 ps
      - 227.6 ps
      - 174.7 ps
-   * - ``resolve_engine``, base (7777439, repair stage 687b086)
-     - 374.1 ps
-     - 271.2 ps
-     - 210.8 ps
-   * - ``resolve_engine``, final drop (5b6445f)
-     - 366.3 ps
-     - 265.7 ps
-     - 206.7 ps
+   * - ``resolve_engine``, base (075a48e)
+     - 365.3 ps
+     - 265.0 ps
+     - 206.1 ps
+   * - ``resolve_engine``, final drop (075a48e, repair stage 543a197)
+     - 363.6 ps
+     - 263.4 ps
+     - 204.8 ps
 
 The block's own insertion delay at its ``clk`` port, and the skew between its
-port registers, come from the routed top, which has not been routed with
-these partitions; the SoC should not rely on a figure before then.
+port registers, come from the routed top. On the final drop's routed top
+(flow of commit 091377f, on the final-drop partitions above) sign-off puts
+the port registers' mean clock arrival at 510.3 ps after the ``clk`` pin at
+SS, each within 30.2 ps of it. The base revision's top has not been routed
+on the base partitions above, so the base has no such figure yet.
 
 Resets
 ------

@@ -153,6 +153,23 @@ with its pins (and port) moved over. The stage's check after routing was not
 run on that database itself; a script with the same test (a net with two
 pins or more and no wire), run on it, counted the same 219 nets.
 
+On the top's final drop the first incremental route counted 3,174 markers
+after its first pass and 2,439 after its second, against 7,956 and 1,212 for
+the full route of the whole top: 2,429 of the second pass's markers were M1
+and M2 spacing between the kept wires of clock nets and VDD or VSS, and the
+nets named were the tree's root and gate nets, which carry the tree's
+non-default rules (946 nets at the top, 31 in the slice). The router checked
+the kept wires against the rules' double spacing at the rails. The route
+pass now sets those rules aside on nets that keep their wires while it
+routes, and puts them back afterwards; the nets it routes again keep theirs.
+The same route then went 726, 14, 3, 0 markers in 14 minutes.
+
+After the repair stage has routed, setup was last timed on the extraction
+from before the repair. A stage after it (``flow/eco_swap.tcl``, 10_swap)
+times the repaired layout on its own extraction with the functional
+constraints and swaps thresholds where setup or hold miss; flavour swaps
+keep every wire.
+
 The resolve engine's final drop
 -------------------------------
 
@@ -168,3 +185,61 @@ hold +7.8 ps on the extraction, so the routed layout was kept):
 slew 30.2 ps at TT, IR drop 0.26% / 0.21%, DRC, LVS, equivalence and
 gate-level runs pass. Detailed routing took 1 h 38 min at four threads (peak
 14.8 GB) and ended with no marker. Its pending row is removed.
+
+The top's final drop
+--------------------
+
+The top's final drop, built from synthesis with the flow of commit 091377f
+(the swap stage of a404ee3 added after its repair stage) on the views of the
+slice's final drop (flow of d6fbe87) and the resolve engine's final drop
+above; the clock tree allows for their mean arrivals (slice 318.6 / 227.6 /
+174.7 ps, resolve engine 363.6 / 263.4 / 204.8 ps at SS / TT / FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (SS)
+     - Hold (SS / FF)
+     - Other
+   * - placed
+     - +3.0 ps
+     - +14.2 / -27.2 ps
+     - 20,602 cells
+   * - clock tree
+     - +21.1 ps
+     - +21.5 / +8.7 ps
+     - 26,255 cells
+   * - global routing
+     - +14.3 ps
+     - +23.3 / +9.2 ps
+     - CUGR wire overflow 0
+   * - detailed routing, extracted
+     - -59.5 ps
+     - -8.0 ps
+     - 14 slew misses (worst 585.5 ps), 1 marker; 1 h 33 min on ten
+       threads, peak 25.7 GB (CUGR wire overflow 3 at the stage's own global
+       route)
+   * - repair stage, extracted
+     - -10.4 ps
+     - +9.8 ps; shift mode +3.0 ps
+     - functional pass 150 cells and 319 nets, route pass (shift-mode hold
+       -31.1 ps) 91 cells and 161 nets; 726, 14, 3, 0 markers, 14 min on ten
+       threads, peak 23.8 GB
+   * - threshold swaps
+     - +1.0 ps
+     - +24.8 / +9.8 ps
+     - 4 cells
+
+The worst path after detailed routing ran from ``u_resolve/req_slice[4]``
+through the crossbar's ``_22252_`` (``AO22x1``, 52.1 fF, 585.5 ps of slew)
+into ``u_slice_3/req_data[71]``: the routed wire goes round the partitions,
+where the global-routing stage's estimates went straight across. The repair
+stage buffered it. The worst path after the repair ran from ``retire_x[0]``
+through the allocator's enable logic into the enable of the clock gate
+``u_allocator_g_entry_60__u_gate_u_gate_west6`` (155.5 ps of slew at ``ENA``,
+79.8 ps of gating setup), and the swap stage made four cells on it faster.
+The one marker after detailed routing (``_01441_``, M4 spacing 70 nm from
+``u_slice_1``'s west edge) was routed again by the repair stage and cleared.
+
+Sign-off: TOPF_SIGNOFF

@@ -398,3 +398,23 @@ figures are the flow's own, with estimated parasitics.
      - 2 routing, 2,318 M4.W.3 over SRAMs
      - 4,011
      - 16-scan-clock-and-branch-sinks
+   * - bce9cc7
+     - pool_slice, base
+     - routed, repair stage (219 cells), sign-off PASS
+     - +8.0
+     - 0
+     - pass
+     - 0
+     - 0
+     - 2,993
+     - 17-gate-roots-and-incremental-repair
+   * - 075a48e (clock), 543a197 (repair)
+     - resolve_engine, final
+     - routed, repair stage (kept), sign-off PASS
+     - +13.9
+     - 0
+     - pass
+     - 0
+     - 0
+     - 6,354
+     - 17-gate-roots-and-incremental-repair

@@ -40,21 +40,19 @@ Utilization is standard-cell area over the core less the macros and their
 halos, at placement (databases of commit 9adf413,
 [RTL freeze record](runs/06-rtl-freeze.rst); placed again in this pass with
 the same figures); the plan says why it is judged there. The design is **not
-signed off** as a whole: of the levels, the slice's final drop and the
-resolve engine's base pass sign-off. The figures below name the flow that made them. The partition
-figures come from runs built from synthesis with the flows of commits
-d6fbe87 (slice final drop), 075a48e (slice base), 5b6445f (resolve engine
-final drop) and 075a48e (resolve engine base), signed off with the constraints of commit
-687b086 or later, which changed only the partitions' earliest input
-([last record](runs/16-scan-clock-and-branch-sinks.rst)). The top's figures come from the top
-routed with the flow of commit 075a48e on the partitions of commits d6fbe87
-(slice base) and 7777439 with the repair stage of 687b086 (resolve engine
-base), its final views made from the routed database without the repair
-stage, which would have routed every net again
-([same record](runs/16-scan-clock-and-branch-sinks.rst)); flat timing ran on
-the same netlists. The
-runs are listed in [runs/table.rst](runs/table.rst), and every miss stands in
-[signoff/pending](signoff/pending) with its figure.
+signed off** as a whole: every partition passes sign-off in both revisions;
+the top's final drop is routed and fails sign-off on electrical limits and
+on the DRC tool row; the top's base is open. The figures below name the flow
+that made them: partitions from runs built with the flows of commits d6fbe87
+(slice final drop), bce9cc7 (slice base, from the placed database of
+075a48e), 075a48e (resolve engine base) and 075a48e with the repair stage of
+543a197 (resolve engine final drop); the top's final drop built from
+synthesis with the flow of 091377f and the swap stage of a404ee3 on those
+final-drop partitions; the top's base routed with the flow of 075a48e on the
+partitions of the previous pass and repaired with the flow of a404ee3 on
+this pass's partition views ([record](runs/17-gate-roots-and-incremental-repair.rst)).
+The runs are listed in [runs/table.rst](runs/table.rst), and every miss
+stands in [signoff/pending](signoff/pending) with its figure.
 
 Closed at this commit:
 
@@ -69,29 +67,32 @@ Closed at this commit:
   lines at the partitions and 99.8% at the top, 95.1 to 99.3% of branches.
   Mutants: slice 29/30 and 18/20, resolve engine 27/30 and 19/20, top 28/30
   and 18/20.
-- **`pool_slice` final drop: SIGNOFF PASS** (28 checks; layout of the flow
-  of d6fbe87, constraints of 687b086): setup +1.2 ps, hold +9.9 ps, port skew,
-  clock slew, electrical limits, IR drop, DRC, LVS, equivalence, gate-level
-  runs, coverage and mutants all pass.
-- `pool_slice` base (flow of 075a48e): everything passes but setup, -31.2 ps
-  on three filter paths (-45.3 ps on nine with the flow of d6fbe87).
-- `resolve_engine` final drop (flow of 5b6445f): everything passes but port
-  skew on one register (51.4 ps, at most 46.25), the same register as in the
-  base; setup +15.7 ps, hold +10.0 ps.
-- **`resolve_engine` base: SIGNOFF PASS** (flow of 075a48e): setup +7.5 ps,
-  hold +6.8 ps, port skew 25.5 ps (63.4 ps with the flow of 7777439, on one
-  register that the tree builder had left on a branch net), clock slew, IR
-  drop 0.26% / 0.21%, DRC, LVS, equivalence and gate-level runs pass. The
-  top of this pass used the views of its earlier run (7777439).
-- The top, routed on this pass's partition views: IR drop 1.91% (VDD) and
-  1.99% (VSS) against 2.1% from the bump sites (a run of sign-off's power, IR
-  and levels checks alone with the partitions' own runs in place; the
-  recorded full run found no partition runs beside it, counted the
-  partitions at their Liberty power only and read 0.48% / 0.53%), clock slew and port skew, the
-  shift mode's constraints, equivalence, structure, LVS, power, gate-level
-  runs and coverage pass. Setup is -13.2 ps (-34.7 ps on the last routed top),
-  and in scan mode the ring node is clocked level with the core (shift-mode
-  hold -52.9 ps, was -286.0 ps; the ring outputs' hold now passes).
+- **Both partitions pass sign-off in both revisions** (28 checks each,
+  recorded in [runs/signoff.csv](runs/signoff.csv)):
+  - **`pool_slice` base** (flow of bce9cc7): setup +8.0 ps (was -31.2 ps:
+    two clock gates had ended 20 um from their trees' roots after
+    legalization, and their groups came about 40 ps late; each gate now moves
+    beside its root after every legalization), hold +12.1 ps, port skew
+    25.9 ps, clock slew 36.8 ps, IR drop 0.32% / 0.31%
+    ([record](runs/17-gate-roots-and-incremental-repair.rst)).
+  - **`pool_slice` final drop** (flow of d6fbe87, constraints of 687b086):
+    setup +1.2 ps, hold +9.9 ps.
+  - **`resolve_engine` base** (flow of 075a48e): setup +7.5 ps, hold +6.8 ps,
+    port skew 25.5 ps, IR drop 0.26% / 0.21%.
+  - **`resolve_engine` final drop** (clock stage of 075a48e, repair stage of
+    543a197): setup +13.9 ps, hold +9.9 ps, port skew 18.6 ps (51.4 ps on the
+    last run), IR drop 0.26% / 0.21%.
+- **The top's final drop is routed to GDS** (flow of 091377f, swap stage of
+  a404ee3; [record](runs/17-gate-roots-and-incremental-repair.rst)): at
+  sign-off setup +1.0 ps, hold +3.0 ps (worst, shift mode at SS; functional
+  +24.8 ps at SS and +10.3 ps at FF),
+  port skew 30.2 ps, clock slew 29.5 ps, IR drop 1.91% (VDD) and 1.99% (VSS)
+  against 2.1% from the bump sites with the partitions' power from their own
+  runs, levels (both partitions' runs pass), LVS, equivalence, crossings,
+  gate-level runs, coverage and routing pass. It fails on 8 slew pins (worst
+  535 ps on a net that the repair stage added and saw with pin loads only)
+  and one scan output port without a buffer of its own, and the DRC tool row
+  below; a second repair round for both is running.
 - The partitions' constraints and views model the top as it is: views without
   a port driver, every partition input driven by a `BUFx8` (the clock pin had a
   `BUFx2`, which put about 90 ps into the resolve engine's insertion delay),
@@ -99,7 +100,11 @@ Closed at this commit:
   at FF of the routed top (35.9 ps at the earliest partition input).
 - A repair stage on the routed, extracted layout (`make eco`) at every level:
   threshold swaps first, which need no new routing (RVT, LVT and SLVT cells
-  share one layout), and a full reroute only for a hold miss beyond 5 ps.
+  share one layout); then, for slew or capacitance misses, hold misses (in
+  the functional and the scan shift mode) or routing markers, repair with
+  every other cell locked and an incremental route of the changed nets only,
+  the other wires kept as routed (flow of bce9cc7; on the slice base, 219
+  cells and 430 nets in one round).
 - `make handoff REVISION=base|final` builds every level's views for chip
   integration under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
@@ -108,48 +113,43 @@ Closed at this commit:
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
   failing on a bad input.
-- CI runs in seven lanes side by side (8.5 minutes on a loaded machine, clean
-  clone of commit 665810c; later commits change the README only).
+- CI runs in seven lanes side by side (9.8 minutes on a loaded machine, clean
+  clone of commit e6bc5a7).
 
 Open at this commit:
 
-- The top: 23 pins miss the slew limit at SS (worst 469.8 ps on a crossbar
-  net into `u_slice_3`; the global-routing stage repairs on placement
-  estimates, which take nets straight across the partitions), and the repair
-  stage, which would route every net again, was stopped. That net also gives
-  the setup miss (-13.2 ps) and flat timing's -137.0 ps at SS, where the
-  slice's input hold buffer takes 271 ps behind the slow slew. Hold misses by
-  9.5 ps (SS) and 11.8 ps (FF) on scan inputs, and in shift mode by 52.9 ps
-  at the ring node's input ports (the flow repairs hold on the functional
-  constraints only). Two routing markers remain, both line ends at a
-  partition's west edge. The top's final drop is not routed.
-- The top's M4.W.3 markers (2,318 on this run) lie inside the partitions, on
-  the M4 pads of the vias onto the SRAMs' 96 nm supply bars. Sign-off's DRC
-  at the top (version 1.6d) reads the SRAMs inside the partitions' GDS as
-  empty cells, while each partition's own DRC takes its SRAMs as their LEF
-  pins and passes the same shapes. This is listed as a tool limit (`tool:` in
+- The top's final drop: 8 pins over the slew limit (worst 535 ps at SS on
+  `_15034_/A1`, behind a buffer that the repair stage added) and
+  `scan_out[15]`, which the top's scan reordering left on its last register's
+  net with that register's own logic. The repair stage now runs a second
+  round on its own routes and gives such ports a buffer; that round is not
+  yet signed off. Flat timing of the final drop (`make flat-timing
+  REVISION=final`): hold passes (+24.8 ps SS, +9.5 ps FF), setup fails by
+  214.3 ps at SS from `u_command.wr_data[78]` into `u_slice_3`'s
+  `write_data[78]`: the top's `INVx5` drives the long net into the slice's
+  input hold buffer, which takes 749 ps there, while the slice's view and its
+  own constraints assume a `BUFx8` at the pin.
+- The top's base: repaired on this pass's partition views its setup passes
+  sign-off (the pending row is removed), but the layout was routed on the
+  previous views, and sign-off's macro check finds the resolve engine's LEF
+  changed since (obstruction extents), so the top base needs routing again
+  on these views; the first repair round left 57 slew pins, a second round
+  is running. Flat timing of the base was not run on it.
+- The top's M4.W.3 markers (2,250 on the final drop, 2,318 on the base) lie
+  inside the partitions, on the M4 pads of the vias onto the SRAMs' 96 nm
+  supply bars. Sign-off's DRC at the top (version 1.6d, tried again on the
+  final drop) reads the SRAMs inside the partitions' GDS as empty cells,
+  while each partition's own DRC takes its SRAMs as their LEF pins and passes
+  the same shapes. This is listed as a tool limit (`tool:` in
   signoff/pending), and `make check-sram-markers` stands in for it: it passed
-  on this run's markers (all 2,318 inside the 36 SRAM footprints) and failed
-  on the same markers moved 1 mm east.
-- The top's levels check: the partition runs of the views that this top used
-  did not pass (slice base open on setup; resolve engine base of 7777439 on
-  port skew, since closed with the flow of 075a48e but not yet under a top).
-- The top has not been routed on the partition views of 075a48e, nor the
-  resolve engine's final drop with that flow; `make handoff` has run on the
-  slice's final drop only, and release 1.0 is not made.
-- Slice base: setup -31.2 ps from one filter channel's row product into
-  another's column step. After global routing the launching register's clock
-  comes 98.7 ps after the capturing one's at SS, most of it inside the two
-  clock gates' groups, which are balanced as wholes
-  ([record](runs/16-scan-clock-and-branch-sinks.rst)).
-- Resolve engine final drop: port skew on one register, which the tree
-  builder left on a branch net beside leaf buffers. The flow of commit
-  075a48e moves such registers to the nearest leaf, and closed the base with
-  it; the final drop has not been routed with it.
+  on both runs' markers (all inside the 36 SRAM footprints) and failed on the
+  same markers moved 1 mm east.
+- `make handoff` has run on the slice's final drop only, and release 1.0 is
+  not made.
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
-  layout stops with a segmentation fault), and a hold repair routes every net
-  again: an incremental reroute was tried twice and this router does not take
-  a routed database's wires as routed.
+  layout stops with a segmentation fault); the threshold swap stage after it
+  does. Its incremental route still passes over the whole die once a round:
+  at the top about 15 minutes a round on ten threads.
 - The resolve engine's base sits at 54.2% placed against about 52%, which its
   smaller growth into the final drop explains (see the plan).
 
@@ -157,8 +157,8 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps (d6fbe87), slice base -31.2 ps (075a48e); resolve base +7.5 ps (075a48e), resolve final +15.7 ps (5b6445f); top -13.2 ps, flat -137.0 ps (075a48e, no repair stage) | sign-off, flows as named |
-| Hold with OCV at SS and FF | no violation | slice final +9.9 ps (d6fbe87), slice base +9.4 ps (075a48e); resolve base +6.8 ps (075a48e), resolve final +10.0 ps (5b6445f); top -9.5 ps (SS), -11.8 ps (FF), shift mode -52.9 ps (075a48e, no repair stage); flat hold -9.5 ps (SS), -11.8 ps (FF) on that top | sign-off, flows as named; flat figures from `make flat-timing` on that top |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps (d6fbe87), slice base +8.0 ps (bce9cc7); resolve base +7.5 ps (075a48e), resolve final +13.9 ps (075a48e / 543a197); top final +1.0 ps (091377f / a404ee3), flat -214.3 ps on it; top base open (see above) | sign-off, flows as named; flat figure from `make flat-timing REVISION=final` |
+| Hold with OCV at SS and FF | no violation | slice final +9.9 ps (d6fbe87), slice base +12.1 ps (bce9cc7); resolve base +6.8 ps (075a48e), resolve final +9.9 ps; top final +3.0 ps (shift mode, SS), +10.3 ps (FF); flat hold on the final drop +24.8 ps (SS), +9.5 ps (FF) | sign-off, flows as named; flat figures from `make flat-timing REVISION=final` |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,181 base (4 x 19,554 + 34,503 + 16,462), 143,257 final (4 x 22,645 + 36,265 + 16,412) | `make check-cells`, placed databases of 6c5e5b8 (base) and 9adf413 (final) |
 | Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
@@ -166,9 +166,9 @@ Open at this commit:
 | SLVT share | at most 32% | block 15.2% base, 15.9% final | `make checks`, placed, 9adf413 |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice final 0.30% / 0.32% (VDD / VSS, d6fbe87), slice base 0.32% / 0.31% (075a48e); resolve base 0.26% / 0.21% (075a48e), resolve final 0.26% / 0.21% (5b6445f) | sign-off, flows as named |
-| IR drop, top | 2.1% | 1.91% VDD, 1.99% VSS (top of 075a48e, with the partitions' power from their own runs) | sign-off, sources at the bump sites |
-| DRC, LVS | clean | partitions clean (slice d6fbe87 and 075a48e, resolve base 075a48e, resolve final 5b6445f); top LVS clean, 2 routing markers and 2,318 M4.W.3 markers (075a48e; see the DRC row of signoff/pending) | sign-off |
+| IR drop, partition | 0.4% | slice final 0.30% / 0.32% (VDD / VSS, d6fbe87), slice base 0.32% / 0.31% (bce9cc7); resolve base 0.26% / 0.21% (075a48e), resolve final 0.26% / 0.21% | sign-off, flows as named |
+| IR drop, top | 2.1% | 1.91% VDD, 1.99% VSS (final drop, flow of 091377f, with the partitions' power from their own runs) | sign-off, sources at the bump sites |
+| DRC, LVS | clean | partitions clean (slice d6fbe87 and bce9cc7, resolve 075a48e both revisions); top final drop LVS clean, no routing marker, 2,250 M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
@@ -194,7 +194,7 @@ sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
 | `make place LEVEL=pool_slice REVISION=base` | synthesis, floorplan, scan, power grid and placement of one level |
 | `make place LEVEL=perentie_tbr` | the top, building the partitions' views first |
 | `make final LEVEL=... REVISION=...` | one level through routing to `final.odb`, `final.v`, `final.spef` and `final.gds` |
-| `make eco LEVEL=... REVISION=...` | the repair stage on the routed, extracted layout, then routing again |
+| `make eco LEVEL=... REVISION=...` | the repair stage: two rounds of repair on the routed, extracted layout, each routing only the changed nets again |
 | `make pictures` | the layout pictures of every level from the routed DEFs |
 | `make signoff` | every level and revision to GDS, sign-off at each, then the own checks (hours, outside CI) |
 | `make checks REVISION=... CHECK_STAGE=...` | utilization, channels, SLVT share, placed cell count and round trip |
