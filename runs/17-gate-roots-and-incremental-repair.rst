@@ -242,4 +242,31 @@ through the allocator's enable logic into the enable of the clock gate
 The one marker after detailed routing (``_01441_``, M4 spacing 70 nm from
 ``u_slice_1``'s west edge) was routed again by the repair stage and cleared.
 
-Sign-off: TOPF_SIGNOFF
+Sign-off of this layout (recorded): SIGNOFF FAIL on two checks. Setup
++1.0 ps at SS, hold +3.0 ps (shift mode at SS; functional +24.8 ps at SS and
++10.3 ps at FF), port skew 30.2 ps, clock slew 29.5 ps at TT, IR drop 1.91%
+(VDD) and 1.99% (VSS) at ``u_slice_0`` and ``u_slice_3``, levels (both
+partitions' own runs pass for the GDS used), LVS, equivalence, crossings,
+gate-level runs, coverage and routing pass. Electrical fails on 8 slew pins at
+SS (worst 535 ps at ``_15034_/A1`` and ``_16513_/C1``, on the net behind
+``wire6321``, a buffer that the repair stage added to the partition output
+``slice_ret_data[131]`` and sized on pin loads alone) and on ``scan_out[15]``,
+which shares the net of the ring chain's last register with that register's
+own logic (the top's scan reordering put it there; the base's top has a
+buffer). DRC fails on 2,250 M4.W.3 markers inside the partitions' SRAMs (the
+tool row of the pending list; ``make check-sram-markers REVISION=final``
+passes on them and fails on them moved 1 mm east).
+
+Flat timing on the same netlists (``make flat-timing REVISION=final``): hold
++24.8 ps at SS and +9.5 ps at FF; setup -214.3 ps at SS (TNS -700.8 ps), from
+``u_command.wr_data[78]`` into ``u_slice_3``'s ``write_data[78]``: the top's
+``INVx5`` drives the long net to the slice, whose first cell there is an input
+hold buffer (``hold4081``, ``BUFx2``) that takes 749.2 ps with that slew. The
+slice's view was written for a ``BUFx8`` at its pin, and the top's timing on
+the view passes the same path.
+
+The second round of the repair stage (``flow/eco.tcl``, 10_eco2): the first
+round sizes the buffers it adds with their pin loads only, since their nets
+have no parasitics until routed; the second round repairs on the first
+round's extraction. It also gives an output port that shares its net with
+other loads a buffer of its own.

@@ -418,3 +418,13 @@ figures are the flow's own, with estimated parasitics.
      - 0
      - 6,354
      - 17-gate-roots-and-incremental-repair
+   * - 091377f (swap stage a404ee3), partitions d6fbe87 and 075a48e
+     - perentie_tbr, final
+     - routed, repair stage (one round), sign-off FAIL (electrical, DRC tool row)
+     - +1.0
+     - 0
+     - +3.0 / +7.9
+     - 0 (CUGR)
+     - 0 routing, 2,250 M4.W.3 over SRAMs
+     - 4,039
+     - 17-gate-roots-and-incremental-repair
