@@ -22,7 +22,9 @@ in the 44 um west strip. The top's signal routing is coloured by layer (M2
 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal), and M7 runs over the
 partitions. Supply nets and the partitions' own routing are not drawn. The
 partitions alone are in [runs/layout_pool_slice.png](runs/layout_pool_slice.png)
-and [runs/layout_resolve_engine.png](runs/layout_resolve_engine.png).*
+and [runs/layout_resolve_engine.png](runs/layout_resolve_engine.png), and the
+top's final drop (flow of 091377f, after its repair and swap stages) in
+[runs/layout_top_final.png](runs/layout_top_final.png).*
 
 ## Status
 
