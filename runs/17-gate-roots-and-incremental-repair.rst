@@ -265,6 +265,17 @@ hold buffer (``hold4081``, ``BUFx2``) that takes 749.2 ps with that slew. The
 slice's view was written for a ``BUFx8`` at its pin, and the top's timing on
 the view passes the same path.
 
+The own checks on the final drop's routed netlists: ``make scan-sim
+SCAN_NETLIST=final REVISION=final`` shifts every chain of every level (19,190
+scan flops at the top, 16 runs at the top, 4 at the resolve engine, 2 at the
+slice, all pass); ``make scan-exceptions SCAN_NETLIST=final REVISION=final``
+proves at every level; ``make checks REVISION=final CHECK_STAGE=final``
+passes utilization (56.0% at both partitions), channels (9.74 um), SLVT
+(block 17.4%), cell count (143,239 against the plan's 143,100) and round
+trip (8 cycles). ``make fourstate`` passes both revisions (54 checks each),
+but it runs on the RTL, not on the routed netlists; the four-state run of the
+routed netlists has not been made (sign-off's gate-level runs pass on them).
+
 The second round of the repair stage (``flow/eco.tcl``, 10_eco2): the first
 round sizes the buffers it adds with their pin loads only, since their nets
 have no parasitics until routed; the second round repairs on the first
