@@ -15,9 +15,9 @@ source flow/setup.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set pass $::env(ECO_PASS)
 set shift [expr {$pass eq "route" && [info exists ::env(SDC_SHIFT)] && $::env(SDC_SHIFT) ne ""}]
-set in $::env(ECO_IN)
-set name $::env(ECO_NAME)
-read_db $out/[expr {$pass eq "func" ? $in : "${name}_func"}].odb
+set eco_in $::env(ECO_IN)
+set eco_name $::env(ECO_NAME)
+read_db $out/[expr {$pass eq "func" ? $eco_in : "${eco_name}_func"}].odb
 set ::clock_tree_built 1
 if {$shift} {
   # the shift mode's constraints as sign-off reads them: scan_en and scan_mode held at 1
@@ -102,7 +102,7 @@ proc legalize_and_unroute {before extra} {
 }
 
 if {$pass eq "func"} {
-  extract ${name}_before $out/$in.odb
+  extract ${eco_name}_before $out/$eco_in.odb
   # The port budgets' reference register is chosen when the constraints are read, from the parasitics
   # then known, so they are read again on the extraction. Sign-off chooses it one corner at a time,
   # and this session holds two corners, so the choice can still differ: on the slice's routed final
@@ -126,7 +126,7 @@ if {$pass eq "func"} {
 
   # Nets that the detailed router left with a marker are routed again too.
   set marked {}
-  set handle [open $out/${in}_drc.rpt]
+  set handle [open $out/${eco_in}_drc.rpt]
   foreach line [split [read $handle] \n] {
     if {[regexp {^\s*srcs:} $line]} {
       foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
@@ -156,7 +156,7 @@ if {$pass eq "func"} {
 
   if {$misses == 0 && $hold >= -$::env(REROUTE_HOLD_PS) && [llength $marked] == 0 && [llength $bare] == 0} {
     puts "no functional repair that needs routing"
-    write_db $out/${name}_func.odb
+    write_db $out/${eco_name}_func.odb
     exit
   }
   remove_fillers
@@ -185,12 +185,12 @@ if {$pass eq "func"} {
   repair_design -slew_margin $::env(ECO_REPAIR_MARGIN_PCT) -cap_margin $::env(ECO_REPAIR_MARGIN_PCT)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
   legalize_and_unroute $before $marked
-  write_db $out/${name}_func.odb
+  write_db $out/${eco_name}_func.odb
   exit
 }
 
 # route pass: the routed layout's extraction for the nets that kept their wires
-read_spef $out/${name}_before.spef
+read_spef $out/${eco_name}_before.spef
 if {$shift} {
   foreach file [lrange $::env(SDC_SHIFT) 1 end] {
     read_sdc $file
@@ -210,9 +210,9 @@ set hold [expr {$shift ? [sta::worst_slack -min] : 0}]
 puts "nets to route: [llength $unrouted], worst shift-mode hold slack [format %.1f $hold] ps"
 if {[llength $unrouted] == 0 && $hold >= -$::env(REROUTE_HOLD_PS)} {
   puts "no repair that needs routing: the routed layout is kept"
-  write_db $out/$name.odb
+  write_db $out/$eco_name.odb
   # the router's last markers stand for this round's result as well
-  file copy -force $out/${in}_drc.rpt $out/${name}_drc.rpt
+  file copy -force $out/${eco_in}_drc.rpt $out/${eco_name}_drc.rpt
   exit
 }
 
@@ -250,7 +250,7 @@ if {$hold < -$::env(REROUTE_HOLD_PS)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
 }
 legalize_and_unroute $before {}
-global_route -end_incremental -congestion_report_file $out/${name}_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${eco_name}_congestion.rpt
 
 # A net that keeps its wires keeps none of the tree's non-default rules for this route: its wires
 # already meet the rule, while the router checked them against the rule's double spacing at the
@@ -275,7 +275,7 @@ if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set limit [list -droute_end_iter $::env(DROUTE_END_ITER)]
 }
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out/${name}_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1 {*}$limit} message]} {
+  if {![catch {detailed_route -output_drc $out/${eco_name}_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1 {*}$limit} message]} {
     break
   }
   set handle [open $::env(ECO_LOG)]
@@ -325,9 +325,9 @@ foreach cell $::env(FILL_CELLS) {
 filler_placement $fill
 global_connect
 check_placement -verbose
-write_db $out/$name.odb
+write_db $out/$eco_name.odb
 
-extract ${name}_after $out/$name.odb
+extract ${eco_name}_after $out/$eco_name.odb
 puts "after the repair, extracted[expr {$shift ? ", shift mode" : ""}]:"
 report_worst_slack -max
 report_worst_slack -min
