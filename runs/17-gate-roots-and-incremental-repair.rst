@@ -281,3 +281,34 @@ round sizes the buffers it adds with their pin loads only, since their nets
 have no parasitics until routed; the second round repairs on the first
 round's extraction. It also gives an output port that shares its net with
 other loads a buffer of its own.
+
+The top's base on this pass's partition views
+---------------------------------------------
+
+The routed top of the previous record (flow of 075a48e, on the slice base of
+d6fbe87 and the resolve engine base of 7777439) went through this record's
+repair stage with the partition views that now pass (slice base of bce9cc7,
+resolve engine base of 075a48e), whose mean arrivals are about 10 ps earlier
+(slice 310.7 against 320.7 ps, resolve engine 365.3 against 374.1 ps at SS).
+First round: on the extraction setup -2.7 ps (-13.2 ps on the old views),
+functional hold -10.9 ps, 22 slew misses, the two nets with markers; 297
+cells, 606 nets routed again; route pass with shift-mode hold -44.2 ps, 92
+cells, 173 nets; 0 markers. Second round: 57 slew misses, 15 cells, 34 nets;
+0 markers. Swap stage: -2.2 -> +1.0 ps (3 cells).
+
+Sign-off of the result (second round): setup passes (its pending row is
+removed), the two routing markers are gone (row removed), but 49 pins stay
+over the slew limit (worst 544.4 ps at SS): the first round's buffers were
+sized on pin loads alone, and one of them (``wire6772``, ``BUFx2``) sits in
+the channel above ``u_slice_2`` and drives the egress entries 72 um away
+across the slice. The second round repaired 23 of the 57 nets the same way.
+Sign-off's macro check also fails: the layout was made with the resolve
+engine's earlier LEF, and the one that passes now differs from it (12
+obstruction differences), so the base's top has to be placed and routed
+again on these views; that has not been run.
+
+The second round's results were written under a net's name by the first
+version of the route pass (a loop over nets reused the variable that held the
+round's name; fixed in commit 2fdc5bc); on this run and on the final drop's
+second round they were renamed to the round's names by hand before the swap
+stage, with their content unchanged.
