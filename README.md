@@ -131,12 +131,14 @@ Open at this commit:
   `write_data[78]`: the top's `INVx5` drives the long net into the slice's
   input hold buffer, which takes 749 ps there, while the slice's view and its
   own constraints assume a `BUFx8` at the pin.
-- The top's base: repaired on this pass's partition views its setup passes
-  sign-off (the pending row is removed), but the layout was routed on the
-  previous views, and sign-off's macro check finds the resolve engine's LEF
-  changed since (obstruction extents), so the top base needs routing again
-  on these views; the first repair round left 57 slew pins, a second round
-  is running. Flat timing of the base was not run on it.
+- The top's base: the top routed on the previous pass's partition views,
+  repaired (two rounds) on this pass's, passes setup at sign-off (+1.0 ps in
+  the flow) and has no routing marker, but 49 pins stay over the slew limit
+  (worst 544.4 ps: a buffer that the repair stage sized on pin loads drives
+  72 um across `u_slice_2`), and sign-off's macro check finds the resolve
+  engine's LEF changed since the top was routed, so the base's top has to be
+  placed and routed again on these views (not run). Flat timing of the base
+  was not run on it.
 - The top's M4.W.3 markers (2,250 on the final drop, 2,318 on the base) lie
   inside the partitions, on the M4 pads of the vias onto the SRAMs' 96 nm
   supply bars. Sign-off's DRC at the top (version 1.6d, tried again on the
