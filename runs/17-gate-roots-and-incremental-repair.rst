@@ -309,6 +309,6 @@ again on these views; that has not been run.
 
 The second round's results were written under a net's name by the first
 version of the route pass (a loop over nets reused the variable that held the
-round's name; fixed in commit 2fdc5bc); on this run and on the final drop's
-second round they were renamed to the round's names by hand before the swap
-stage, with their content unchanged.
+round's name; fixed in commit 2fdc5bc); on this run they were renamed to
+the round's names by hand before the swap stage, with their content
+unchanged. The final drop's second round ran with the fixed script.
