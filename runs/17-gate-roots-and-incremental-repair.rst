@@ -296,8 +296,12 @@ cells, 606 nets routed again; route pass with shift-mode hold -44.2 ps, 92
 cells, 173 nets; 0 markers. Second round: 57 slew misses, 15 cells, 34 nets;
 0 markers. Swap stage: -2.2 -> +1.0 ps (3 cells).
 
-Sign-off of the result (second round): setup passes (its pending row is
-removed), the two routing markers are gone (row removed), but 49 pins stay
+Sign-off of the result (second round, recorded): SIGNOFF FAIL. Setup +1.0 ps
+at SS, hold +5.1 ps at FF (shift mode +11.0 ps at SS), port skew 29.1 ps,
+clock slew 27.3 ps, IR drop 1.91% / 1.99%, LVS, equivalence and gate-level
+runs pass; levels passes too (both partitions' runs pass for these GDS; the
+run failed it only on its pending row, now removed), and so does routing
+(the two markers are gone, row removed). 49 pins stay
 over the slew limit (worst 544.4 ps at SS): the first round's buffers were
 sized on pin loads alone, and one of them (``wire6772``, ``BUFx2``) sits in
 the channel above ``u_slice_2`` and drives the egress entries 72 um away

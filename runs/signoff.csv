@@ -3,20 +3,20 @@ perentie_tbr-base,bench_cycles,36214
 perentie_tbr-base,bench_first_pixel_ns,1762.6
 perentie_tbr-base,bench_last_pixel_ns,32955.4
 perentie_tbr-base,bench_pixel_rate,0.911
-perentie_tbr-base,cell_area_um2,4011.5
+perentie_tbr-base,cell_area_um2,4041.2
 perentie_tbr-base,core_area_um2,76647.7
 perentie_tbr-base,die_area_um2,77916.3
 perentie_tbr-base,excepted_endpoints,3178
 perentie_tbr-base,exceptions,16
-perentie_tbr-base,hold_slack_ns,-0.05293
+perentie_tbr-base,hold_slack_ns,0.005126
 perentie_tbr-base,max_delays_ns,5.925
 perentie_tbr-base,multicycles,21
 perentie_tbr-base,period_ns,0.925
-perentie_tbr-base,power_mw,8.93897
-perentie_tbr-base,setup_slack_ns,-0.01319
+perentie_tbr-base,power_mw,302.099
+perentie_tbr-base,setup_slack_ns,0.001017
 perentie_tbr-base,synth_cells,16061
 perentie_tbr-base,timed_endpoints,25805
-perentie_tbr-base,wire_length_um,326365
+perentie_tbr-base,wire_length_um,329931
 perentie_tbr-final,bench_cycles,36214
 perentie_tbr-final,bench_first_pixel_ns,1763.5
 perentie_tbr-final,bench_last_pixel_ns,32955.4

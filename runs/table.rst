@@ -428,3 +428,13 @@ figures are the flow's own, with estimated parasitics.
      - 0 routing, 2,250 M4.W.3 over SRAMs
      - 4,039
      - 17-gate-roots-and-incremental-repair
+   * - 075a48e (routing), 2fdc5bc (repair, two rounds), partitions bce9cc7 and 075a48e
+     - perentie_tbr, base
+     - routed, repair stage (two rounds), sign-off FAIL (macros; levels row left in)
+     - +1.0
+     - 0
+     - +1.1 / +0.5
+     - 9 (CUGR)
+     - 0 routing, 2,318 M4.W.3 over SRAMs
+     - 4,041
+     - 17-gate-roots-and-incremental-repair
