@@ -433,7 +433,7 @@ figures are the flow's own, with estimated parasitics.
      - routed, repair stage (two rounds), sign-off FAIL (macros; levels row left in)
      - +1.0
      - 0
-     - +1.1 / +0.5
+     - +11.0 / +5.1
      - 9 (CUGR)
      - 0 routing, 2,318 M4.W.3 over SRAMs
      - 4,041
