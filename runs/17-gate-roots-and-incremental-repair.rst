@@ -311,6 +311,14 @@ engine's earlier LEF, and the one that passes now differs from it (12
 obstruction differences), so the base's top has to be placed and routed
 again on these views; that has not been run.
 
+Flat timing of the same netlists (``make flat-timing REVISION=base``):
+setup -83.4 ps at SS (TNS -200.9 ps), from ``u_command.wr_data[72]`` into
+``u_slice_3``'s ``write_data[72]``, the class of the final drop's flat miss
+(the top's ``INVx6`` drives the long net; the slice's input hold buffer
+``hold3571`` takes 640.9 ps there); hold +15.7 ps at SS and -3.1 ps at FF
+(TNS -27.4 ps) from ``u_resolve``'s ``pix_data[54]`` register into the egress
+entry ``value[54]``, where sign-off's timing on the view reads +5.1 ps.
+
 The second round's results were written under a net's name by the first
 version of the route pass (a loop over nets reused the variable that held the
 round's name; fixed in commit 2fdc5bc); on this run they were renamed to

@@ -137,8 +137,10 @@ Open at this commit:
   (worst 544.4 ps: a buffer that the repair stage sized on pin loads drives
   72 um across `u_slice_2`), and sign-off's macro check finds the resolve
   engine's LEF changed since the top was routed, so the base's top has to be
-  placed and routed again on these views (not run). Flat timing of the base
-  was not run on it.
+  placed and routed again on these views (not run). Flat timing of it: setup
+  -83.4 ps at SS (the final drop's class, into `u_slice_3`'s `write_data`),
+  hold -3.1 ps at FF from `u_resolve`'s `pix_data[54]` (sign-off on the view
+  reads +5.1 ps).
 - The top's M4.W.3 markers (2,250 on the final drop, 2,318 on the base) lie
   inside the partitions, on the M4 pads of the vias onto the SRAMs' 96 nm
   supply bars. Sign-off's DRC at the top (version 1.6d, tried again on the
