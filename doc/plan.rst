@@ -397,7 +397,10 @@ marker the router left, it repairs on the extracted layout (slew and
 capacitance to a 10% margin, hold on the functional constraints, then, in a
 second session, hold on the scan shift mode's), legalizes the changed cells
 with every other cell locked, and routes only the nets on changed cells
-again; the other wires stay as routed. Setup is not repaired there.
+again; the other wires stay as routed. It runs two such rounds, since a
+round sizes the buffers it adds on their pin loads alone. Setup is not
+repaired there; a last stage swaps thresholds on the repaired layout's own
+extraction (no routing) where setup or hold still miss.
 
 In the resolve engine each blend lane's 48 return registers are placed before
 global placement in the two rows along their return port's edge, at the x of
