@@ -196,7 +196,7 @@ if {$pass eq "func"} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -267,9 +267,14 @@ foreach net $unrouted {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $new setNonDefaultRule [$net getNonDefaultRule]
   }
+  # cells held do-not-touch (the top's clock-tree cells) are freed for the move and held again
   foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $new
+    $inst setDoNotTouch $held
   }
   foreach bterm $bterms {
     $bterm disconnect
