@@ -280,7 +280,20 @@ The second round of the repair stage (``flow/eco.tcl``, 10_eco2): the first
 round sizes the buffers it adds with their pin loads only, since their nets
 have no parasitics until routed; the second round repairs on the first
 round's extraction. It also gives an output port that shares its net with
-other loads a buffer of its own.
+other loads a buffer of its own. With the flow of 2fdc5bc the second round
+(11 cells, 24 nets, one port buffer on ``scan_out[15]``, 422 then 0 markers)
+took sign-off (recorded) to FAIL on electrical alone, with the DRC tool row
+open: ``scan_out[15]`` now passes, 5 slew pins remain at SS, the worst still
+533.4 ps at ``_15034_/A1``. The round had put a second ``BUFx2``
+(``wire6562``) beside ``wire6321`` in the channel above ``u_resolve``, 89 um
+from the two loads below it: a net that crosses a partition cannot be split,
+since no cell can stand over the partition, and a buffer sized on pin loads
+stays small. From commit 297fb2e (with 8595ee9, which leaves buffers on clock
+nets alone after the first try upsized one in the partitions' clock feed and
+stopped on a do-not-touch cell) the stage drives such long-wire buffers
+(``wire*``, loads on average more than 40 um away) with a ``BUFx12f``; on the
+final drop's second round, run again with it, that made 49 buffers
+``BUFx12f`` (109 nets routed again). TOPF_R3
 
 The top's base on this pass's partition views
 ---------------------------------------------
