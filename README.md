@@ -84,17 +84,16 @@ Closed at this commit:
   - **`resolve_engine` final drop** (clock stage of 075a48e, repair stage of
     543a197): setup +13.9 ps, hold +9.9 ps, port skew 18.6 ps (51.4 ps on the
     last run), IR drop 0.26% / 0.21%.
-- **The top's final drop is routed to GDS** (flow of 091377f, swap stage of
-  a404ee3; [record](runs/17-gate-roots-and-incremental-repair.rst)): at
-  sign-off setup +1.0 ps, hold +3.0 ps (worst, shift mode at SS; functional
-  +24.8 ps at SS and +10.3 ps at FF),
-  port skew 30.2 ps, clock slew 29.5 ps, IR drop 1.91% (VDD) and 1.99% (VSS)
-  against 2.1% from the bump sites with the partitions' power from their own
-  runs, levels (both partitions' runs pass), LVS, equivalence, crossings,
-  gate-level runs, coverage and routing pass. It fails on 8 slew pins (worst
-  535 ps on a net that the repair stage added and saw with pin loads only)
-  and one scan output port without a buffer of its own, and the DRC tool row
-  below; a second repair round for both is running.
+- **The top's final drop is routed to GDS** (flow of 091377f, repair stage
+  of 2fdc5bc in its second round, swap stage of a404ee3;
+  [record](runs/17-gate-roots-and-incremental-repair.rst)): at sign-off
+  setup +1.0 ps, hold +3.0 ps (worst, shift mode at SS; functional +24.9 ps
+  at SS and +10.3 ps at FF), port skew 30.2 ps, clock slew 29.5 ps, IR drop
+  1.91% (VDD) and 1.99% (VSS) against 2.1% from the bump sites with the
+  partitions' power from their own runs, levels (both partitions' runs
+  pass), LVS, equivalence, crossings, gate-level runs, coverage, routing (no
+  marker) and the port buffers pass. Sign-off FAIL on 5 slew pins alone, with
+  the DRC tool row open (below).
 - The partitions' constraints and views model the top as it is: views without
   a port driver, every partition input driven by a `BUFx8` (the clock pin had a
   `BUFx2`, which put about 90 ps into the resolve engine's insertion delay),
@@ -120,17 +119,18 @@ Closed at this commit:
 
 Open at this commit:
 
-- The top's final drop: 8 pins over the slew limit (worst 535 ps at SS on
-  `_15034_/A1`, behind a buffer that the repair stage added) and
-  `scan_out[15]`, which the top's scan reordering left on its last register's
-  net with that register's own logic. The repair stage now runs a second
-  round on its own routes and gives such ports a buffer; that round is not
-  yet signed off. Flat timing of the final drop (`make flat-timing
-  REVISION=final`): hold passes (+24.8 ps SS, +9.5 ps FF), setup fails by
-  214.3 ps at SS from `u_command.wr_data[78]` into `u_slice_3`'s
-  `write_data[78]`: the top's `INVx5` drives the long net into the slice's
-  input hold buffer, which takes 749 ps there, while the slice's view and its
-  own constraints assume a `BUFx8` at the pin.
+- The top's final drop: 5 pins over the slew limit (worst 533.4 ps at SS on
+  `_15034_/A1`): the net from the partition output `slice_ret_data[131]`
+  crosses `u_resolve` from the channel above it, where no cell can stand, and
+  the repair stage's buffers there were sized on pin loads (`BUFx2`). The
+  stage now drives such long-wire buffers with a `BUFx12f` (commits 297fb2e
+  and 8595ee9); a run of it on this layout is in progress and not yet signed
+  off. Flat timing of the final drop (`make flat-timing REVISION=final`):
+  hold passes (+24.8 ps SS, +9.5 ps FF), setup fails by 214.3 ps at SS from
+  `u_command.wr_data[78]` into `u_slice_3`'s `write_data[78]`: the top's
+  `INVx5` drives the long net into the slice's input hold buffer, which takes
+  749 ps there, while the slice's view and its own constraints assume a
+  `BUFx8` at the pin.
 - The top's base: the top routed on the previous pass's partition views,
   repaired (two rounds) on this pass's, passes setup at sign-off (+1.0 ps in
   the flow) and has no routing marker, but 49 pins stay over the slew limit
