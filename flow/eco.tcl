@@ -182,39 +182,6 @@ if {$pass eq "func"} {
   # resolve engine and at the slice's final drop, with and without buffering, so setup is closed
   # before routing. Slew and capacitance are repaired to ECO_REPAIR_MARGIN_PCT: these parasitics are
   # the routed ones, where the earlier stages' margins allow for estimates.
-  # A long-wire buffer that an earlier repair sized on pin loads stays small where its net crosses a
-  # partition: on the top's final drop wire6321 (BUFx2) sat in the channel above u_resolve and drove
-  # two loads 89 um away on M7, 535 ps of slew at SS, and a second round put another BUFx2 beside it.
-  # Cells cannot stand over a partition, so such a net is driven harder, not split: a long-wire buffer
-  # whose loads lie on average more than ECO_FAR_LOAD_UM away becomes a BUFx12f.
-  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-  set units [[$block getTech] getDbUnitsPerMicron]
-  set upsized 0
-  foreach inst [$block getInsts] {
-    if {![string match wire* [$inst getName]] || ![string match BUFx*_ASAP7_* [[$inst getMaster] getName]]
-        || [[$inst getMaster] getName] eq [$strong getName]} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set total 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set box [$iterm getBBox]
-        set total [expr {$total + abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        incr count
-      }
-    }
-    if {$count > 0 && $total / $count > $::env(ECO_FAR_LOAD_UM) * $units} {
-      $inst swapMaster $strong
-      incr upsized
-    }
-  }
-  puts "long-wire buffers driving loads far away made BUFx12f: $upsized"
   repair_design -slew_margin $::env(ECO_REPAIR_MARGIN_PCT) -cap_margin $::env(ECO_REPAIR_MARGIN_PCT)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
   legalize_and_unroute $before $marked

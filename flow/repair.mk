@@ -38,7 +38,3 @@ export REPAIR_MARGIN_PCT ?= 10
 
 # The repair stage repairs slew and capacitance on the extracted layout, to this margin (percent).
 export ECO_REPAIR_MARGIN_PCT = 10
-
-# Repair stage: a long-wire buffer (wire*) whose loads lie on average further than this becomes a BUFx12f
-# (flow/eco.tcl).
-export ECO_FAR_LOAD_UM = 40

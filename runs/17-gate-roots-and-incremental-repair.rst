@@ -288,12 +288,20 @@ open: ``scan_out[15]`` now passes, 5 slew pins remain at SS, the worst still
 (``wire6562``) beside ``wire6321`` in the channel above ``u_resolve``, 89 um
 from the two loads below it: a net that crosses a partition cannot be split,
 since no cell can stand over the partition, and a buffer sized on pin loads
-stays small. From commit 297fb2e (with 8595ee9, which leaves buffers on clock
-nets alone after the first try upsized one in the partitions' clock feed and
-stopped on a do-not-touch cell) the stage drives such long-wire buffers
-(``wire*``, loads on average more than 40 um away) with a ``BUFx12f``; on the
-final drop's second round, run again with it, that made 49 buffers
-``BUFx12f`` (109 nets routed again). TOPF_R3
+stays small.
+
+Tried and dropped: driving such long-wire buffers (``wire*``, loads on
+average more than 40 um away) with a ``BUFx12f`` (commits 297fb2e and
+8595ee9; the first try also upsized a buffer in the partitions' clock feed
+and stopped on a do-not-touch cell, so clock nets were left out). On the
+final drop's second round, run again with it, 49 buffers became ``BUFx12f``
+(109 nets routed again; 1,257, 15, 2, 0 markers; swap stage +1.5 ps). The
+worst slew fell from 533.4 to 443.4 ps, but the pins over the limit rose
+from 5 to 17 in sign-off's electrical check (stopped after that check; not
+recorded): the larger buffers' inputs load the nets that feed them, among
+them partition outputs. The change was taken back; the layout recorded for
+the final drop is the second round above. The handling of do-not-touch cells
+when a net is made again stays.
 
 The top's base on this pass's partition views
 ---------------------------------------------

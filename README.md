@@ -122,10 +122,10 @@ Open at this commit:
 - The top's final drop: 5 pins over the slew limit (worst 533.4 ps at SS on
   `_15034_/A1`): the net from the partition output `slice_ret_data[131]`
   crosses `u_resolve` from the channel above it, where no cell can stand, and
-  the repair stage's buffers there were sized on pin loads (`BUFx2`). The
-  stage now drives such long-wire buffers with a `BUFx12f` (commits 297fb2e
-  and 8595ee9); a run of it on this layout is in progress and not yet signed
-  off. Flat timing of the final drop (`make flat-timing REVISION=final`):
+  the repair stage's buffers there were sized on pin loads (`BUFx2`).
+  Driving such long-wire buffers with a `BUFx12f` took the worst slew to
+  443.4 ps but the pins over to 17 (their inputs load the nets that feed
+  them), and was taken back. Flat timing of the final drop (`make flat-timing REVISION=final`):
   hold passes (+24.8 ps SS, +9.5 ps FF), setup fails by 214.3 ps at SS from
   `u_command.wr_data[78]` into `u_slice_3`'s `write_data[78]`: the top's
   `INVx5` drives the long net into the slice's input hold buffer, which takes
