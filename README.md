@@ -104,16 +104,23 @@ Closed at this commit:
   share one layout); then, for slew or capacitance misses, hold misses (in
   the functional and the scan shift mode) or routing markers, repair with
   every other cell locked and an incremental route of the changed nets only,
-  the other wires kept as routed (flow of bce9cc7; on the slice base, 219
-  cells and 430 nets in one round).
+  the other wires kept as routed, in two rounds (flow of 2fdc5bc; on the
+  slice base, 219 cells and 430 nets in one round; at the top about 15
+  minutes a round on ten threads); then a threshold swap stage on the
+  repaired layout's own extraction.
 - `make handoff REVISION=base|final` builds every level's views for chip
   integration under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
-  each mode's constraints written out whole, and a manifest). Run on the
-  slice's final drop only.
+  each mode's constraints written out whole, and a manifest). Its per-level
+  step (`make handoff-level`) has run for both partitions in both revisions
+  (each from a sign-off PASS); not for the tops.
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
-  failing on a bad input.
+  failing on a bad input. On the final drop's routed netlists: scan shift
+  through every chain (19,190 scan flops at the top), the scan-port proofs,
+  and utilization (56.0% in both partitions), channels, SLVT, cell count
+  (143,239) and round trip pass; `make fourstate` passes on the RTL of both
+  revisions (it does not run on netlists); flat timing fails (below).
 - CI runs in seven lanes side by side (9.8 minutes on a loaded machine, clean
   clone of commit e6bc5a7).
 
