@@ -121,8 +121,8 @@ Closed at this commit:
   and utilization (56.0% in both partitions), channels, SLVT, cell count
   (143,239) and round trip pass; `make fourstate` passes on the RTL of both
   revisions (it does not run on netlists); flat timing fails (below).
-- CI runs in seven lanes side by side (9.8 minutes on a loaded machine, clean
-  clone of commit e6bc5a7).
+- CI runs in seven lanes side by side (6.3 minutes, clean clone of commit
+  93d3ee1; later commits change the README and the pending list only).
 
 Open at this commit:
 
