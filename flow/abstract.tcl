@@ -61,6 +61,37 @@ proc drop_clock_tree_paths {view} {
 if {!$routed} {
   drop_clock_tree_paths $view
 }
+
+# The view's constraints are characterized at a sharp edge on each data input, and write_timing_model
+# gives them as scalars, so the top's timing cannot see the input's slew: a top net that delivered
+# 1.55 ns of slew to an input hold buffer passed at the top and failed flat timing by 214 ps. Each data
+# input therefore carries a transition limit. At 160 ps the first buffer inside (BUFx2 at SS, 1.4 fF)
+# takes at most 37 ps more than at 10 ps, within the quarter period that the partition keeps for its
+# inputs (its input delay is three quarters of the period). The clock pin has its own slew limit.
+set input_transition_ps 160
+proc limit_input_transition {view limit} {
+  set handle [open $view]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  set in_pin 0
+  set count [llength $lines]
+  for {set i 0} {$i < $count} {incr i} {
+    set line [lindex $lines $i]
+    lappend kept $line
+    set text [string trim $line]
+    if {[regexp {^(pin|bus|cell|timing)\(} $text]} {
+      set in_pin [string match pin(* $text]
+    }
+    if {$in_pin && $text eq "direction : input;" && [string trim [lindex $lines $i+1]] ne "clock : true;"} {
+      lappend kept "      max_transition : $limit;"
+    }
+  }
+  set handle [open $view w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+}
+limit_input_transition $view $input_transition_ps
 # mean clock arrival at the registers, which the top's tree allows for at each partition pin
 if {$routed} {
   set_propagated_clock [all_clocks]
