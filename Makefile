@@ -118,7 +118,7 @@ $(OUT)/9_route.odb: $(OUT)/9_route.key
 
 # repair on the extracted layout, then routing again
 $(OUT)/10_eco.key: $(OUT)/9_route.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/repair.mk flow/eco.tcl flow/extract.tcl flow/vt_swap.tcl flow/route_bands.tcl -- DROUTE_END_ITER
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/repair.mk flow/eco.tcl flow/eco_repeat.tcl flow/extract.tcl flow/vt_swap.tcl flow/route_bands.tcl -- DROUTE_END_ITER
 
 # two rounds of two sessions each (flow/eco.tcl); the route pass reads its own log for the pin at
 # which the router stopped

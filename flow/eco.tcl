@@ -182,6 +182,10 @@ if {$pass eq "func"} {
   # resolve engine and at the slice's final drop, with and without buffering, so setup is closed
   # before routing. Slew and capacitance are repaired to ECO_REPAIR_MARGIN_PCT: these parasitics are
   # the routed ones, where the earlier stages' margins allow for estimates.
+  # Nets routed round a partition get a repeater at the middle of their route (flow/eco_repeat.tcl)
+  # before the repair buffers on straight lines.
+  source flow/eco_repeat.tcl
+  puts "detour repeaters: [eco_repeat::run]"
   repair_design -slew_margin $::env(ECO_REPAIR_MARGIN_PCT) -cap_margin $::env(ECO_REPAIR_MARGIN_PCT)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
   legalize_and_unroute $before $marked

@@ -38,3 +38,10 @@ export REPAIR_MARGIN_PCT ?= 10
 
 # The repair stage repairs slew and capacitance on the extracted layout, to this margin (percent).
 export ECO_REPAIR_MARGIN_PCT = 10
+
+# The repair stage puts a repeater (ECO_REPEATER_CELL) at the middle of a net's route where its routed
+# path to a load over the slew limit is more than ECO_DETOUR_RATIO times the straight distance and
+# longer than ECO_DETOUR_UM (flow/eco_repeat.tcl): such a net goes round a partition.
+export ECO_DETOUR_RATIO = 1.5
+export ECO_DETOUR_UM = 60
+export ECO_REPEATER_CELL = BUFx6f_ASAP7_75t_R
