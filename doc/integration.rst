@@ -48,7 +48,12 @@ constraints and its sign-off take every input pin, the clock pin too, as
 driven by a ``BUFx8_ASAP7_75t_R``, the strongest driver that sign-off's port
 check takes (the top drives each partition's clock pin with a
 ``BUFx12_ASAP7_75t_R`` two microns away); the views carry no driving cell,
-since the top times its own drivers. The
+since the top times its own drivers. The views' setup and hold constraints
+are single values taken at a sharp input edge, so each data input of a view
+carries a transition limit of 160 ps (``max_transition``), which the top's
+repair and sign-off's electrical check hold it to: at that slew the first
+buffer inside a partition takes up to 37 ps more at SS than at 10 ps, within
+the quarter period that the partition keeps for its inputs. The
 top gives each partition's pin a chain of delay buffers so that this mean
 comes level with the top's own registers; port budgets at every level are
 counted from the mean arrival, and each level's port registers are held

@@ -390,12 +390,19 @@ Each partition builds its own tree from its ``clk`` pin, in this order:
 The partitions' constraints drive every input, the clock pin too, with a
 ``BUFx8`` (the top drives the clock pins with a ``BUFx12``), and take the
 earliest input 20 ps after the mean arrival, from flat timing at FF of the
-routed top. After routing, the repair stage first changes the threshold
+routed top. Their views give each data input a 160 ps transition limit,
+since the views' constraints are single values at a sharp edge: without it a
+top net reached four slices' input hold buffers with 1.55 ns of slew, passed
+at the top and failed flat timing by 214 ps. After routing, the repair stage first changes the threshold
 flavour of cells on failing paths (RVT, LVT and SLVT share one layout, so the
 wires stay). For slew or capacitance misses, a hold miss beyond 5 ps, or a
-marker the router left, it repairs on the extracted layout (slew and
+marker the router left, it repairs on the extracted layout: a net whose
+route to a load over the slew limit runs more than 1.5 times the straight
+distance (and over 60 um), the mark of a net taken round a partition, first
+gets a ``BUFx6f`` repeater at the placeable point nearest the middle of its
+route; then slew and
 capacitance to a 10% margin, hold on the functional constraints, then, in a
-second session, hold on the scan shift mode's), legalizes the changed cells
+second session, hold on the scan shift mode's; it legalizes the changed cells
 with every other cell locked, and routes only the nets on changed cells
 again; the other wires stay as routed. It runs two such rounds, since a
 round sizes the buffers it adds on their pin loads alone. Setup is not
