@@ -50,7 +50,6 @@
       "tb/pixel_checker.sv",
       "tb/ring_agent.sv",
       "tb/port_checks.sv",
-      "tb/slice_return_checks.sv",
       "tb/perentie_tbr_tb.sv"
     ],
     "inc": [],

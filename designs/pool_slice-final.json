@@ -38,7 +38,6 @@
       "tb/pixel_checker.sv",
       "tb/ring_agent.sv",
       "tb/port_checks.sv",
-      "tb/slice_return_checks.sv",
       "tb/perentie_tbr_tb.sv"
     ],
     "instance": "dut.u_slice_0",

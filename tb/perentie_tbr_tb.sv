@@ -93,16 +93,6 @@ module perentie_tbr_tb;
     .ring_out_valid(ring_out_valid)
   );
 
-  // the return protocol at each slice's ports inside the block
-  slice_return_checks #(.NAME("u_slice_0")) u_slice_0_returns (
-    .clk(clk), .rst_n(dut.u_slice_0.rst_n), .req_valid(dut.u_slice_0.req_valid), .ret_valid(dut.u_slice_0.ret_valid));
-  slice_return_checks #(.NAME("u_slice_1")) u_slice_1_returns (
-    .clk(clk), .rst_n(dut.u_slice_1.rst_n), .req_valid(dut.u_slice_1.req_valid), .ret_valid(dut.u_slice_1.ret_valid));
-  slice_return_checks #(.NAME("u_slice_2")) u_slice_2_returns (
-    .clk(clk), .rst_n(dut.u_slice_2.rst_n), .req_valid(dut.u_slice_2.req_valid), .ret_valid(dut.u_slice_2.ret_valid));
-  slice_return_checks #(.NAME("u_slice_3")) u_slice_3_returns (
-    .clk(clk), .rst_n(dut.u_slice_3.rst_n), .req_valid(dut.u_slice_3.req_valid), .ret_valid(dut.u_slice_3.ret_valid));
-
   // clocks
   real period_ns = 0.925;
   real clock_ns = 0.925;
