@@ -8,13 +8,16 @@
 # on the top's final drop (flow of 091377f) a BUFx2 in the channel above u_resolve drove 223 um of M2
 # and M3 to two loads 89 um below it, 533 ps of slew at SS, and a second repair round put another
 # BUFx2 beside the first. Here a net whose routed path to a load over the slew limit is more than
-# ECO_DETOUR_RATIO times the straight distance and longer than ECO_DETOUR_UM gets one repeater at the
-# middle of that routed path: the loads beyond the middle move to the repeater, and both nets are
-# routed again from there, each about half as long.
+# ECO_DETOUR_RATIO times the straight distance and longer than ECO_DETOUR_UM, or longer than one and a
+# half ECO_REPEATER_SPACING_UM, gets repeaters along that routed path, at most ECO_REPEATER_SPACING_UM of route apart where cells can stand, each driving the
+# loads up to the next; the nets are routed again from there. (A single repeater at the placeable
+# point nearest the middle left the driver with 140 um of a 217 um detour round u_slice_0 on the
+# top's base, the middle itself lying beside the partition.)
 namespace eval eco_repeat {
   variable ratio $::env(ECO_DETOUR_RATIO)
   variable shortest_um $::env(ECO_DETOUR_UM)
   variable cell $::env(ECO_REPEATER_CELL)
+  variable spacing_um $::env(ECO_REPEATER_SPACING_UM)
 
   # pins over their slew limit, from the same report the stage prints
   proc slew_violators {} {
@@ -158,6 +161,7 @@ namespace eval eco_repeat {
     variable ratio
     variable shortest_um
     variable cell
+    variable spacing_um
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {
@@ -205,6 +209,7 @@ namespace eval eco_repeat {
       dict lappend nets [$net getName] $iterm
     }
     set added 0
+    set serial 0
     dict for {name loads} $nets {
       set net [$block findNet $name]
       set driver ""
@@ -243,7 +248,12 @@ namespace eval eco_repeat {
       }
       set routed_um [expr {double($far_length) / $dbu}]
       set straight_um [expr {double(max($straight, 1)) / $dbu}]
-      if {$routed_um < $shortest_um || $routed_um < $ratio * $straight_um} {
+      # detoured, or longer than one and a half spacings: a straight net across a partition, which
+      # the repair's buffering cannot split (on the top's base, a repeater in the channel above
+      # u_slice_2 drove the egress entries below it through 140 um, 354 ps of slew, and the repair
+      # found the misses and added nothing)
+      if {$routed_um < $shortest_um
+          || ($routed_um < $ratio * $straight_um && $routed_um <= 1.5 * $spacing_um)} {
         continue
       }
       # the points of the routed path from the driver to the far load, with their distances
@@ -256,67 +266,94 @@ namespace eval eco_repeat {
         }
         set point [dict get $previous $point]
       }
-      # the placeable point nearest the middle of that path, on it or within 2 um of it, stepping along
-      # it 1 um at a time
-      set half [expr {$far_length / 2.0}]
-      set best ""
+      # Repeaters along that path, at most ECO_REPEATER_SPACING_UM of route apart where the rows allow:
+      # walking from the driver, each goes at the last placeable point (on the path or within 2 um of
+      # it) before the span from the previous driver grows past the spacing.
+      set spacing [expr {$spacing_um * $dbu}]
+      set stops {}
+      set last 0
+      set candidate ""
       for {set i 1} {$i < [llength $path]} {incr i} {
         lassign [lindex $path [expr {$i - 1}]] d0 a
         lassign [lindex $path $i] d1 b
         lassign [split $a ,] x0 y0
         lassign [split $b ,] x1 y1
         for {set d $d0} {$d <= $d1} {incr d $dbu} {
+          if {$d - $last > $spacing && $candidate ne "" && [lindex $candidate 0] > $last + $dbu
+              && $far_length - [lindex $candidate 0] > $spacing / 4} {
+            lappend stops $candidate
+            set last [lindex $candidate 0]
+            set candidate ""
+          }
           set share [expr {$d1 > $d0 ? double($d - $d0) / ($d1 - $d0) : 0}]
           set x [expr {round($x0 + ($x1 - $x0) * $share)}]
           set y [expr {round($y0 + ($y1 - $y0) * $share)}]
-          if {$best ne "" && abs($d - $half) >= abs([lindex $best 0] - $half)} {
-            continue
-          }
-          # on the path or beside it: a wire beside a partition runs in the rows' halo
           foreach {ox oy} {0 0 -1 0 1 0 0 -1 0 1 -2 0 2 0 0 -2 0 2} {
             set px [expr {$x + $ox * $dbu}]
             set py [expr {$y + $oy * $dbu}]
             if {[placeable $px $py]} {
-              set best [list $d $px $py]
+              set candidate [list $d $px $py]
               break
             }
           }
         }
       }
-      if {$best eq "" || abs([lindex $best 0] - $half) > $far_length / 4.0} {
-        puts "repeater: $name skipped (no place for a cell near the middle of its route)"
+      if {[llength $stops] == 0} {
+        puts "repeater: $name skipped (no place for a cell along its route)"
         continue
       }
-      lassign $best half mx my
-      # loads beyond the middle go to the repeater
-      set moved {}
+      # each load goes to the last repeater before it along the route
+      set owners [dict create]
       foreach iterm [$net getITerms] {
         if {$iterm eq $driver} {
           continue
         }
         lassign [centre $iterm] lx ly
         set p [nearest $edges $lx $ly]
-        if {[dict exists $distance $p] && [dict get $distance $p] > $half} {
-          lappend moved $iterm
+        if {![dict exists $distance $p]} {
+          continue
+        }
+        set owner -1
+        for {set k 0} {$k < [llength $stops]} {incr k} {
+          if {[dict get $distance $p] > [lindex $stops $k 0]} {
+            set owner $k
+          }
+        }
+        if {$owner >= 0} {
+          dict lappend owners $owner $iterm
         }
       }
-      set repeater [odb::dbInst_create $block $master "detour_repeater_$added"]
-      set out [odb::dbNet_create $block "detour_net_$added"]
-      [$repeater findITerm A] connect $net
-      foreach iterm $moved {
-        set inst [$iterm getInst]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $out
-        $inst setDoNotTouch $held
+      set feed $net
+      set placed {}
+      for {set k 0} {$k < [llength $stops]} {incr k} {
+        lassign [lindex $stops $k] d mx my
+        # names not taken by an earlier round
+        while {[$block findInst "detour_repeater_$serial"] ne "NULL" || [$block findNet "detour_net_$serial"] ne "NULL"} {
+          incr serial
+        }
+        set repeater [odb::dbInst_create $block $master "detour_repeater_$serial"]
+        set out [odb::dbNet_create $block "detour_net_$serial"]
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm Y] connect $out
+        if {[dict exists $owners $k]} {
+          foreach iterm [dict get $owners $k] {
+            set inst [$iterm getInst]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $out
+            $inst setDoNotTouch $held
+          }
+        }
+        $repeater setLocation $mx $my
+        $repeater setPlacementStatus PLACED
+        lappend placed [format "%s at (%.1f, %.1f) after %.1f um" [$repeater getName] \
+          [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}] [expr {double($d) / $dbu}]]
+        set feed $out
+        incr added
       }
-      [$repeater findITerm Y] connect $out
-      $repeater setLocation $mx $my
-      $repeater setPlacementStatus PLACED
-      puts [format "repeater: %s routed %.1f um to its far load (straight %.1f um), %s at (%.1f, %.1f) drives %d loads" \
-        $name $routed_um $straight_um [$repeater getName] [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}] [llength $moved]]
-      incr added
+      puts [format "repeater: %s routed %.1f um to its far load (straight %.1f um): %s" \
+        $name $routed_um $straight_um [join $placed {; }]]
     }
     return $added
   }

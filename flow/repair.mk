@@ -39,9 +39,11 @@ export REPAIR_MARGIN_PCT ?= 10
 # The repair stage repairs slew and capacitance on the extracted layout, to this margin (percent).
 export ECO_REPAIR_MARGIN_PCT = 10
 
-# The repair stage puts a repeater (ECO_REPEATER_CELL) at the middle of a net's route where its routed
-# path to a load over the slew limit is more than ECO_DETOUR_RATIO times the straight distance and
-# longer than ECO_DETOUR_UM (flow/eco_repeat.tcl): such a net goes round a partition.
+# The repair stage puts repeaters (ECO_REPEATER_CELL) at most ECO_REPEATER_SPACING_UM of route apart
+# along a net whose routed path to a load over the slew limit is more than ECO_DETOUR_RATIO times the
+# straight distance and longer than ECO_DETOUR_UM, or longer than one and a half spacings
+# (flow/eco_repeat.tcl): such a net goes round a partition, or straight across one. 80 um of M2 and M3 behind a BUFx6f comes to about 90 ps of slew at SS.
 export ECO_DETOUR_RATIO = 1.5
 export ECO_DETOUR_UM = 60
 export ECO_REPEATER_CELL = BUFx6f_ASAP7_75t_R
+export ECO_REPEATER_SPACING_UM = 80
