@@ -194,9 +194,17 @@ namespace eval eco_repeat {
     set nets [dict create]
     foreach pin [slew_violators] {
       set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
+      if {$slash < 0} {
         continue
+      }
+      # the timer prints names plain, the database keeps their brackets escaped
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "repeater: no cell $inst_name for the pin $pin"
       }
       set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
       if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} {
