@@ -6,6 +6,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The partitions' views give their clock-to-output arcs later at FF than flat timing of the same
+# netlists reads: from u_resolve's pix_data[39] into the egress, the view's arc came 8.4 ps (3.5%)
+# after flat timing's path, and hold read +6.3 ps at sign-off on the views and -1.8 ps flat (the top's
+# base routed with the flow of commit 390c2ba). Where a partition is a view, the data arcs of its
+# instance take an early derate of 0.90, about twice that difference, so that the top's hold repair
+# covers it. In flat timing the partitions are netlists, and the derate is not set.
+if {[llength [get_lib_cells -quiet {*/pool_slice */resolve_engine}]] > 0} {
+  set_timing_derate -early -data -cell_delay 0.90 [get_cells {u_slice_* u_resolve}]
+}
+
 # port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -36,6 +36,10 @@ export REPAIR_ITERATIONS = 3000
 # and by 10.0 ps at FF (57 endpoints); at 20 ps 4,453 endpoints missed and the stage stopped at its
 # buffer limit (RSZ-0060, 4,836 buffers).
 export HOLD_MARGIN_PS = 10
+# The repair stage takes any hold miss on the extraction to repair: the top's hold on the partitions'
+# views carries the early derate of its constraints (see constraints/perentie_tbr.sdc), whose misses are
+# small by design.
+export REROUTE_HOLD_PS = 0
 # The top's nets between the strips and the channels run round the partitions, over which only M7 is
 # free, while placement estimates take them straight across: on the routed top of commit 8b1da88, 76
 # pins at SS missed the slew limit (worst 599.9 ps at 114.4 fF, at most 92.16) after repair to a 10%
