@@ -1,13 +1,13 @@
 # Repair stage on the routed database, in rounds (ECO_IN, the routed database a round starts from, and
 # ECO_NAME, the name of its results: 9_route and 10_eco for the first, 10_eco and 10_eco2 for the
-# second), each in two sessions (ECO_PASS):
+# second, 10_eco2 and 10_eco3 for the third), each in two sessions (ECO_PASS):
 #   func   reads the routed layout (ECO_IN.odb) on its extraction with the functional constraints,
 #          swaps thresholds, repairs slew, capacitance and hold, legalizes the changed cells and takes
 #          the wires off every net whose pins changed or moved (ECO_NAME_func.odb, not routed);
 #   route  reads that with the scan shift mode's constraints where the level has them, repairs hold
 #          in that mode, and routes the changed nets again, incrementally (ECO_NAME.odb).
 # A round repairs nets it adds with their pin loads only, since they have no parasitics before they
-# are routed; the second round repairs what the first one's routes still miss.
+# are routed; each later round repairs what the earlier one's routes still miss.
 # Two sessions, since a port's delay set against a reference pin (the port budgets at the mean clock
 # arrival) can be neither replaced nor unset in OpenSTA, and the top's ring ports are timed on
 # ring_clk in the functional mode and on clk in shift mode.
