@@ -53,7 +53,12 @@ are single values taken at a sharp input edge, so each data input of a view
 carries a transition limit of 160 ps (``max_transition``), which the top's
 repair and sign-off's electrical check hold it to: at that slew the first
 buffer inside a partition takes up to 37 ps more at SS than at 10 ps, within
-the quarter period that the partition keeps for its inputs. The
+the quarter period that the partition keeps for its inputs. The views'
+clock-to-output arcs read later at FF than flat timing of the same netlists
+(8.4 ps, 3.5%, on the resolve engine's ``pix_data`` into the egress), so the
+top's constraints give the partitions' data arcs an early derate of 0.90
+wherever a partition is a view; a chip that times these views should do the
+same. The
 top gives each partition's pin a chain of delay buffers so that this mean
 comes level with the top's own registers; port budgets at every level are
 counted from the mean arrival, and each level's port registers are held
