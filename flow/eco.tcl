@@ -32,6 +32,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
+# A level can give the incremental route more of its top layer, the only one over the partitions at the
+# top (ECO_TOP_LAYER_ADJUSTMENT).
+if {[info exists ::env(ECO_TOP_LAYER_ADJUSTMENT)] && $::env(ECO_TOP_LAYER_ADJUSTMENT) ne ""} {
+  set_global_routing_layer_adjustment $top_layer $::env(ECO_TOP_LAYER_ADJUSTMENT)
+}
 source flow/route_bands.tcl
 set block [ord::get_db_block]
 

@@ -438,3 +438,43 @@ figures are the flow's own, with estimated parasitics.
      - 0 routing, 2,318 M4.W.3 over SRAMs
      - 4,041
      - 17-gate-roots-and-incremental-repair
+   * - bce9cc7 (layout), 4ca22e4 (sign-off with the slice's own bench)
+     - pool_slice, base
+     - routed, sign-off PASS, release PASS
+     - +8.0
+     - 0
+     - +30.0 / +12.1
+     - 0
+     - 0
+     - 2,993
+     - 18-input-limits-and-detour-repeaters
+   * - d6fbe87 (layout), 4ca22e4 (sign-off with the slice's own bench)
+     - pool_slice, final
+     - routed, sign-off PASS, release PASS
+     - +1.2
+     - 0
+     - +30.9 / +9.9
+     - 0
+     - 0
+     - 3,328
+     - 18-input-limits-and-detour-repeaters
+   * - 390c2ba, partitions bce9cc7 and 075a48e
+     - perentie_tbr, base
+     - routed, repair stage (three rounds), sign-off FAIL (pending rows and a stale slice run only; flat hold -1.8 ps at FF)
+     - +3.5
+     - 0
+     - +26.8 / +6.3
+     - 5 (CUGR)
+     - 0 routing, 2,318 M4.W.3 over SRAMs
+     - 4,093
+     - 18-input-limits-and-detour-repeaters
+   * - 69e319c, repair a16f3df (five rounds), partitions bce9cc7 and 075a48e
+     - perentie_tbr, base
+     - routed, repair stage (five rounds), sign-off FAIL (electrical, IR at VSS, DRC tool row)
+     - +3.5
+     - 0
+     - +26.8 / +4.2
+     - 5 (CUGR)
+     - 0 routing, 2,400 M4.W.3 over SRAMs
+     - 4,117
+     - 18-input-limits-and-detour-repeaters

@@ -13,8 +13,8 @@ and the final drop that filters in linear light).
 
 ![Routed top level, base revision](runs/layout_top.png)
 
-*The routed top level in the base revision (flow of commit 075a48e, without
-its repair stage), drawn by `make pictures`.
+*The routed top level in the base revision (flow of commit 69e319c, after
+the five rounds of its repair stage), drawn by `make pictures`.
 From north to south are `u_slice_0`, `u_slice_1`, `u_resolve`, `u_slice_2`
 and `u_slice_3` (the last two mirrored), each drawn from its own routed DEF
 with its SRAM macros (blue) and placed cells (grey). The top's own logic sits
@@ -40,19 +40,20 @@ locked limits):
 
 Utilization is standard-cell area over the core less the macros and their
 halos, at placement (databases of commit 9adf413,
-[RTL freeze record](runs/06-rtl-freeze.rst); placed again in this pass with
+[RTL freeze record](runs/06-rtl-freeze.rst); placed again in later passes with
 the same figures); the plan says why it is judged there. The design is **not
 signed off** as a whole: every partition passes sign-off in both revisions;
-the top's final drop is routed and fails sign-off on electrical limits and
-on the DRC tool row; the top's base is open. The figures below name the flow
-that made them: partitions from runs built with the flows of commits d6fbe87
-(slice final drop), bce9cc7 (slice base, from the placed database of
-075a48e), 075a48e (resolve engine base) and 075a48e with the repair stage of
-543a197 (resolve engine final drop); the top's final drop built from
-synthesis with the flow of 091377f and the swap stage of a404ee3 on those
-final-drop partitions; the top's base routed with the flow of 075a48e on the
-partitions of the previous pass and repaired with the flow of a404ee3 on
-this pass's partition views ([record](runs/17-gate-roots-and-incremental-repair.rst)).
+the top's base is placed and routed again on the current partition views and fails sign-off on 12 slew pins and on IR drop at VSS (2.16%), with the DRC tool row open; the top's final drop is routed and failed
+sign-off on electrical limits and on the DRC tool row (on the partition views
+before their input limits; its repair on the current views is not made).
+The figures below name the flow that made them: partitions from runs built
+with the flows of commits d6fbe87 (slice final drop), bce9cc7 (slice base,
+from the placed database of 075a48e), 075a48e (resolve engine base) and
+075a48e with the repair stage of 543a197 (resolve engine final drop); the
+top's base placed and routed from synthesis with the flow of commit 69e319c
+on those base partitions ([record](runs/18-input-limits-and-detour-repeaters.rst));
+the top's final drop routed with the flow of 091377f on the final-drop
+partitions ([record](runs/17-gate-roots-and-incremental-repair.rst)).
 The runs are listed in [runs/table.rst](runs/table.rst), and every miss
 stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -64,105 +65,111 @@ Closed at this commit:
   The plan describes the floorplan, clocking and power grid as built.
 - Reference model, render back-end and case generator in `model/`, with 127
   model tests; the pool protocol model-checked in Murphi (`make model`).
-- Full-size RTL of all three levels and both revisions, frozen. The testbench
-  passes all twelve runs on both revisions at every level. Coverage: 100% of
-  lines at the partitions and 99.8% at the top, 95.1 to 99.3% of branches.
-  Mutants: slice 29/30 and 18/20, resolve engine 27/30 and 19/20, top 28/30
+- Full-size RTL of all three levels and both revisions, frozen. The top's
+  testbench passes all twelve runs on both revisions at the top and the
+  resolve engine; the slice is judged by its own bench (three seeded runs),
+  which sees its ports. Coverage: 100% of lines at the partitions and 99.8%
+  at the top, 95.1 to 99.3% of branches. Mutants (sign-off's draw): slice
+  29/30 and 18/20 (its own bench), resolve engine 27/30 and 19/20, top 28/30
   and 18/20.
-- **Both partitions pass sign-off in both revisions** (28 checks each,
-  recorded in [runs/signoff.csv](runs/signoff.csv)):
-  - **`pool_slice` base** (flow of bce9cc7): setup +8.0 ps (was -31.2 ps:
-    two clock gates had ended 20 um from their trees' roots after
-    legalization, and their groups came about 40 ps late; each gate now moves
-    beside its root after every legalization), hold +12.1 ps, port skew
-    25.9 ps, clock slew 36.8 ps, IR drop 0.32% / 0.31%
-    ([record](runs/17-gate-roots-and-incremental-repair.rst)).
-  - **`pool_slice` final drop** (flow of d6fbe87, constraints of 687b086):
-    setup +1.2 ps, hold +9.9 ps.
+- **Both partitions pass sign-off in both revisions** (recorded in
+  [runs/signoff.csv](runs/signoff.csv)):
+  - **`pool_slice` base** (flow of bce9cc7, sign-off with its own bench):
+    setup +8.0 ps, hold +12.1 ps, port skew 25.9 ps, clock slew 36.8 ps,
+    IR drop 0.32% / 0.32%.
+  - **`pool_slice` final drop** (flow of d6fbe87): setup +1.2 ps, hold
+    +9.9 ps, port skew 22.1 ps, IR drop 0.32% / 0.33%.
   - **`resolve_engine` base** (flow of 075a48e): setup +7.5 ps, hold +6.8 ps,
     port skew 25.5 ps, IR drop 0.26% / 0.21%.
   - **`resolve_engine` final drop** (clock stage of 075a48e, repair stage of
-    543a197): setup +13.9 ps, hold +9.9 ps, port skew 18.6 ps (51.4 ps on the
-    last run), IR drop 0.26% / 0.21%.
-- **The top's final drop is routed to GDS** (flow of 091377f, repair stage
-  of 2fdc5bc in its second round, swap stage of a404ee3;
-  [record](runs/17-gate-roots-and-incremental-repair.rst)): at sign-off
-  setup +1.0 ps, hold +3.0 ps (worst, shift mode at SS; functional +24.9 ps
-  at SS and +10.3 ps at FF), port skew 30.2 ps, clock slew 29.5 ps, IR drop
-  1.91% (VDD) and 1.99% (VSS) against 2.1% from the bump sites with the
-  partitions' power from their own runs, levels (both partitions' runs
-  pass), LVS, equivalence, crossings, gate-level runs, coverage, routing (no
-  marker) and the port buffers pass. Sign-off FAIL on 5 slew pins alone, with
-  the DRC tool row open (below).
-- The partitions' constraints and views model the top as it is: views without
-  a port driver, every partition input driven by a `BUFx8` (the clock pin had a
-  `BUFx2`, which put about 90 ps into the resolve engine's insertion delay),
-  and the earliest input 20 ps after the mean arrival, derived from flat timing
-  at FF of the routed top (35.9 ps at the earliest partition input).
+    543a197): setup +13.9 ps, hold +9.9 ps, port skew 18.6 ps, IR drop
+    0.26% / 0.21%.
+  - `signoff run --release` passes at the resolve engine in both revisions;
+    `signoff run --release` passes at the slice in both revisions with its own bench (not recorded: a release run compares with the record). Before, through the top's bench, both failed on control mutants, 13 of 20 against 14.
+- The partitions' views carry a 160 ps transition limit on every data input
+  (their constraints are single values at a sharp edge; flat timing had
+  found a top net delivering 1.55 ns of slew to four slices' input hold
+  buffers), and the top's constraints derate their data arcs early by 0.90
+  where they are views (flat timing at FF read their clock-to-output 8.4 ps
+  earlier than the views).
 - A repair stage on the routed, extracted layout (`make eco`) at every level:
-  threshold swaps first, which need no new routing (RVT, LVT and SLVT cells
-  share one layout); then, for slew or capacitance misses, hold misses (in
-  the functional and the scan shift mode) or routing markers, repair with
-  every other cell locked and an incremental route of the changed nets only,
-  the other wires kept as routed, in two rounds (flow of 2fdc5bc; on the
-  slice base, 219 cells and 430 nets in one round; at the top about 15
-  minutes a round on ten threads); then a threshold swap stage on the
+  threshold swaps where nothing else is needed; then, for slew or
+  capacitance misses, hold misses (functional and scan shift mode) or routing
+  markers, repeaters along the routes of nets that go round or across a
+  partition (at most 80 um of route apart, at places where cells can stand),
+  repair with every other cell locked and an incremental route of the
+  changed nets only, in five rounds; then a threshold swap stage on the
   repaired layout's own extraction.
 - `make handoff REVISION=base|final` builds every level's views for chip
   integration under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
   each mode's constraints written out whole, and a manifest). Its per-level
-  step (`make handoff-level`) has run for both partitions in both revisions
-  (each from a sign-off PASS); not for the tops.
+  step (`make handoff-level`) has run for both partitions in both revisions (each from a sign-off PASS, before their views took the input limits); not for the tops.
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
-  failing on a bad input. On the final drop's routed netlists: scan shift
-  through every chain (19,190 scan flops at the top), the scan-port proofs,
-  and utilization (56.0% in both partitions), channels, SLVT, cell count
-  (143,239) and round trip pass; `make fourstate` passes on the RTL of both
-  revisions (it does not run on netlists); flat timing fails (below).
-- CI runs in seven lanes side by side (6.3 minutes, clean clone of commit
-  93d3ee1; later commits change the README and the pending list only).
+  failing on a bad input. On the top base's netlists of its fourth repair round:
+  flat timing passes (setup +3.5 ps at SS, hold +21.2 ps at SS and +6.3 ps
+  at FF; the base's flat setup was -83.4 ps before the views' input limits),
+  scan shift through every chain (18,871 scan flops at the top), the
+  scan-port proofs, and `make checks` (channels, SLVT, 129,988 placed cells,
+  round trip) pass. Flat timing of the fifth round's netlists passes too
+  (setup +3.5 ps, hold +21.6 ps at SS and +6.8 ps at FF). On the final drop's recorded netlists: scan
+  shift through every chain (19,190 scan flops at the top), the scan-port
+  proofs and `make checks` pass, flat setup fails (-214.3 ps); `make
+  fourstate` passes on the RTL of both revisions (it does not run on
+  netlists).
+- CI runs in seven lanes side by side (7.6 minutes, clean clone of commit
+  8fd10cb; later commits change the top's repair rounds, records and documents).
 
 Open at this commit:
 
-- The top's final drop: 5 pins over the slew limit (worst 533.4 ps at SS on
-  `_15034_/A1`): the net from the partition output `slice_ret_data[131]`
-  crosses `u_resolve` from the channel above it, where no cell can stand, and
-  the repair stage's buffers there were sized on pin loads (`BUFx2`).
-  Driving such long-wire buffers with a `BUFx12f` took the worst slew to
-  443.4 ps but the pins over to 17 (their inputs load the nets that feed
-  them), and was taken back. Flat timing of the final drop (`make flat-timing REVISION=final`):
-  hold passes (+24.8 ps SS, +9.5 ps FF), setup fails by 214.3 ps at SS from
-  `u_command.wr_data[78]` into `u_slice_3`'s `write_data[78]`: the top's
-  `INVx5` drives the long net into the slice's input hold buffer, which takes
-  749 ps there, while the slice's view and its own constraints assume a
-  `BUFx8` at the pin.
-- The top's base: the top routed on the previous pass's partition views,
-  repaired (two rounds) on this pass's, passes setup at sign-off (+1.0 ps in
-  the flow) and has no routing marker, but 49 pins stay over the slew limit
-  (worst 544.4 ps: a buffer that the repair stage sized on pin loads drives
-  72 um across `u_slice_2`), and sign-off's macro check finds the resolve
-  engine's LEF changed since the top was routed, so the base's top has to be
-  placed and routed again on these views (not run). Flat timing of it: setup
-  -83.4 ps at SS (the final drop's class, into `u_slice_3`'s `write_data`),
-  hold -3.1 ps at FF from `u_resolve`'s `pix_data[54]` (sign-off on the view
-  reads +5.1 ps).
-- The top's M4.W.3 markers (2,250 on the final drop, 2,318 on the base) lie
+- **The top's base is placed and routed again** on the current partition
+  views, from synthesis (flow of 69e319c, repair stage of a16f3df in five
+  rounds; [record](runs/18-input-limits-and-detour-repeaters.rst)). Sign-off
+  (recorded): setup +3.5 ps, hold +4.2 ps at FF and +26.8 ps at SS (shift
+  mode +17.5 ps), port skew 26.5 ps, clock slew 28.4 ps; LVS, equivalence,
+  macros, levels, crossings, grid, clocks, constraints, bench, coverage,
+  mutants, gate-level runs and routing pass. It fails on 12 slew pins at SS
+  (worst 504.4 ps, on hold buffers' nets that the incremental router took
+  round `u_slice_2`) and on IR drop at VSS, 2.16% against 2.1% (VDD 2.08%):
+  the slices' power, which the top's IR check takes from their own sign-off
+  runs, now comes from the slice's own bench (71.2 mW against 65.5 mW from
+  the top's workload run). The DRC tool row is open. The layout one round
+  before the partitions' early derate passed electrical and IR (1.91% /
+  1.99%, slices' power from the top's bench), but flat timing at FF missed
+  hold on it by 1.8 ps.
+- The top's final drop on the current partition views and flow: its
+  recorded sign-off (flow of 091377f, two repair rounds of 2fdc5bc) failed
+  on 5 slew pins (worst 533.4 ps on a net routed round `u_resolve`) with the
+  DRC tool row open, on views without the input transition limits. Its
+  repair on the current views (330 repeaters on 145 nets in the first round)
+  was started and stopped for time; it has not been repaired, signed off or
+  run through flat timing on them. Flat timing of the recorded layout missed
+  setup by 214.3 ps, the class that the input limits now close on the base.
+- The top's M4.W.3 markers (2,400 on the base, 2,250 on the final drop) lie
   inside the partitions, on the M4 pads of the vias onto the SRAMs' 96 nm
-  supply bars. Sign-off's DRC at the top (version 1.6d, tried again on the
-  final drop) reads the SRAMs inside the partitions' GDS as empty cells,
-  while each partition's own DRC takes its SRAMs as their LEF pins and passes
-  the same shapes. This is listed as a tool limit (`tool:` in
-  signoff/pending), and `make check-sram-markers` stands in for it: it passed
-  on both runs' markers (all inside the 36 SRAM footprints) and failed on the
-  same markers moved 1 mm east.
-- `make handoff` has run on the slice's final drop only, and release 1.0 is
-  not made.
+  supply bars. Sign-off's DRC at the top (version 1.6d) reads the SRAMs
+  inside the partitions' GDS as empty cells, while each partition's own DRC
+  takes its SRAMs as their LEF pins and passes the same shapes. This is
+  listed as a tool limit (`tool:` in signoff/pending), and
+  `make check-sram-markers` stands in for it: it passes when every marker
+  lies inside the 36 SRAM footprints and failed on the same markers moved
+  1 mm east.
+- Release 1.0 is not made: `make signoff` from a clean checkout (every level
+  of both revisions to GDS) has not been run, `signoff run --release` has not
+  run at the tops (the DRC tool row is open there, and a release admits
+  nothing open), and `make handoff` has not run for the tops.
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault); the threshold swap stage after it
-  does. Its incremental route still passes over the whole die once a round:
-  at the top about 15 minutes a round on ten threads.
+  does. Its rounds route incrementally, and the incremental router takes nets
+  round a partition when M7 over it is full, so each round's new hold buffers
+  can leave slew misses for the next: five rounds on the top's base (about
+  15 minutes a round on ten threads).
+- Mutant survivors (no test catches them yet): at the slice the reset terms
+  of two clock gates' enables (`u_gate_texel`, `u_gate_lerp`, stuck so that
+  the gate stays shut, or open, during reset) and a clock gate's test enable
+  stuck high; at the top and the resolve engine those listed in their
+  sign-off reports (two control and two other mutants each at the top).
 - The resolve engine's base sits at 54.2% placed against about 52%, which its
   smaller growth into the final drop explains (see the plan).
 
@@ -170,8 +177,8 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps (d6fbe87), slice base +8.0 ps (bce9cc7); resolve base +7.5 ps (075a48e), resolve final +13.9 ps (075a48e / 543a197); top final +1.0 ps (091377f / a404ee3), flat -214.3 ps on it; top base open (see above) | sign-off, flows as named; flat figure from `make flat-timing REVISION=final` |
-| Hold with OCV at SS and FF | no violation | slice final +9.9 ps (d6fbe87), slice base +12.1 ps (bce9cc7); resolve base +6.8 ps (075a48e), resolve final +9.9 ps; top final +3.0 ps (shift mode, SS), +10.3 ps (FF); flat hold on the final drop +24.8 ps (SS), +9.5 ps (FF) | sign-off, flows as named; flat figures from `make flat-timing REVISION=final` |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps (d6fbe87), slice base +8.0 ps (bce9cc7); resolve base +7.5 ps (075a48e), resolve final +13.9 ps (075a48e / 543a197); top base +3.5 ps (69e319c / a16f3df), flat +3.5 ps on it; top final +1.0 ps (091377f / a404ee3, recorded on the earlier views), flat -214.3 ps on it | sign-off, flows as named; flat figures from `make flat-timing` |
+| Hold with OCV at SS and FF | no violation | slice final +9.9 ps (d6fbe87), slice base +12.1 ps (bce9cc7); resolve base +6.8 ps (075a48e), resolve final +9.9 ps; top base +4.2 ps (FF), +26.8 ps (SS), shift mode +17.5 ps (69e319c / a16f3df); flat on the top base +21.6 ps (SS), +6.8 ps (FF); top final +3.0 ps (shift mode, SS), +10.3 ps (FF), flat +24.8 / +9.5 ps | sign-off, flows as named; flat figures from `make flat-timing` |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,181 base (4 x 19,554 + 34,503 + 16,462), 143,257 final (4 x 22,645 + 36,265 + 16,412) | `make check-cells`, placed databases of 6c5e5b8 (base) and 9adf413 (final) |
 | Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
@@ -179,9 +186,9 @@ Open at this commit:
 | SLVT share | at most 32% | block 15.2% base, 15.9% final | `make checks`, placed, 9adf413 |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice final 0.30% / 0.32% (VDD / VSS, d6fbe87), slice base 0.32% / 0.31% (bce9cc7); resolve base 0.26% / 0.21% (075a48e), resolve final 0.26% / 0.21% | sign-off, flows as named |
-| IR drop, top | 2.1% | 1.91% VDD, 1.99% VSS (final drop, flow of 091377f, with the partitions' power from their own runs) | sign-off, sources at the bump sites |
-| DRC, LVS | clean | partitions clean (slice d6fbe87 and bce9cc7, resolve 075a48e both revisions); top final drop LVS clean, no routing marker, 2,250 M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off |
+| IR drop, partition | 0.4% | slice final 0.32% / 0.33% (VDD / VSS, d6fbe87), slice base 0.32% / 0.32% (bce9cc7); resolve base 0.26% / 0.21% (075a48e), resolve final 0.26% / 0.21% | sign-off, flows as named |
+| IR drop, top | 2.1% | base 2.08% VDD, 2.16% VSS (fails; slices' power from their own bench); final drop 1.91% / 1.99% (091377f); with the partitions' power from their own runs | sign-off, sources at the bump sites |
+| DRC, LVS | clean | partitions clean (slice d6fbe87 and bce9cc7, resolve 075a48e both revisions); tops LVS clean, no routing marker, 2,400 (base) and 2,250 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
@@ -207,7 +214,7 @@ sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
 | `make place LEVEL=pool_slice REVISION=base` | synthesis, floorplan, scan, power grid and placement of one level |
 | `make place LEVEL=perentie_tbr` | the top, building the partitions' views first |
 | `make final LEVEL=... REVISION=...` | one level through routing to `final.odb`, `final.v`, `final.spef` and `final.gds` |
-| `make eco LEVEL=... REVISION=...` | the repair stage: two rounds of repair on the routed, extracted layout, each routing only the changed nets again |
+| `make eco LEVEL=... REVISION=...` | the repair stage: five rounds of repair on the routed, extracted layout, each routing only the changed nets again |
 | `make pictures` | the layout pictures of every level from the routed DEFs |
 | `make signoff` | every level and revision to GDS, sign-off at each, then the own checks (hours, outside CI) |
 | `make checks REVISION=... CHECK_STAGE=...` | utilization, channels, SLVT share, placed cell count and round trip |
