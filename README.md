@@ -118,8 +118,8 @@ Closed at this commit:
   proofs and `make checks` pass, flat setup fails (-214.3 ps); `make
   fourstate` passes on the RTL of both revisions (it does not run on
   netlists).
-- CI runs in seven lanes side by side (7.6 minutes, clean clone of commit
-  8fd10cb; later commits change the top's repair rounds, records and documents).
+- CI runs in seven lanes side by side (8.1 minutes, clean clone of commit
+  efb64e8; later commits change the README).
 
 Open at this commit:
 
