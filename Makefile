@@ -53,7 +53,7 @@ place: $(OUT)/6_place.odb
 cts: $(OUT)/7_cts.odb
 global_route: $(OUT)/8_global_route.odb
 detail_route: $(OUT)/9_route.odb
-eco: $(OUT)/10_eco5.odb
+eco: $(OUT)/10_eco7.odb
 final: $(OUT)/final.gds
 
 # Each stage runs again only when the content of its inputs changes: its key file is rewritten by
@@ -120,11 +120,12 @@ $(OUT)/9_route.odb: $(OUT)/9_route.key
 $(OUT)/10_eco.key: $(OUT)/9_route.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/repair.mk flow/eco.tcl flow/eco_repeat.tcl flow/extract.tcl flow/vt_swap.tcl flow/route_bands.tcl -- DROUTE_END_ITER
 
-# five rounds of two sessions each (flow/eco.tcl); the route pass reads its own log for the pin at
+# seven rounds of two sessions each (flow/eco.tcl); the route pass reads its own log for the pin at
 # which the router stopped. Each round's new and rerouted nets are repaired on their extraction by the
 # next: on the top's base the first round's 183 hold buffers and their incremental routes left 24
 # slew misses for the second, the third round's 57 hold buffers 172 for the fourth, and the fourth
-# round's 116 repeaters 5 for the fifth. A round with nothing to repair keeps the layout as it is.
+# round's 116 repeaters 5 for the fifth, the fifth's 16 hold buffers 12 for the sixth, and the sixth 2
+# for the seventh. A round with nothing to repair keeps the layout as it is.
 $(OUT)/10_eco_func.odb: $(OUT)/10_eco.key
 	ECO_IN=9_route ECO_NAME=10_eco ECO_PASS=func $(call run_openroad,eco,10_eco_func)
 
@@ -155,8 +156,20 @@ $(OUT)/10_eco5_func.odb: $(OUT)/10_eco4.odb
 $(OUT)/10_eco5.odb: $(OUT)/10_eco5_func.odb
 	ECO_IN=10_eco4 ECO_NAME=10_eco5 ECO_PASS=route ECO_LOG=$(OUT)/10_eco5.log $(call run_openroad,eco,10_eco5)
 
+$(OUT)/10_eco6_func.odb: $(OUT)/10_eco5.odb
+	ECO_IN=10_eco5 ECO_NAME=10_eco6 ECO_PASS=func $(call run_openroad,eco,10_eco6_func)
+
+$(OUT)/10_eco6.odb: $(OUT)/10_eco6_func.odb
+	ECO_IN=10_eco5 ECO_NAME=10_eco6 ECO_PASS=route ECO_LOG=$(OUT)/10_eco6.log $(call run_openroad,eco,10_eco6)
+
+$(OUT)/10_eco7_func.odb: $(OUT)/10_eco6.odb
+	ECO_IN=10_eco6 ECO_NAME=10_eco7 ECO_PASS=func $(call run_openroad,eco,10_eco7_func)
+
+$(OUT)/10_eco7.odb: $(OUT)/10_eco7_func.odb
+	ECO_IN=10_eco6 ECO_NAME=10_eco7 ECO_PASS=route ECO_LOG=$(OUT)/10_eco7.log $(call run_openroad,eco,10_eco7)
+
 # threshold swaps on the repaired layout's extraction (no routing)
-$(OUT)/10_swap.key: $(OUT)/10_eco5.odb FORCE
+$(OUT)/10_swap.key: $(OUT)/10_eco7.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/eco_swap.tcl flow/vt_swap.tcl --
 
 $(OUT)/10_swap.odb: $(OUT)/10_swap.key

@@ -404,12 +404,14 @@ route; then slew and
 capacitance to a 10% margin, hold on the functional constraints, then, in a
 second session, hold on the scan shift mode's; it legalizes the changed cells
 with every other cell locked, and routes only the nets on changed cells
-again; the other wires stay as routed. It runs four such rounds, since a
+again; the other wires stay as routed. It runs seven such rounds, since a
 round sizes the buffers it adds on their pin loads alone and routes them
 incrementally, and the incremental router takes nets round a partition when
 M7 over it is full: on the top's base the first round's 183 hold buffers left
 24 slew misses for the second, and the third round's 57 hold buffers on the
-egress paths 172 for the fourth. Setup is not
+egress paths 172 for the fourth. At the top the incremental route takes the
+whole of M7 (its adjustment is 0, against 0.25 on the other layers), which
+took the sixth round's misses from 12 pins to 2. Setup is not
 repaired there; a last stage swaps thresholds on the repaired layout's own
 extraction (no routing) where setup or hold still miss.
 

@@ -6,16 +6,16 @@
 # gate's enable, a path on which RVT cells remain. Flavour swaps keep every wire, so this stage times
 # the routed result on its extraction with the functional constraints and swaps (flow/vt_swap.tcl).
 source flow/setup.tcl
-read_db $out/10_eco5.odb
+read_db $out/10_eco7.odb
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
 # the extraction of the repair stage's last round, or of its input where that round kept it
-set after $out/10_eco5_after.spef
-if {[file exists $after] && [file mtime $after] >= [file mtime $out/10_eco5.odb]} {
+set after $out/10_eco7_after.spef
+if {[file exists $after] && [file mtime $after] >= [file mtime $out/10_eco7.odb]} {
   read_spef $after
 } else {
-  read_spef $out/10_eco5_before.spef
+  read_spef $out/10_eco7_before.spef
 }
 foreach file [lrange $::env(SDC_FUNC) 1 end] {
   read_sdc $file

@@ -40,6 +40,11 @@ export HOLD_MARGIN_PS = 10
 # views carries the early derate of its constraints (see constraints/perentie_tbr.sdc), whose misses are
 # small by design.
 export REROUTE_HOLD_PS = 0
+# The repair stage's incremental route takes all of M7, the only layer over the partitions: at the routing
+# adjustment of the other layers (0.25) it took the hold buffers' nets from u_resolve's pix_data round
+# u_slice_2 on M2 to M5 (12 slew pins after the fifth round); with M7 whole, a trial of the sixth round
+# on a copy of that database left 2 pins over the limit, by 0.5 ps.
+export ECO_TOP_LAYER_ADJUSTMENT = 0
 # The top's nets between the strips and the channels run round the partitions, over which only M7 is
 # free, while placement estimates take them straight across: on the routed top of commit 8b1da88, 76
 # pins at SS missed the slew limit (worst 599.9 ps at 114.4 fF, at most 92.16) after repair to a 10%

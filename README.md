@@ -65,16 +65,17 @@ Closed at this commit:
   The plan describes the floorplan, clocking and power grid as built.
 - Reference model, render back-end and case generator in `model/`, with 127
   model tests; the pool protocol model-checked in Murphi (`make model`).
-- Full-size RTL of all three levels and both revisions, frozen. The top's
-  testbench passes all twelve runs on both revisions at the top and the
-  resolve engine; the slice is judged by its own bench (three seeded runs),
-  which sees its ports. Coverage: 100% of lines at the partitions and 99.8%
-  at the top, 95.1 to 99.3% of branches. Mutants (sign-off's draw): slice
-  29/30 and 18/20 (its own bench), resolve engine 27/30 and 19/20, top 28/30
-  and 18/20.
+- Full-size RTL of all three levels and both revisions, frozen. The
+  testbench passes all twelve runs on both revisions at every level; the
+  slice also has its own bench (three seeded runs at its ports), which
+  sign-off counts for coverage and mutants. Coverage: 100% of lines at the
+  partitions and 99.8% at the top, 95.1 to 99.3% of branches. Mutants
+  (sign-off's draw): slice 29/30 and 18/20 (13/20 with the block's bench
+  alone, as a release counts them), resolve engine 27/30 and 19/20, top
+  28/30 and 18/20.
 - **Both partitions pass sign-off in both revisions** (recorded in
   [runs/signoff.csv](runs/signoff.csv)):
-  - **`pool_slice` base** (flow of bce9cc7, sign-off with its own bench):
+  - **`pool_slice` base** (flow of bce9cc7):
     setup +8.0 ps, hold +12.1 ps, port skew 25.9 ps, clock slew 36.8 ps,
     IR drop 0.32% / 0.32%.
   - **`pool_slice` final drop** (flow of d6fbe87): setup +1.2 ps, hold
@@ -85,7 +86,12 @@ Closed at this commit:
     543a197): setup +13.9 ps, hold +9.9 ps, port skew 18.6 ps, IR drop
     0.26% / 0.21%.
   - `signoff run --release` passes at the resolve engine in both revisions;
-    `signoff run --release` passes at the slice in both revisions with its own bench (not recorded: a release run compares with the record). Before, through the top's bench, both failed on control mutants, 13 of 20 against 14.
+    at the slice it fails on control mutants, 13 of 20 against 14, since a
+    release counts only the design's bench (the top's, through `u_slice_0`).
+    With the slice's own bench as the design's bench both slice revisions
+    passed their release runs, but the slice's power then came from its
+    seeded random runs, and the top's IR drop failed on it (below); the
+    design's bench stays the top's. Release runs are not recorded.
 - The partitions' views carry a 160 ps transition limit on every data input
   (their constraints are single values at a sharp edge; flat timing had
   found a top net delivering 1.55 ns of slew to four slices' input hold
@@ -98,7 +104,7 @@ Closed at this commit:
   markers, repeaters along the routes of nets that go round or across a
   partition (at most 80 um of route apart, at places where cells can stand),
   repair with every other cell locked and an incremental route of the
-  changed nets only, in five rounds; then a threshold swap stage on the
+  changed nets only, in seven rounds; then a threshold swap stage on the
   repaired layout's own extraction.
 - `make handoff REVISION=base|final` builds every level's views for chip
   integration under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
@@ -214,7 +220,7 @@ sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
 | `make place LEVEL=pool_slice REVISION=base` | synthesis, floorplan, scan, power grid and placement of one level |
 | `make place LEVEL=perentie_tbr` | the top, building the partitions' views first |
 | `make final LEVEL=... REVISION=...` | one level through routing to `final.odb`, `final.v`, `final.spef` and `final.gds` |
-| `make eco LEVEL=... REVISION=...` | the repair stage: five rounds of repair on the routed, extracted layout, each routing only the changed nets again |
+| `make eco LEVEL=... REVISION=...` | the repair stage: seven rounds of repair on the routed, extracted layout, each routing only the changed nets again |
 | `make pictures` | the layout pictures of every level from the routed DEFs |
 | `make signoff` | every level and revision to GDS, sign-off at each, then the own checks (hours, outside CI) |
 | `make checks REVISION=... CHECK_STAGE=...` | utilization, channels, SLVT share, placed cell count and round trip |
