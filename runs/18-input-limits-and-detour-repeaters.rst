@@ -3,7 +3,7 @@ Partition input limits, detour repeaters and the top's base placed and routed ag
 
 Runs: the top's base from synthesis on this record's partition views (slice
 base of bce9cc7, build of the previous record; resolve engine base of
-075a48e), with the flow of commits 5a7d3bf to a16f3df (ten threads in detailed
+075a48e), with the flow of commits 5a7d3bf to 238a797 (ten threads in detailed
 routing and repair); the repair stage
 of the same flow on the previous record's routed top final drop (routed with
 the flow of 091377f); functional-pass trials of the repair stage on that
@@ -153,10 +153,26 @@ the top), ``make scan-exceptions`` and ``make checks`` (channels, SLVT,
 
 A trial of a sixth round, with the incremental route given the whole of M7
 (``ECO_TOP_LAYER_ADJUSTMENT = 0`` against 0.25 elsewhere), ran on a copy of
-the fifth round's database: 14 repeaters, 2 hold buffers; on its own extraction 2 pins stay over the slew limit, by
-0.5 ps (320.5 ps at the egress entries' ``value[11]``), hold +10.0 ps and
-setup +3.5 ps in the flow's timing. It was not taken to sign-off in this
-record.
+the fifth round's database: 14 repeaters, 2 hold buffers; on its own
+extraction 2 pins stayed over the slew limit, by 0.5 ps (320.5 ps at the
+egress entries' ``value[11]``), hold +10.0 ps and setup +3.5 ps in the flow's
+timing. The setting went into the top's flow (commit 238a797) with a sixth
+and a seventh round, and the fifth round's layout went through them: the
+sixth as in the trial, the seventh 1 repeater on the last net; the flow's
+final report then has no slew or capacitance miss (setup +3.5 ps, hold
++16.7 ps at SS and +0.9 ps at FF, 27,609 cells).
+
+Sign-off of the seventh round (recorded, with the pending rows of the fifth
+round's electrical and IR misses removed): **SIGNOFF OPEN**, DRC alone open
+on its tool row (2,400 M4.W.3 markers, all inside the SRAM footprints by
+``make check-sram-markers``). Setup +3.5 ps at SS; hold +4.9 ps at FF,
++26.8 ps at SS, shift mode +17.5 ps; port skew 26.5 ps; clock slew 28.4 ps;
+no slew pin over (the partition pins' worst 113.7 ps against 160); IR drop
+1.91% / 1.99% (the slices' power from their runs with the top's bench);
+LVS, equivalence, macros, levels, crossings, grid, clocks, constraints,
+bench, coverage, mutants, gate-level runs, power and routing pass. Flat
+timing of the same netlists passes: setup +3.5 ps, hold +21.6 ps at SS and
++6.8 ps at FF.
 
 Tried and taken back
 --------------------
@@ -169,10 +185,20 @@ a reset, which the top's reset and crossbar mask. A check of the slices'
 return protocol at their ports inside the block (commit 24fed88) caught two
 more of them, but sign-off's design check does not allow a bench to reach
 inside the design (``bench/inside``, 12 places), and it was taken back
-(282f296). The slice's design description now names the slice's own bench
-(``tb/pool_slice_tb.sv``): with it alone, sign-off's draw catches 18 of 20
+(282f296). The slice's design description then named the slice's own bench
+(``tb/pool_slice_tb.sv``, commit 4ca22e4): with it alone, sign-off's draw catches 18 of 20
 control mutants and 29 of 30 overall, coverage and the gate-level runs pass.
-Both slice revisions then pass sign-off (recorded, 28 checks) and
+Both slice revisions then passed sign-off (recorded, 28 checks) and
 ``signoff run --release`` (29 checks); the resolve engine's release runs pass
 in both revisions with its design bench unchanged. Release runs are not
 recorded (sign-off compares a release with the record).
+
+That change was taken back too (commit c7316b0). With the slice's own bench
+as its design bench, the slice's power came from that bench's seeded random
+runs, 71.2 mW against 65.5 mW from the top's workload run, and the top's IR
+check, which takes each slice's power from its own sign-off run, read 2.16%
+at VSS against 2.1% on the fifth round's layout (1.91% / 1.99% on the same
+grid with the workload's power). The top's bench is the slice's design bench
+again, the slice's bench an extra one, and both slice revisions pass
+sign-off again (recorded; 65.5 mW at the base); their release runs miss the
+control mutant bar, 13 of 20 against 14 (not run again).

@@ -478,3 +478,13 @@ figures are the flow's own, with estimated parasitics.
      - 0 routing, 2,400 M4.W.3 over SRAMs
      - 4,117
      - 18-input-limits-and-detour-repeaters
+   * - 69e319c, repair 238a797 (seven rounds), partitions bce9cc7 and 075a48e
+     - perentie_tbr, base
+     - routed, repair stage (seven rounds), sign-off OPEN (DRC tool row only)
+     - +3.5
+     - 0
+     - +26.8 / +4.9
+     - 5 (CUGR)
+     - 0 routing, 2,400 M4.W.3 over SRAMs
+     - 4,119
+     - 18-input-limits-and-detour-repeaters

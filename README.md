@@ -14,7 +14,7 @@ and the final drop that filters in linear light).
 ![Routed top level, base revision](runs/layout_top.png)
 
 *The routed top level in the base revision (flow of commit 69e319c, after
-the five rounds of its repair stage), drawn by `make pictures`.
+the seven rounds of its repair stage, 238a797), drawn by `make pictures`.
 From north to south are `u_slice_0`, `u_slice_1`, `u_resolve`, `u_slice_2`
 and `u_slice_3` (the last two mirrored), each drawn from its own routed DEF
 with its SRAM macros (blue) and placed cells (grey). The top's own logic sits
@@ -43,7 +43,7 @@ halos, at placement (databases of commit 9adf413,
 [RTL freeze record](runs/06-rtl-freeze.rst); placed again in later passes with
 the same figures); the plan says why it is judged there. The design is **not
 signed off** as a whole: every partition passes sign-off in both revisions;
-the top's base is placed and routed again on the current partition views and fails sign-off on 12 slew pins and on IR drop at VSS (2.16%), with the DRC tool row open; the top's final drop is routed and failed
+the top's base is placed and routed again on the current partition views and passes every sign-off check but DRC, whose tool row is open (SIGNOFF OPEN); the top's final drop is routed and failed
 sign-off on electrical limits and on the DRC tool row (on the partition views
 before their input limits; its repair on the current views is not made).
 The figures below name the flow that made them: partitions from runs built
@@ -51,7 +51,7 @@ with the flows of commits d6fbe87 (slice final drop), bce9cc7 (slice base,
 from the placed database of 075a48e), 075a48e (resolve engine base) and
 075a48e with the repair stage of 543a197 (resolve engine final drop); the
 top's base placed and routed from synthesis with the flow of commit 69e319c
-on those base partitions ([record](runs/18-input-limits-and-detour-repeaters.rst));
+and repaired in seven rounds (238a797) on those base partitions ([record](runs/18-input-limits-and-detour-repeaters.rst));
 the top's final drop routed with the flow of 091377f on the final-drop
 partitions ([record](runs/17-gate-roots-and-incremental-repair.rst)).
 The runs are listed in [runs/table.rst](runs/table.rst), and every miss
@@ -77,9 +77,9 @@ Closed at this commit:
   [runs/signoff.csv](runs/signoff.csv)):
   - **`pool_slice` base** (flow of bce9cc7):
     setup +8.0 ps, hold +12.1 ps, port skew 25.9 ps, clock slew 36.8 ps,
-    IR drop 0.32% / 0.32%.
+    IR drop 0.32% / 0.31%.
   - **`pool_slice` final drop** (flow of d6fbe87): setup +1.2 ps, hold
-    +9.9 ps, port skew 22.1 ps, IR drop 0.32% / 0.33%.
+    +9.9 ps, port skew 22.1 ps, IR drop 0.30% / 0.32%.
   - **`resolve_engine` base** (flow of 075a48e): setup +7.5 ps, hold +6.8 ps,
     port skew 25.5 ps, IR drop 0.26% / 0.21%.
   - **`resolve_engine` final drop** (clock stage of 075a48e, repair stage of
@@ -90,8 +90,21 @@ Closed at this commit:
     release counts only the design's bench (the top's, through `u_slice_0`).
     With the slice's own bench as the design's bench both slice revisions
     passed their release runs, but the slice's power then came from its
-    seeded random runs, and the top's IR drop failed on it (below); the
+    seeded random runs, and the top's IR drop failed on it (2.16% at VSS on
+    an earlier repair round of the base); the
     design's bench stays the top's. Release runs are not recorded.
+- **The top's base is placed and routed again** on the current partition
+  views, from synthesis (flow of 69e319c, repair stage in seven rounds,
+  238a797; [record](runs/18-input-limits-and-detour-repeaters.rst)).
+  Sign-off (recorded): **SIGNOFF OPEN**, every check passing but DRC, whose
+  M4.W.3 markers inside the SRAMs stand in the tool row below: setup
+  +3.5 ps, hold +4.9 ps at FF and +26.8 ps at SS (shift mode +17.5 ps), port
+  skew 26.5 ps, clock slew 28.4 ps, no slew pin over (the partition pins'
+  worst 113.7 ps against 160), IR drop 1.91% / 1.99%, LVS, equivalence,
+  macros, levels, crossings, grid, clocks, constraints, bench, coverage,
+  mutants, gate-level runs, power and routing. Flat timing of the same
+  netlists passes: setup +3.5 ps at SS, hold +21.6 ps at SS and +6.8 ps at
+  FF (the base's flat setup was -83.4 ps before the views' input limits).
 - The partitions' views carry a 160 ps transition limit on every data input
   (their constraints are single values at a sharp edge; flat timing had
   found a top net delivering 1.55 ns of slew to four slices' input hold
@@ -110,40 +123,26 @@ Closed at this commit:
   integration under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
   each mode's constraints written out whole, and a manifest). Its per-level
-  step (`make handoff-level`) has run for both partitions in both revisions (each from a sign-off PASS, before their views took the input limits); not for the tops.
+  step (`make handoff-level`) has run for both partitions in both revisions
+  (each from a sign-off PASS, with the current views); for the top's base it
+  needs the top's own abstract views, which were being built at this commit
+  (not recorded as done); not for the top's final drop.
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
-  failing on a bad input. On the top base's netlists of its fourth repair round:
-  flat timing passes (setup +3.5 ps at SS, hold +21.2 ps at SS and +6.3 ps
-  at FF; the base's flat setup was -83.4 ps before the views' input limits),
-  scan shift through every chain (18,871 scan flops at the top), the
-  scan-port proofs, and `make checks` (channels, SLVT, 129,988 placed cells,
-  round trip) pass. Flat timing of the fifth round's netlists passes too
-  (setup +3.5 ps, hold +21.6 ps at SS and +6.8 ps at FF). On the final drop's recorded netlists: scan
+  failing on a bad input. Flat timing of the top base's signed-off netlists
+  passes (above); on its netlists of the fourth repair round, scan shift
+  through every chain (18,871 scan flops at the top), the scan-port proofs
+  and `make checks` (channels, SLVT, 129,988 placed cells, round trip) pass
+  (not run again on the last three rounds, which add buffers only). On the final drop's recorded netlists: scan
   shift through every chain (19,190 scan flops at the top), the scan-port
   proofs and `make checks` pass, flat setup fails (-214.3 ps); `make
   fourstate` passes on the RTL of both revisions (it does not run on
   netlists).
 - CI runs in seven lanes side by side (8.1 minutes, clean clone of commit
-  efb64e8; later commits change the README).
+  238a797; later commits change records and documents).
 
 Open at this commit:
 
-- **The top's base is placed and routed again** on the current partition
-  views, from synthesis (flow of 69e319c, repair stage of a16f3df in five
-  rounds; [record](runs/18-input-limits-and-detour-repeaters.rst)). Sign-off
-  (recorded): setup +3.5 ps, hold +4.2 ps at FF and +26.8 ps at SS (shift
-  mode +17.5 ps), port skew 26.5 ps, clock slew 28.4 ps; LVS, equivalence,
-  macros, levels, crossings, grid, clocks, constraints, bench, coverage,
-  mutants, gate-level runs and routing pass. It fails on 12 slew pins at SS
-  (worst 504.4 ps, on hold buffers' nets that the incremental router took
-  round `u_slice_2`) and on IR drop at VSS, 2.16% against 2.1% (VDD 2.08%):
-  the slices' power, which the top's IR check takes from their own sign-off
-  runs, now comes from the slice's own bench (71.2 mW against 65.5 mW from
-  the top's workload run). The DRC tool row is open. The layout one round
-  before the partitions' early derate passed electrical and IR (1.91% /
-  1.99%, slices' power from the top's bench), but flat timing at FF missed
-  hold on it by 1.8 ps.
 - The top's final drop on the current partition views and flow: its
   recorded sign-off (flow of 091377f, two repair rounds of 2fdc5bc) failed
   on 5 slew pins (worst 533.4 ps on a net routed round `u_resolve`) with the
@@ -164,13 +163,16 @@ Open at this commit:
 - Release 1.0 is not made: `make signoff` from a clean checkout (every level
   of both revisions to GDS) has not been run, `signoff run --release` has not
   run at the tops (the DRC tool row is open there, and a release admits
-  nothing open), and `make handoff` has not run for the tops.
+  nothing open), nor at the slice, whose release runs miss the control
+  mutant bar (13 of 20 against 14) since a release counts only the design's
+  bench, the top's; and `make handoff` has not run for the top's final
+  drop.
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault); the threshold swap stage after it
-  does. Its rounds route incrementally, and the incremental router takes nets
-  round a partition when M7 over it is full, so each round's new hold buffers
-  can leave slew misses for the next: five rounds on the top's base (about
-  15 minutes a round on ten threads).
+  does. Its rounds route incrementally, and each round's new hold buffers can
+  leave slew misses for the next (24, 4, 172, 5, 12, 2 pins after rounds 1
+  to 6 on the top's base, the last two rounds with all of M7 for the
+  incremental route); seven rounds, about 15 minutes a round on ten threads.
 - Mutant survivors (no test catches them yet): at the slice the reset terms
   of two clock gates' enables (`u_gate_texel`, `u_gate_lerp`, stuck so that
   the gate stays shut, or open, during reset) and a clock gate's test enable
@@ -183,8 +185,8 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps (d6fbe87), slice base +8.0 ps (bce9cc7); resolve base +7.5 ps (075a48e), resolve final +13.9 ps (075a48e / 543a197); top base +3.5 ps (69e319c / a16f3df), flat +3.5 ps on it; top final +1.0 ps (091377f / a404ee3, recorded on the earlier views), flat -214.3 ps on it | sign-off, flows as named; flat figures from `make flat-timing` |
-| Hold with OCV at SS and FF | no violation | slice final +9.9 ps (d6fbe87), slice base +12.1 ps (bce9cc7); resolve base +6.8 ps (075a48e), resolve final +9.9 ps; top base +4.2 ps (FF), +26.8 ps (SS), shift mode +17.5 ps (69e319c / a16f3df); flat on the top base +21.6 ps (SS), +6.8 ps (FF); top final +3.0 ps (shift mode, SS), +10.3 ps (FF), flat +24.8 / +9.5 ps | sign-off, flows as named; flat figures from `make flat-timing` |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps (d6fbe87), slice base +8.0 ps (bce9cc7); resolve base +7.5 ps (075a48e), resolve final +13.9 ps (075a48e / 543a197); top base +3.5 ps (69e319c / 238a797), flat +3.5 ps on it; top final +1.0 ps (091377f / a404ee3, recorded on the earlier views), flat -214.3 ps on it | sign-off, flows as named; flat figures from `make flat-timing` |
+| Hold with OCV at SS and FF | no violation | slice final +9.9 ps (d6fbe87), slice base +12.1 ps (bce9cc7); resolve base +6.8 ps (075a48e), resolve final +9.9 ps; top base +4.9 ps (FF), +26.8 ps (SS), shift mode +17.5 ps (69e319c / 238a797); flat on the top base +21.6 ps (SS), +6.8 ps (FF); top final +3.0 ps (shift mode, SS), +10.3 ps (FF), flat +24.8 / +9.5 ps | sign-off, flows as named; flat figures from `make flat-timing` |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,181 base (4 x 19,554 + 34,503 + 16,462), 143,257 final (4 x 22,645 + 36,265 + 16,412) | `make check-cells`, placed databases of 6c5e5b8 (base) and 9adf413 (final) |
 | Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
@@ -192,8 +194,8 @@ Open at this commit:
 | SLVT share | at most 32% | block 15.2% base, 15.9% final | `make checks`, placed, 9adf413 |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice final 0.32% / 0.33% (VDD / VSS, d6fbe87), slice base 0.32% / 0.32% (bce9cc7); resolve base 0.26% / 0.21% (075a48e), resolve final 0.26% / 0.21% | sign-off, flows as named |
-| IR drop, top | 2.1% | base 2.08% VDD, 2.16% VSS (fails; slices' power from their own bench); final drop 1.91% / 1.99% (091377f); with the partitions' power from their own runs | sign-off, sources at the bump sites |
+| IR drop, partition | 0.4% | slice final 0.30% / 0.32% (VDD / VSS, d6fbe87), slice base 0.32% / 0.31% (bce9cc7); resolve base 0.26% / 0.21% (075a48e), resolve final 0.26% / 0.21% | sign-off, flows as named |
+| IR drop, top | 2.1% | base 1.91% VDD, 1.99% VSS (69e319c / 238a797); final drop 1.91% / 1.99% (091377f); with the partitions' power from their own runs | sign-off, sources at the bump sites |
 | DRC, LVS | clean | partitions clean (slice d6fbe87 and bce9cc7, resolve 075a48e both revisions); tops LVS clean, no routing marker, 2,400 (base) and 2,250 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
