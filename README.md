@@ -124,9 +124,9 @@ Closed at this commit:
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
   each mode's constraints written out whole, and a manifest). Its per-level
   step (`make handoff-level`) has run for both partitions in both revisions
-  (each from a sign-off PASS, with the current views); for the top's base it
-  needs the top's own abstract views, which were being built at this commit
-  (not recorded as done); not for the top's final drop.
+  (each from a sign-off PASS, with the current views) and for the top's base
+  (67 views, from its SIGNOFF OPEN run, which the manifest states); not for
+  the top's final drop.
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
   failing on a bad input. Flat timing of the top base's signed-off netlists
@@ -138,8 +138,8 @@ Closed at this commit:
   proofs and `make checks` pass, flat setup fails (-214.3 ps); `make
   fourstate` passes on the RTL of both revisions (it does not run on
   netlists).
-- CI runs in seven lanes side by side (8.1 minutes, clean clone of commit
-  238a797; later commits change records and documents).
+- CI runs in seven lanes side by side (about 8 minutes, clean clone of
+  commit 8d3c8c5; the later commit changes the README only).
 
 Open at this commit:
 
