@@ -26,39 +26,21 @@
     "sync": true
   },
   "bench": {
-    "top": "perentie_tbr_tb",
+    "top": "pool_slice_tb",
     "files": [
-      "rtl/resolve_engine/*.sv",
-      "rtl/top/*.sv",
-      "rtl/macros/fakeregfile_128x64.sv",
-      "rtl/macros/fakeram_256x64.sv",
-      "rtl/macros/fakeram7_64x28.sv",
       "tb/perentie_tb_pkg.sv",
-      "tb/tile_driver.sv",
-      "tb/pixel_checker.sv",
-      "tb/ring_agent.sv",
-      "tb/port_checks.sv",
-      "tb/perentie_tbr_tb.sv"
+      "tb/pool_slice_tb.sv"
     ],
-    "instance": "dut.u_slice_0",
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/slice_workload"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls",
-      "+test=edges",
-      "+test=frames",
-      "+test=mesh_late",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring_core_reset",
-      "+test=error_retire",
-      "+test=error_framing",
-      "+test=error_deadlock",
-      "+test=registers"
+      "+revision=base +test=workload",
+      "+revision=base +seed=1",
+      "+revision=base +seed=2",
+      "+revision=base +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 4
 CI_OUT := $(BUILD)/signoff/ci
 
-.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-early-pool_slice ci-floorplan model cases
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-early-pool_slice ci-floorplan model cases slice-workload
 
 # Murphi models of the pool protocol, outside CI
 model:
@@ -11,6 +11,10 @@ model:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# The top-level testbench is built twice for this (about two minutes), so CI does not check it.
+slice-workload:
+	$(PYTHON) model/gen_slice_workload.py --build $(BUILD)/slice_workload
 
 # reference model tests and case files that match their generator
 ci-model:

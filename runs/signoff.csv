@@ -36,9 +36,6 @@ perentie_tbr-final,synth_cells,16087
 perentie_tbr-final,timed_endpoints,25819
 perentie_tbr-final,wire_length_um,324475
 pool_slice-base,bench_cycles,36214
-pool_slice-base,bench_first_pixel_ns,1762.6
-pool_slice-base,bench_last_pixel_ns,32955.4
-pool_slice-base,bench_pixel_rate,0.911
 pool_slice-base,cell_area_um2,2993.23
 pool_slice-base,core_area_um2,8994.99
 pool_slice-base,die_area_um2,9458.1
@@ -47,15 +44,12 @@ pool_slice-base,exceptions,4
 pool_slice-base,hold_slack_ns,0.012061
 pool_slice-base,multicycles,21
 pool_slice-base,period_ns,0.925
-pool_slice-base,power_mw,65.4751
+pool_slice-base,power_mw,65.4756
 pool_slice-base,setup_slack_ns,0.00801
 pool_slice-base,synth_cells,17924
 pool_slice-base,timed_endpoints,8540
 pool_slice-base,wire_length_um,149311
 pool_slice-final,bench_cycles,36214
-pool_slice-final,bench_first_pixel_ns,1763.5
-pool_slice-final,bench_last_pixel_ns,32955.4
-pool_slice-final,bench_pixel_rate,0.911
 pool_slice-final,cell_area_um2,3328.26
 pool_slice-final,core_area_um2,8994.99
 pool_slice-final,die_area_um2,9458.1
@@ -64,7 +58,7 @@ pool_slice-final,exceptions,4
 pool_slice-final,hold_slack_ns,0.00991
 pool_slice-final,multicycles,21
 pool_slice-final,period_ns,0.925
-pool_slice-final,power_mw,65.4644
+pool_slice-final,power_mw,65.4649
 pool_slice-final,setup_slack_ns,0.001196
 pool_slice-final,synth_cells,20922
 pool_slice-final,timed_endpoints,8732

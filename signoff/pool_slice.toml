@@ -22,16 +22,15 @@ sdc = ["constraints/pool_slice_shift.sdc", "constraints/pool_slice.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
-# The slice's own bench reaches lost resets and write enables that the top's synchronized reset and
-# crossbar mask. It counts for mutants and coverage, but not at a release, where the top's bench alone
-# catches 13 of 20 control mutants (bar 14). With the slice's bench as the design's bench the release
-# bars passed, but the slice's power then came from its seeded random runs (71.2 mW against 65.5 mW
-# from the top's workload), which the top's IR check takes for each slice: the top's base read 2.16%
-# at VSS against 2.1%. The design's bench stays the top's.
-[[extra_bench]]
-top = "pool_slice_tb"
-files = ["tb/perentie_tb_pkg.sv", "tb/pool_slice_tb.sv"]
-plusargs = ["+revision=$revision +seed=1", "+revision=$revision +seed=2", "+revision=$revision +seed=3"]
+# The slice is judged by its own bench (the design description's bench, tb/pool_slice_tb.sv), which
+# sees its ports. The top's bench cannot see a sample that a lost reset leaves in the filter pipeline,
+# nor a stray valid or odd-row write, because the top's reset synchronizer and gather crossbar mask
+# them, and a release sign-off counts the design's bench alone (control mutants 13 of 20 through the
+# top's bench, 18 of 20 through the slice's). An extra bench must place the slice itself as dut, so the
+# top's bench cannot count here either; it still runs the four slices at the top.
+# The workload run replays the inputs of u_slice_0 in the top's workload run, edge for edge, and gives
+# the slice's power, which the top's IR check takes for each slice. It reads 65.5 mW in both revisions,
+# as through the top's bench, where the seeded runs alone gave 71.2 mW.
 
 # A quarter of the period on each crossing belongs to the partition. The earliest input comes at least
 # 20 ps after the mean arrival (derived from flat timing at FF, see the constraints).

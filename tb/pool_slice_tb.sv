@@ -41,11 +41,18 @@ module pool_slice_tb;
   // clock
   real period_ns = 0.925;
 
+  // Half periods in whole picoseconds, as in the top-level testbench. Halves
+  // of 0.925 ns would round to 0.926 ns, which stretches the workload run.
   initial begin : core_clock
+    int period_ps;
+    int high_ps;
+
     void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
     forever begin
-      #(period_ns / 2.0) clk = 1'b1;
-      #(period_ns / 2.0) clk = 1'b0;
+      #(real'(period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #(real'(high_ps) / 1000.0) clk = 1'b0;
     end
   end
 
@@ -88,6 +95,8 @@ module pool_slice_tb;
   beat_t write_queue [$];
   int gap_left = 0;
 
+  logic [47:0] offered [2];
+
   function automatic logic [31:0] random_word();
     random_state = next_random(random_state);
     return random_state;
@@ -127,6 +136,19 @@ module pool_slice_tb;
   endfunction
 
   // The four channels' sums before rounding, in 1/65536 of a channel step.
+  function automatic void filter_sums(input logic [31:0] tap [4], input int ex, input int ey,
+                                      output longint sum [4]);
+    for (int channel = 0; channel < 4; channel++) begin
+      bit linear;
+
+      linear = linearize && channel < 3;
+      sum[channel] = longint'(widen(tap[0][8*channel +: 8], linear)) * (256 - ex) * (256 - ey)
+                   + longint'(widen(tap[1][8*channel +: 8], linear)) * ex * (256 - ey)
+                   + longint'(widen(tap[2][8*channel +: 8], linear)) * (256 - ex) * ey
+                   + longint'(widen(tap[3][8*channel +: 8], linear)) * ex * ey;
+    end
+  endfunction
+
   function automatic void channel_sums(input int eye, input int slot, input int x0, input int y0, input int fx,
                                        input int fy, output longint sum [4]);
     int size;
@@ -143,27 +165,24 @@ module pool_slice_tb;
     tap[1] = texel[eye][slot][ya][xa + 1];
     tap[2] = texel[eye][slot][ya + 1][xa];
     tap[3] = texel[eye][slot][ya + 1][xa + 1];
-    for (int channel = 0; channel < 4; channel++) begin
-      bit linear;
+    filter_sums(tap, ex, ey, sum);
+  endfunction
 
-      linear = linearize && channel < 3;
-      sum[channel] = longint'(widen(tap[0][8*channel +: 8], linear)) * (256 - ex) * (256 - ey)
-                   + longint'(widen(tap[1][8*channel +: 8], linear)) * ex * (256 - ey)
-                   + longint'(widen(tap[2][8*channel +: 8], linear)) * (256 - ex) * ey
-                   + longint'(widen(tap[3][8*channel +: 8], linear)) * ex * ey;
+  function automatic logic [47:0] rounded_sample(input longint sum [4]);
+    logic [47:0] result;
+
+    for (int channel = 0; channel < 4; channel++) begin
+      result[12*channel +: 12] = 12'((sum[channel] + 32768) >> 16);
     end
+    return result;
   endfunction
 
   function automatic logic [47:0] expected_sample(input int eye, input int slot, input int x0, input int y0,
                                                   input int fx, input int fy);
     longint sum [4];
-    logic [47:0] result;
 
     channel_sums(eye, slot, x0, y0, fx, fy, sum);
-    for (int channel = 0; channel < 4; channel++) begin
-      result[12*channel +: 12] = 12'((sum[channel] + 32768) >> 16);
-    end
-    return result;
+    return rounded_sample(sum);
   endfunction
 
   // distance of the nearest channel from a tie, where half a step rounds up
@@ -390,13 +409,196 @@ module pool_slice_tb;
     return 1'b1;
   endfunction
 
+  // recorded workload
+
+  // The inputs of u_slice_0 in the top-level testbench's workload run, one
+  // record for each change (the format is in the file's README.rst).
+  localparam int TRAFFIC_DEPTH = 131072;
+
+  logic [127:0] traffic [TRAFFIC_DEPTH];
+  bit replaying = 1'b0;
+  int traffic_next = 0;
+  int hold_left = 0;
+  int replayed_edges = 0;
+  int unwritten_reads = 0;
+
+  // the slice's banks as written through the port, by eye, row parity and word
+  logic [127:0] pool_word [2][2][128];
+  bit written [2][2][128];
+
+  function automatic bit readable(input string path);
+    int handle;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // Checks that the records add up to the file's edge count and end with a zero word.
+  function automatic bit load_traffic(input string path);
+    int position;
+    longint edges;
+
+    if (!readable(path)) begin
+      fail($sformatf("cannot read %s", path));
+      return 1'b0;
+    end
+    foreach (traffic[i]) begin
+      traffic[i] = '1;
+    end
+    $readmemh(path, traffic);
+
+    position = 1;
+    edges = 0;
+    while (position < TRAFFIC_DEPTH && traffic[position] != '1 && traffic[position][31:16] != 16'd0) begin
+      edges += longint'(traffic[position][31:16]);
+      position += 1 + $countones(traffic[position][15:13]);
+    end
+    if (traffic[0] == '1 || position >= TRAFFIC_DEPTH || traffic[position] != '0 ||
+        128'(edges) != traffic[0]) begin
+      fail($sformatf("%s: records of %0d edges do not match its count %0d or lack the closing zero word", path,
+                     edges, traffic[0]));
+      return 1'b0;
+    end
+    $display("%s: %0d edges in %0d words", path, edges, position + 1);
+    return 1'b1;
+  endfunction
+
+  // Texel (x, y) of a tile at a slot, where the port's word address puts it.
+  function automatic logic [31:0] stored_texel(input int eye, input int slot, input int size, input int x,
+                                               input int y);
+    logic [6:0] address;
+
+    address = 7'(2 * slot + (y >> 1) * (size >> 2) + (x >> 2));
+    if (!written[eye][y & 1][address]) begin
+      unwritten_reads++;
+    end
+    return pool_word[eye][y & 1][address][32 * (x & 3) +: 32];
+  endfunction
+
+  function automatic logic [47:0] recorded_sample(input int eye, input logic [35:0] request);
+    int slot;
+    int size;
+    int xa;
+    int ya;
+    int ex;
+    int ey;
+    logic [31:0] tap [4];
+    longint sum [4];
+
+    slot = int'(request[5:0]);
+    size = 16 >> request[7:6];
+    clamp(int'($signed(request[13:8])), int'(request[27:20]), size, xa, ex);
+    clamp(int'($signed(request[19:14])), int'(request[35:28]), size, ya, ey);
+    tap[0] = stored_texel(eye, slot, size, xa, ya);
+    tap[1] = stored_texel(eye, slot, size, xa + 1, ya);
+    tap[2] = stored_texel(eye, slot, size, xa, ya + 1);
+    tap[3] = stored_texel(eye, slot, size, xa + 1, ya + 1);
+    filter_sums(tap, ex, ey, sum);
+    return rounded_sample(sum);
+  endfunction
+
+  function automatic logic [127:0] next_word();
+    traffic_next++;
+    return traffic[traffic_next - 1];
+  endfunction
+
+  // Drives the inputs of the next edge. A request is expected to see the
+  // writes of earlier edges only.
+  function automatic void replay_edge();
+    logic [31:0] header;
+
+    if (hold_left == 0) begin
+      header = 32'(next_word());
+      hold_left = int'(header[31:16]);
+      {rst_n, req_valid, wr_valid, wr_eye, wr_row, wr_addr} = header[12:0];
+      if (header[13]) begin
+        req_data[35:0] = 36'(next_word());
+      end
+      if (header[14]) begin
+        req_data[71:36] = 36'(next_word());
+      end
+      if (header[15]) begin
+        wr_data = next_word();
+      end
+    end
+    hold_left--;
+    replayed_edges++;
+
+    for (int eye = 0; eye < 2; eye++) begin
+      if (req_valid[eye]) begin
+        offered[eye] = recorded_sample(eye, req_data[36*eye +: 36]);
+      end
+    end
+    if (!rst_n) begin
+      foreach (written[eye, row, word]) begin
+        written[eye][row][word] = 1'b0;
+      end
+    end else if (wr_valid) begin
+      pool_word[wr_eye][wr_row][wr_addr] = wr_data;
+      written[wr_eye][wr_row][wr_addr] = 1'b1;
+      beats++;
+    end
+  endfunction
+
+  // Replays the file from time 0 for exactly its edges, so that the run
+  // lasts as long as the top-level one.
+  task automatic replay_workload(input string revision);
+    int low_edges;
+
+    if (!load_traffic({"tests/slice_workload/", revision, ".hex"})) begin
+      return;
+    end
+    foreach (written[eye, row, word]) begin
+      written[eye][row][word] = 1'b0;
+      pool_word[eye][row][word] = '0;
+    end
+    req_data = '0;
+    wr_data = '0;
+    traffic_next = 1;
+    replaying = 1'b1;
+    replay_edge();
+
+    // outputs are judged once the reset has cleared the slice
+    fork
+      begin
+        low_edges = 0;
+        while (low_edges < 2) begin
+          @(posedge clk);
+          if (!rst_n) begin
+            low_edges++;
+          end
+        end
+        @(negedge clk);
+        checking = 1'b1;
+      end
+    join_none
+
+    while (replayed_edges < int'(traffic[0])) begin
+      @(negedge clk);
+      replay_edge();
+    end
+    @(posedge clk);
+    @(negedge clk);
+    if (!checking) begin
+      fail("rst_n is never low for two edges in the recorded traffic");
+    end
+
+    $display("%0d edges replayed, %0d beats written, %0d samples checked", replayed_edges, beats, samples);
+    if (unwritten_reads > 0) begin
+      fail($sformatf("%0d taps read words that no beat has written since the reset", unwritten_reads));
+    end
+  endtask
+
   // stimulus on the falling edge
 
-  logic [47:0] offered [2];
   int duty = 3;
   bit quiet = 1'b1;
 
-  always @(negedge clk) begin
+  function automatic void seeded_edge();
     logic [35:0] request;
     logic [47:0] sample;
     logic [31:0] noise;
@@ -453,6 +655,12 @@ module pool_slice_tb;
       end
       touched[0].delete();
       touched[1].delete();
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (!replaying) begin
+      seeded_edge();
     end
   end
 
@@ -522,39 +730,16 @@ module pool_slice_tb;
     end
   endtask
 
-  initial begin : run
-    string revision;
-    logic [31:0] seed;
+  // Each round writes one half of every eye's pool while the other half is
+  // read, then swaps. A one- or two-cycle reset falls in the writes of some
+  // rounds while samples are in flight.
+  task automatic seeded_rounds();
     int since_reset;
-
-    if (!$value$plusargs("revision=%s", revision) || (revision != "base" && revision != "final")) begin
-      fail("+revision=base or +revision=final is required");
-      $finish;
-      forever @(posedge clk);
-    end
-    linearize = revision == "final";
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 32'd1;
-    end
-    random_state = next_random(seed ^ 32'h5EED_51CE);
-    duty = 2 + int'(seed % 3);
-    $display("pool_slice bench: %s revision, seed %0d, clk period %.3f ns", revision, seed, period_ns);
-
-    foreach (due_valid[eye, stage]) begin
-      due_valid[eye][stage] = 1'b0;
-    end
-    foreach (density[eye, unit]) begin
-      density[eye][unit] = 2;
-      base[eye][unit] = 1'b0;
-    end
 
     reset_left = 8;
     repeat (10) @(posedge clk);
     checking = 1'b1;
 
-    // Each round writes one half of every eye's pool while the other half is
-    // read, then swaps. A one- or two-cycle reset falls in the writes of some
-    // rounds while samples are in flight.
     since_reset = 0;
     for (int round = 0; round < ROUNDS; round++) begin
       int half;
@@ -600,6 +785,48 @@ module pool_slice_tb;
     if (samples < 2000 || targeted < 100 || ties < 100 || resets < 4) begin
       fail("too little traffic for the run to mean anything");
     end
+  endtask
+
+  initial begin : run
+    string revision;
+    string test_name;
+    logic [31:0] seed;
+
+    if (!$value$plusargs("revision=%s", revision) || (revision != "base" && revision != "final")) begin
+      fail("+revision=base or +revision=final is required");
+      $finish;
+      forever @(posedge clk);
+    end
+    linearize = revision == "final";
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "seeded";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 32'd1;
+    end
+    random_state = next_random(seed ^ 32'h5EED_51CE);
+    duty = 2 + int'(seed % 3);
+
+    foreach (due_valid[eye, stage]) begin
+      due_valid[eye][stage] = 1'b0;
+    end
+    foreach (density[eye, unit]) begin
+      density[eye][unit] = 2;
+      base[eye][unit] = 1'b0;
+    end
+
+    case (test_name)
+      "seeded": begin
+        $display("pool_slice bench: %s revision, seed %0d, clk period %.3f ns", revision, seed, period_ns);
+        seeded_rounds();
+      end
+      "workload": begin
+        $display("pool_slice bench: %s revision, workload, clk period %.3f ns", revision, period_ns);
+        replay_workload(revision);
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0) begin
       $display("BENCH PASS");

@@ -66,13 +66,14 @@ Closed at this commit:
 - Reference model, render back-end and case generator in `model/`, with 127
   model tests; the pool protocol model-checked in Murphi (`make model`).
 - Full-size RTL of all three levels and both revisions, frozen. The
-  testbench passes all twelve runs on both revisions at every level; the
-  slice also has its own bench (three seeded runs at its ports), which
-  sign-off counts for coverage and mutants. Coverage: 100% of lines at the
-  partitions and 99.8% at the top, 95.1 to 99.3% of branches. Mutants
-  (sign-off's draw): slice 29/30 and 18/20 (13/20 with the block's bench
-  alone, as a release counts them), resolve engine 27/30 and 19/20, top
-  28/30 and 18/20.
+  testbench passes all twelve runs on both revisions at every level. The
+  slice is judged by its own bench at its ports: a workload run that
+  replays the inputs of `u_slice_0` in the top's workload run, edge for
+  edge (recorded by `make slice-workload`), and three seeded runs.
+  Coverage: 100% of lines at the partitions and 99.8% at the top, 99.2 to
+  100% of branches. Mutants (sign-off's draw): slice 29/30 and 18/20 with
+  its own bench alone, as a release counts them (13/20 through the top's
+  bench), resolve engine 27/30 and 19/20, top 28/30 and 18/20.
 - **Both partitions pass sign-off in both revisions** (recorded in
   [runs/signoff.csv](runs/signoff.csv)):
   - **`pool_slice` base** (flow of bce9cc7):
@@ -85,14 +86,16 @@ Closed at this commit:
   - **`resolve_engine` final drop** (clock stage of 075a48e, repair stage of
     543a197): setup +13.9 ps, hold +9.9 ps, port skew 18.6 ps, IR drop
     0.26% / 0.21%.
-  - `signoff run --release` passes at the resolve engine in both revisions;
-    at the slice it fails on control mutants, 13 of 20 against 14, since a
-    release counts only the design's bench (the top's, through `u_slice_0`).
-    With the slice's own bench as the design's bench both slice revisions
-    passed their release runs, but the slice's power then came from its
-    seeded random runs, and the top's IR drop failed on it (2.16% at VSS on
-    an earlier repair round of the base); the
-    design's bench stays the top's. Release runs are not recorded.
+  - `signoff run --release` passes at the resolve engine in both revisions.
+    At the slice it failed on control mutants (13 of 20 against 14) while
+    the design's bench was the top's, through `u_slice_0`, since a release
+    counts only the design's bench. The slice's own bench is now its
+    design's bench, and its workload run gives the slice the power of the
+    top's workload (65.48 mW base, 65.46 mW final, against 65.48 and
+    65.46 mW recorded through the top's bench; its seeded runs alone gave
+    71.2 mW, on which the top's IR drop failed). On this bench the slice's
+    bench, coverage, mutants, gate-level runs and power have been run, not
+    yet its whole or release sign-off. Release runs are not recorded.
 - **The top's base is placed and routed again** on the current partition
   views, from synthesis (flow of 69e319c, repair stage in seven rounds,
   238a797; [record](runs/18-input-limits-and-detour-repeaters.rst)).
@@ -163,10 +166,8 @@ Open at this commit:
 - Release 1.0 is not made: `make signoff` from a clean checkout (every level
   of both revisions to GDS) has not been run, `signoff run --release` has not
   run at the tops (the DRC tool row is open there, and a release admits
-  nothing open), nor at the slice, whose release runs miss the control
-  mutant bar (13 of 20 against 14) since a release counts only the design's
-  bench, the top's; and `make handoff` has not run for the top's final
-  drop.
+  nothing open), nor at the slice since its own bench became its design's
+  bench; and `make handoff` has not run for the top's final drop.
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault); the threshold swap stage after it
   does. Its rounds route incrementally, and each round's new hold buffers can
@@ -205,7 +206,8 @@ any level.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 uses. It runs the reference model's tests and checks the committed cases
-against their generator, runs `signoff run --only lock,design,bench` at every
+against their generator (the slice's recorded workload aside, which needs two
+builds of the top's testbench), runs `signoff run --only lock,design,bench` at every
 level and revision, takes `pool_slice` through global placement with its
 landing checks, runs the floorplan and scan check (and shows it failing on a
 turned macro), runs `signoff run --early` at every level, and runs the
@@ -236,6 +238,7 @@ sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
 | `make check-floorplan LEVEL=...` | floorplan and scan targets on a placed level |
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make slice-workload` | records `u_slice_0`'s inputs in the top's workload run into `tests/slice_workload/` (outside CI) |
 
 `build/` holds every result and is rebuilt by make from the committed files.
 
@@ -245,8 +248,8 @@ sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
 |---|---|
 | `doc/` | specification (`interface.rst`), plan, integration notes, review table |
 | `rtl/` | SystemVerilog, one module per file; `rtl/revision/` holds the revision packages; `rtl/macros/` the SRAM models |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench and the slice's own |
 | `model/` | reference model, render back-end, case generator, Murphi models |
-| `tests/` | generated cases, model tests, unit tests of the RTL blocks |
+| `tests/` | generated cases, the slice's recorded workload, model tests, unit tests of the RTL blocks |
 | `constraints/`, `flow/`, `designs/`, `signoff/` | constraints by mode, flow scripts and settings, design descriptions, sign-off configurations and open items |
 | `runs/` | run table, run records and the layout pictures |
