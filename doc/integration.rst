@@ -94,11 +94,11 @@ routed partitions, from their views (the views carry no port driver):
      - 204.8 ps
 
 The block's own insertion delay at its ``clk`` port, and the skew between its
-port registers, come from the routed top. On the final drop's routed top
-(flow of commit 091377f, on the final-drop partitions above) sign-off puts
-the port registers' mean clock arrival at 510.3 ps after the ``clk`` pin at
-SS, each within 30.2 ps of it. The base revision's top has not been routed
-on the base partitions above, so the base has no such figure yet.
+port registers, come from the routed top. Sign-off puts the port registers'
+mean clock arrival at SS at 507.1 ps after the ``clk`` pin on the base (flow
+of commit 69e319c with its seven repair rounds), each within 26.5 ps of it,
+and at 535.9 ps on the final drop (same flow, on the final-drop partitions
+above), each within 44.2 ps. At FF the means are 288.0 and 308.3 ps.
 
 Resets
 ------

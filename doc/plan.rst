@@ -570,61 +570,64 @@ The synthesized counts follow from the units that the cell-count record
 placement confirmed it. Two lanes give 0.911 on the workload run.
 
 After placement, the clock-tree stage adds the tree and the hold buffers, and
-the clock-tree and global-routing stages repair setup, slew and capacitance
-again. We measured that growth on the routed base databases of the flow of
-commit 6c5e5b8. It is given for information only and is not held by the check.
-The final drop has not been routed, so its routed counts below apply the base's
-growth and are estimates.
+the clock-tree, global-routing and repair stages repair setup, slew and
+capacitance again. We measured that growth on the routed databases that
+sign-off judged: the slices of the flows of bce9cc7 (base) and d6fbe87 (final
+drop), the resolve engine of 075a48e (both revisions, the final drop with the
+repair stage of 543a197), and the top of 69e319c with seven repair rounds
+(238a797), base and final drop. Cells added after placement are sorted by
+name, and a few placed buffers are removed by repair. The growth is given for
+information only and is not held by the check.
 
 .. list-table:: Growth after placement
    :header-rows: 1
    :widths: 16 12 12 12 12 12 10 14
 
-   * - Level
-     - Placed, base
+   * - Level, revision
+     - Placed
      - Clock tree
      - Hold buffers
      - Other repair
-     - Routed, base
+     - Routed
      - Growth
-     - Routed, final (estimate)
-   * - slice (each)
+     - Routed, other revision
+   * - slice (each), base
      - 19,554
-     - 305
-     - 2,376
-     - 491
-     - 22,726
-     - 16.2%
-     - 26,300
-   * - resolve engine
-     - 34,503
-     - 1,795
-     - 9,073
-     - 196
-     - 45,567
-     - 32.1%
-     - 47,900
-   * - top (own cells)
-     - 16,462
-     - 2,369
-     - 2,818
-     - 51
-     - 21,700
-     - 31.8%
-     - 21,600
-   * - block
-     - 129,181
+     - 299
+     - 2,168
+     - 418
+     - 22,392
+     - 14.5%
+     - 25,254 final (+11.4%)
+   * - resolve engine, base
+     - 34,627
+     - 1,611
+     - 2,724
+     - 297
+     - 39,258
+     - 13.4%
+     - 40,768 final (+12.9%)
+   * - top (own cells), base
+     - 17,145
+     - 3,308
+     - 2,428
+     - 673
+     - 23,468
+     - 36.9%
+     - 23,393 final (+36.6%)
+   * - block, base
+     - 129,988
      -
      -
      -
-     - 158,171
-     - 22.4%
-     - 174,800
+     - 152,294
+     - 17.2%
+     - 165,177 final (+14.8%, from 143,897 placed)
 
 The first cut expected about five hold buffers on each SRAM input, 3,200 a
-slice and 1,100 at the resolve engine. The slice needs fewer, but the resolve
-engine needs eight times as many. The top's tree also carries 1,039 delay
-buffers that balance its clock gates.
+slice and 1,100 at the resolve engine. The slice needs fewer, and the resolve
+engine about two and a half times as many. The top's tree also carries the
+delay buffers that balance its clock gates against its registers.
 
 The plan's figures stand about 26,000 cells (26%) above the requirements'
 estimate on the base and about 32,000 (29%) above it on the final drop. This
@@ -742,41 +745,44 @@ follow from it.
 
 Utilization is measured on the placed database, after detailed placement and
 before the clock tree. The tree, the hold buffers and the repair after it add
-16% to the slice's cells and 32% to the resolve engine's (Cells per level), so a
-routed figure mostly shows how much hold repair a partition needed. The routed
-figures are given beside the placed ones for information only.
+11 to 15% to a partition's cells (Cells per level), so a routed figure mostly
+shows how much hold repair a partition needed. The routed figures are given
+beside the placed ones for information only.
 
 .. list-table:: Utilization in the outlines fixed at RTL freeze
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 16 16 16 16 16
 
    * - Partition
      - Outline
      - Final drop, placed
+     - Final drop, routed
      - Base, placed
      - Base, routed
    * - ``pool_slice``
      - 155 x 61.02 um
      - 56.0%
+     - 60.2%
      - 49.6%
-     - 54.7%
+     - 54.2%
    * - ``resolve_engine``
      - 155 x 84.24 um
-     - 56.1%
-     - 54.2%
-     - 64.0%
+     - 56.0%
+     - 61.2%
+     - 54.3%
+     - 59.5%
 
-The placed figures are the utilization check's on the placed databases of the
-flow of commit 6c5e5b8 (base) and of commit 9adf413 (final drop), and the
-routed ones are the same script on the routed base of 6c5e5b8. The final drop
-has not been routed.
+The figures are the utilization check's (standard-cell area over the core less
+the macros and their halos) on the placed and routed databases that sign-off
+judged: the slice of the flows of d6fbe87 (final drop) and bce9cc7 (base), and
+the resolve engine of 075a48e in both revisions.
 
 The outlines were fixed from the final drop's placement so that it sits at
 56%, and 56% on the final drop stays the target. The base then lands at 56%
 divided by the partition's own growth into the final drop. That growth is 13%
 of placed cell area at the slice, where the linearization sits, and only 3.5%
 at the resolve engine, which gains just the formatter's encoders. The slice's
-base therefore sits at 49.6% and the resolve engine's at 54.2%, 2 points above
+base therefore sits at 49.6% and the resolve engine's at 54.3%, 2 points above
 the requirements' "about 52%". An outline that put the resolve engine's base at
 52% would leave its final drop near 54%, below the 56% that the final revision
 must hold, so we keep the outline.

@@ -488,3 +488,13 @@ figures are the flow's own, with estimated parasitics.
      - 0 routing, 2,400 M4.W.3 over SRAMs
      - 4,119
      - 18-input-limits-and-detour-repeaters
+   * - 69e319c, repair 238a797 (seven rounds), partitions d6fbe87 and 075a48e / 543a197
+     - perentie_tbr, final
+     - routed, repair stage (seven rounds), sign-off OPEN (DRC tool row only)
+     - +1.7
+     - 0
+     - +23.8 / +5.3
+     - 1 (CUGR)
+     - 0 routing, 2,280 M4.W.3 over SRAMs
+     - 4,106
+     - 19-top-final-and-slice-workload

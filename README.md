@@ -23,7 +23,7 @@ blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal), and M7 runs over the
 partitions. Supply nets and the partitions' own routing are not drawn. The
 partitions alone are in [runs/layout_pool_slice.png](runs/layout_pool_slice.png)
 and [runs/layout_resolve_engine.png](runs/layout_resolve_engine.png), and the
-top's final drop (flow of 091377f, after its repair and swap stages) in
+top's final drop (same flow and repair) in
 [runs/layout_top_final.png](runs/layout_top_final.png).*
 
 ## Status
@@ -32,28 +32,26 @@ The RTL is frozen at commit af18346, and the partition outlines are fixed
 from the final drop's placement in the first full pass (they are goals of the
 locked limits):
 
-| Level | Die | Core | Final drop placed | Base placed |
-|---|---|---|---|---|
-| `pool_slice` | 155 x 61.02 um | 152.82 x 58.86 um | 56.0% | 49.5% |
-| `resolve_engine` | 155 x 84.24 um | 152.82 x 82.08 um | 56.1% | 54.2% |
-| `perentie_tbr` | 200.124 x 389.34 um | | | |
+| Level | Die | Core | Final drop placed | Final drop routed | Base placed | Base routed |
+|---|---|---|---|---|---|---|
+| `pool_slice` | 155 x 61.02 um | 152.82 x 58.86 um | 56.0% | 60.2% | 49.6% | 54.2% |
+| `resolve_engine` | 155 x 84.24 um | 152.82 x 82.08 um | 56.0% | 61.2% | 54.3% | 59.5% |
+| `perentie_tbr` | 200.124 x 389.34 um | | | | | |
 
 Utilization is standard-cell area over the core less the macros and their
-halos, at placement (databases of commit 9adf413,
-[RTL freeze record](runs/06-rtl-freeze.rst); placed again in later passes with
-the same figures); the plan says why it is judged there. The design is **not
-signed off** as a whole: every partition passes sign-off in both revisions;
-the top's base is placed and routed again on the current partition views and passes every sign-off check but DRC, whose tool row is open (SIGNOFF OPEN); the top's final drop is routed and failed
-sign-off on electrical limits and on the DRC tool row (on the partition views
-before their input limits; its repair on the current views is not made).
+halos (`make checks`), on the placed and routed databases that sign-off
+judged; the plan says why it is judged at placement. The design is **not
+signed off** as a whole. Every partition passes sign-off in both revisions.
+Both revisions of the top pass every sign-off check but DRC, whose markers
+lie inside the partitions' SRAMs and stand in a tool row (SIGNOFF OPEN).
 The figures below name the flow that made them: partitions from runs built
 with the flows of commits d6fbe87 (slice final drop), bce9cc7 (slice base,
 from the placed database of 075a48e), 075a48e (resolve engine base) and
-075a48e with the repair stage of 543a197 (resolve engine final drop); the
-top's base placed and routed from synthesis with the flow of commit 69e319c
-and repaired in seven rounds (238a797) on those base partitions ([record](runs/18-input-limits-and-detour-repeaters.rst));
-the top's final drop routed with the flow of 091377f on the final-drop
-partitions ([record](runs/17-gate-roots-and-incremental-repair.rst)).
+075a48e with the repair stage of 543a197 (resolve engine final drop); both
+tops placed and routed from synthesis with the flow of commit 69e319c and
+repaired in seven rounds (238a797) on those partitions
+([base record](runs/18-input-limits-and-detour-repeaters.rst),
+[final drop record](runs/19-top-final-and-slice-workload.rst)).
 The runs are listed in [runs/table.rst](runs/table.rst), and every miss
 stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -86,28 +84,34 @@ Closed at this commit:
   - **`resolve_engine` final drop** (clock stage of 075a48e, repair stage of
     543a197): setup +13.9 ps, hold +9.9 ps, port skew 18.6 ps, IR drop
     0.26% / 0.21%.
-  - `signoff run --release` passes at the resolve engine in both revisions.
-    At the slice it failed on control mutants (13 of 20 against 14) while
-    the design's bench was the top's, through `u_slice_0`, since a release
-    counts only the design's bench. The slice's own bench is now its
-    design's bench, and its workload run gives the slice the power of the
-    top's workload (65.48 mW base, 65.46 mW final, against 65.48 and
-    65.46 mW recorded through the top's bench; its seeded runs alone gave
-    71.2 mW, on which the top's IR drop failed). On this bench the slice's
-    bench, coverage, mutants, gate-level runs and power have been run, not
-    yet its whole or release sign-off. Release runs are not recorded.
-- **The top's base is placed and routed again** on the current partition
-  views, from synthesis (flow of 69e319c, repair stage in seven rounds,
-  238a797; [record](runs/18-input-limits-and-detour-repeaters.rst)).
-  Sign-off (recorded): **SIGNOFF OPEN**, every check passing but DRC, whose
-  M4.W.3 markers inside the SRAMs stand in the tool row below: setup
-  +3.5 ps, hold +4.9 ps at FF and +26.8 ps at SS (shift mode +17.5 ps), port
-  skew 26.5 ps, clock slew 28.4 ps, no slew pin over (the partition pins'
-  worst 113.7 ps against 160), IR drop 1.91% / 1.99%, LVS, equivalence,
-  macros, levels, crossings, grid, clocks, constraints, bench, coverage,
-  mutants, gate-level runs, power and routing. Flat timing of the same
-  netlists passes: setup +3.5 ps at SS, hold +21.6 ps at SS and +6.8 ps at
-  FF (the base's flat setup was -83.4 ps before the views' input limits).
+  - `signoff run --release` passes at both partitions in both revisions
+    (release runs are not recorded; sign-off compares a release with the
+    record). The slice's release had failed on control mutants (13 of 20
+    against 14) while its design bench was the top's, through `u_slice_0`,
+    since a release counts only the design's bench. The slice's own bench
+    is now its design's bench, and its workload run gives the slice the
+    power of the top's workload (65.48 mW base, 65.46 mW final, as through
+    the top's bench; its seeded runs alone gave 71.2 mW, on which the top's
+    IR drop failed).
+- **Both revisions of the top are placed and routed** on the current
+  partition views, from synthesis (flow of 69e319c, repair stage in seven
+  rounds, 238a797). Sign-off (recorded): **SIGNOFF OPEN** at both, every
+  check passing but DRC, whose M4.W.3 markers inside the SRAMs stand in the
+  tool rows below; LVS, equivalence, macros, levels, crossings, grid,
+  clocks, constraints, bench, coverage, mutants, gate-level runs, power and
+  routing pass.
+  - **Base** ([record](runs/18-input-limits-and-detour-repeaters.rst)):
+    setup +3.5 ps, hold +4.9 ps at FF and +26.8 ps at SS (shift mode
+    +17.5 ps), port skew 26.5 ps, clock slew 28.4 ps, no slew pin over,
+    IR drop 1.91% / 1.99%. Flat timing of the same netlists: setup +3.5 ps
+    at SS, hold +21.6 ps at SS and +6.8 ps at FF.
+  - **Final drop** ([record](runs/19-top-final-and-slice-workload.rst)):
+    setup +1.7 ps, hold +5.3 ps at FF and +23.8 ps at SS (shift mode
+    +16.1 ps), port skew 44.2 ps (against 46.25), clock slew 27.0 ps, no
+    slew pin over (worst 317.7 ps against 320), IR drop 1.91% / 1.99%.
+    Flat timing of the same netlists: setup +3.1 ps at SS, hold +23.8 ps at
+    SS and +3.7 ps at FF (the earlier final drop's flat setup was -214.3 ps,
+    before the views' input limits).
 - The partitions' views carry a 160 ps transition limit on every data input
   (their constraints are single values at a sharp edge; flat timing had
   found a top net delivering 1.55 ns of slew to four slices' input hold
@@ -127,34 +131,26 @@ Closed at this commit:
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
   each mode's constraints written out whole, and a manifest). Its per-level
   step (`make handoff-level`) has run for both partitions in both revisions
-  (each from a sign-off PASS, with the current views) and for the top's base
-  (67 views, from its SIGNOFF OPEN run, which the manifest states); not for
-  the top's final drop.
+  (each from a sign-off PASS, with the current views) and for both revisions
+  of the top (67 views each, from their SIGNOFF OPEN runs, which the
+  manifests state).
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
   failing on a bad input. Flat timing of the top base's signed-off netlists
   passes (above); on its netlists of the fourth repair round, scan shift
   through every chain (18,871 scan flops at the top), the scan-port proofs
   and `make checks` (channels, SLVT, 129,988 placed cells, round trip) pass
-  (not run again on the last three rounds, which add buffers only). On the final drop's recorded netlists: scan
-  shift through every chain (19,190 scan flops at the top), the scan-port
-  proofs and `make checks` pass, flat setup fails (-214.3 ps); `make
-  fourstate` passes on the RTL of both revisions (it does not run on
-  netlists).
+  (not run again on the last three rounds, which add buffers only). On the
+  final drop's signed-off netlists: flat timing (above), scan shift through
+  every chain (19,190 scan flops at the top), the scan-port proofs and
+  `make checks` (143,897 placed cells) pass. `make fourstate` passes on the
+  RTL of both revisions (it does not run on netlists).
 - CI runs in seven lanes side by side (about 8 minutes, clean clone of
   commit 8d3c8c5; the later commit changes the README only).
 
 Open at this commit:
 
-- The top's final drop on the current partition views and flow: its
-  recorded sign-off (flow of 091377f, two repair rounds of 2fdc5bc) failed
-  on 5 slew pins (worst 533.4 ps on a net routed round `u_resolve`) with the
-  DRC tool row open, on views without the input transition limits. Its
-  repair on the current views (330 repeaters on 145 nets in the first round)
-  was started and stopped for time; it has not been repaired, signed off or
-  run through flat timing on them. Flat timing of the recorded layout missed
-  setup by 214.3 ps, the class that the input limits now close on the base.
-- The top's M4.W.3 markers (2,400 on the base, 2,250 on the final drop) lie
+- The top's M4.W.3 markers (2,400 on the base, 2,280 on the final drop) lie
   inside the partitions, on the M4 pads of the vias onto the SRAMs' 96 nm
   supply bars. Sign-off's DRC at the top (version 1.6d) reads the SRAMs
   inside the partitions' GDS as empty cells, while each partition's own DRC
@@ -163,41 +159,49 @@ Open at this commit:
   `make check-sram-markers` stands in for it: it passes when every marker
   lies inside the 36 SRAM footprints and failed on the same markers moved
   1 mm east.
-- Release 1.0 is not made: `make signoff` from a clean checkout (every level
-  of both revisions to GDS) has not been run, `signoff run --release` has not
-  run at the tops (the DRC tool row is open there, and a release admits
-  nothing open), nor at the slice since its own bench became its design's
-  bench; and `make handoff` has not run for the top's final drop.
+- Release 1.0 is not made. `make signoff` from a clean checkout (every level
+  of both revisions to GDS, then sign-off and the own checks) has not been
+  run; from the stage times of these runs it takes about 14 hours on this machine's
+  15 cores, mostly the resolve engine's and the tops' detailed routing. The
+  recorded partitions were built with the flows of several commits (named
+  above), so such a run would also be their first from synthesis with the
+  present flow. `signoff run --release` has not run at the tops, where the
+  DRC tool row is open and a release admits nothing open.
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault); the threshold swap stage after it
   does. Its rounds route incrementally, and each round's new hold buffers can
   leave slew misses for the next (24, 4, 172, 5, 12, 2 pins after rounds 1
   to 6 on the top's base, the last two rounds with all of M7 for the
   incremental route); seven rounds, about 15 minutes a round on ten threads.
+  On the final drop the first round's hold buffers cost 42.4 ps of setup on
+  a path into `tile_tready` that needed none of them, which the third
+  round's threshold swaps recovered.
 - Mutant survivors (no test catches them yet): at the slice the reset terms
   of two clock gates' enables (`u_gate_texel`, `u_gate_lerp`, stuck so that
   the gate stays shut, or open, during reset) and a clock gate's test enable
   stuck high; at the top and the resolve engine those listed in their
   sign-off reports (two control and two other mutants each at the top).
-- The resolve engine's base sits at 54.2% placed against about 52%, which its
+- The final drop's top passes port skew with 2 ps to spare (44.2 ps against
+  46.25 ps at SS, on the egress's output registers).
+- The resolve engine's base sits at 54.3% placed against about 52%, which its
   smaller growth into the final drop explains (see the plan).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps (d6fbe87), slice base +8.0 ps (bce9cc7); resolve base +7.5 ps (075a48e), resolve final +13.9 ps (075a48e / 543a197); top base +3.5 ps (69e319c / 238a797), flat +3.5 ps on it; top final +1.0 ps (091377f / a404ee3, recorded on the earlier views), flat -214.3 ps on it | sign-off, flows as named; flat figures from `make flat-timing` |
-| Hold with OCV at SS and FF | no violation | slice final +9.9 ps (d6fbe87), slice base +12.1 ps (bce9cc7); resolve base +6.8 ps (075a48e), resolve final +9.9 ps; top base +4.9 ps (FF), +26.8 ps (SS), shift mode +17.5 ps (69e319c / 238a797); flat on the top base +21.6 ps (SS), +6.8 ps (FF); top final +3.0 ps (shift mode, SS), +10.3 ps (FF), flat +24.8 / +9.5 ps | sign-off, flows as named; flat figures from `make flat-timing` |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps (d6fbe87), slice base +8.0 ps (bce9cc7); resolve base +7.5 ps (075a48e), resolve final +13.9 ps (075a48e / 543a197); top base +3.5 ps and top final +1.7 ps (69e319c / 238a797), flat +3.5 and +3.1 ps on them | sign-off, flows as named; flat figures from `make flat-timing` |
+| Hold with OCV at SS and FF | no violation | slice final +9.9 ps (d6fbe87), slice base +12.1 ps (bce9cc7); resolve base +6.8 ps (075a48e), resolve final +9.9 ps; top base +4.9 ps (FF), +26.8 ps (SS), shift mode +17.5 ps (69e319c / 238a797); flat on the top base +21.6 ps (SS), +6.8 ps (FF); top final +5.3 ps (FF), +23.8 ps (SS), shift mode +16.1 ps (69e319c / 238a797), flat +23.8 / +3.7 ps | sign-off, flows as named; flat figures from `make flat-timing` |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
-| Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,181 base (4 x 19,554 + 34,503 + 16,462), 143,257 final (4 x 22,645 + 36,265 + 16,412) | `make check-cells`, placed databases of 6c5e5b8 (base) and 9adf413 (final) |
-| Utilization, final drop | 56% | slice 56.0%, resolve 56.1% | `make checks`, placed, 9adf413 |
-| Utilization, base | about 52% | slice 49.5%, resolve 54.2% | `make checks`, placed, 9adf413 |
-| SLVT share | at most 32% | block 15.2% base, 15.9% final | `make checks`, placed, 9adf413 |
+| Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,988 base (4 x 19,554 + 34,627 + 17,145), 143,897 final (4 x 22,665 + 36,118 + 17,119); routed 152,294 and 165,177 | `make check-cells`, placed databases of the signed-off runs; routed counts in the plan |
+| Utilization, final drop | 56% | slice 56.0%, resolve 56.0% placed (60.2% and 61.2% routed) | `make checks`, signed-off runs |
+| Utilization, base | about 52% | slice 49.6%, resolve 54.3% placed (54.2% and 59.5% routed) | `make checks`, signed-off runs |
+| SLVT share | at most 32% | block 16.9% base (fourth repair round), 17.3% final, routed | `make checks CHECK_STAGE=final`, tops of 69e319c |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
 | IR drop, partition | 0.4% | slice final 0.30% / 0.32% (VDD / VSS, d6fbe87), slice base 0.32% / 0.31% (bce9cc7); resolve base 0.26% / 0.21% (075a48e), resolve final 0.26% / 0.21% | sign-off, flows as named |
-| IR drop, top | 2.1% | base 1.91% VDD, 1.99% VSS (69e319c / 238a797); final drop 1.91% / 1.99% (091377f); with the partitions' power from their own runs | sign-off, sources at the bump sites |
-| DRC, LVS | clean | partitions clean (slice d6fbe87 and bce9cc7, resolve 075a48e both revisions); tops LVS clean, no routing marker, 2,400 (base) and 2,250 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off |
+| IR drop, top | 2.1% | base 1.91% VDD, 1.99% VSS (69e319c / 238a797); final drop 1.91% / 1.99% (69e319c / 238a797); with the partitions' power from their own runs | sign-off, sources at the bump sites |
+| DRC, LVS | clean | partitions clean (slice d6fbe87 and bce9cc7, resolve 075a48e both revisions); tops LVS clean, no routing marker, 2,400 (base) and 2,280 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
