@@ -416,3 +416,23 @@ therefore estimates and must be marked so wherever they are reported.
 * The outlines and utilization rest on the SRAMs' abstract area, pin positions
   and blockages.
 * DRC and LVS see the SRAMs only as abstracts.
+
+What was not checked
+--------------------
+
+* DRC at the top reads the SRAMs inside the partitions' GDS as empty cells,
+  so the M4 pads of the vias onto the SRAMs' supply bars stand alone and
+  break M4.W.3 (2,400 markers on the base, 2,280 on the final drop). Each
+  partition's own DRC, which takes its SRAMs as their LEF pins, passes the
+  same shapes. ``make check-sram-markers`` confirms that every such marker
+  lies inside an SRAM footprint. The top is therefore not signed off on DRC.
+* The kit has no antenna rules, and its LVS traces metal and vias to the
+  cells' pins without extracting devices.
+* Sign-off times the top on the partitions' Liberty views. Flat timing of
+  all netlists with their own parasitics (``make flat-timing``) passes on
+  both revisions, but it is the project's own script.
+* Equivalence is proved with ``scan_en`` low. At the top's final drop, 7 of
+  18,121 compare points (``ring_address[3]`` to ``ring_address[5]`` and four
+  more) rest on 20,000 random cycles rather than a full proof.
+* Power is taken from the workload run without cell delays, so glitch power
+  is left out.
