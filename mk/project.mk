@@ -143,6 +143,7 @@ signoff: implement
 		$(MAKE) --no-print-directory scan-exceptions REVISION=$$revision SCAN_NETLIST=final || status=1; \
 	done; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=final || status=1; \
 	exit $$status
 
 # Layout picture of a routed level for the README, drawn from its DEF without the supply nets. At the

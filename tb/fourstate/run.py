@@ -2,6 +2,7 @@
 """Four-state Icarus run of perentie_tbr from reset through one short case."""
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -29,6 +30,17 @@ TESTBENCH = [
     "tb/ring_agent.sv",
     "tb/fourstate/perentie_tbr_fourstate_tb.sv",
 ]
+
+LEVELS = ["perentie_tbr", "pool_slice", "resolve_engine"]
+PARTITIONS = {"pool_slice", "resolve_engine"}
+
+# TT Liberty of every threshold; the corner does not matter at zero delay
+LIBERTY = ["AO_{vt}_TT_nldm_211120.lib.gz", "INVBUF_{vt}_TT_nldm_220122.lib.gz", "OA_{vt}_TT_nldm_211120.lib.gz",
+           "SIMPLE_{vt}_TT_nldm_211120.lib.gz", "SEQ_{vt}_TT_nldm_220123.lib"]
+THRESHOLDS = ["LVT", "RVT", "SLVT"]
+CELL_SUFFIX = r"_ASAP7_75t_(?:R|L|SL)"
+BUFFER_CELL = re.compile(r"(BUF|HB\d|INV|CKINV)\w*" + CELL_SUFFIX + "$")
+INVERTER_CELL = re.compile(r"(INV|CKINV)\w*" + CELL_SUFFIX + "$")
 
 # the bad input: the pixel output valid loses its reset
 BAD_FILE = "rtl/top/tbr_pixel_egress.sv"
@@ -111,21 +123,160 @@ def yosys_modules(revision, source_dir):
     return paths
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("revision", choices=["base", "final"])
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--case", default="registers")
-    parser.add_argument("--bad", action="store_true", help="compile the egress with pix_tvalid's reset lost")
-    parser.add_argument("--timeout", type=int, default=100)
-    args = parser.parse_args()
+def instances(text):
+    """Cell instances of a netlist as (type, name, connections, span)."""
+    found = []
+    for match in re.finditer(r"^ (\w+) (\\\S+ |\S+)\s*\((.*?)\);", text, re.S | re.M):
+        kind, name, pins = match.groups()
+        if kind in ("input", "output", "inout", "wire", "assign", "module"):
+            continue
+        connections = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins)}
+        found.append((kind, name.strip(), connections, match.span()))
+    return found
 
-    out = Path(args.out).resolve()
-    source_dir = out / "src"
-    source_dir.mkdir(parents=True, exist_ok=True)
-    start = time.monotonic()
 
-    # sources
+def cell_models(netlists, flow_home, source_dir):
+    # combinational cells and flops from the Liberty
+    kit = Path(flow_home) / "platforms/asap7/lib/NLDM"
+    liberty = [kit / f"asap7sc7p5t_{name.format(vt=vt)}" for vt in THRESHOLDS for name in LIBERTY]
+    absent = [str(path) for path in liberty if not path.is_file()]
+    if absent:
+        fail(f"Liberty not found: {', '.join(absent)}")
+    cells = source_dir / "cells.v"
+    reads = " ".join(f"read_liberty -ignore_miss_func {path};" for path in liberty)
+    log = source_dir / "cells.yosys.log"
+    if run(["yosys", "-q", "-l", str(log), "-p", f"{reads} write_verilog -noattr {cells}"], log.with_suffix(".out"),
+           120) != 0:
+        fail(f"yosys read_liberty, see {log}")
+    modelled = set(re.findall(r"^module (\w+)\(", cells.read_text(), re.M))
+
+    # every cell of the netlists must have a model
+    kinds = [kind for text in netlists.values() for kind, _, _, _ in instances(text)]
+    used = set(kinds)
+    macros = {file.stem for file in (ROOT / "rtl/macros").glob("*.sv")}
+    gates = sorted(kind for kind in used if re.match(r"ICGx\w+" + CELL_SUFFIX + "$", kind))
+    physical = sorted(kind for kind in used if re.match(r"(TAPCELL|FILLER|DECAP)\w*" + CELL_SUFFIX + "$", kind))
+    unknown = sorted(used - modelled - macros - PARTITIONS - set(gates) - set(physical))
+    if unknown:
+        fail(f"no model for {', '.join(unknown)}")
+
+    # The Liberty gives the clock gate as a statetable, which Yosys skips, so every gate of the
+    # netlists is the RTL run's checking model under the cell's own name.
+    template = (ROOT / "tb/fourstate/icg_fourstate.sv").read_text()
+    header = "module ICGx1_ASAP7_75t_R ("
+    if template.count(header) != 1:
+        fail("icg_fourstate.sv does not define ICGx1_ASAP7_75t_R")
+    gate_models = source_dir / "clock_gates.sv"
+    gate_models.write_text("".join(template.replace(header, f"module {kind} (") for kind in gates))
+
+    physical_models = source_dir / "physical_cells.v"
+    physical_models.write_text("".join(f"module {kind};\nendmodule\n" for kind in physical))
+    print(f"cell models: {len(used & modelled)} kinds from the Liberty, {len(physical)} physical-only, "
+          f"{sum(kind in gates for kind in kinds)} clock gates in the three netlists ({', '.join(gates) or 'none'}) "
+          "with the enable check")
+    return [cells, gate_models, physical_models]
+
+
+def drop_output_reset(text, output, reset_pin_net, output_pins):
+    """Ties off the synchronous reset of the flop behind an output port."""
+    found = instances(text)
+    driver = {}
+    loads = {}
+    for index, (kind, _, connections, _) in enumerate(found):
+        for pin, net in connections.items():
+            if pin in output_pins.get(kind, ()):
+                driver[net] = index
+            else:
+                loads.setdefault(net, []).append(index)
+
+    # flop behind the port, through buffers and inverters
+    net = output
+    while True:
+        if net not in driver:
+            fail(f"bad input: {output} is not driven by a flop")
+        kind, name, connections, _ = found[driver[net]]
+        if not BUFFER_CELL.match(kind):
+            break
+        net = connections["A"]
+    if "D" not in connections or "CLK" not in connections:
+        fail(f"bad input: {output} comes from {kind} {name}, not a flop")
+    flop = name
+    data_gate = driver.get(connections["D"])
+    if data_gate is None:
+        fail(f"bad input: the data input of {flop} has no driver")
+
+    # root of the core reset tree, then every net of the tree with its sense
+    net = reset_pin_net
+    inverted = False
+    while net in driver and BUFFER_CELL.match(found[driver[net]][0]):
+        kind, _, connections, _ = found[driver[net]]
+        inverted ^= bool(INVERTER_CELL.match(kind))
+        net = connections["A"]
+    tree = {net: inverted}
+    pending = [net]
+    while pending:
+        net = pending.pop()
+        for index in loads.get(net, []):
+            kind, _, connections, _ = found[index]
+            if BUFFER_CELL.match(kind):
+                output_net = connections["Y"]
+                if output_net not in tree:
+                    tree[output_net] = tree[net] ^ bool(INVERTER_CELL.match(kind))
+                    pending.append(output_net)
+
+    # the data gate's input on that tree is tied to its released level
+    kind, name, connections, (start, end) = found[data_gate]
+    reset_pins = [pin for pin, net in connections.items()
+                  if pin not in output_pins.get(kind, ()) and net in tree]
+    if len(reset_pins) != 1:
+        fail(f"bad input: {kind} {name} before {flop} has {len(reset_pins)} inputs on the core reset")
+    pin = reset_pins[0]
+    released = "1'b0" if tree[connections[pin]] else "1'b1"
+    block = text[start:end]
+    patched = block.replace(f".{pin}({connections[pin]})", f".{pin}({released})")
+    print(f"bad input: {flop} loses its reset, pin {pin} of {kind} {name} tied to {released}")
+    return text[:start] + patched + text[end:]
+
+
+def netlist_sources(args, source_dir):
+    netlists = {}
+    paths = {}
+    for level in LEVELS:
+        path = ROOT / args.build / f"{level}-{args.revision}" / "final.v"
+        if not path.is_file():
+            fail(f"no netlist {path}")
+        text = path.read_text()
+        if re.findall(r"^module (\w+)", text, re.M) != [level]:
+            fail(f"{path} does not hold exactly module {level}")
+        netlists[level] = text
+        paths[level] = path
+    models = cell_models(netlists, args.flow_home, source_dir)
+    print("every check of the RTL run applies; scan_out is the last flop of each chain here, "
+          "where the RTL ties it to 0")
+
+    if args.bad:
+        cells = models[0].read_text()
+        output_pins = {}
+        for module, body in re.findall(r"^module (\w+)\(.*?\);(.*?)^endmodule", cells, re.S | re.M):
+            output_pins[module] = set(re.findall(r"^\s*output (\w+);", body, re.M))
+        for kind in re.findall(r"^module (\w+) ", models[1].read_text(), re.M):
+            output_pins[kind] = {"GCLK"}
+        top = netlists["perentie_tbr"]
+        partition = re.search(r"^ resolve_engine u_resolve \((.*?)\);", top, re.S | re.M)
+        reset_net = re.search(r"\.rst_n\(([^()]*)\)", partition.group(1)) if partition else None
+        if not reset_net:
+            fail("bad input: the core reset at u_resolve was not found")
+        paths["perentie_tbr"] = source_dir / "perentie_tbr.v"
+        paths["perentie_tbr"].write_text(drop_output_reset(top, "pix_tvalid", reset_net.group(1).strip(),
+                                                           output_pins))
+
+    files = [str(path) for path in models]
+    files += [str(file) for file in sorted((ROOT / "rtl/macros").glob("*.sv"))]
+    files += [str(paths[level]) for level in LEVELS]
+    return files + ["rtl/common/perentie_pkg.sv"] + TESTBENCH
+
+
+def rtl_sources(args, source_dir):
     package = package_copy(args.revision, source_dir)
     generated = yosys_modules(args.revision, source_dir)
     rtl = []
@@ -140,9 +291,33 @@ def main():
         patched = source_dir / Path(BAD_FILE).name
         patched.write_text(text.replace(BAD_FROM, BAD_TO))
         rtl = [patched if file == ROOT / BAD_FILE else file for file in rtl]
-    files = (["tb/fourstate/icg_fourstate.sv", "rtl/common/perentie_pkg.sv", str(package)]
-             + [str(file) for file in sorted((ROOT / "rtl/common").glob("*.sv")) if file.stem != "perentie_pkg"]
-             + [str(file) for file in rtl + generated] + TESTBENCH)
+    return (["tb/fourstate/icg_fourstate.sv", "rtl/common/perentie_pkg.sv", str(package)]
+            + [str(file) for file in sorted((ROOT / "rtl/common").glob("*.sv")) if file.stem != "perentie_pkg"]
+            + [str(file) for file in rtl + generated] + TESTBENCH)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("revision", choices=["base", "final"])
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--case", default="registers")
+    parser.add_argument("--bad", action="store_true", help="pix_tvalid's flop loses its reset")
+    parser.add_argument("--netlist", choices=["final"], help="routed netlists instead of the RTL")
+    parser.add_argument("--build", default="build", help="folder of the routed builds, LEVEL-REVISION")
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--timeout", type=int, help="seconds for the simulation (100, or 1800 on netlists)")
+    args = parser.parse_args()
+    if args.timeout is None:
+        args.timeout = 1800 if args.netlist else 100
+
+    label = f"{args.revision} netlists" if args.netlist else args.revision
+    out = Path(args.out).resolve()
+    source_dir = out / "src"
+    source_dir.mkdir(parents=True, exist_ok=True)
+    start = time.monotonic()
+
+    # sources
+    files = netlist_sources(args, source_dir) if args.netlist else rtl_sources(args, source_dir)
 
     # compile
     image = out / "fourstate.vvp"
@@ -156,7 +331,7 @@ def main():
     notes = compile_log.read_text().splitlines()
     known = [line for line in notes if "constant selects in always_* processes" in line or "($error)" in line]
     others = [line for line in notes if line not in known]
-    print(f"{args.revision}: iverilog printed {len(known)} notes on constant selects and $error, "
+    print(f"{label}: iverilog printed {len(known)} notes on constant selects and $error, "
           f"and {len(others)} other lines")
     if others:
         print("\n".join(others[:20]))
@@ -174,7 +349,7 @@ def main():
             print(line)
     print(f"{len(checks)} checks, {sum(1 for line in checks if line.endswith(' unknown 0'))} without an unknown "
           f"sample, table in {run_log}")
-    print(f"{args.revision}: compile {built - start:.1f} s, run {time.monotonic() - built:.1f} s")
+    print(f"{label}: compile {built - start:.1f} s, run {time.monotonic() - built:.1f} s")
     verdicts = [line for line in lines if line == "FOURSTATE PASS" or line.startswith("FOURSTATE FAIL")]
     if code != 0 or not verdicts:
         fail(f"vvp ended without a verdict (exit {code}), see {run_log}")

@@ -144,7 +144,7 @@ Closed at this commit:
   final drop's signed-off netlists: flat timing (above), scan shift through
   every chain (19,190 scan flops at the top), the scan-port proofs and
   `make checks` (143,897 placed cells) pass. `make fourstate` passes on the
-  RTL of both revisions (it does not run on netlists).
+  RTL of both revisions; on the routed netlists it fails (below).
 - CI runs in seven lanes side by side (about 8 minutes, clean clone of
   commit 8d3c8c5; the later commit changes the README only).
 
@@ -181,6 +181,19 @@ Open at this commit:
   the gate stays shut, or open, during reset) and a clock gate's test enable
   stuck high; at the top and the resolve engine those listed in their
   sign-off reports (two control and two other mutants each at the top).
+- The four-state run on the routed netlists of every level fails at both
+  revisions (`make fourstate FOURSTATE_NETLIST=final`, 25 of 54 checks
+  clean). Four or five flops in the resolve engine whose synchronous reset
+  synthesis folded into their toggle logic (the walker's `next_parity` and
+  the window's `bank_generation` bits) see `QN & !QN` during reset, which is
+  0 in silicon but unknown in simulation, so they never leave X, and the
+  unknown reaches every control output once the case starts (`pix_tvalid`
+  unknown on 24,796 of 26,481 samples at the base). In runs outside the
+  repository with those flops forced to a known value at 1 ns, both
+  revisions ran the case to its end with every other check clean. The scan
+  chains end on data flops without reset, so `scan_out`, which the
+  interface specification does not define outside scan mode, is unknown
+  throughout. Both stand in signoff/pending.
 - The final drop's top passes port skew with 2 ps to spare (44.2 ps against
   46.25 ps at SS, on the egress's output registers).
 - The resolve engine's base sits at 54.3% placed against about 52%, which its
@@ -219,9 +232,10 @@ mutants at every level. The parts run in seven lanes side by side within 15 core
 logging to `build/ci/PART.log`, and every part runs even when another fails.
 
 The project needs these installed tools: the `signoff` command (the project's
-sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
-`pytest` and `numpy`, the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, and Debian's `rumur` for `make model`.
+sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog
+for `make fourstate`, Python 3 with `pytest` and `numpy`, the ASAP7 platform
+of OpenROAD-flow-scripts in `$FLOW_HOME`, and Debian's `rumur` for
+`make model`.
 
 | Command | What it does |
 |---|---|
@@ -234,7 +248,7 @@ sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
 | `make checks REVISION=... CHECK_STAGE=...` | utilization, channels, SLVT share, placed cell count and round trip |
 | `make scan-sim SCAN_NETLIST=place\|final` | scan shift through every chain of every level |
 | `make scan-exceptions SCAN_NETLIST=place\|final` | proofs behind the scan ports' functional-mode multicycle paths, every level |
-| `make fourstate` | four-state Icarus run after reset, both revisions |
+| `make fourstate FOURSTATE_NETLIST=final` | four-state Icarus run after reset, both revisions, on the routed netlists of every level (the RTL without the variable) |
 | `make flat-timing REVISION=...` | flat timing across the hierarchy at SS and FF on the routed netlists |
 | `make handoff REVISION=...` | every level's views for chip integration under `build/handoff/REVISION` |
 | `make check-sram-markers REVISION=...` | the top's M4.W.3 markers against the SRAM footprints in the partitions (stands in for part of the top's DRC) |
