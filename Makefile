@@ -22,6 +22,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/common.mk
 include flow/repair.mk
+
+# The top's make builds the partitions' views in a make of their own, which inherits the top's settings
+# from the environment. Settings that only the top's file gives would then reach a partition: its
+# detailed-routing key took the top's DROUTE_END_ITER, and the partition was routed again. The top's
+# file exports them again below.
+unexport CHANNEL DROUTE_END_ITER ECO_TOP_LAYER_ADJUSTMENT GLOBAL_ROUTER GLOBAL_ROUTE_REPAIR NORTH_STRIP \
+	PARTITIONS REPAIR_ITERATIONS SCAN_ORDER SOUTH_STRIP WEST_STRIP
 include flow/$(LEVEL).mk
 
 # sources
