@@ -145,8 +145,8 @@ Closed at this commit:
   every chain (19,190 scan flops at the top), the scan-port proofs and
   `make checks` (143,897 placed cells) pass. `make fourstate` passes on the
   RTL of both revisions; on the routed netlists it fails (below).
-- CI runs in seven lanes side by side (about 8 minutes, clean clone of
-  commit 8d3c8c5; the later commit changes the README only).
+- CI runs in seven lanes side by side (about 7 minutes, clean clone of
+  commit 6f4b7d2, before this README).
 
 Open at this commit:
 
@@ -164,9 +164,25 @@ Open at this commit:
   run; from the stage times of these runs it takes about 14 hours on this machine's
   15 cores, mostly the resolve engine's and the tops' detailed routing. The
   recorded partitions were built with the flows of several commits (named
-  above), so such a run would also be their first from synthesis with the
-  present flow. `signoff run --release` has not run at the tops, where the
-  DRC tool row is open and a release admits nothing open.
+  above). Its first part, the partitions from synthesis in a clean clone
+  of commit f095e5e with the present flow, has run: the resolve engine's
+  base came out identical to the recorded one (netlist and timing views).
+  The resolve engine's final drop was identical through detailed routing;
+  the present repair stage then gave a scan output sharing its net a buffer
+  of its own, which sent a layout with no hold miss (+7.8 ps) to hold
+  repair at the 15 ps margin (959 hold buffers). That layout passes
+  sign-off (not recorded, the run outside this checkout): setup +4.0 ps,
+  hold +11.7 ps, against +13.9 and +9.9 ps on the recorded one. The slices
+  came out at setup +7.1 ps (base) and +20.3 ps (final drop) in the flow's
+  own report (the final drop's constraints now carry the partition inputs'
+  earliest arrival, which its recorded layout predates). The slice's final
+  drop passes every sign-off check but the record, whose setup it beats by
+  more than 2% (+20.3 ps against +1.2 ps). The slice base's sign-off read a
+  database that the top's make had just routed again with the top's own
+  settings, which its make of the partitions inherited (fixed in the
+  Makefile at 6f4b7d2), so its database and GDS differed; its rebuild and
+  the tops' were not finished. `signoff run --release` has not run
+  at the tops, where the DRC tool row is open and a  release admits nothing open.
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault); the threshold swap stage after it
   does. Its rounds route incrementally, and each round's new hold buffers can
