@@ -145,8 +145,8 @@ Closed at this commit:
   every chain (19,190 scan flops at the top), the scan-port proofs and
   `make checks` (143,897 placed cells) pass. `make fourstate` passes on the
   RTL of both revisions; on the routed netlists it fails (below).
-- CI runs in seven lanes side by side (about 7 minutes, clean clone of
-  commit 6f4b7d2, before this README).
+- CI runs in seven lanes side by side (about 9 minutes, clean clone of
+  commit 54367e3; the later commit changes the README only).
 
 Open at this commit:
 
