@@ -401,8 +401,10 @@ route to a load over the slew limit runs more than 1.5 times the straight
 distance (and over 60 um), the mark of a net taken round a partition, first
 gets a ``BUFx6f`` repeater at the placeable point nearest the middle of its
 route; then slew and
-capacitance to a 10% margin, hold on the functional constraints, then, in a
-second session, hold on the scan shift mode's; it legalizes the changed cells
+capacitance to a 10% margin, hold on the functional constraints where it
+misses (beyond 5 ps at a partition, any miss at the top), then, in a second
+session, hold on the scan shift mode's where it misses; hold is repaired to the
+level's hold margin (15 ps at a partition, 10 ps at the top). It legalizes the changed cells
 with every other cell locked, and routes only the nets on changed cells
 again; the other wires stay as routed. It runs seven such rounds, since a
 round sizes the buffers it adds on their pin loads alone and routes them

@@ -192,7 +192,12 @@ if {$pass eq "func"} {
   source flow/eco_repeat.tcl
   puts "detour repeaters: [eco_repeat::run]"
   repair_design -slew_margin $::env(ECO_REPAIR_MARGIN_PCT) -cap_margin $::env(ECO_REPAIR_MARGIN_PCT)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
+  # Hold is repaired, to the margin, only on a miss, as in the shift-mode pass. A layout sent here by a
+  # port buffer alone took 959 hold buffers at the resolve engine's final drop (hold was +7.8 ps), and
+  # setup fell from +14.6 to -1.9 ps in the flow's report.
+  if {$hold < -$::env(REROUTE_HOLD_PS)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
+  }
   legalize_and_unroute $before $marked
   write_db $out/${eco_name}_func.odb
   exit
