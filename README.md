@@ -146,7 +146,7 @@ Closed at this commit:
   `make checks` (143,897 placed cells) pass. `make fourstate` passes on the
   RTL of both revisions; on the routed netlists it fails (below).
 - CI runs in seven lanes side by side (about 9 minutes, clean clone of
-  commit 54367e3; the later commit changes the README only).
+  commit CI3).
 
 Open at this commit:
 
@@ -168,11 +168,14 @@ Open at this commit:
   of commit f095e5e with the present flow, has run: the resolve engine's
   base came out identical to the recorded one (netlist and timing views).
   The resolve engine's final drop was identical through detailed routing;
-  the present repair stage then gave a scan output sharing its net a buffer
-  of its own, which sent a layout with no hold miss (+7.8 ps) to hold
-  repair at the 15 ps margin (959 hold buffers). That layout passes
+  the repair stage of f095e5e then gave a scan output sharing its net a
+  buffer of its own, which sent a layout with no hold miss (+7.8 ps) to
+  hold repair at the 15 ps margin (959 hold buffers). That layout passes
   sign-off (not recorded, the run outside this checkout): setup +4.0 ps,
-  hold +11.7 ps, against +13.9 and +9.9 ps on the recorded one. The slices
+  hold +11.7 ps, against +13.9 and +9.9 ps on the recorded one. The repair
+  stage now repairs functional hold only where it misses (a56f64f), as its
+  shift-mode pass already did, so every level's repair runs again in that
+  build. The slices
   came out at setup +7.1 ps (base) and +20.3 ps (final drop) in the flow's
   own report (the final drop's constraints now carry the partition inputs'
   earliest arrival, which its recorded layout predates). The slice's final
