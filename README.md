@@ -145,8 +145,8 @@ Closed at this commit:
   every chain (19,190 scan flops at the top), the scan-port proofs and
   `make checks` (143,897 placed cells) pass. `make fourstate` passes on the
   RTL of both revisions; on the routed netlists it fails (below).
-- CI runs in seven lanes side by side (about 9 minutes, clean clone of
-  commit CI3).
+- CI runs in seven lanes side by side (about 8 minutes, clean clone of
+  commit 139702d; the later commit changes the README only).
 
 Open at this commit:
 
