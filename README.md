@@ -164,28 +164,26 @@ Open at this commit:
   run; from the stage times of these runs it takes about 14 hours on this machine's
   15 cores, mostly the resolve engine's and the tops' detailed routing. The
   recorded partitions were built with the flows of several commits (named
-  above). Its first part, the partitions from synthesis in a clean clone
-  of commit f095e5e with the present flow, has run: the resolve engine's
-  base came out identical to the recorded one (netlist and timing views).
-  The resolve engine's final drop was identical through detailed routing;
-  the repair stage of f095e5e then gave a scan output sharing its net a
-  buffer of its own, which sent a layout with no hold miss (+7.8 ps) to
-  hold repair at the 15 ps margin (959 hold buffers). That layout passes
-  sign-off (not recorded, the run outside this checkout): setup +4.0 ps,
-  hold +11.7 ps, against +13.9 and +9.9 ps on the recorded one. The repair
-  stage now repairs functional hold only where it misses (a56f64f), as its
-  shift-mode pass already did, so every level's repair runs again in that
-  build. The slices
-  came out at setup +7.1 ps (base) and +20.3 ps (final drop) in the flow's
-  own report (the final drop's constraints now carry the partition inputs'
-  earliest arrival, which its recorded layout predates). The slice's final
-  drop passes every sign-off check but the record, whose setup it beats by
-  more than 2% (+20.3 ps against +1.2 ps). The slice base's sign-off read a
-  database that the top's make had just routed again with the top's own
-  settings, which its make of the partitions inherited (fixed in the
-  Makefile at 6f4b7d2), so its database and GDS differed; its rebuild and
-  the tops' were not finished. `signoff run --release` has not run
-  at the tops, where the DRC tool row is open and a  release admits nothing open.
+  above). Its first part, the four partitions from synthesis in a clean
+  clone with the flow of a56f64f (runs outside this checkout, sign-off not
+  recorded), has run:
+
+  | Partition | Against the recorded layout | Sign-off |
+  |---|---|---|
+  | `resolve_engine` base | identical (netlist and views) | not run again; the recorded PASS is of the same layout |
+  | `resolve_engine` final | identical through detailed routing; its repair now adds one port buffer and no hold buffers | PASS, setup +14.4 ps, hold +9.9 ps |
+  | `pool_slice` base | identical through global routing | PASS, setup +6.8 ps, hold +6.9 ps |
+  | `pool_slice` final | new constraints (the inputs' earliest arrival) | every check but the record: setup +20.3 ps against the recorded +1.2 ps |
+
+  With the repair stage of f095e5e the resolve engine's final drop had
+  taken 959 hold buffers at hold +7.8 ps (a scan output's own buffer sent
+  it to repair, and hold was then repaired to the margin) and passed at
+  setup +4.0 ps; the stage now repairs functional hold only where it
+  misses (a56f64f). The top's make of the partitions' views had also
+  routed the slice base again with the top's own settings, which it
+  inherited (fixed in the Makefile at 6f4b7d2). The tops of that build were
+  not finished. `signoff run --release` has not run at the tops, where the
+  DRC tool row is open and a release admits nothing open.
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault); the threshold swap stage after it
   does. Its rounds route incrementally, and each round's new hold buffers can
