@@ -146,7 +146,7 @@ Closed at this commit:
   `make checks` (143,897 placed cells) pass. `make fourstate` passes on the
   RTL of both revisions; on the routed netlists it fails (below).
 - CI runs in seven lanes side by side (about 8 minutes, clean clone of
-  commit 139702d; the later commit changes the README only).
+  commit 139702d; the later commits change the README only).
 
 Open at this commit:
 
