@@ -41,6 +41,8 @@ LEVEL_RTL := $(sort $(wildcard $(RTL)/$(LEVEL)/*.sv))
 endif
 export RTL_FILES := $(PACKAGES) $(COMMON_RTL) $(LEVEL_RTL)
 export SDC_FUNC := constraints/$(LEVEL)_func.sdc constraints/$(LEVEL).sdc
+# flops that the reset sets, written by synthesis
+export RESET_KNOWN := $(OUT)/1_synth_reset_known.txt
 export SDC_SHIFT := constraints/$(LEVEL)_shift.sdc constraints/$(LEVEL).sdc
 
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(addprefix $(BUILD)/$(block)-$(REVISION)/abstract/$(block),.lef _ss.lib _ff.lib))
@@ -66,11 +68,18 @@ final: $(OUT)/final.gds
 # Each stage runs again only when the content of its inputs changes: its key file is rewritten by
 # stamp.py only when the hash of those inputs moves.
 $(OUT)/1_synth.key: FORCE
-	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl flow/common.mk flow/$(LEVEL).mk -- REVISION
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl flow/reset_xlock.py flow/common.mk flow/$(LEVEL).mk -- REVISION
 
+# Yosys maps the netlist; flow/reset_xlock.py then puts a synchronous reset that mapping folded away
+# from the D pin back in front of it, and lists the flops that the reset sets (for the scan tails).
 $(OUT)/1_synth.v: $(OUT)/1_synth.key
 	$(YOSYS) -q -l $(OUT)/1_synth.log -c flow/synth.tcl > /dev/null
 	@grep -E "cells$$|Chip area" $(OUT)/synth_stat.txt
+	$(PYTHON) flow/reset_xlock.py $(OUT)/1_synth_mapped.v $@.tmp --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+		--known $(RESET_KNOWN) --hold $(RESET_HOLD) > $(OUT)/1_synth_reset.log 2>&1 \
+		|| { tail -n 20 $(OUT)/1_synth_reset.log; exit 1; }
+	@grep -v "left unknown" $(OUT)/1_synth_reset.log
+	@mv $@.tmp $@
 
 $(OUT)/2_floorplan.key: $(OUT)/1_synth.v block-views FORCE
 	@$(STAMP) $@ $< $(BLOCK_VIEWS) $(SETUP) $(SDC_FUNC) flow/floorplan.tcl flow/$(LEVEL)_floorplan.tcl flow/crossbar.tcl --
@@ -91,7 +100,7 @@ $(OUT)/4_pdn.odb: $(OUT)/4_pdn.key
 	$(call run_openroad,pdn,4_pdn)
 
 $(OUT)/5_global_place.key: $(OUT)/4_pdn.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/global_place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)_global_place.tcl) --
+	@$(STAMP) $@ $< $(RESET_KNOWN) $(SETUP) $(SDC_FUNC) flow/global_place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)_global_place.tcl) --
 
 $(OUT)/5_global_place.odb: $(OUT)/5_global_place.key
 	$(call run_openroad,global_place,5_global_place)
@@ -226,6 +235,7 @@ block-views:
 
 # landing checks: the main partition through global placement
 ci-flow:
+	bash tests/flow/reset_xlock_test.sh $(FLOW_HOME)/platforms/asap7/lib/NLDM $(BUILD)/reset_xlock_test
 	$(MAKE) --no-print-directory global_place LEVEL=pool_slice REVISION=base
 	$(MAKE) --no-print-directory ci-checks LEVEL=pool_slice REVISION=base
 

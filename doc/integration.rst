@@ -287,8 +287,9 @@ Scan
 Scan is full scan with 16 chains. Shift runs with ``scan_mode`` and ``scan_en``
 high, on the rising edge of ``clk`` at up to 100 MHz. The reset synchronizers
 are the only flops left off the chains. ASAP7's scan flop has only an inverted
-output, so a chain may invert. Lengths and polarities come from the scan-inserted
-netlist of each revision.
+output, so a chain may invert. Each chain ends on a flop that the reset sets, so
+``scan_out`` is defined outside scan mode from the end of reset on. Lengths and
+polarities come from the scan-inserted netlist of each revision.
 
 .. list-table::
    :header-rows: 1

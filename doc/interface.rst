@@ -666,7 +666,10 @@ Every flip-flop is on a scan chain except the reset synchronizers. There are
 index. Chains shift on the rising edge of ``clk`` while ``scan_mode`` and
 ``scan_en`` are high. Scan flip-flops have an inverting output, so a chain
 may invert: the chain map in the integration notes gives each chain's length
-and polarity.
+and polarity. Each chain ends on a flip-flop that the reset sets, so outside
+scan mode each ``scan_out`` is defined from the end of reset on; it carries that
+flip-flop's inverted or true state and is not meant to be read in functional
+mode.
 
 .. list-table::
    :header-rows: 1

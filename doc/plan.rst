@@ -483,6 +483,26 @@ chain crosses from one functional clock domain to the other, and none ends on a
 synchronizer's first stage. The ring chain shifts on ``clk`` through the test
 clock mux.
 
+Each chain ends on a flop that the reset sets, so that ``scan_out`` is defined
+outside scan mode as well: after synthesis, ``flow/reset_xlock.py`` simulates
+the mapped netlist in three values with the reset held until it settles and
+lists the flops that are then known; the stitcher moves the last such flop of
+each chain (a register with a synchronous reset on ``rst_n`` first) to its end,
+and the reordering after the clock tree keeps it there.
+
+The same pass keeps the synchronous resets visible to a four-state simulation.
+Mapping may fold a toggle's synchronous reset into its next-state logic as
+``(QN | A) & !(QN & E)``: 0 in silicon while the reset holds, but unknown in
+simulation while ``QN`` is unknown, so the flop never leaves X. Where a flop
+from a synchronous-reset register is still unknown once the reset has settled,
+the pass proves, by case splits on a three-valued evaluation of the flop's data
+cone, that a reset input at its held value forces the data input to the reset
+value whatever the cone's other inputs are, and then puts a gate with that
+input in front of the data pin. The gate changes no function, so equivalence
+holds. On the final drop it gates five resolve-engine flops (both eyes'
+``bank_generation[1:0]`` and eye 0's ``claim_parity``) and none in the slices
+or the top.
+
 Sizes and margins
 -----------------
 

@@ -21,6 +21,9 @@ export MAX_ROUTING_LAYER = M7
 # power grid
 export PDN_STYLE = top
 
+# ports held while the reset is asserted, for the reset check after synthesis (flow/reset_xlock.py)
+export RESET_HOLD = rst_n=0 ring_rst_n=0 scan_en=0 scan_mode=0
+
 # scan: clock, chains, first scan port
 export SCAN_CHAINS = clk 3 12 ring_clk 1 15
 export SCAN_ORDER = clock_gate

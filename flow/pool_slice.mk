@@ -19,6 +19,9 @@ export MAX_ROUTING_LAYER = M6
 # power grid
 export PDN_STYLE = partition
 
+# ports held while the reset is asserted, for the reset check after synthesis (flow/reset_xlock.py)
+export RESET_HOLD = rst_n=0 scan_en=0
+
 # scan: clock, chains, first scan port
 export SCAN_CHAINS = clk 2 0
 

@@ -156,6 +156,11 @@ foreach bterm [$block getBTerms] {
     lappend units $unit
   }
 
+  # The stitcher ended the chain on a flop that the reset sets, so that scan_out is defined outside
+  # scan mode; that flop stays last.
+  set last_unit [lindex $units end]
+  set units [lrange $units 0 end-1]
+
   # units by the leaf net that clocks their first flop
   set groups [dict create]
   foreach unit $units {
@@ -216,6 +221,7 @@ foreach bterm [$block getBTerms] {
     }
     set left [dict remove $left $leaf]
   }
+  lappend order {*}$last_unit
   if {[llength $order] != [llength $flops]} {
     error "scan chain from [$bterm getName]: reordered [llength $order] of [llength $flops] flops"
   }

@@ -187,6 +187,23 @@ proc clock_group {inst} {
   return ""
 }
 
+# flops that synthesis found known once the reset has settled (flow/reset_xlock.py)
+set reset_known [dict create]
+set handle [open $::env(RESET_KNOWN)]
+foreach name [split [read $handle] \n] {
+  if {$name ne ""} {
+    # Verilog names as Yosys writes them; the database escapes their brackets
+    if {[string index $name 0] eq "\\"} {
+      set name [string map {[ \\[ ] \\]} [string range $name 1 end]]
+    }
+    dict set reset_known $name 1
+  }
+}
+close $handle
+if {[dict size $reset_known] == 0} {
+  error "$::env(RESET_KNOWN) lists no flop"
+}
+
 # serpentine order in bands across the core, split into chains of equal length
 set band [ord::microns_to_dbu 5.4]
 set by_gate [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "clock_gate"}]
@@ -243,13 +260,55 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
     incr total [llength [lindex $unit 5]]
   }
 
-  set chain 0
-  set length 0
+  # chains of equal length in that order
+  set chains {}
+  set members {}
   set stitched 0
-  set previous ""
-  set lengths {}
   foreach unit $units {
-    foreach name [lindex $unit 5] {
+    lappend members [lindex $unit 5]
+    incr stitched [llength [lindex $unit 5]]
+    # a chain closes once it holds its share, and never inside a synchronizer
+    if {$stitched >= ($total * ([llength $chains] + 1) + $count - 1) / $count && [llength $chains] < $count - 1} {
+      lappend chains $members
+      set members {}
+    }
+  }
+  lappend chains $members
+
+  # Each chain ends on a flop that the reset sets, so that scan_out is defined outside scan mode too:
+  # of the chain's single-flop units that synthesis found known once the reset has settled (outside
+  # the synchronizers), the last in chain order moves to the end. A register with a synchronous reset
+  # on an active-low signal (the core reset here) comes first, since a data register that only
+  # happens to be known during reset takes unknown data later.
+  set ordered {}
+  foreach members $chains {
+    set tail -1
+    foreach pattern {{*$_SDFF*_PN*} *} {
+      for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
+        set unit [lindex $members $i]
+        set name [lindex $unit 0]
+        if {[llength $unit] == 1 && [dict exists $reset_known $name] && ![string match *sync* $name]
+            && [string match $pattern $name]} {
+          set tail $i
+          break
+        }
+      }
+      if {$tail >= 0} {
+        break
+      }
+    }
+    if {$tail < 0} {
+      error "scan chain [expr {$first + [llength $ordered]}] on $clock holds no flop known after reset"
+    }
+    set unit [lindex $members $tail]
+    lappend ordered [concat {*}[lreplace $members $tail $tail] $unit]
+  }
+
+  set lengths {}
+  foreach names $ordered {
+    set chain [llength $lengths]
+    set previous ""
+    foreach name $names {
       set inst [$block findInst $name]
       if {$previous eq ""} {
         [$inst findITerm SI] connect [port_net "scan_in\[[expr {$first + $chain}]\]"]
@@ -257,19 +316,10 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
         [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
       }
       set previous $inst
-      incr length
-      incr stitched
     }
-    # a chain closes once it holds its share, and never inside a synchronizer
-    if {$stitched >= ($total * ($chain + 1) + $count - 1) / $count && $chain < $count - 1} {
-      connect_scan_out "scan_out\[[expr {$first + $chain}]\]" [[$previous findITerm QN] getNet]
-      lappend lengths $length
-      incr chain
-      set length 0
-      set previous ""
-    }
+    connect_scan_out "scan_out\[[expr {$first + $chain}]\]" [[$previous findITerm QN] getNet]
+    lappend lengths [llength $names]
+    puts "scan chain [expr {$first + $chain}] ends on [$previous getName]"
   }
-  connect_scan_out "scan_out\[[expr {$first + $chain}]\]" [[$previous findITerm QN] getNet]
-  lappend lengths $length
   puts "scan chains on $clock: [llength $lengths], lengths $lengths"
 }

@@ -82,4 +82,4 @@ opt_clean -purge
 tee -o $out/synth_check.txt check
 check -assert -mapped
 tee -o $out/synth_stat.txt stat {*}$mapping
-write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth_mapped.v
