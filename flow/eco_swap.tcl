@@ -27,6 +27,55 @@ source flow/vt_swap.tcl
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   puts "threshold swaps: [vt_swap::run 5] cells"
 }
+
+# The swaps leave registers at their flavour. Where a setup path still misses with no gate left to
+# swap, its launching register goes one flavour faster if the paths from it keep the hold margin and
+# 15 ps more, since a register's clock-to-output moves more than a gate's delay. The slice base's
+# filter path (flow of 4163cb8) missed by 0.9 ps this way, every gate on it already SLVT, from an
+# LVT register.
+proc swap_launch_registers {} {
+  set margin [expr {$::env(VT_SWAP_HOLD_MARGIN_PS) + 15}]
+  set chosen [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[catch {get_cells -of_objects $start} inst] || $inst eq ""} {
+      continue
+    }
+    set master [get_property [get_property $inst liberty_cell] name]
+    if {![string match SDF* $master] && ![string match *DFF* $master]} {
+      continue
+    }
+    set next [vt_swap::variant $master faster]
+    set room [vt_swap::slack_through $inst min]
+    if {$next ne "" && $room ne "" && $room >= $margin} {
+      dict set chosen [get_full_name $inst] $next
+    }
+  }
+  set before {}
+  dict for {name next} $chosen {
+    set inst [get_cells $name]
+    lappend before $name [get_property [get_property $inst liberty_cell] name]
+    puts "launching register $name to $next"
+    replace_cell $inst $next
+  }
+  # taken back whole if hold then misses
+  if {[sta::worst_slack -min] < 0} {
+    foreach {name master} $before {
+      replace_cell [get_cells $name] $master
+    }
+    puts "launching registers: hold missed after the swap, taken back"
+    return 0
+  }
+  return [dict size $chosen]
+}
+for {set round 1} {$round <= 5 && [sta::worst_slack -max] < 0} {incr round} {
+  set count [swap_launch_registers]
+  puts [format "launching registers, round %d: %d swapped, worst max slack now %.1f ps" $round $count \
+    [sta::worst_slack -max]]
+  if {$count == 0} {
+    break
+  }
+}
 report_worst_slack -max
 report_worst_slack -min
 write_db $out/10_swap.odb
