@@ -36,64 +36,64 @@ perentie_tbr-final,synth_cells,16087
 perentie_tbr-final,timed_endpoints,25801
 perentie_tbr-final,wire_length_um,325505
 pool_slice-base,bench_cycles,36214
-pool_slice-base,cell_area_um2,2993.23
+pool_slice-base,cell_area_um2,2974.8
 pool_slice-base,core_area_um2,8994.99
 pool_slice-base,die_area_um2,9458.1
 pool_slice-base,excepted_endpoints,4
 pool_slice-base,exceptions,4
-pool_slice-base,hold_slack_ns,0.012061
+pool_slice-base,hold_slack_ns,0.005065
 pool_slice-base,multicycles,21
 pool_slice-base,period_ns,0.925
-pool_slice-base,power_mw,65.4756
-pool_slice-base,setup_slack_ns,0.00801
+pool_slice-base,power_mw,65.4446
+pool_slice-base,setup_slack_ns,0.00105
 pool_slice-base,synth_cells,17924
 pool_slice-base,timed_endpoints,8540
-pool_slice-base,wire_length_um,149311
+pool_slice-base,wire_length_um,148715
 pool_slice-final,bench_cycles,36214
-pool_slice-final,cell_area_um2,3328.26
+pool_slice-final,cell_area_um2,3317.37
 pool_slice-final,core_area_um2,8994.99
 pool_slice-final,die_area_um2,9458.1
 pool_slice-final,excepted_endpoints,4
 pool_slice-final,exceptions,4
-pool_slice-final,hold_slack_ns,0.00991
+pool_slice-final,hold_slack_ns,0.00789
 pool_slice-final,multicycles,21
 pool_slice-final,period_ns,0.925
-pool_slice-final,power_mw,65.4649
-pool_slice-final,setup_slack_ns,0.001196
+pool_slice-final,power_mw,65.4592
+pool_slice-final,setup_slack_ns,0.022332
 pool_slice-final,synth_cells,20922
 pool_slice-final,timed_endpoints,8732
-pool_slice-final,wire_length_um,145487
+pool_slice-final,wire_length_um,145495
 resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
 resolve_engine-base,bench_last_pixel_ns,32955.4
 resolve_engine-base,bench_pixel_rate,0.911
-resolve_engine-base,cell_area_um2,6174.72
+resolve_engine-base,cell_area_um2,6174.7
 resolve_engine-base,core_area_um2,12543.5
 resolve_engine-base,die_area_um2,13057.2
 resolve_engine-base,excepted_endpoints,8
 resolve_engine-base,exceptions,4
-resolve_engine-base,hold_slack_ns,0.006845
+resolve_engine-base,hold_slack_ns,0.010384
 resolve_engine-base,multicycles,21
 resolve_engine-base,period_ns,0.925
-resolve_engine-base,power_mw,31.1986
-resolve_engine-base,setup_slack_ns,0.007472
-resolve_engine-base,synth_cells,34367
+resolve_engine-base,power_mw,31.2143
+resolve_engine-base,setup_slack_ns,0.007898
+resolve_engine-base,synth_cells,34375
 resolve_engine-base,timed_endpoints,30334
-resolve_engine-base,wire_length_um,224885
+resolve_engine-base,wire_length_um,221365
 resolve_engine-final,bench_cycles,36214
 resolve_engine-final,bench_first_pixel_ns,1763.5
 resolve_engine-final,bench_last_pixel_ns,32955.4
 resolve_engine-final,bench_pixel_rate,0.911
-resolve_engine-final,cell_area_um2,6353.57
+resolve_engine-final,cell_area_um2,6397.46
 resolve_engine-final,core_area_um2,12543.5
 resolve_engine-final,die_area_um2,13057.2
 resolve_engine-final,excepted_endpoints,8
 resolve_engine-final,exceptions,4
-resolve_engine-final,hold_slack_ns,0.009876
+resolve_engine-final,hold_slack_ns,0.009833
 resolve_engine-final,multicycles,21
 resolve_engine-final,period_ns,0.925
-resolve_engine-final,power_mw,31.9898
-resolve_engine-final,setup_slack_ns,0.013921
-resolve_engine-final,synth_cells,35962
+resolve_engine-final,power_mw,32.1092
+resolve_engine-final,setup_slack_ns,0.000493
+resolve_engine-final,synth_cells,35972
 resolve_engine-final,timed_endpoints,30846
-resolve_engine-final,wire_length_um,229954
+resolve_engine-final,wire_length_um,230866
