@@ -500,8 +500,9 @@ cone, that a reset input at its held value forces the data input to the reset
 value whatever the cone's other inputs are, and then puts a gate with that
 input in front of the data pin. The gate changes no function, so equivalence
 holds. On the final drop it gates five resolve-engine flops (both eyes'
-``bank_generation[1:0]`` and eye 0's ``claim_parity``) and none in the slices
-or the top.
+``bank_generation[1:0]`` and eye 0's ``claim_parity``), on the base four (eye
+1's ``bank_generation[1]`` is not stuck there), and none in the slices or the
+top's final drop.
 
 Sizes and margins
 -----------------

@@ -498,3 +498,43 @@ figures are the flow's own, with estimated parasitics.
      - 0 routing, 2,280 M4.W.3 over SRAMs
      - 4,106
      - 19-top-final-and-slice-workload
+   * - ece8ba6 (reset pass 4163cb8), clean checkout
+     - pool_slice, base
+     - routed, repair stage, swap stage, sign-off PASS
+     - +1.1
+     - 0
+     - +26.7 / +5.1
+     - 0 (FastRoute)
+     - 0
+     - 2,975
+     - 20-reset-pass-and-release-build
+   * - ece8ba6 (reset pass 4163cb8), clean checkout
+     - pool_slice, final
+     - routed, repair stage, swap stage, sign-off PASS
+     - +22.3
+     - 0
+     - +34.1 / +7.9
+     - 0 (FastRoute)
+     - 0
+     - 3,317
+     - 20-reset-pass-and-release-build
+   * - ece8ba6 (reset pass 4163cb8), clean checkout
+     - resolve_engine, base
+     - routed, repair stage, swap stage, sign-off PASS
+     - +7.9
+     - 0
+     - +11.4 / +10.4
+     - 0 (FastRoute)
+     - 0
+     - 6,175
+     - 20-reset-pass-and-release-build
+   * - ece8ba6 (reset pass 4163cb8), clean checkout
+     - resolve_engine, final
+     - routed, repair stage, swap stage, sign-off PASS
+     - +0.5
+     - 0
+     - +18.7 / +9.8
+     - 0 (FastRoute)
+     - 0
+     - 6,397
+     - 20-reset-pass-and-release-build

@@ -34,24 +34,26 @@ locked limits):
 
 | Level | Die | Core | Final drop placed | Final drop routed | Base placed | Base routed |
 |---|---|---|---|---|---|---|
-| `pool_slice` | 155 x 61.02 um | 152.82 x 58.86 um | 56.0% | 60.2% | 49.6% | 54.2% |
+| `pool_slice` | 155 x 61.02 um | 152.82 x 58.86 um | 55.9% | 60.2% | 49.6% | 54.2% |
 | `resolve_engine` | 155 x 84.24 um | 152.82 x 82.08 um | 56.0% | 61.2% | 54.3% | 59.5% |
 | `perentie_tbr` | 200.124 x 389.34 um | | | | | |
 
 Utilization is standard-cell area over the core less the macros and their
-halos (`make checks`), on the placed and routed databases that sign-off
-judged; the plan says why it is judged at placement. The design is **not
+halos (`make checks`): placed figures from the recorded partition runs of
+ece8ba6, routed figures from the earlier recorded runs; the plan says why it is judged at placement. The design is **not
 signed off** as a whole. Every partition passes sign-off in both revisions.
 Both revisions of the top pass every sign-off check but DRC, whose markers
 lie inside the partitions' SRAMs and stand in a tool row (SIGNOFF OPEN).
-The figures below name the flow that made them: partitions from runs built
-with the flows of commits d6fbe87 (slice final drop), bce9cc7 (slice base,
-from the placed database of 075a48e), 075a48e (resolve engine base) and
-075a48e with the repair stage of 543a197 (resolve engine final drop); both
-tops placed and routed from synthesis with the flow of commit 69e319c and
-repaired in seven rounds (238a797) on those partitions
-([base record](runs/18-input-limits-and-detour-repeaters.rst),
-[final drop record](runs/19-top-final-and-slice-workload.rst)).
+The figures below name the flow that made them. The four partition runs
+were built from synthesis in a clean checkout with an empty build folder,
+with the flow of commit ece8ba6 (the reset pass and scan tails of 4163cb8,
+the swap stage of ece8ba6; [record](runs/20-reset-pass-and-release-build.rst)).
+Both tops of record were placed and routed from synthesis with the flow of
+commit 69e319c and repaired in seven rounds (238a797) on the partitions of
+earlier flows (slice d6fbe87 and bce9cc7, resolve engine 075a48e and 543a197;
+[base record](runs/18-input-limits-and-detour-repeaters.rst),
+[final drop record](runs/19-top-final-and-slice-workload.rst)); the tops on
+this checkout's partitions are being built.
 The runs are listed in [runs/table.rst](runs/table.rst), and every miss
 stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -72,30 +74,31 @@ Closed at this commit:
   100% of branches. Mutants (sign-off's draw): slice 29/30 and 18/20 with
   its own bench alone, as a release counts them (13/20 through the top's
   bench), resolve engine 27/30 and 19/20, top 28/30 and 18/20.
-- **Both partitions pass sign-off in both revisions** (recorded in
+- **Both partitions pass sign-off in both revisions**, built from a clean
+  checkout with the flow of ece8ba6 (recorded in
   [runs/signoff.csv](runs/signoff.csv)):
-  - **`pool_slice` base** (flow of bce9cc7):
-    setup +8.0 ps, hold +12.1 ps, port skew 25.9 ps, clock slew 36.8 ps,
-    IR drop 0.32% / 0.31%.
-  - **`pool_slice` final drop** (flow of d6fbe87): setup +1.2 ps, hold
-    +9.9 ps, port skew 22.1 ps, IR drop 0.30% / 0.32%.
-  - **`resolve_engine` base** (flow of 075a48e): setup +7.5 ps, hold +6.8 ps,
-    port skew 25.5 ps, IR drop 0.26% / 0.21%.
-  - **`resolve_engine` final drop** (clock stage of 075a48e, repair stage of
-    543a197): setup +13.9 ps, hold +9.9 ps, port skew 18.6 ps, IR drop
-    0.26% / 0.21%.
-  - `signoff run --release` passes at both partitions in both revisions
-    (release runs are not recorded; sign-off compares a release with the
-    record). The slice's release had failed on control mutants (13 of 20
+  - **`pool_slice` base**: setup +1.1 ps, hold +5.1 ps, port skew 30.7 ps,
+    clock slew 40.2 ps, IR drop 0.32% / 0.31%.
+  - **`pool_slice` final drop**: setup +22.3 ps, hold +7.9 ps, port skew
+    24.6 ps, clock slew 44.0 ps, IR drop 0.30% / 0.32%.
+  - **`resolve_engine` base**: setup +7.9 ps, hold +10.4 ps, port skew
+    17.6 ps, clock slew 31.9 ps, IR drop 0.26% / 0.21%.
+  - **`resolve_engine` final drop**: setup +0.5 ps, hold +9.8 ps, port skew
+    37.2 ps, clock slew 33.2 ps, IR drop 0.26% / 0.21%.
+  - Scan shift through every chain of these four runs' routed netlists
+    passes (`make scan-sim SCAN_NETLIST=final`, partition levels).
+  - `signoff run --release` passed at both partitions in both revisions on
+    the earlier runs (release runs are not recorded; sign-off compares a
+    release with the record); it has not run on these. The slice's release had failed on control mutants (13 of 20
     against 14) while its design bench was the top's, through `u_slice_0`,
     since a release counts only the design's bench. The slice's own bench
     is now its design's bench, and its workload run gives the slice the
     power of the top's workload (65.48 mW base, 65.46 mW final, as through
     the top's bench; its seeded runs alone gave 71.2 mW, on which the top's
     IR drop failed).
-- **Both revisions of the top are placed and routed** on the current
-  partition views, from synthesis (flow of 69e319c, repair stage in seven
-  rounds, 238a797). Sign-off (recorded): **SIGNOFF OPEN** at both, every
+- **Both revisions of the top are placed and routed** on the partition
+  views of the earlier flows named above, from synthesis (flow of 69e319c,
+  repair stage in seven rounds, 238a797). Sign-off (recorded): **SIGNOFF OPEN** at both, every
   check passing but DRC, whose M4.W.3 markers inside the SRAMs stand in the
   tool rows below; LVS, equivalence, macros, levels, crossings, grid,
   clocks, constraints, bench, coverage, mutants, gate-level runs, power and
@@ -146,7 +149,8 @@ Closed at this commit:
   `make checks` (143,897 placed cells) pass. `make fourstate` passes on the
   RTL of both revisions; on the routed netlists it fails (below).
 - CI runs in seven lanes side by side (about 8 minutes, clean clone of
-  commit 139702d; the later commits change the README only).
+  commit 4163cb8, which added the reset pass and its test to CI; the later
+  commits change the swap stage, which CI does not reach, and records).
 
 Open at this commit:
 
@@ -160,30 +164,18 @@ Open at this commit:
   lies inside the 36 SRAM footprints and failed on the same markers moved
   1 mm east.
 - Release 1.0 is not made. `make signoff` from a clean checkout (every level
-  of both revisions to GDS, then sign-off and the own checks) has not been
-  run; from the stage times of these runs it takes about 14 hours on this machine's
-  15 cores, mostly the resolve engine's and the tops' detailed routing. The
-  recorded partitions were built with the flows of several commits (named
-  above). Its first part, the four partitions from synthesis in a clean
-  clone with the flow of a56f64f (runs outside this checkout, sign-off not
-  recorded), has run:
-
-  | Partition | Against the recorded layout | Sign-off |
-  |---|---|---|
-  | `resolve_engine` base | identical (netlist and views) | not run again; the recorded PASS is of the same layout |
-  | `resolve_engine` final | identical through detailed routing; its repair now adds one port buffer and no hold buffers | PASS, setup +14.4 ps, hold +9.9 ps |
-  | `pool_slice` base | identical through global routing | PASS, setup +6.8 ps, hold +6.9 ps |
-  | `pool_slice` final | new constraints (the inputs' earliest arrival) | every check but the record: setup +20.3 ps against the recorded +1.2 ps |
-
-  With the repair stage of f095e5e the resolve engine's final drop had
-  taken 959 hold buffers at hold +7.8 ps (a scan output's own buffer sent
-  it to repair, and hold was then repaired to the margin) and passed at
-  setup +4.0 ps; the stage now repairs functional hold only where it
-  misses (a56f64f). The top's make of the partitions' views had also
-  routed the slice base again with the top's own settings, which it
-  inherited (fixed in the Makefile at 6f4b7d2). The tops of that build were
-  not finished. `signoff run --release` has not run at the tops, where the
-  DRC tool row is open and a release admits nothing open.
+  of both revisions to GDS, then sign-off and the own checks) has begun, in
+  a clean clone with an empty build folder, at commit ece8ba6: its four
+  partitions are built and recorded (above); the top's final drop on them is
+  being routed, and its base, the tops' sign-off and the own checks on
+  their netlists remain.
+  `signoff run --release` has not run at the tops, where the DRC tool row
+  is open and a release admits nothing open. On this machine the partitions
+  took 30 minutes (slices) and about 1 h 40 min (resolve engine, most of it
+  in detailed routing) side by side; a top takes about 2 h 30 min, and only
+  one top's detailed routing or repair fits in memory at a time (two of the
+  resolve engine's detailed routes and two sign-off runs together ran the
+  machine out of memory once).
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault); the threshold swap stage after it
   does. Its rounds route incrementally, and each round's new hold buffers can
@@ -198,19 +190,20 @@ Open at this commit:
   the gate stays shut, or open, during reset) and a clock gate's test enable
   stuck high; at the top and the resolve engine those listed in their
   sign-off reports (two control and two other mutants each at the top).
-- The four-state run on the routed netlists of every level fails at both
-  revisions (`make fourstate FOURSTATE_NETLIST=final`, 25 of 54 checks
-  clean). Four or five flops in the resolve engine whose synchronous reset
-  synthesis folded into their toggle logic (the walker's `next_parity` and
-  the window's `bank_generation` bits) see `QN & !QN` during reset, which is
-  0 in silicon but unknown in simulation, so they never leave X, and the
-  unknown reaches every control output once the case starts (`pix_tvalid`
-  unknown on 24,796 of 26,481 samples at the base). In runs outside the
-  repository with those flops forced to a known value at 1 ns, both
-  revisions ran the case to its end with every other check clean. The scan
-  chains end on data flops without reset, so `scan_out`, which the
-  interface specification does not define outside scan mode, is unknown
-  throughout. Both stand in signoff/pending.
+- The four-state run on the routed netlists (`make fourstate
+  FOURSTATE_NETLIST=final`) failed at both revisions on the tops of record
+  and their partitions (25 of 54 checks clean): synthesis had folded the
+  synchronous reset of four or five resolve-engine toggles into their
+  next-state logic (`QN & !QN` during reset, 0 in silicon, unknown in
+  simulation), and every chain ended on a data flop without reset, so
+  `scan_out` was unknown outside scan mode. The flow now gates those
+  flops' data inputs with their reset after synthesis, where a proof shows
+  that this changes no function, and ends each chain on a flop that the
+  reset sets (4163cb8; the interface specification now says so). On the
+  final drop's netlists after the clock tree (partitions of this flow, top
+  of record) the case ran to its end with 53 of 54 checks clean, the top's
+  own `scan_out` left. The rows stay in signoff/pending until the run on
+  routed netlists of this flow at every level passes.
 - The final drop's top passes port skew with 2 ps to spare (44.2 ps against
   46.25 ps at SS, on the egress's output registers).
 - The resolve engine's base sits at 54.3% placed against about 52%, which its
@@ -220,18 +213,18 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice final +1.2 ps (d6fbe87), slice base +8.0 ps (bce9cc7); resolve base +7.5 ps (075a48e), resolve final +13.9 ps (075a48e / 543a197); top base +3.5 ps and top final +1.7 ps (69e319c / 238a797), flat +3.5 and +3.1 ps on them | sign-off, flows as named; flat figures from `make flat-timing` |
-| Hold with OCV at SS and FF | no violation | slice final +9.9 ps (d6fbe87), slice base +12.1 ps (bce9cc7); resolve base +6.8 ps (075a48e), resolve final +9.9 ps; top base +4.9 ps (FF), +26.8 ps (SS), shift mode +17.5 ps (69e319c / 238a797); flat on the top base +21.6 ps (SS), +6.8 ps (FF); top final +5.3 ps (FF), +23.8 ps (SS), shift mode +16.1 ps (69e319c / 238a797), flat +23.8 / +3.7 ps | sign-off, flows as named; flat figures from `make flat-timing` |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +1.1 ps, slice final +22.3 ps, resolve base +7.9 ps, resolve final +0.5 ps (all ece8ba6, clean checkout); top base +3.5 ps and top final +1.7 ps (69e319c / 238a797), flat +3.5 and +3.1 ps on them | sign-off, flows as named; flat figures from `make flat-timing` |
+| Hold with OCV at SS and FF | no violation | slice base +5.1 ps, slice final +7.9 ps, resolve base +10.4 ps, resolve final +9.8 ps (ece8ba6); top base +4.9 ps (FF), +26.8 ps (SS), shift mode +17.5 ps (69e319c / 238a797); flat on the top base +21.6 ps (SS), +6.8 ps (FF); top final +5.3 ps (FF), +23.8 ps (SS), shift mode +16.1 ps (69e319c / 238a797), flat +23.8 / +3.7 ps | sign-off, flows as named; flat figures from `make flat-timing` |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,988 base (4 x 19,554 + 34,627 + 17,145), 143,897 final (4 x 22,665 + 36,118 + 17,119); routed 152,294 and 165,177 | `make check-cells`, placed databases of the signed-off runs; routed counts in the plan |
-| Utilization, final drop | 56% | slice 56.0%, resolve 56.0% placed (60.2% and 61.2% routed) | `make checks`, signed-off runs |
-| Utilization, base | about 52% | slice 49.6%, resolve 54.3% placed (54.2% and 59.5% routed) | `make checks`, signed-off runs |
+| Utilization, final drop | 56% | slice 55.9%, resolve 56.0% placed (ece8ba6); routed 60.2% and 61.2% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
+| Utilization, base | about 52% | slice 49.6%, resolve 54.3% placed (ece8ba6); routed 54.2% and 59.5% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
 | SLVT share | at most 32% | block 16.9% base (fourth repair round), 17.3% final, routed | `make checks CHECK_STAGE=final`, tops of 69e319c |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice final 0.30% / 0.32% (VDD / VSS, d6fbe87), slice base 0.32% / 0.31% (bce9cc7); resolve base 0.26% / 0.21% (075a48e), resolve final 0.26% / 0.21% | sign-off, flows as named |
+| IR drop, partition | 0.4% | slice base 0.32% / 0.31% (VDD / VSS), slice final 0.30% / 0.32%; resolve base and final 0.26% / 0.21% (ece8ba6) | sign-off, flows as named |
 | IR drop, top | 2.1% | base 1.91% VDD, 1.99% VSS (69e319c / 238a797); final drop 1.91% / 1.99% (69e319c / 238a797); with the partitions' power from their own runs | sign-off, sources at the bump sites |
-| DRC, LVS | clean | partitions clean (slice d6fbe87 and bce9cc7, resolve 075a48e both revisions); tops LVS clean, no routing marker, 2,400 (base) and 2,280 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off |
+| DRC, LVS | clean | partitions clean (ece8ba6, both revisions); tops LVS clean, no routing marker, 2,400 (base) and 2,280 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
