@@ -277,29 +277,73 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
 
   # Each chain ends on a flop that the reset sets, so that scan_out is defined outside scan mode too:
   # of the chain's single-flop units that synthesis found known once the reset has settled (outside
-  # the synchronizers), the last in chain order moves to the end. A register with a synchronous reset
-  # on an active-low signal (the core reset here) comes first, since a data register that only
-  # happens to be known during reset takes unknown data later.
-  set ordered {}
+  # the synchronizers) and that come from a register with a synchronous reset on an active-low input
+  # (the core reset here), the last in chain order moves to the end. A data register that is only
+  # known during reset can take unknown data later: on the top's final drop of 4163cb8, chain 14 ended
+  # on u_allocator.g_entry[31].valid, known after reset, and its scan_out was unknown for 245 of 2,379
+  # samples of the four-state run. A chain with no such register of its own takes the one nearest
+  # its last flop from another chain that has more than one.
+  proc reset_tail {unit reset_known} {
+    set name [lindex $unit 0]
+    expr {[llength $unit] == 1 && [dict exists $reset_known $name] && ![string match *sync* $name]
+          && [string match {*$_SDFF*_PN*} $name]}
+  }
+  set tails {}
   foreach members $chains {
     set tail -1
-    foreach pattern {{*$_SDFF*_PN*} *} {
-      for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
-        set unit [lindex $members $i]
-        set name [lindex $unit 0]
-        if {[llength $unit] == 1 && [dict exists $reset_known $name] && ![string match *sync* $name]
-            && [string match $pattern $name]} {
-          set tail $i
-          break
-        }
-      }
-      if {$tail >= 0} {
+    for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
+      if {[reset_tail [lindex $members $i] $reset_known]} {
+        set tail $i
         break
       }
     }
-    if {$tail < 0} {
-      error "scan chain [expr {$first + [llength $ordered]}] on $clock holds no flop known after reset"
+    lappend tails $tail
+  }
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    if {[lindex $tails $chain] >= 0} {
+      continue
     }
+    set members [lindex $chains $chain]
+    lassign [flop_location [$block findInst [lindex [lindex $members end] end]]] end_x end_y
+    set best ""
+    for {set other 0} {$other < [llength $chains]} {incr other} {
+      set pool [lindex $chains $other]
+      set count 0
+      foreach unit $pool {
+        incr count [reset_tail $unit $reset_known]
+      }
+      if {$other == $chain || $count < 2} {
+        continue
+      }
+      for {set i 0} {$i < [llength $pool]} {incr i} {
+        set unit [lindex $pool $i]
+        if {$i == [lindex $tails $other] || ![reset_tail $unit $reset_known]} {
+          continue
+        }
+        lassign [flop_location [$block findInst [lindex $unit 0]]] x y
+        set d [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq "" || $d < [lindex $best 2]} {
+          set best [list $other $i $d]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "scan chain [expr {$first + $chain}] on $clock: no register reset by rst_n to end it on"
+    }
+    lassign $best other i d
+    set pool [lindex $chains $other]
+    set unit [lindex $pool $i]
+    lset chains $other [lreplace $pool $i $i]
+    if {[lindex $tails $other] > $i} {
+      lset tails $other [expr {[lindex $tails $other] - 1}]
+    }
+    lset chains $chain [concat $members [list $unit]]
+    lset tails $chain [expr {[llength $members]}]
+    puts "scan chain [expr {$first + $chain}] takes [lindex $unit 0] from chain [expr {$first + $other}]\
+      as its tail, [format %.1f [expr {$d / 1000.0}]] um from its last flop"
+  }
+  set ordered {}
+  foreach members $chains tail $tails {
     set unit [lindex $members $tail]
     lappend ordered [concat {*}[lreplace $members $tail $tail] $unit]
   }
