@@ -6,8 +6,8 @@ clean checkout with an empty build folder, with the flow of commit 4163cb8
 (reset pass and scan tails) and the swap stage of ece8ba6; sign-off of each
 (recorded); scan shift through every chain of their routed netlists; the
 four-state run on netlists after the clock tree; the top's final drop from
-synthesis on those partitions, through detailed routing at the time of this
-record.
+synthesis on those partitions, its sign-off (recorded) and the own checks
+on its netlists.
 
 The four-state run on routed netlists
 -------------------------------------
@@ -160,14 +160,45 @@ The top's final drop on these partitions
 
 Synthesis: the reset pass found no stuck flop at the top (5,578 flops, 373
 from synchronous-reset registers, 1,179 known after reset). The chains end on
-``u_retire.head_done``, ``retire_hit``, ``u_allocator.g_entry[31].valid``
-(a register known after reset without a synchronous reset of its own) and, on
-the ring, ``ring_out_valid``. Its detailed routing was running when this
-record was written.
+``u_retire.head_done``, ``retire_hit``, ``u_allocator.g_entry[31].valid`` and,
+on the ring, ``ring_out_valid``; chain 14 held no register reset by
+``rst_n`` and took ``g_entry[31].valid``, which is known after reset without
+a reset of its own.
+
+Global routing (CUGR): 2 overflow, setup +18.9 ps. Detailed routing: 7,882,
+1,072, 811, 54, 22, 21, 21, 6, 6 markers in 1 h 28 min, 27.3 GB at its peak.
+Repair rounds: 1, setup -8.7 ps, hold -2.3 ps, 37 detour repeaters, 2 buffers
+for 3 slew misses, 161 hold buffers and 110 shift-mode hold buffers (shift
+hold -39.6 ps), routed to 0 markers; 2, setup -11.9 ps, 82 detour repeaters
+and 5 buffers for 25 slew misses; 3, one slew miss, 3 repeaters; 4, eleven
+threshold swaps, setup -11.9 -> +2.7 ps; 5 to 7 and the swap stage, nothing
+left. Flow's final report: setup +2.7 ps, hold +18.7 ps (SS) and +9.6 ps (FF),
+27,516 cells.
+
+Sign-off (recorded): **SIGNOFF OPEN**, DRC alone open on its tool row, tried
+again with version 1.6d: 2,332 M4.W.3 markers, all inside the 36 SRAM
+footprints by ``make check-sram-markers REVISION=final``. Setup +2.7 ps
+(``retire_eye`` into the allocator), hold +5.6 ps at FF, +18.7 ps at SS,
+shift mode +8.6 ps, port skew 27.2 ps (was 44.2 ps), clock slew 24.4 ps, no
+slew pin over (worst 299.2 ps of 320), IR drop 1.91% / 1.98%, power
+303.2 mW.
+
+Own checks on its netlists and the partitions' (``REVISION=final``): flat
+timing setup +2.7 ps, hold +18.7 ps (SS) and +8.0 ps (FF); ``make checks``
+(143,987 placed cells, SLVT 17.5%, channels 9.74 um, round trip 8) passes;
+scan shift through all 16 chains passes; the scan-port proofs pass. The
+four-state run on the routed netlists ran the case to its end (256 pixels)
+with 53 of 54 checks clean: the top's ``scan_out`` was unknown for 245 of
+2,379 samples from 1,314 ns, on chain 14's tail. The stitcher now ends every
+chain on a register reset by ``rst_n`` and lets a chain without one take the
+nearest from a chain with two or more (c449186; on this top's global
+placement, chain 14 takes ``u_retire.read_pointer[2]`` from chain 13,
+118.3 um from its last flop). This top has not been routed again with it.
 
 Not run
 -------
 
-The top's base on these partitions; sign-off of either top on them; flat
-timing, ``make checks``, the scan-port proofs and the four-state run on routed
-netlists of this flow; ``signoff run --release`` on these partition runs.
+The top's base on these partitions (started after the final drop's sign-off;
+not finished at this record), and with it the base's own checks; the final
+drop's top with the stitcher of c449186; ``signoff run --release`` on these
+runs.

@@ -538,3 +538,13 @@ figures are the flow's own, with estimated parasitics.
      - 0
      - 6,397
      - 20-reset-pass-and-release-build
+   * - ece8ba6 (reset pass 4163cb8), clean checkout, on its partitions
+     - perentie_tbr, final
+     - routed, repair stage (seven rounds), sign-off OPEN (DRC tool row only)
+     - +2.7
+     - 0
+     - +18.7 / +5.6
+     - 2 (CUGR)
+     - 0 routing, 2,332 M4.W.3 over SRAMs
+     - 4,120
+     - 20-reset-pass-and-release-build

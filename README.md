@@ -23,7 +23,7 @@ blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal), and M7 runs over the
 partitions. Supply nets and the partitions' own routing are not drawn. The
 partitions alone are in [runs/layout_pool_slice.png](runs/layout_pool_slice.png)
 and [runs/layout_resolve_engine.png](runs/layout_resolve_engine.png), and the
-top's final drop (same flow and repair) in
+top's final drop (clean checkout, flow of ece8ba6) in
 [runs/layout_top_final.png](runs/layout_top_final.png).*
 
 ## Status
@@ -48,12 +48,12 @@ The figures below name the flow that made them. The four partition runs
 were built from synthesis in a clean checkout with an empty build folder,
 with the flow of commit ece8ba6 (the reset pass and scan tails of 4163cb8,
 the swap stage of ece8ba6; [record](runs/20-reset-pass-and-release-build.rst)).
-Both tops of record were placed and routed from synthesis with the flow of
-commit 69e319c and repaired in seven rounds (238a797) on the partitions of
-earlier flows (slice d6fbe87 and bce9cc7, resolve engine 075a48e and 543a197;
-[base record](runs/18-input-limits-and-detour-repeaters.rst),
-[final drop record](runs/19-top-final-and-slice-workload.rst)); the tops on
-this checkout's partitions are being built.
+The top's final drop of record was built the same way on those partitions
+(flow of ece8ba6). The top's base of record was placed and routed from
+synthesis with the flow of commit 69e319c and repaired in seven rounds
+(238a797) on the partitions of earlier flows (slice bce9cc7, resolve engine
+075a48e; [base record](runs/18-input-limits-and-detour-repeaters.rst)); the
+base on this checkout's partitions is being built.
 The runs are listed in [runs/table.rst](runs/table.rst), and every miss
 stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -96,9 +96,10 @@ Closed at this commit:
     power of the top's workload (65.48 mW base, 65.46 mW final, as through
     the top's bench; its seeded runs alone gave 71.2 mW, on which the top's
     IR drop failed).
-- **Both revisions of the top are placed and routed** on the partition
-  views of the earlier flows named above, from synthesis (flow of 69e319c,
-  repair stage in seven rounds, 238a797). Sign-off (recorded): **SIGNOFF OPEN** at both, every
+- **Both revisions of the top are placed and routed** from synthesis: the
+  final drop on this checkout's partitions (flow of ece8ba6), the base on the
+  partitions of the earlier flows (flow of 69e319c, repair stage in seven
+  rounds, 238a797). Sign-off (recorded): **SIGNOFF OPEN** at both, every
   check passing but DRC, whose M4.W.3 markers inside the SRAMs stand in the
   tool rows below; LVS, equivalence, macros, levels, crossings, grid,
   clocks, constraints, bench, coverage, mutants, gate-level runs, power and
@@ -108,13 +109,13 @@ Closed at this commit:
     +17.5 ps), port skew 26.5 ps, clock slew 28.4 ps, no slew pin over,
     IR drop 1.91% / 1.99%. Flat timing of the same netlists: setup +3.5 ps
     at SS, hold +21.6 ps at SS and +6.8 ps at FF.
-  - **Final drop** ([record](runs/19-top-final-and-slice-workload.rst)):
-    setup +1.7 ps, hold +5.3 ps at FF and +23.8 ps at SS (shift mode
-    +16.1 ps), port skew 44.2 ps (against 46.25), clock slew 27.0 ps, no
-    slew pin over (worst 317.7 ps against 320), IR drop 1.91% / 1.99%.
-    Flat timing of the same netlists: setup +3.1 ps at SS, hold +23.8 ps at
-    SS and +3.7 ps at FF (the earlier final drop's flat setup was -214.3 ps,
-    before the views' input limits).
+  - **Final drop** ([record](runs/20-reset-pass-and-release-build.rst)):
+    setup +2.7 ps, hold +5.6 ps at FF and +18.7 ps at SS (shift mode
+    +8.6 ps), port skew 27.2 ps, clock slew 24.4 ps, no slew pin over
+    (worst 299.2 ps against 320), IR drop 1.91% / 1.98%. Flat timing of
+    the same netlists: setup +2.7 ps at SS, hold +18.7 ps at SS and
+    +8.0 ps at FF. `make checks` (143,987 placed cells, SLVT 17.5%), scan
+    shift through all 16 chains and the scan-port proofs pass on them.
 - The partitions' views carry a 160 ps transition limit on every data input
   (their constraints are single values at a sharp edge; flat timing had
   found a top net delivering 1.55 ns of slew to four slices' input hold
@@ -144,9 +145,9 @@ Closed at this commit:
   through every chain (18,871 scan flops at the top), the scan-port proofs
   and `make checks` (channels, SLVT, 129,988 placed cells, round trip) pass
   (not run again on the last three rounds, which add buffers only). On the
-  final drop's signed-off netlists: flat timing (above), scan shift through
-  every chain (19,190 scan flops at the top), the scan-port proofs and
-  `make checks` (143,897 placed cells) pass. `make fourstate` passes on the
+  final drop's signed-off netlists (clean checkout, ece8ba6): flat timing
+  (above), scan shift through every chain, the scan-port proofs and
+  `make checks` (143,987 placed cells) pass. `make fourstate` passes on the
   RTL of both revisions; on the routed netlists it fails (below).
 - CI runs in seven lanes side by side (about 8 minutes, clean clone of
   commit 4163cb8, which added the reset pass and its test to CI; the later
@@ -154,7 +155,7 @@ Closed at this commit:
 
 Open at this commit:
 
-- The top's M4.W.3 markers (2,400 on the base, 2,280 on the final drop) lie
+- The top's M4.W.3 markers (2,400 on the base, 2,332 on the final drop) lie
   inside the partitions, on the M4 pads of the vias onto the SRAMs' 96 nm
   supply bars. Sign-off's DRC at the top (version 1.6d) reads the SRAMs
   inside the partitions' GDS as empty cells, while each partition's own DRC
@@ -166,9 +167,9 @@ Open at this commit:
 - Release 1.0 is not made. `make signoff` from a clean checkout (every level
   of both revisions to GDS, then sign-off and the own checks) has begun, in
   a clean clone with an empty build folder, at commit ece8ba6: its four
-  partitions are built and recorded (above); the top's final drop on them is
-  being routed, and its base, the tops' sign-off and the own checks on
-  their netlists remain.
+  partitions are built and recorded (above), and so is the top's final drop
+  on them, with the own checks on its netlists (all pass but the four-state
+  run, below); the top's base on them was started and is not finished.
   `signoff run --release` has not run at the tops, where the DRC tool row
   is open and a release admits nothing open. On this machine the partitions
   took 30 minutes (slices) and about 1 h 40 min (resolve engine, most of it
@@ -191,21 +192,22 @@ Open at this commit:
   stuck high; at the top and the resolve engine those listed in their
   sign-off reports (two control and two other mutants each at the top).
 - The four-state run on the routed netlists (`make fourstate
-  FOURSTATE_NETLIST=final`) failed at both revisions on the tops of record
-  and their partitions (25 of 54 checks clean): synthesis had folded the
+  FOURSTATE_NETLIST=final`) fails. On the tops of record of 69e319c and
+  their partitions it found 25 of 54 checks clean: synthesis had folded the
   synchronous reset of four or five resolve-engine toggles into their
   next-state logic (`QN & !QN` during reset, 0 in silicon, unknown in
   simulation), and every chain ended on a data flop without reset, so
-  `scan_out` was unknown outside scan mode. The flow now gates those
-  flops' data inputs with their reset after synthesis, where a proof shows
-  that this changes no function, and ends each chain on a flop that the
-  reset sets (4163cb8; the interface specification now says so). On the
-  final drop's netlists after the clock tree (partitions of this flow, top
-  of record) the case ran to its end with 53 of 54 checks clean, the top's
-  own `scan_out` left. The rows stay in signoff/pending until the run on
-  routed netlists of this flow at every level passes.
-- The final drop's top passes port skew with 2 ps to spare (44.2 ps against
-  46.25 ps at SS, on the egress's output registers).
+  `scan_out` was unknown outside scan mode. The flow now gates those flops'
+  data inputs with their reset after synthesis, where a proof shows that
+  this changes no function, and ends each chain on a flop that the reset
+  sets (4163cb8; the interface specification now says so). On the final
+  drop of the clean checkout (every level of ece8ba6) the case runs to its
+  end with 53 of 54 checks clean: the top's chain 14 had no register reset
+  by `rst_n` and ended on one that is only known after reset, and the
+  top's `scan_out` was unknown for 245 of 2,379 samples. The stitcher now
+  gives such a chain the nearest reset register of another chain
+  (c449186); the top has not been routed again with it, and the base's run
+  on this flow has not been made. Both rows stay in signoff/pending.
 - The resolve engine's base sits at 54.3% placed against about 52%, which its
   smaller growth into the final drop explains (see the plan).
 
@@ -213,18 +215,18 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +1.1 ps, slice final +22.3 ps, resolve base +7.9 ps, resolve final +0.5 ps (all ece8ba6, clean checkout); top base +3.5 ps and top final +1.7 ps (69e319c / 238a797), flat +3.5 and +3.1 ps on them | sign-off, flows as named; flat figures from `make flat-timing` |
-| Hold with OCV at SS and FF | no violation | slice base +5.1 ps, slice final +7.9 ps, resolve base +10.4 ps, resolve final +9.8 ps (ece8ba6); top base +4.9 ps (FF), +26.8 ps (SS), shift mode +17.5 ps (69e319c / 238a797); flat on the top base +21.6 ps (SS), +6.8 ps (FF); top final +5.3 ps (FF), +23.8 ps (SS), shift mode +16.1 ps (69e319c / 238a797), flat +23.8 / +3.7 ps | sign-off, flows as named; flat figures from `make flat-timing` |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +1.1 ps, slice final +22.3 ps, resolve base +7.9 ps, resolve final +0.5 ps (all ece8ba6, clean checkout); top base +3.5 ps (69e319c / 238a797), top final +2.7 ps (ece8ba6), flat +3.5 and +2.7 ps on them | sign-off, flows as named; flat figures from `make flat-timing` |
+| Hold with OCV at SS and FF | no violation | slice base +5.1 ps, slice final +7.9 ps, resolve base +10.4 ps, resolve final +9.8 ps (ece8ba6); top base +4.9 ps (FF), +26.8 ps (SS), shift mode +17.5 ps (69e319c / 238a797); flat on the top base +21.6 ps (SS), +6.8 ps (FF); top final +5.6 ps (FF), +18.7 ps (SS), shift mode +8.6 ps (ece8ba6), flat +18.7 / +8.0 ps | sign-off, flows as named; flat figures from `make flat-timing` |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
-| Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,988 base (4 x 19,554 + 34,627 + 17,145), 143,897 final (4 x 22,665 + 36,118 + 17,119); routed 152,294 and 165,177 | `make check-cells`, placed databases of the signed-off runs; routed counts in the plan |
+| Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,988 base (4 x 19,554 + 34,627 + 17,145; tops of 69e319c), 143,987 final (4 x 22,662 + 36,211 + 17,128; ece8ba6); routed 152,294 and 165,177 on the earlier runs | `make check-cells`, placed databases of the signed-off runs; routed counts in the plan |
 | Utilization, final drop | 56% | slice 55.9%, resolve 56.0% placed (ece8ba6); routed 60.2% and 61.2% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
 | Utilization, base | about 52% | slice 49.6%, resolve 54.3% placed (ece8ba6); routed 54.2% and 59.5% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
-| SLVT share | at most 32% | block 16.9% base (fourth repair round), 17.3% final, routed | `make checks CHECK_STAGE=final`, tops of 69e319c |
+| SLVT share | at most 32% | block 16.9% base (fourth repair round, 69e319c), 17.5% final (ece8ba6), routed | `make checks CHECK_STAGE=final` |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
 | IR drop, partition | 0.4% | slice base 0.32% / 0.31% (VDD / VSS), slice final 0.30% / 0.32%; resolve base and final 0.26% / 0.21% (ece8ba6) | sign-off, flows as named |
-| IR drop, top | 2.1% | base 1.91% VDD, 1.99% VSS (69e319c / 238a797); final drop 1.91% / 1.99% (69e319c / 238a797); with the partitions' power from their own runs | sign-off, sources at the bump sites |
-| DRC, LVS | clean | partitions clean (ece8ba6, both revisions); tops LVS clean, no routing marker, 2,400 (base) and 2,280 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off |
+| IR drop, top | 2.1% | base 1.91% VDD, 1.99% VSS (69e319c / 238a797); final drop 1.91% / 1.98% (ece8ba6); with the partitions' power from their own runs | sign-off, sources at the bump sites |
+| DRC, LVS | clean | partitions clean (ece8ba6, both revisions); tops LVS clean, no routing marker, 2,400 (base) and 2,332 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
