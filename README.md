@@ -135,9 +135,10 @@ Closed at this commit:
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
   each mode's constraints written out whole, and a manifest). Its per-level
   step (`make handoff-level`) has run for both partitions in both revisions
-  (each from a sign-off PASS, with the current views) and for both revisions
-  of the top (67 views each, from their SIGNOFF OPEN runs, which the
-  manifests state).
+  (each from a sign-off PASS) and for both revisions of the top (67 views
+  each, from their SIGNOFF OPEN runs, which the manifests state), all on the
+  runs of the earlier flows; it has not run on the clean checkout's runs of
+  ece8ba6.
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
   failing on a bad input. Flat timing of the top base's signed-off netlists
@@ -149,9 +150,8 @@ Closed at this commit:
   (above), scan shift through every chain, the scan-port proofs and
   `make checks` (143,987 placed cells) pass. `make fourstate` passes on the
   RTL of both revisions; on the routed netlists it fails (below).
-- CI runs in seven lanes side by side (about 8 minutes, clean clone of
-  commit 4163cb8, which added the reset pass and its test to CI; the later
-  commits change the swap stage, which CI does not reach, and records).
+- CI runs in seven lanes side by side (clean clone of commit 61e478f passed
+  `.ci/run` in about 8 minutes; the later commit changes the README only).
 
 Open at this commit:
 
