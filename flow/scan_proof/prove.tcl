@@ -83,7 +83,9 @@ foreach instance $instances {
   select -assert-none $level/w:$instance.scan_out %co* o:* %i w:scan_out %d
 }
 
-# scan_out: each bit one storage element or partition scan_out, through inverters at most
+# scan_out: each bit one storage element or partition scan_out, through inverters at most, or low
+# under the case analysis (the top gates its own chains' scan_out with scan_mode). Constants are
+# folded in this copy only, so a gate that the case analysis does not hold stays and fails.
 if {![regexp {output\s+\[(\d+):0\]\s+scan_out;} $netlist -> last_out]} {
   error "no scan_out bus in $::env(PROOF_NETLIST)"
 }
@@ -91,9 +93,20 @@ log "scan-proof step: scan_out sources"
 copy $level scan_out_check
 yosys cd scan_out_check
 splitnets -ports w:scan_out
+opt_expr
+opt_clean
 set sources {}
 for {set bit 0} {$bit <= $last_out} {incr bit} {
   set cone "w:scan_out\[$bit\] %ci*"
+  tee -q -o $out/scan_out.txt select -list {*}$cone c:* i:* %u %i
+  set handle [open $out/scan_out.txt]
+  set inside [lsearch -all -inline -not [split [read $handle] \n] ""]
+  close $handle
+  if {[llength $inside] == 0} {
+    sat -verify -prove scan_out\[$bit\] 1'b0
+    lappend sources "scan_out\[$bit\] low"
+    continue
+  }
   select -assert-none {*}$cone c:* %i {t:$_NOT_} %d {t:$_BUF_} %d
   tee -q -o $out/scan_out.txt select -list {*}$cone i:* %i
   set handle [open $out/scan_out.txt]

@@ -142,6 +142,8 @@ def prove_command(arguments):
         exposed = read_count(os.path.join(out, "inputs_after.txt")) - read_count(os.path.join(out, "inputs_before.txt"))
         with open(os.path.join(out, "scan_out.txt")) as handle:
             sources = handle.read().split("\n")
+        # each scan_out bit that the case analysis holds low is one more SAT proof
+        low = sum(1 for source in sources if source.endswith(" low"))
         lines += [f"cut points: {cut} ({', '.join(f'{counts[kind]} {kind}' for kind in counts if kind != 'output bits')})",
                   f"compared: {read_count(os.path.join(out, 'compared.txt'))} signals, "
                   f"with {counts['output bits']} output bits",
@@ -153,8 +155,8 @@ def prove_command(arguments):
             lines.append(f"source of {bit}: {name[:state.start()] if state else name}")
         if cut != expected:
             verdict = f"FAIL, {cut} cut points for {expected} storage cells, macros and partitions"
-        elif proofs != 1 + counts["partitions"]:
-            verdict = f"FAIL, {proofs} SAT proofs passed, {1 + counts['partitions']} expected"
+        elif proofs != 1 + counts["partitions"] + low:
+            verdict = f"FAIL, {proofs} SAT proofs passed, {1 + counts['partitions'] + low} expected"
         else:
             verdict = "proved"
 

@@ -13,6 +13,7 @@ PORT = re.compile(r"\b(input|output|inout)\s+(?:wire\s+|logic\s+|reg\s+)?(?:\[[^
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
+AND_GATE = re.compile(r"^AND2x")
 
 
 class Module:
@@ -294,6 +295,9 @@ class Design:
             elif INVERTER.match(instance.cell) and pin == "Y":
                 chain.inversions += 1
                 net = next(iter(instance.pins.get("A", [])), None)
+            elif AND_GATE.match(instance.cell) and pin == "Y" and self.from_port(module_name, instance, "B", "scan_mode"):
+                # the top's gate that holds scan_out low outside test mode; shift runs with scan_mode high
+                net = next(iter(instance.pins.get("A", [])), None)
             elif instance.cell in self.modules and pin == "scan_out":
                 inner = self.trace(instance.cell, pin, out_bit)
                 chain.flops += [f"{instance.name}/{flop}" for flop in inner.flops]
@@ -309,6 +313,25 @@ class Design:
                 break
         self.traced[(module_name, port, bit)] = chain
         return chain
+
+    def from_port(self, module_name, instance, pin, port):
+        """Whether an instance's input pin is driven by a module input port, past buffers only."""
+        drivers = self.drivers(self.modules[module_name])
+        net = next(iter(instance.pins.get(pin, [])), None)
+        for _ in range(16):
+            driver = drivers.get(net) if net is not None else None
+            if driver is None:
+                return False
+            if driver[0] == "port":
+                return driver[1] == port
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            source, source_pin = driver[1], driver[2]
+            if not (BUFFER.match(source.cell) and source_pin == "Y"):
+                return False
+            net = next(iter(source.pins.get("A", [])), None)
+        return False
 
     def scan_flops(self, module_name, prefix=""):
         flops = []
