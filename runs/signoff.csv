@@ -3,20 +3,20 @@ perentie_tbr-base,bench_cycles,36214
 perentie_tbr-base,bench_first_pixel_ns,1762.6
 perentie_tbr-base,bench_last_pixel_ns,32955.4
 perentie_tbr-base,bench_pixel_rate,0.911
-perentie_tbr-base,cell_area_um2,4118.86
+perentie_tbr-base,cell_area_um2,4092.43
 perentie_tbr-base,core_area_um2,76647.7
 perentie_tbr-base,die_area_um2,77916.3
-perentie_tbr-base,excepted_endpoints,3176
+perentie_tbr-base,excepted_endpoints,3178
 perentie_tbr-base,exceptions,16
-perentie_tbr-base,hold_slack_ns,0.004895
+perentie_tbr-base,hold_slack_ns,0.002573
 perentie_tbr-base,max_delays_ns,5.925
 perentie_tbr-base,multicycles,21
 perentie_tbr-base,period_ns,0.925
-perentie_tbr-base,power_mw,302.478
-perentie_tbr-base,setup_slack_ns,0.003529
+perentie_tbr-base,power_mw,301.995
+perentie_tbr-base,setup_slack_ns,0.006816
 perentie_tbr-base,synth_cells,16061
-perentie_tbr-base,timed_endpoints,25803
-perentie_tbr-base,wire_length_um,341784
+perentie_tbr-base,timed_endpoints,25805
+perentie_tbr-base,wire_length_um,327093
 perentie_tbr-final,bench_cycles,36214
 perentie_tbr-final,bench_first_pixel_ns,1763.5
 perentie_tbr-final,bench_last_pixel_ns,32955.4
