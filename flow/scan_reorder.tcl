@@ -47,10 +47,6 @@ proc scan_successor {inst} {
     if {$kind eq "bterm" && [string match scan_out* [$load getName]]} {
       return [list port $load]
     }
-    # the stitcher's gate that holds a top's scan_out low outside test mode
-    if {$kind eq "iterm" && [string match scan_out_*_gate [[$load getInst] getName]]} {
-      return [list port $load]
-    }
   }
   return {}
 }

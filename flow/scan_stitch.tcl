@@ -138,26 +138,9 @@ proc port_net {name} {
   return $buffered
 }
 
-# The RTL ties scan_out low; the tie's net is cut at the last buffer or at the port. Where the level
-# has a scan_mode port (the top), an AND of the chain's last output with scan_mode drives it, so that
-# scan_out stays low, as the RTL has it, outside test mode. A test shifts with scan_mode high, so the
-# chain's data and polarity are unchanged; the gate sits beside the port.
+# The RTL ties scan_out low; the tie's net is cut at the last buffer or at the port.
 proc connect_scan_out {name net} {
   set block [ord::get_db_block]
-  if {[$block findBTerm scan_mode] ne "NULL"} {
-    set label [string map {[ _ ] {}} $name]
-    set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-    set gate [odb::dbInst_create $block $master "${label}_gate"]
-    set pin [lindex [[$block findBTerm $name] getBPins] 0]
-    set box [$pin getBBox]
-    $gate setLocation [$box xMin] [$box yMin]
-    $gate setPlacementStatus PLACED
-    set gated [odb::dbNet_create $block "${label}_gated"]
-    [$gate findITerm A] connect $net
-    [$gate findITerm B] connect [port_net scan_mode]
-    [$gate findITerm Y] connect $gated
-    set net $gated
-  }
   set bterm [$block findBTerm $name]
   set load_term ""
   set tie_net [$bterm getNet]
@@ -299,8 +282,8 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
   # from another chain that has more than one. Such a flop is known from reset on, but its next
   # state may read registers without reset: the top's retire_hit compares the retire fields with the
   # resident tags, and in the four-state run its scan_out read unknown between the first allocation
-  # and the first retire. Where the level has a scan_mode port, its scan outputs are therefore gated
-  # with it below.
+  # and the first retire. The top therefore gates its own scan outputs with scan_mode once the
+  # chains are reordered (flow/perentie_tbr_global_route.tcl).
   proc reset_tail {unit reset_known} {
     set name [lindex $unit 0]
     expr {[llength $unit] == 1 && [dict exists $reset_known $name] && ![string match *sync* $name]
