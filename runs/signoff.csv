@@ -41,28 +41,28 @@ pool_slice-base,core_area_um2,8994.99
 pool_slice-base,die_area_um2,9458.1
 pool_slice-base,excepted_endpoints,4
 pool_slice-base,exceptions,4
-pool_slice-base,hold_slack_ns,0.005065
+pool_slice-base,hold_slack_ns,0.004614
 pool_slice-base,multicycles,21
 pool_slice-base,period_ns,0.925
-pool_slice-base,power_mw,65.4446
-pool_slice-base,setup_slack_ns,0.00105
+pool_slice-base,power_mw,65.4437
+pool_slice-base,setup_slack_ns,3e-05
 pool_slice-base,synth_cells,17924
 pool_slice-base,timed_endpoints,8540
-pool_slice-base,wire_length_um,148715
+pool_slice-base,wire_length_um,148649
 pool_slice-final,bench_cycles,36214
 pool_slice-final,cell_area_um2,3317.37
 pool_slice-final,core_area_um2,8994.99
 pool_slice-final,die_area_um2,9458.1
 pool_slice-final,excepted_endpoints,4
 pool_slice-final,exceptions,4
-pool_slice-final,hold_slack_ns,0.00789
+pool_slice-final,hold_slack_ns,0.008036
 pool_slice-final,multicycles,21
 pool_slice-final,period_ns,0.925
-pool_slice-final,power_mw,65.4592
-pool_slice-final,setup_slack_ns,0.022332
+pool_slice-final,power_mw,65.459
+pool_slice-final,setup_slack_ns,0.021128
 pool_slice-final,synth_cells,20922
 pool_slice-final,timed_endpoints,8732
-pool_slice-final,wire_length_um,145495
+pool_slice-final,wire_length_um,145483
 resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
 resolve_engine-base,bench_last_pixel_ns,32955.4
