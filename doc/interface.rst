@@ -666,10 +666,11 @@ Every flip-flop is on a scan chain except the reset synchronizers. There are
 index. Chains shift on the rising edge of ``clk`` while ``scan_mode`` and
 ``scan_en`` are high. Scan flip-flops have an inverting output, so a chain
 may invert: the chain map in the integration notes gives each chain's length
-and polarity. Each chain ends on a flip-flop that the reset sets, so outside
-scan mode each ``scan_out`` is defined from the end of reset on; it carries that
-flip-flop's inverted or true state and is not meant to be read in functional
-mode.
+and polarity. Outside test mode (``scan_mode`` low) the top's own chains'
+``scan_out[15:12]`` are held low. The partitions' chains (``scan_out[11:0]``)
+end on a flip-flop that the reset sets and carry its inverted or true state;
+that flip-flop's next state can depend on registers without reset, so its value
+is not meant to be read in functional mode.
 
 .. list-table::
    :header-rows: 1

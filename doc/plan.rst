@@ -483,12 +483,24 @@ chain crosses from one functional clock domain to the other, and none ends on a
 synchronizer's first stage. The ring chain shifts on ``clk`` through the test
 clock mux.
 
-Each chain ends on a flop that the reset sets, so that ``scan_out`` is defined
-outside scan mode as well: after synthesis, ``flow/reset_xlock.py`` simulates
-the mapped netlist in three values with the reset held until it settles and
-lists the flops that are then known; the stitcher moves the last such flop of
-each chain (a register with a synchronous reset on ``rst_n`` first) to its end,
-and the reordering after the clock tree keeps it there.
+Each chain ends on a flop that the reset sets: after synthesis,
+``flow/reset_xlock.py`` simulates the mapped netlist in three values with the
+reset held until it settles and lists the flops that are then known; the
+stitcher moves the last such flop of each chain (a register with a synchronous
+reset on ``rst_n``) to its end, a chain without one takes the nearest from a
+chain with two or more, and the reordering after the clock tree keeps it there.
+Such a flop is known from reset on, but its next state may read registers
+without reset: the top's chain 13 ends on ``retire_hit``, which compares the
+retire fields with the resident tags, and the four-state run read it unknown
+between the first allocation and the first retire. A one-off structural
+search on the base's mapped netlists (not part of the flow), for registers
+known after reset whose next state and clock enable read only such registers
+and ports, found 3 of the resolve engine's 7,285 flops, fewer than its four
+chains, and 18 of the top's 5,578, most of them in the ring node and the reset
+synchronizers. So the top, which has ``scan_mode``, gates its own four scan outputs with it
+before global routing (``flow/perentie_tbr_global_route.tcl``), which holds
+them low outside test mode as the RTL does, and leaves the shifted data and
+polarity unchanged.
 
 The same pass keeps the synchronous resets visible to a four-state simulation.
 Mapping may fold a toggle's synchronous reset into its next-state logic as

@@ -31,7 +31,9 @@ cut. Undriven nets would be shared by both copies, and their number is reported 
 ## scan_out
 
 The same run shows that every `scan_out` bit is one storage element's output, or at the top a
-partition's `scan_out`, through inverters or buffers only. At the top each partition's `scan_out`
+partition's `scan_out`, through inverters or buffers only, or is held low by the case analysis. The
+top gates its own chains' `scan_out` with `scan_mode`: in a copy of the design with its constants
+folded, such a bit has no cell left and a SAT call proves it 0 (one more proof for each). At the top each partition's `scan_out`
 reaches nothing but the top's `scan_out` pins. The tester side is the assertion in
 `flow/scan_sim/scan_tb.sv`. It is bound into every level and fails when `scan_en` (or `scan_mode`) is
 low or a reset is asserted at a clock edge, or when one of them moves during the shift. The testbench

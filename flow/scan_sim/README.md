@@ -6,7 +6,8 @@ The SDFH has only QN, so each flop inverts and a chain of odd length gives back 
 went in.
 
 `chains.py` reads a level's netlist and follows each `scan_out` bit back through flops, buffers and
-inverters to its `scan_in` bit. At the top it goes on into the partitions' own netlists. It writes the
+inverters to its `scan_in` bit, and through an AND whose other input comes from the `scan_mode` port
+past buffers only (the top's gate that holds its own `scan_out` low outside test mode). At the top it goes on into the partitions' own netlists. It writes the
 chain table (`chains.txt`) and the testbench setup with each chain's length and sense. The wiring
 fails when a chain starts anywhere but its own `scan_in`, when a flop sits on two chains, or when a scan
 flop is on none.
