@@ -287,9 +287,14 @@ Scan
 Scan is full scan with 16 chains. Shift runs with ``scan_mode`` and ``scan_en``
 high, on the rising edge of ``clk`` at up to 100 MHz. The reset synchronizers
 are the only flops left off the chains. ASAP7's scan flop has only an inverted
-output, so a chain may invert. Each chain ends on a flop that the reset sets, so
-``scan_out`` is defined outside scan mode from the end of reset on. Lengths and
-polarities come from the scan-inserted netlist of each revision.
+output, so a chain may invert. Each chain ends on a flop that the reset sets.
+Outside test mode the top holds its own chains' ``scan_out[15:12]`` low (an AND
+with ``scan_mode`` beside each pin); the partitions' ``scan_out[11:0]`` carry
+their chains' last flops, which stayed known in the four-state run but whose
+next state can read registers without reset. Lengths and
+polarities come from the scan shift simulation of each level's routed netlist
+(``make scan-sim SCAN_NETLIST=final``) in the runs of record; a chain that
+inverts returns the complement of what was shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -299,34 +304,38 @@ polarities come from the scan-inserted netlist of each revision.
      - Where
      - Length (base / final)
      - Inverting (base / final)
-   * - 0, 1
-     - ``u_slice_0``
-     -
-     -
-   * - 2, 3
-     - ``u_slice_1``
-     -
-     -
-   * - 4, 5
-     - ``u_slice_2``
-     -
-     -
-   * - 6, 7
-     - ``u_slice_3``
-     -
-     -
-   * - 8 to 11
+   * - 0, 2, 4, 6
+     - first chain of ``u_slice_0`` to ``u_slice_3``
+     - 752 / 776
+     - no / no
+   * - 1, 3, 5, 7
+     - second chain of ``u_slice_0`` to ``u_slice_3``
+     - 751 / 775
+     - yes / yes
+   * - 8
      - ``u_resolve``
-     -
-     -
-   * - 12 to 14
+     - 1822 / 1853
+     - no / yes
+   * - 9 to 11
+     - ``u_resolve``
+     - 1821 / 1853
+     - yes / yes
+   * - 12
      - top core logic
-     -
-     -
+     - 1807 / 1807
+     - yes / yes
+   * - 13
+     - top core logic
+     - 1807 / 1807
+     - yes / yes
+   * - 14
+     - top core logic
+     - 1807 / 1807
+     - yes / yes
    * - 15
      - ring node (on ``clk`` through the test clock mux)
-     -
-     -
+     - 153 / 153
+     - yes / yes
 
 What the back-end owes the block
 --------------------------------

@@ -548,3 +548,33 @@ figures are the flow's own, with estimated parasitics.
      - 0 routing, 2,332 M4.W.3 over SRAMs
      - 4,120
      - 20-reset-pass-and-release-build
+   * - ece8ba6 (stitcher c449186), clean checkout, on its partitions
+     - perentie_tbr, base
+     - routed, repair stage (seven rounds), sign-off OPEN (DRC tool row only)
+     - +6.8
+     - 0
+     - +9.5 / +3.1
+     - 74 (CUGR)
+     - 0 routing, 2,318 M4.W.3 over SRAMs
+     - 4,092
+     - 21-scan-output-gates-and-tree-repeatability
+   * - 3548730 from the tree on (slices rebuilt), clean checkout
+     - pool_slice, base
+     - routed, repair stage, swap stage, sign-off PASS
+     - +0.03
+     - 0
+     - +28.5 / +4.6
+     - 0 (FastRoute)
+     - 0
+     - 2,975
+     - 21-scan-output-gates-and-tree-repeatability
+   * - 3548730 from the tree on (slices rebuilt), clean checkout
+     - pool_slice, final
+     - routed, repair stage, swap stage, sign-off PASS
+     - +21.1
+     - 0
+     - +34.6 / +8.0
+     - 0 (FastRoute)
+     - 0
+     - 3,317
+     - 21-scan-output-gates-and-tree-repeatability

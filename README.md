@@ -13,18 +13,18 @@ and the final drop that filters in linear light).
 
 ![Routed top level, base revision](runs/layout_top.png)
 
-*The routed top level in the base revision (flow of commit 69e319c, after
-the seven rounds of its repair stage, 238a797), drawn by `make pictures`.
-From north to south are `u_slice_0`, `u_slice_1`, `u_resolve`, `u_slice_2`
-and `u_slice_3` (the last two mirrored), each drawn from its own routed DEF
-with its SRAM macros (blue) and placed cells (grey). The top's own logic sits
-in the 44 um west strip. The top's signal routing is coloured by layer (M2
-blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal), and M7 runs over the
-partitions. Supply nets and the partitions' own routing are not drawn. The
-partitions alone are in [runs/layout_pool_slice.png](runs/layout_pool_slice.png)
-and [runs/layout_resolve_engine.png](runs/layout_resolve_engine.png), and the
-top's final drop (clean checkout, flow of ece8ba6) in
-[runs/layout_top_final.png](runs/layout_top_final.png).*
+*The routed top level in the base revision (built from synthesis in a clean
+checkout on that checkout's partitions, flow of ece8ba6 with the stitcher of
+c449186, repair stage in seven rounds), drawn by `make picture`. From north to
+south are `u_slice_0`, `u_slice_1`, `u_resolve`, `u_slice_2` and `u_slice_3`
+(the last two mirrored), each drawn from its own routed DEF with its SRAM
+macros (blue) and placed cells (grey). The top's own logic sits in the 44 um
+west strip. The top's signal routing is coloured by layer (M2 blue, M3 red, M4
+green, M5 orange, M6 purple, M7 teal), and M7 runs over the partitions. Supply
+nets and the partitions' own routing are not drawn. The partitions alone are in
+[runs/layout_pool_slice.png](runs/layout_pool_slice.png) and
+[runs/layout_resolve_engine.png](runs/layout_resolve_engine.png), and the top's
+final drop in [runs/layout_top_final.png](runs/layout_top_final.png).*
 
 ## Status
 
@@ -40,22 +40,21 @@ locked limits):
 
 Utilization is standard-cell area over the core less the macros and their
 halos (`make checks`): placed figures from the recorded partition runs of
-ece8ba6, routed figures from the earlier recorded runs; the plan says why it is judged at placement. The design is **not
-signed off** as a whole. Every partition passes sign-off in both revisions.
-Both revisions of the top pass every sign-off check but DRC, whose markers
-lie inside the partitions' SRAMs and stand in a tool row (SIGNOFF OPEN).
-The figures below name the flow that made them. The four partition runs
-were built from synthesis in a clean checkout with an empty build folder,
-with the flow of commit ece8ba6 (the reset pass and scan tails of 4163cb8,
-the swap stage of ece8ba6; [record](runs/20-reset-pass-and-release-build.rst)).
-The top's final drop of record was built the same way on those partitions
-(flow of ece8ba6). The top's base of record was placed and routed from
-synthesis with the flow of commit 69e319c and repaired in seven rounds
-(238a797) on the partitions of earlier flows (slice bce9cc7, resolve engine
-075a48e; [base record](runs/18-input-limits-and-detour-repeaters.rst)); the
-base on this checkout's partitions is being built.
-The runs are listed in [runs/table.rst](runs/table.rst), and every miss
-stands in [signoff/pending](signoff/pending) with its figure.
+the clean checkout, routed figures from the earlier recorded runs; the plan
+says why it is judged at placement. The design is **not signed off** as a
+whole. Every partition passes sign-off in both revisions. Both revisions of
+the top pass every sign-off check but DRC, whose markers lie inside the
+partitions' SRAMs and stand in a tool row (SIGNOFF OPEN).
+
+Every figure below comes from one clean checkout with an empty build folder
+(the release build of `make signoff`, begun at ece8ba6), and names the flow
+that made it: the resolve engine of ece8ba6; the slices of ece8ba6, whose
+trees and routing were made again with the flow of 3548730 (the clock-tree
+stage does not repeat, see [record 21](runs/21-scan-output-gates-and-tree-repeatability.rst));
+the top's base of ece8ba6 with the stitcher of c449186, on the slices as they
+were before that rebuild; the top's final drop of ece8ba6. The runs are listed
+in [runs/table.rst](runs/table.rst), and every miss stands in
+[signoff/pending](signoff/pending) with its figure.
 
 Closed at this commit:
 
@@ -74,48 +73,47 @@ Closed at this commit:
   100% of branches. Mutants (sign-off's draw): slice 29/30 and 18/20 with
   its own bench alone, as a release counts them (13/20 through the top's
   bench), resolve engine 27/30 and 19/20, top 28/30 and 18/20.
-- **Both partitions pass sign-off in both revisions**, built from a clean
-  checkout with the flow of ece8ba6 (recorded in
+- **Both partitions pass sign-off in both revisions** (recorded in
   [runs/signoff.csv](runs/signoff.csv)):
-  - **`pool_slice` base**: setup +1.1 ps, hold +5.1 ps, port skew 30.7 ps,
-    clock slew 40.2 ps, IR drop 0.32% / 0.31%.
-  - **`pool_slice` final drop**: setup +22.3 ps, hold +7.9 ps, port skew
-    24.6 ps, clock slew 44.0 ps, IR drop 0.30% / 0.32%.
-  - **`resolve_engine` base**: setup +7.9 ps, hold +10.4 ps, port skew
-    17.6 ps, clock slew 31.9 ps, IR drop 0.26% / 0.21%.
-  - **`resolve_engine` final drop**: setup +0.5 ps, hold +9.8 ps, port skew
-    37.2 ps, clock slew 33.2 ps, IR drop 0.26% / 0.21%.
-  - Scan shift through every chain of these four runs' routed netlists
-    passes (`make scan-sim SCAN_NETLIST=final`, partition levels).
+  - **`pool_slice` base** (3548730 from the tree on): setup +0.03 ps, hold
+    +4.6 ps, port skew 30.3 ps, clock slew 39.4 ps, IR drop 0.32% / 0.31%.
+  - **`pool_slice` final drop** (3548730 from the tree on): setup +21.1 ps,
+    hold +8.0 ps, port skew 24.3 ps, clock slew 45.4 ps, IR drop 0.30% /
+    0.32%.
+  - **`resolve_engine` base** (ece8ba6): setup +7.9 ps, hold +10.4 ps, port
+    skew 17.6 ps, clock slew 31.9 ps, IR drop 0.26% / 0.21%.
+  - **`resolve_engine` final drop** (ece8ba6): setup +0.5 ps, hold +9.8 ps,
+    port skew 37.2 ps, clock slew 33.2 ps, IR drop 0.26% / 0.21%.
+  - Scan shift through every chain of the partitions' routed netlists
+    passes (`make scan-sim SCAN_NETLIST=final`).
   - `signoff run --release` passed at both partitions in both revisions on
-    the earlier runs (release runs are not recorded; sign-off compares a
-    release with the record); it has not run on these. The slice's release had failed on control mutants (13 of 20
-    against 14) while its design bench was the top's, through `u_slice_0`,
-    since a release counts only the design's bench. The slice's own bench
-    is now its design's bench, and its workload run gives the slice the
-    power of the top's workload (65.48 mW base, 65.46 mW final, as through
-    the top's bench; its seeded runs alone gave 71.2 mW, on which the top's
-    IR drop failed).
-- **Both revisions of the top are placed and routed** from synthesis: the
-  final drop on this checkout's partitions (flow of ece8ba6), the base on the
-  partitions of the earlier flows (flow of 69e319c, repair stage in seven
-  rounds, 238a797). Sign-off (recorded): **SIGNOFF OPEN** at both, every
-  check passing but DRC, whose M4.W.3 markers inside the SRAMs stand in the
-  tool rows below; LVS, equivalence, macros, levels, crossings, grid,
-  clocks, constraints, bench, coverage, mutants, gate-level runs, power and
-  routing pass.
-  - **Base** ([record](runs/18-input-limits-and-detour-repeaters.rst)):
-    setup +3.5 ps, hold +4.9 ps at FF and +26.8 ps at SS (shift mode
-    +17.5 ps), port skew 26.5 ps, clock slew 28.4 ps, no slew pin over,
-    IR drop 1.91% / 1.99%. Flat timing of the same netlists: setup +3.5 ps
-    at SS, hold +21.6 ps at SS and +6.8 ps at FF.
-  - **Final drop** ([record](runs/20-reset-pass-and-release-build.rst)):
-    setup +2.7 ps, hold +5.6 ps at FF and +18.7 ps at SS (shift mode
-    +8.6 ps), port skew 27.2 ps, clock slew 24.4 ps, no slew pin over
-    (worst 299.2 ps against 320), IR drop 1.91% / 1.98%. Flat timing of
-    the same netlists: setup +2.7 ps at SS, hold +18.7 ps at SS and
-    +8.0 ps at FF. `make checks` (143,987 placed cells, SLVT 17.5%), scan
-    shift through all 16 chains and the scan-port proofs pass on them.
+    the runs of ece8ba6 (SIGNOFF PASS, figures equal to the record; release
+    runs are not recorded, and the slices' release runs came before their
+    rebuild). The slice's own bench is its design's bench, and its workload
+    run gives the slice the power of the top's workload (65.44 mW base,
+    65.46 mW final).
+- **Both revisions of the top are placed and routed from synthesis** in the
+  clean checkout on its partitions. Sign-off (recorded): **SIGNOFF OPEN** at
+  both, every check passing but DRC, whose M4.W.3 markers inside the SRAMs
+  stand in the tool rows below; LVS, equivalence, macros, levels, crossings,
+  grid, clocks, constraints, bench, coverage, mutants, gate-level runs, power
+  and routing pass.
+  - **Base** (ece8ba6, stitcher c449186;
+    [record](runs/21-scan-output-gates-and-tree-repeatability.rst)): setup
+    +6.8 ps, hold +3.1 ps at FF and +9.5 ps at SS (shift mode +2.6 ps), port
+    skew 27.0 ps, clock slew 27.1 ps, no slew pin over (worst 288.4 ps of
+    320), IR drop 1.91% / 1.98%, 302.0 mW. Flat timing of the same netlists:
+    setup +1.1 ps at SS, hold +9.5 ps at SS and +3.1 ps at FF. `make checks`
+    (129,901 placed cells), scan shift through all 16 chains and the
+    scan-port proofs pass on them.
+  - **Final drop** (ece8ba6;
+    [record](runs/20-reset-pass-and-release-build.rst)): setup +2.7 ps, hold
+    +5.6 ps at FF and +18.7 ps at SS (shift mode +8.6 ps), port skew 27.2 ps,
+    clock slew 24.4 ps, no slew pin over (worst 299.2 ps of 320), IR drop
+    1.91% / 1.98%. Flat timing of the same netlists: setup +2.7 ps at SS,
+    hold +18.7 ps at SS and +8.0 ps at FF. `make checks` (143,987 placed
+    cells, SLVT 17.5%), scan shift through all 16 chains and the scan-port
+    proofs pass on them.
 - The partitions' views carry a 160 ps transition limit on every data input
   (their constraints are single values at a sharp edge; flat timing had
   found a top net delivering 1.55 ns of slew to four slices' input hold
@@ -129,85 +127,72 @@ Closed at this commit:
   partition (at most 80 um of route apart, at places where cells can stand),
   repair with every other cell locked and an incremental route of the
   changed nets only, in seven rounds; then a threshold swap stage on the
-  repaired layout's own extraction.
+  repaired layout's own extraction, which also swaps a failing path's
+  launching register where hold allows.
+- The top holds its own scan outputs (`scan_out[15:12]`) low outside test
+  mode: an AND with `scan_mode` beside each port, put in before global
+  routing (3548730). The shift simulation, the scan-port proofs and the
+  four-state run handle it; on the base's routed netlists with the four
+  gates added by hand the four-state run passes, 54 of 54 checks.
 - `make handoff REVISION=base|final` builds every level's views for chip
   integration under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
   each mode's constraints written out whole, and a manifest). Its per-level
   step (`make handoff-level`) has run for both partitions in both revisions
-  (each from a sign-off PASS) and for both revisions of the top (67 views
-  each, from their SIGNOFF OPEN runs, which the manifests state), all on the
-  runs of the earlier flows; it has not run on the clean checkout's runs of
-  ece8ba6.
+  on the clean checkout's runs of ece8ba6 (before the slices' rebuild), and
+  for both revisions of the top on the earlier runs of 69e319c (67 views
+  each, from their SIGNOFF OPEN runs, which the manifests state).
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
-  failing on a bad input. Flat timing of the top base's signed-off netlists
-  passes (above); on its netlists of the fourth repair round, scan shift
-  through every chain (18,871 scan flops at the top), the scan-port proofs
-  and `make checks` (channels, SLVT, 129,988 placed cells, round trip) pass
-  (not run again on the last three rounds, which add buffers only). On the
-  final drop's signed-off netlists (clean checkout, ece8ba6): flat timing
-  (above), scan shift through every chain, the scan-port proofs and
-  `make checks` (143,987 placed cells) pass. `make fourstate` passes on the
-  RTL of both revisions; on the routed netlists it fails (below).
-- CI runs in seven lanes side by side (clean clone of commit 61e478f passed
-  `.ci/run` in about 8 minutes; the later commit changes the README only).
+  failing on a bad input; their results on the tops are given above.
+  `make fourstate` passes on the RTL of both revisions; on the routed
+  netlists it fails (below).
+- CI runs in seven lanes side by side (clean clone of commit 4bb9a97, whose
+  tree is that of 8905a26 less the slices' record, passed `.ci/run`; its
+  lanes took 435 s).
 
 Open at this commit:
 
-- The top's M4.W.3 markers (2,400 on the base, 2,332 on the final drop) lie
+- The top's M4.W.3 markers (2,318 on the base, 2,332 on the final drop) lie
   inside the partitions, on the M4 pads of the vias onto the SRAMs' 96 nm
-  supply bars. Sign-off's DRC at the top (version 1.6d) reads the SRAMs
-  inside the partitions' GDS as empty cells, while each partition's own DRC
-  takes its SRAMs as their LEF pins and passes the same shapes. This is
-  listed as a tool limit (`tool:` in signoff/pending), and
+  supply bars. Sign-off's DRC at the top (version 1.6d, tried again on both)
+  reads the SRAMs inside the partitions' GDS as empty cells, while each
+  partition's own DRC takes its SRAMs as their LEF pins and passes the same
+  shapes. This is listed as a tool limit (`tool:` in signoff/pending), and
   `make check-sram-markers` stands in for it: it passes when every marker
   lies inside the 36 SRAM footprints and failed on the same markers moved
   1 mm east.
-- Release 1.0 is not made. `make signoff` from a clean checkout (every level
-  of both revisions to GDS, then sign-off and the own checks) has begun, in
-  a clean clone with an empty build folder, at commit ece8ba6: its four
-  partitions are built and recorded (above), and so is the top's final drop
-  on them, with the own checks on its netlists (all pass but the four-state
-  run, below); the top's base on them was started and is not finished.
-  `signoff run --release` has not run at the tops, where the DRC tool row
-  is open and a release admits nothing open. On this machine the partitions
-  took 30 minutes (slices) and about 1 h 40 min (resolve engine, most of it
-  in detailed routing) side by side; a top takes about 2 h 30 min, and only
-  one top's detailed routing or repair fits in memory at a time (two of the
-  resolve engine's detailed routes and two sign-off runs together ran the
-  machine out of memory once).
+- The four-state run on the routed netlists fails at both revisions, 53 of
+  54 checks clean: the case runs to its end (256 pixels), but the top's
+  `scan_out[13]` is unknown for 245 of 2,379 samples, between the first
+  allocation and the first retire. Chain 13 ends on `retire_hit`, which the
+  reset clears but whose next state reads registers without reset. (The
+  earlier record put it on chain 14; c449186, made for that, did not touch
+  it.) The gates of 3548730 fix it on a hand-edited copy of the base's
+  netlist; the final drop's top is being routed with them, and the base's
+  top has not been routed again.
+- Release 1.0 is not made. `make signoff` from a clean checkout has built
+  every level of both revisions, but its tops were made before the gates and
+  the base's top on the slices before their rebuild, so the tops are to be
+  routed again at the release commit; `signoff run --release` cannot pass at
+  the tops while the DRC tool row is open. On this machine a top takes about
+  2 h 30 min to GDS (1 h 05 min to 1 h 30 min of it in detailed routing), and
+  only one top's detailed routing or repair fits in memory at a time.
+- The clock-tree stage does not repeat at a fixed thread count: two runs of
+  the slice final drop's tree from the same database mirrored 7,315 and
+  7,314 cells. A change to any script that the stage reads therefore
+  rebuilds every partition from the tree on, with figures that can move by a
+  few ps (slice base +1.1 -> +0.03 ps at sign-off).
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault); the threshold swap stage after it
   does. Its rounds route incrementally, and each round's new hold buffers can
-  leave slew misses for the next (24, 4, 172, 5, 12, 2 pins after rounds 1
-  to 6 on the top's base, the last two rounds with all of M7 for the
-  incremental route); seven rounds, about 15 minutes a round on ten threads.
-  On the final drop the first round's hold buffers cost 42.4 ps of setup on
-  a path into `tile_tready` that needed none of them, which the third
-  round's threshold swaps recovered.
+  leave slew misses for the next; seven rounds, about 5 to 15 minutes a round
+  on ten threads at the top.
 - Mutant survivors (no test catches them yet): at the slice the reset terms
   of two clock gates' enables (`u_gate_texel`, `u_gate_lerp`, stuck so that
   the gate stays shut, or open, during reset) and a clock gate's test enable
   stuck high; at the top and the resolve engine those listed in their
   sign-off reports (two control and two other mutants each at the top).
-- The four-state run on the routed netlists (`make fourstate
-  FOURSTATE_NETLIST=final`) fails. On the tops of record of 69e319c and
-  their partitions it found 25 of 54 checks clean: synthesis had folded the
-  synchronous reset of four or five resolve-engine toggles into their
-  next-state logic (`QN & !QN` during reset, 0 in silicon, unknown in
-  simulation), and every chain ended on a data flop without reset, so
-  `scan_out` was unknown outside scan mode. The flow now gates those flops'
-  data inputs with their reset after synthesis, where a proof shows that
-  this changes no function, and ends each chain on a flop that the reset
-  sets (4163cb8; the interface specification now says so). On the final
-  drop of the clean checkout (every level of ece8ba6) the case runs to its
-  end with 53 of 54 checks clean: the top's chain 14 had no register reset
-  by `rst_n` and ended on one that is only known after reset, and the
-  top's `scan_out` was unknown for 245 of 2,379 samples. The stitcher now
-  gives such a chain the nearest reset register of another chain
-  (c449186); the top has not been routed again with it, and the base's run
-  on this flow has not been made. Both rows stay in signoff/pending.
 - The resolve engine's base sits at 54.3% placed against about 52%, which its
   smaller growth into the final drop explains (see the plan).
 
@@ -215,18 +200,18 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +1.1 ps, slice final +22.3 ps, resolve base +7.9 ps, resolve final +0.5 ps (all ece8ba6, clean checkout); top base +3.5 ps (69e319c / 238a797), top final +2.7 ps (ece8ba6), flat +3.5 and +2.7 ps on them | sign-off, flows as named; flat figures from `make flat-timing` |
-| Hold with OCV at SS and FF | no violation | slice base +5.1 ps, slice final +7.9 ps, resolve base +10.4 ps, resolve final +9.8 ps (ece8ba6); top base +4.9 ps (FF), +26.8 ps (SS), shift mode +17.5 ps (69e319c / 238a797); flat on the top base +21.6 ps (SS), +6.8 ps (FF); top final +5.6 ps (FF), +18.7 ps (SS), shift mode +8.6 ps (ece8ba6), flat +18.7 / +8.0 ps | sign-off, flows as named; flat figures from `make flat-timing` |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +0.03 ps, slice final +21.1 ps (3548730 from the tree on), resolve base +7.9 ps, resolve final +0.5 ps (ece8ba6); top base +6.8 ps (ece8ba6, stitcher c449186), top final +2.7 ps (ece8ba6); flat +1.1 and +2.7 ps on the tops | sign-off, clean checkout, flows as named; flat figures from `make flat-timing` |
+| Hold with OCV at SS and FF | no violation | slice base +4.6 ps, slice final +8.0 ps (3548730 from the tree on), resolve base +10.4 ps, resolve final +9.8 ps (ece8ba6); top base +3.1 ps (FF), +9.5 ps (SS), shift mode +2.6 ps, flat +9.5 / +3.1 ps (SS / FF); top final +5.6 ps (FF), +18.7 ps (SS), shift mode +8.6 ps, flat +18.7 / +8.0 ps | sign-off, clean checkout, flows as named; flat figures from `make flat-timing` |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
-| Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,988 base (4 x 19,554 + 34,627 + 17,145; tops of 69e319c), 143,987 final (4 x 22,662 + 36,211 + 17,128; ece8ba6); routed 152,294 and 165,177 on the earlier runs | `make check-cells`, placed databases of the signed-off runs; routed counts in the plan |
-| Utilization, final drop | 56% | slice 55.9%, resolve 56.0% placed (ece8ba6); routed 60.2% and 61.2% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
-| Utilization, base | about 52% | slice 49.6%, resolve 54.3% placed (ece8ba6); routed 54.2% and 59.5% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
-| SLVT share | at most 32% | block 16.9% base (fourth repair round, 69e319c), 17.5% final (ece8ba6), routed | `make checks CHECK_STAGE=final` |
+| Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,901 base (4 x 19,557 + 34,558 + 17,115), 143,987 final (4 x 22,662 + 36,211 + 17,128), clean checkout; routed 152,294 and 165,177 on the earlier runs | `make checks`, placed databases of the signed-off runs; routed counts in the plan |
+| Utilization, final drop | 56% | slice 55.9%, resolve 56.0% placed (clean checkout); routed 60.2% and 61.2% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
+| Utilization, base | about 52% | slice 49.6%, resolve 54.3% placed (clean checkout); routed 54.2% and 59.5% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
+| SLVT share | at most 32% | block 16.1% base, 17.5% final (clean checkout, routed) | `make checks CHECK_STAGE=final` |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice base 0.32% / 0.31% (VDD / VSS), slice final 0.30% / 0.32%; resolve base and final 0.26% / 0.21% (ece8ba6) | sign-off, flows as named |
-| IR drop, top | 2.1% | base 1.91% VDD, 1.99% VSS (69e319c / 238a797); final drop 1.91% / 1.98% (ece8ba6); with the partitions' power from their own runs | sign-off, sources at the bump sites |
-| DRC, LVS | clean | partitions clean (ece8ba6, both revisions); tops LVS clean, no routing marker, 2,400 (base) and 2,332 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off |
+| IR drop, partition | 0.4% | slice base 0.32% / 0.31% (VDD / VSS), slice final 0.30% / 0.32% (3548730 from the tree on); resolve base and final 0.26% / 0.21% (ece8ba6) | sign-off, clean checkout |
+| IR drop, top | 2.1% | base 1.91% VDD, 1.98% VSS; final drop 1.91% / 1.98% (clean checkout, ece8ba6); with the partitions' power from their own runs | sign-off, sources at the bump sites |
+| DRC, LVS | clean | partitions clean (both revisions); tops LVS clean, no routing marker, 2,318 (base) and 2,332 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off, clean checkout |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
