@@ -5,7 +5,8 @@
 # resident tags, and the four-state run of the routed top read its scan_out unknown between the first
 # allocation and the first retire (245 of 2,379 samples, both revisions). The RTL ties scan_out low,
 # so an AND with scan_mode beside each port of the top's own chains keeps it low outside test mode, as
-# the RTL has it, and passes the chain unchanged in shift mode, where scan_mode is high. The gates go
+# the RTL has it, and passes the chain unchanged in shift mode, where scan_mode is high; a port buffer
+# follows each gate, since sign-off wants a buffer between logic and every port. The gates go
 # in after the scan reordering of the clock-tree stage, which follows a chain to its port through
 # buffers only. The partitions' chains (scan_out[11:0]) come straight from their pins and are not gated
 # here; their last registers stayed known in the four-state run.
@@ -41,6 +42,7 @@ proc scan_out_source {net} {
 }
 
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set gated {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -66,7 +68,12 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $gate setLocation [$box xMin] [$box yMin]
   $gate setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block "${label}_gated"]
+  set gated_net [odb::dbNet_create $block "${label}_gated"]
+  # a buffer of its own between the gate and the port, as every port has (sign-off's port_buffers)
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$label"]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "${label}_port"]
   $bterm disconnect
   # the chain's net keeps no port's name, or the netlist would short it to the port
   if {[$net getName] eq $name} {
@@ -75,7 +82,9 @@ foreach bterm [$block getBTerms] {
   $bterm connect $port_net
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $mode_net
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated_net
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $port_net
   lappend gated $name
 }
 if {[llength $gated] == 0} {
