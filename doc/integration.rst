@@ -326,12 +326,12 @@ inverts returns the complement of what was shifted in.
      - yes / yes
    * - 13
      - top core logic
-     - 1807 / 1807
-     - yes / yes
+     - 1807 / 1806
+     - yes / no
    * - 14
      - top core logic
-     - 1807 / 1807
-     - yes / yes
+     - 1807 / 1808
+     - yes / no
    * - 15
      - ring node (on ``clk`` through the test clock mux)
      - 153 / 153

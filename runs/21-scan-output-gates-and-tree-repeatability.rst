@@ -136,6 +136,59 @@ The top's final drop with the gated scan outputs
 ------------------------------------------------
 
 Placed and routed from synthesis on the rebuilt slices and the resolve engine
-of ece8ba6, with the gates of 3548730: global routing setup +18.9 ps, hold
-+23.0 ps (SS) and +9.0 ps (FF), the four gates on ``scan_out[15:12]``. Its
-detailed routing, repair and sign-off were running at this record.
+of ece8ba6, with the gates of 3548730 (global placement, and so the chains,
+as in the stitcher of c449186: chain 14 took ``u_retire.read_pointer[2]``
+from chain 13). Global routing: setup +18.9 ps, hold +23.0 ps (SS) and
++9.0 ps (FF), the four gates on ``scan_out[15:12]``. Detailed routing (CUGR, 1
+wire overflow): 5,890, 1,083, 715, 66, 18, 16, 16, 10 and 10 markers in
+1 h 08 min, 28.7 GB at its peak. Repair rounds: 1, 37 slew and capacitance
+misses, setup -11.6 ps, hold -2.8 ps, 41 detour repeaters, 2 buffers and 180
+hold buffers, then 102 shift-mode hold buffers (shift hold -38.7 ps); 2, 92
+misses, 57 repeaters and 6 buffers; 3, eleven threshold swaps, setup -11.9
+-> +3.0 ps; 4 to 7 and the swap stage, nothing left. Flow's final report:
+setup +3.0 ps, hold +15.7 ps (SS) and +1.3 ps (FF), 27,511 cells.
+
+Sign-off (recorded, 1c852ec): **SIGNOFF FAIL** on one electrical item,
+``port_buffers``: ``scan_out[15:12]`` meet logic with no buffer between,
+since the new AND gates drove the ports. DRC stands on its tool row (2,332
+M4.W.3 markers, all inside the SRAM footprints). Every other check passes:
+setup +3.0 ps (``retire_y[2]`` into an allocator entry's clock-gate enable),
+hold +2.3 ps at FF (functional and shift), +15.7 ps at SS, port skew 21.8 ps
+(functional, SS) and 25.5 ps (shift), clock slew 24.4 ps, no slew pin over
+(worst 314.4 ps of 320), IR drop 1.91% / 1.98%, power 303.1 mW. Fix
+(ece83b8): each gate drives a BUFx4 of its own beside the port; on the base's
+routed netlists with gates and buffers added by hand (a copy, not kept) the
+shift simulation, the scan-port proofs and the four-state run pass. The top's
+final drop was started again from global routing with it; it was not finished
+at this record.
+
+Own checks on its netlists and the partitions' (``REVISION=final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Four-state run (``tb/fourstate/run.py final --netlist final``)
+     - **FOURSTATE PASS**, 54 of 54 checks clean, 256 pixels (was 53 of 54)
+   * - Scan shift (``make scan-sim SCAN_NETLIST=final``)
+     - 16 chains pass, 19,190 scan flops; chains 12 to 15 of 1,807 (inverting),
+       1,806, 1,808 (not inverting) and 153 (inverting)
+   * - Scan-port proofs (``make scan-exceptions``)
+     - proved at every level; ``scan_out[15:12]`` held low in functional mode
+   * - Flat timing (``make flat-timing``)
+     - setup +3.0 ps at SS, hold +15.7 ps at SS and +2.3 ps at FF
+   * - ``make checks CHECK_STAGE=final``
+     - pass: 143,986 placed cells against the plan's 143,100, SLVT 17.5%,
+       channels 9.74 um, utilization 55.9% / 56.0%, round trip 8
+   * - ``make check-sram-markers REVISION=final``
+     - pass, 2,332 markers inside the 36 footprints
+
+Not run
+-------
+
+The top's base with the gates and port buffers (its run of record is the one
+above, without them, on the slices before their rebuild); the top's final drop
+with the port buffers to its end and its sign-off; the four-state run on a
+base routed with the gates; ``make handoff-level`` and ``signoff run
+--release`` at the tops.

@@ -578,3 +578,13 @@ figures are the flow's own, with estimated parasitics.
      - 0
      - 3,317
      - 21-scan-output-gates-and-tree-repeatability
+   * - 3548730 (gated scan outputs), clean checkout, on its partitions
+     - perentie_tbr, final
+     - routed, repair stage (seven rounds), sign-off FAIL (port buffers on scan_out[15:12]; DRC tool row)
+     - +3.0
+     - 0
+     - +15.7 / +2.3
+     - 1 (CUGR)
+     - 0 routing, 2,332 M4.W.3 over SRAMs
+     - 4,118
+     - 21-scan-output-gates-and-tree-repeatability
