@@ -21,20 +21,20 @@ perentie_tbr-final,bench_cycles,36214
 perentie_tbr-final,bench_first_pixel_ns,1763.5
 perentie_tbr-final,bench_last_pixel_ns,32955.4
 perentie_tbr-final,bench_pixel_rate,0.911
-perentie_tbr-final,cell_area_um2,4117.73
+perentie_tbr-final,cell_area_um2,4115.34
 perentie_tbr-final,core_area_um2,76647.7
 perentie_tbr-final,die_area_um2,77916.3
 perentie_tbr-final,excepted_endpoints,3178
 perentie_tbr-final,exceptions,16
-perentie_tbr-final,hold_slack_ns,0.002282
+perentie_tbr-final,hold_slack_ns,0.003066
 perentie_tbr-final,max_delays_ns,5.925
 perentie_tbr-final,multicycles,21
 perentie_tbr-final,period_ns,0.925
-perentie_tbr-final,power_mw,303.11
-perentie_tbr-final,setup_slack_ns,0.002971
+perentie_tbr-final,power_mw,303.1
+perentie_tbr-final,setup_slack_ns,0.002617
 perentie_tbr-final,synth_cells,16087
 perentie_tbr-final,timed_endpoints,25807
-perentie_tbr-final,wire_length_um,331777
+perentie_tbr-final,wire_length_um,331058
 pool_slice-base,bench_cycles,36214
 pool_slice-base,cell_area_um2,2974.8
 pool_slice-base,core_area_um2,8994.99
