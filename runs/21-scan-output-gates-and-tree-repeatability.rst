@@ -159,8 +159,7 @@ hold +2.3 ps at FF (functional and shift), +15.7 ps at SS, port skew 21.8 ps
 (ece83b8): each gate drives a BUFx4 of its own beside the port; on the base's
 routed netlists with gates and buffers added by hand (a copy, not kept) the
 shift simulation, the scan-port proofs and the four-state run pass. The top's
-final drop was started again from global routing with it; it was not finished
-at this record.
+final drop was then routed again from global routing with it (below).
 
 Own checks on its netlists and the partitions' (``REVISION=final``):
 
@@ -184,11 +183,38 @@ Own checks on its netlists and the partitions' (``REVISION=final``):
    * - ``make check-sram-markers REVISION=final``
      - pass, 2,332 markers inside the 36 footprints
 
+The final drop with the port buffers
+------------------------------------
+
+From the same tree database, with the flow of ece83b8: four gates and four
+port buffers before global routing. Detailed routing (CUGR, 1 wire
+overflow): 5,844, 1,114, 666, 44, 17, 15, 15, 10 and 10 markers in 58 min,
+26.9 GB at its peak. Repair rounds: 1, 37 misses, setup -20.0 ps, hold
+-2.7 ps, 41 repeaters, 1 buffer and 159 hold buffers, then 104 shift-mode
+hold buffers (-37.9 ps); 2, 87 misses, 49 repeaters and 3 buffers; 3,
+fourteen threshold swaps, setup -20.2 -> +2.6 ps; 4 to 7 and the swap stage,
+nothing left. Flow's final report: setup +2.6 ps, hold +17.5 ps (SS) and
++2.1 ps (FF), 27,484 cells.
+
+Sign-off: the first run failed only because the pending row for
+``port_buffers`` had nothing left under it (sign-off wants such a row
+removed); with the row removed (02856e9), recorded (7b605b5): **SIGNOFF
+OPEN**, DRC alone open on its tool row (2,332 M4.W.3 markers, all inside the
+SRAM footprints by ``make check-sram-markers``). Setup +2.6 ps (the same
+allocator clock-gate enable), hold +3.1 ps at FF (functional and shift),
++17.5 ps at SS, shift +11.3 ps at SS, port skew 21.0 ps (functional, SS) and
+24.7 ps (shift), clock slew 24.3 ps, no slew pin over (worst 303.1 ps of 320),
+IR drop 1.91% / 1.98%, power 303.1 mW, ``port_buffers`` passes.
+
+Own checks on its netlists (``REVISION=final``): four-state run **PASS**, 54
+of 54; scan shift through all 16 chains (the same lengths and polarities);
+scan-port proofs; flat timing setup +2.6 ps, hold +17.5 ps (SS) and +3.1 ps
+(FF); ``make checks`` (143,986 placed cells) pass.
+
 Not run
 -------
 
 The top's base with the gates and port buffers (its run of record is the one
-above, without them, on the slices before their rebuild); the top's final drop
-with the port buffers to its end and its sign-off; the four-state run on a
-base routed with the gates; ``make handoff-level`` and ``signoff run
+above, without them, on the slices before their rebuild); the four-state run
+on a base routed with the gates; ``make handoff-level`` and ``signoff run
 --release`` at the tops.

@@ -588,3 +588,13 @@ figures are the flow's own, with estimated parasitics.
      - 0 routing, 2,332 M4.W.3 over SRAMs
      - 4,118
      - 21-scan-output-gates-and-tree-repeatability
+   * - ece83b8 from global routing (port buffers), clean checkout, on its partitions
+     - perentie_tbr, final
+     - routed, repair stage (seven rounds), sign-off OPEN (DRC tool row only)
+     - +2.6
+     - 0
+     - +17.5 / +3.1
+     - 1 (CUGR)
+     - 0 routing, 2,332 M4.W.3 over SRAMs
+     - 4,115
+     - 21-scan-output-gates-and-tree-repeatability

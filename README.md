@@ -42,11 +42,9 @@ Utilization is standard-cell area over the core less the macros and their
 halos (`make checks`): placed figures from the recorded partition runs of
 the clean checkout, routed figures from the earlier recorded runs; the plan
 says why it is judged at placement. The design is **not signed off** as a
-whole. Every partition passes sign-off in both revisions. The top's base
-passes every sign-off check but DRC, whose markers lie inside the
-partitions' SRAMs and stand in a tool row (SIGNOFF OPEN); the top's final
-drop also fails one electrical item, a port buffer missing behind the new
-scan-output gates (SIGNOFF FAIL, fixed in the flow, not yet routed).
+whole. Every partition passes sign-off in both revisions. Both revisions of
+the top pass every sign-off check but DRC, whose markers lie inside the
+partitions' SRAMs and stand in a tool row (SIGNOFF OPEN).
 
 Every figure below comes from one clean checkout with an empty build folder
 (the release build of `make signoff`, begun at ece8ba6), and names the flow
@@ -55,7 +53,8 @@ trees and routing were made again with the flow of 3548730 (the clock-tree
 stage does not repeat, see [record 21](runs/21-scan-output-gates-and-tree-repeatability.rst));
 the top's base of ece8ba6 with the stitcher of c449186, on the slices as they
 were before that rebuild; the top's final drop of 3548730, on the rebuilt
-slices. The runs are listed
+slices, routed again from global routing with the port buffers of ece83b8.
+The runs are listed
 in [runs/table.rst](runs/table.rst), and every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
@@ -96,12 +95,11 @@ Closed at this commit:
     run gives the slice the power of the top's workload (65.44 mW base,
     65.46 mW final).
 - **Both revisions of the top are placed and routed from synthesis** in the
-  clean checkout on its partitions. Sign-off (recorded): the base
-  **SIGNOFF OPEN**, every check passing but DRC, whose M4.W.3 markers inside
-  the SRAMs stand in the tool rows below; the final drop **SIGNOFF FAIL** on
-  `port_buffers` (below) besides. LVS, equivalence, macros, levels,
-  crossings, grid, clocks, constraints, bench, coverage, mutants, gate-level
-  runs, power and routing pass at both.
+  clean checkout on its partitions. Sign-off (recorded): **SIGNOFF OPEN** at
+  both, every check passing but DRC, whose M4.W.3 markers inside the SRAMs
+  stand in the tool rows below; LVS, equivalence, macros, levels, crossings,
+  grid, clocks, constraints, bench, coverage, mutants, gate-level runs,
+  electrical limits, power and routing pass.
   - **Base** (ece8ba6, stitcher c449186;
     [record](runs/21-scan-output-gates-and-tree-repeatability.rst)): setup
     +6.8 ps, hold +3.1 ps at FF and +9.5 ps at SS (shift mode +2.6 ps), port
@@ -110,18 +108,16 @@ Closed at this commit:
     setup +1.1 ps at SS, hold +9.5 ps at SS and +3.1 ps at FF. `make checks`
     (129,901 placed cells), scan shift through all 16 chains and the
     scan-port proofs pass on them.
-  - **Final drop** (3548730, with the gated scan outputs;
+  - **Final drop** (3548730 to the tree, ece83b8 from global routing, with
+    the gated and buffered scan outputs;
     [record](runs/21-scan-output-gates-and-tree-repeatability.rst)): setup
-    +3.0 ps, hold +2.3 ps at FF and +15.7 ps at SS (shift mode +2.3 ps at
-    FF), port skew 25.5 ps, clock slew 24.4 ps, no slew pin over (worst
-    314.4 ps of 320), IR drop 1.91% / 1.98%, 303.1 mW. Flat timing of the
-    same netlists: setup +3.0 ps at SS, hold +15.7 ps at SS and +2.3 ps at
+    +2.6 ps, hold +3.1 ps at FF and +17.5 ps at SS (shift mode +3.1 ps at
+    FF), port skew 24.7 ps, clock slew 24.3 ps, no slew pin over (worst
+    303.1 ps of 320), IR drop 1.91% / 1.98%, 303.1 mW. Flat timing of the
+    same netlists: setup +2.6 ps at SS, hold +17.5 ps at SS and +3.1 ps at
     FF. `make checks` (143,986 placed cells, SLVT 17.5%), scan shift through
     all 16 chains, the scan-port proofs and **the four-state run (54 of 54
-    checks clean)** pass on them. Sign-off fails `port_buffers`: the new
-    scan-output gates drove `scan_out[15:12]` with no buffer between; since
-    ece83b8 each gate drives a port buffer of its own, and the top's final
-    drop is being routed again with it (listed in signoff/pending).
+    checks clean)** pass on them.
 - The partitions' views carry a 160 ps transition limit on every data input
   (their constraints are single values at a sharp edge; flat timing had
   found a top net delivering 1.55 ns of slew to four slices' input hold
@@ -141,9 +137,8 @@ Closed at this commit:
   mode: an AND with `scan_mode` beside each port, followed by a port buffer,
   put in before global routing (3548730, buffer ece83b8). The shift
   simulation, the scan-port proofs and the four-state run handle it; the
-  four-state run passes on the final drop's routed netlists (gates without
-  the buffers) and on the base's routed netlists with gates and buffers
-  added by hand.
+  four-state run passes on the final drop's routed netlists and on the
+  base's routed netlists with gates and buffers added by hand.
 - `make handoff REVISION=base|final` builds every level's views for chip
   integration under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
@@ -159,13 +154,10 @@ Closed at this commit:
   drop's routed netlists; on the base's it fails (below).
 - CI runs in seven lanes side by side: a clean clone of commit ece83b8, the
   last that changes code or tests, passed `.ci/run` (lanes in 365 s); the
-  commits after it change records and documents only.
+  commits after it change records, documents and the pending list only.
 
 Open at this commit:
 
-- The top's final drop fails sign-off's `port_buffers` on `scan_out[15:12]`
-  (run of 3548730); the fix (ece83b8) is in the flow and the top's final
-  drop is being routed again with it, from global routing.
 - The top's M4.W.3 markers (2,318 on the base, 2,332 on the final drop) lie
   inside the partitions, on the M4 pads of the vias onto the SRAMs' 96 nm
   supply bars. Sign-off's DRC at the top (version 1.6d, tried again on both)
@@ -184,9 +176,9 @@ Open at this commit:
   it.) The gates of 3548730 fixed it on the final drop (54 of 54); the
   base's top has not been routed again with them.
 - Release 1.0 is not made. `make signoff` from a clean checkout has built
-  every level of both revisions, but its tops were made before the port
-  buffers (the base before the gates too, and on the slices before their
-  rebuild), so both tops are to be routed again at the release commit; `signoff run --release` cannot pass at
+  every level of both revisions; the top's base was made before the gates
+  and on the slices before their rebuild, so it is to be routed again at
+  the release commit; `signoff run --release` cannot pass at
   the tops while the DRC tool row is open. On this machine a top takes about
   2 h 30 min to GDS (1 h 05 min to 1 h 30 min of it in detailed routing), and
   only one top's detailed routing or repair fits in memory at a time.
@@ -212,8 +204,8 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +0.03 ps, slice final +21.1 ps (3548730 from the tree on), resolve base +7.9 ps, resolve final +0.5 ps (ece8ba6); top base +6.8 ps (ece8ba6, stitcher c449186), top final +3.0 ps (3548730); flat +1.1 and +3.0 ps on the tops | sign-off, clean checkout, flows as named; flat figures from `make flat-timing` |
-| Hold with OCV at SS and FF | no violation | slice base +4.6 ps, slice final +8.0 ps (3548730 from the tree on), resolve base +10.4 ps, resolve final +9.8 ps (ece8ba6); top base +3.1 ps (FF), +9.5 ps (SS), shift mode +2.6 ps, flat +9.5 / +3.1 ps (SS / FF); top final +2.3 ps (FF), +15.7 ps (SS), shift mode +2.3 ps (FF), flat +15.7 / +2.3 ps (3548730) | sign-off, clean checkout, flows as named; flat figures from `make flat-timing` |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +0.03 ps, slice final +21.1 ps (3548730 from the tree on), resolve base +7.9 ps, resolve final +0.5 ps (ece8ba6); top base +6.8 ps (ece8ba6, stitcher c449186), top final +2.6 ps (ece83b8 from global routing); flat +1.1 and +2.6 ps on the tops | sign-off, clean checkout, flows as named; flat figures from `make flat-timing` |
+| Hold with OCV at SS and FF | no violation | slice base +4.6 ps, slice final +8.0 ps (3548730 from the tree on), resolve base +10.4 ps, resolve final +9.8 ps (ece8ba6); top base +3.1 ps (FF), +9.5 ps (SS), shift mode +2.6 ps, flat +9.5 / +3.1 ps (SS / FF); top final +3.1 ps (FF), +17.5 ps (SS), shift mode +3.1 ps (FF), flat +17.5 / +3.1 ps (ece83b8 from global routing) | sign-off, clean checkout, flows as named; flat figures from `make flat-timing` |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,901 base (4 x 19,557 + 34,558 + 17,115), 143,986 final (4 x 22,662 + 36,211 + 17,127), clean checkout; routed 152,294 and 165,177 on the earlier runs | `make checks`, placed databases of the signed-off runs; routed counts in the plan |
 | Utilization, final drop | 56% | slice 55.9%, resolve 56.0% placed (clean checkout); routed 60.2% and 61.2% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
@@ -222,7 +214,7 @@ Open at this commit:
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
 | IR drop, partition | 0.4% | slice base 0.32% / 0.31% (VDD / VSS), slice final 0.30% / 0.32% (3548730 from the tree on); resolve base and final 0.26% / 0.21% (ece8ba6) | sign-off, clean checkout |
-| IR drop, top | 2.1% | base 1.91% VDD, 1.98% VSS (ece8ba6); final drop 1.91% / 1.98% (3548730), clean checkout; with the partitions' power from their own runs | sign-off, sources at the bump sites |
+| IR drop, top | 2.1% | base 1.91% VDD, 1.98% VSS (ece8ba6); final drop 1.91% / 1.98% (ece83b8), clean checkout; with the partitions' power from their own runs | sign-off, sources at the bump sites |
 | DRC, LVS | clean | partitions clean (both revisions); tops LVS clean, no routing marker, 2,318 (base) and 2,332 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off, clean checkout |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
