@@ -152,9 +152,9 @@ Closed at this commit:
   failing on a bad input; their results on the tops are given above.
   `make fourstate` passes on the RTL of both revisions and on the final
   drop's routed netlists; on the base's it fails (below).
-- CI runs in seven lanes side by side: a clean clone of commit ece83b8, the
-  last that changes code or tests, passed `.ci/run` (lanes in 365 s); the
-  commits after it change records, documents and the pending list only.
+- CI runs in seven lanes side by side: a clean clone of commit 5f2fe35
+  passed `.ci/run` (lanes in 321 s); the commit after it changes this README
+  only.
 
 Open at this commit:
 
