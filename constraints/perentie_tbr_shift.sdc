@@ -18,10 +18,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ring's ports and every chain are timed on clk.
 set ring_node_clock clk
 
-# Shift mode: scan_mode selects clk for the ring node and bypasses the reset synchronizers, and the
-# scan enable is held high for the whole shift.
+# Scan modes: scan_mode selects clk for the ring node and bypasses the reset synchronizers. scan_en is
+# timed as a signal: the change between shift and capture reaches every scan flop's scan enable and
+# every clock gate's test enable in every partition, so it gets setup and hold at the shift period
+# (its port budget of 0 to 2 ns), as do the chains and the functional paths with it.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # With the synchronizers bypassed the resets act directly on the flops, as a tester drives them
 # between shifts. Half the shift period bounds them, and they have no hold check.

@@ -8,5 +8,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# The scan enable is held high for the whole of a shift, so only the chains are timed here.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed as a signal here: the change between shift and capture reaches every scan flop's
+# scan enable and every clock gate's test enable, so it gets setup and hold at the shift period, as do
+# the chains and the functional paths with it.

@@ -14,6 +14,9 @@ foreach file $::env(SDC_FUNC) {
 }
 rename set_driving_cell {}
 rename set_driving_cell_in_constraints set_driving_cell
+# The functional constraints hold scan_en low; the view carries its setup and hold arcs, which the top
+# times in shift mode.
+unset_case_analysis [get_ports scan_en]
 set_parasitics
 if {$routed} {
   read_spef $out/final.spef

@@ -20,7 +20,7 @@ set eco_name $::env(ECO_NAME)
 read_db $out/[expr {$pass eq "func" ? $eco_in : "${eco_name}_func"}].odb
 set ::clock_tree_built 1
 if {$shift} {
-  # the shift mode's constraints as sign-off reads them: scan_en and scan_mode held at 1
+  # the shift mode's constraints as sign-off reads them: scan_mode held at 1 and scan_en timed
   foreach file $::env(SDC_SHIFT) {
     read_sdc $file
   }

@@ -45,8 +45,9 @@ proc read_constraints {} {
   foreach file $::env(SDC_FUNC) {
     read_sdc $file
   }
-  # The flow times scan_en free so the shift paths get hold repair too; sign-off holds it per mode.
-  # Its own distribution is timed in shift mode at 10 ns, so here it gets no functional setup check.
+  # The flow times scan_en free so the shift paths and scan_en's own distribution get hold repair too.
+  # Sign-off holds it low in functional mode and times it in shift mode at 10 ns, where its setup is
+  # judged, so here it gets no setup check at the functional period.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 }
