@@ -183,6 +183,7 @@ module resolve_engine
   logic            request_last;
   logic            request_frame_last;
   logic            descriptor_waiting;
+  logic            stages_occupied;
 
   resolve_issue_control u_issue (
     .clk               (clk),
@@ -207,7 +208,8 @@ module resolve_engine
     .request_sof       (request_sof),
     .request_last      (request_last),
     .request_frame_last(request_frame_last),
-    .descriptor_waiting(descriptor_waiting)
+    .descriptor_waiting(descriptor_waiting),
+    .stages_occupied   (stages_occupied)
   );
 
   // per eye: mesh, interpolation, lookup and requests
@@ -556,12 +558,14 @@ module resolve_engine
     .pix_ready       (pix_ready)
   );
 
-  // walker status
+  // walker status: the walker waits on a descriptor at the issue stage, or on a vertex of the next
+  // display tile once no pixel of the current one is left in the issue stages (those wait only for
+  // output credits, that is for pix_tready)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stat_waiting <= 1'b0;
     end else begin
-      stat_waiting <= vertex_waiting || descriptor_waiting;
+      stat_waiting <= (vertex_waiting && !stages_occupied) || descriptor_waiting;
     end
   end
 

@@ -32,7 +32,8 @@ module resolve_issue_control
   output logic            request_last,
   output logic            request_frame_last,
 
-  output logic            descriptor_waiting
+  output logic            descriptor_waiting,
+  output logic            stages_occupied
 );
 
   typedef struct packed {
@@ -103,5 +104,9 @@ module resolve_issue_control
   end
 
   assign descriptor_waiting = lookup_valid_q && !(&tiles_ready);
+
+  // A pixel in stage C, G or I: while one waits at I for an output credit, the walker is held by
+  // pix_tready, not by a missing vertex.
+  assign stages_occupied = clamp_meta.valid || geometry_meta.valid || lookup_valid_q;
 
 endmodule

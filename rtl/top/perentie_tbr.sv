@@ -61,6 +61,10 @@ module perentie_tbr
   );
 
   // tile ingress
+  logic [11:0]  reg_src_width;
+  logic [11:0]  reg_src_height;
+  logic [7:0]   reg_dst_tiles_x;
+  logic [7:0]   reg_dst_tiles_y;
   logic         head_valid;
   logic [127:0] head_data;
   logic [1:0]   head_kind;
@@ -82,6 +86,10 @@ module perentie_tbr
     .tile_tdata  (tile_tdata),
     .tile_tuser  (tile_tuser),
     .tile_tlast  (tile_tlast),
+    .reg_src_width  (reg_src_width),
+    .reg_src_height (reg_src_height),
+    .reg_dst_tiles_x(reg_dst_tiles_x),
+    .reg_dst_tiles_y(reg_dst_tiles_y),
     .stop        (ingress_stop),
     .pop         (ingress_pop),
     .head_valid  (head_valid),
@@ -96,10 +104,6 @@ module perentie_tbr
   );
 
   // command register
-  logic [11:0]  reg_src_width;
-  logic [11:0]  reg_src_height;
-  logic [7:0]   reg_dst_tiles_x;
-  logic [7:0]   reg_dst_tiles_y;
   logic [11:0]  cfg_src_width;
   logic [11:0]  cfg_src_height;
   logic [7:0]   cfg_dst_tiles_x;
@@ -167,10 +171,6 @@ module perentie_tbr
     .head_last        (head_last),
     .pop              (ingress_pop),
     .stop             (ingress_stop),
-    .reg_src_width    (reg_src_width),
-    .reg_src_height   (reg_src_height),
-    .reg_dst_tiles_x  (reg_dst_tiles_x),
-    .reg_dst_tiles_y  (reg_dst_tiles_y),
     .cfg_src_width    (cfg_src_width),
     .cfg_src_height   (cfg_src_height),
     .cfg_dst_tiles_x  (cfg_dst_tiles_x),

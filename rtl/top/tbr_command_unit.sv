@@ -24,11 +24,7 @@ module tbr_command_unit
   output logic         pop,
   output logic         stop,
 
-  // configuration registers and the copy taken at FRAME
-  input  logic [11:0]  reg_src_width,
-  input  logic [11:0]  reg_src_height,
-  input  logic [7:0]   reg_dst_tiles_x,
-  input  logic [7:0]   reg_dst_tiles_y,
+  // the frame's configuration, from the register sample that its FRAME beat carries
   output logic [11:0]  cfg_src_width,
   output logic [11:0]  cfg_src_height,
   output logic [7:0]   cfg_dst_tiles_x,
@@ -217,9 +213,11 @@ module tbr_command_unit
   assign head_open = track_forward || mesh_open[head_track];
   assign head_row = track_forward ? cmd_y : mesh_row[head_track];
   assign head_next = track_forward ? cmd_x[7:2] + 6'd1 : mesh_next[head_track];
+  // A beat of the row open in its buffer must have the next x, x = 0 included (a row sent again);
+  // any other beat starts a row and must have x = 0.
   assign head_column_bad = (head_x[1:0] != 2'd0)
-                        || ((head_x != 8'd0)
-                            && !(head_open && (head_row == head_y) && (head_next == head_x[7:2])));
+                        || ((head_open && (head_row == head_y)) ? (head_next != head_x[7:2])
+                                                                 : (head_x != 8'd0));
 
   // framing, per kind of beat
   logic continue_error;
@@ -472,13 +470,14 @@ module tbr_command_unit
       cfg_dst_tiles_y <= DST_TILES_RESET;
       last_column <= DST_TILES_RESET - 8'd1;
     end else if (frame_go) begin
-      last_column <= reg_dst_tiles_x - 8'd1;
+      // the ingress buffer put the registers as they stood at the beat's transfer into its data
+      last_column <= cmd_data[15:8] - 8'd1;
       wait_frame <= 1'b0;
       ingress_seq <= ingress_seq + 2'd1;
-      cfg_src_width <= reg_src_width;
-      cfg_src_height <= reg_src_height;
-      cfg_dst_tiles_x <= reg_dst_tiles_x;
-      cfg_dst_tiles_y <= reg_dst_tiles_y;
+      cfg_src_width <= cmd_data[39:28];
+      cfg_src_height <= cmd_data[27:16];
+      cfg_dst_tiles_x <= cmd_data[15:8];
+      cfg_dst_tiles_y <= cmd_data[7:0];
     end
   end
 

@@ -1,5 +1,7 @@
 // Tile stream input register and skid entry, with tile_tready from a flop
-module tbr_ingress_buffer (
+module tbr_ingress_buffer
+  import perentie_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -9,6 +11,12 @@ module tbr_ingress_buffer (
   input  logic [127:0] tile_tdata,
   input  logic [23:0]  tile_tuser,
   input  logic         tile_tlast,
+
+  // configuration registers, sampled into a FRAME beat as the port takes it
+  input  logic [11:0]  reg_src_width,
+  input  logic [11:0]  reg_src_height,
+  input  logic [7:0]   reg_dst_tiles_x,
+  input  logic [7:0]   reg_dst_tiles_y,
 
   input  logic         stop,
   input  logic         pop,
@@ -36,8 +44,17 @@ module tbr_ingress_buffer (
   logic                 push;
   logic                 take;
 
-  // beat layout: tlast, density, y, x, eye, first, kind, data (reserved TUSER bits dropped)
-  assign incoming = {tile_tlast, tile_tuser[21:0], tile_tdata};
+  // Beat layout: tlast, density, y, x, eye, first, kind, data (reserved TUSER bits dropped). A
+  // FRAME's data is unused, so the configuration registers as they stand when the port takes the
+  // beat travel in its bits [39:0] (SRC_WIDTH, SRC_HEIGHT, DST_TILES_X, DST_TILES_Y, high to low),
+  // and the command unit loads the frame's configuration from there.
+  logic [127:0] incoming_data;
+
+  assign incoming_data = (tile_tuser[1:0] == CMD_FRAME)
+                       ? {tile_tdata[127:40], reg_src_width, reg_src_height, reg_dst_tiles_x,
+                          reg_dst_tiles_y}
+                       : tile_tdata;
+  assign incoming = {tile_tlast, tile_tuser[21:0], incoming_data};
 
   assign push = tile_tvalid && ready;
   assign take = pop && (count != 2'd0);
