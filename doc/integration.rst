@@ -133,7 +133,8 @@ Either reset may be used alone:
        and may keep sending.
    * - ring, ``ring_rst_n``
      - The ring node drops any packet it holds, and ``ring_out_valid`` is
-       low until two ``ring_clk`` cycles after release. An access to a core
+       low until two ``ring_clk`` cycles after release. ``ring_in_valid``
+       must be low on the second ``ring_clk`` edge after release. An access to a core
        register that was under way gets no response. A write that the core
        has already carried out stands.
      - Tile and pixel traffic are not affected.
@@ -181,8 +182,8 @@ comes from a flop.
    * - scan
      - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - west
-     - 2 ns in and out in shift. ``scan_mode`` is held low in functional
-       operation.
+     - 2 ns in and out in shift. ``scan_mode`` and ``scan_en`` are held
+       low in functional operation.
 
 Power
 -----
@@ -357,8 +358,9 @@ well-formed stream"). In short:
 
 The block itself holds a FRAME while an earlier FRAME has not been started, so
 the stream runs at most one frame ahead, and it holds a MESH beat until the
-vertices it overwrites are no longer needed. Register writes take effect at the
-next frame. A full-density fovea needs a stream beat in nearly every cycle, so
+vertices it overwrites are no longer needed. A FRAME takes the configuration
+registers as they stand when the port takes it, so later writes take effect
+at the next frame. A full-density fovea needs a stream beat in nearly every cycle, so
 the back-end must be able to send back to back there, or the pixel rate falls
 with it.
 

@@ -105,7 +105,8 @@ All stream ports are synchronous to ``clk``. Ring ports are synchronous to
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable.
+     - Scan shift enable. Must be low while ``scan_mode`` is low: it opens
+       every clock gate, and the stream stalls or a frame hangs.
    * - ``scan_in``
      - in
      - 16
@@ -123,7 +124,8 @@ While ``scan_mode`` is high the ring node is clocked from ``clk`` through a test
 clock mux, so scan shift needs only ``clk``.
 
 ``clk`` must run while ``rst_n`` is low, and ``ring_clk`` while
-``ring_rst_n`` is low. Each reset is asserted asynchronously and released through a two-stage
+``ring_rst_n`` is low. ``ring_clk`` may stop between accesses, since the core
+does not depend on it. Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The released core reset reaches the partitions
 as a synchronous reset. While ``scan_mode`` is high both synchronizers are
 bypassed and the reset pins act directly.
@@ -149,7 +151,7 @@ Core reset (``rst_n`` low) alone:
 * A ring access to a core register while the core reset is seen in the ring
   domain is answered by the ring node with status NOT_READY. An access is
   answered NOT_READY if the ring domain sees the core reset between the
-  arrival of its header and the departure of its response header. An access
+  arrival of its fourth byte and the departure of its response header. An access
   answered OK was carried out once, and a core reset after it clears what it
   wrote. The core acts only on a request that rises after its reset has
   ended.
@@ -159,7 +161,9 @@ Ring reset (``ring_rst_n`` low) alone:
 * The ring node drops any packet it is receiving or forwarding and drives
   ``ring_out_valid`` low until two ``ring_clk`` cycles after release. It
   ignores ``ring_in`` on the first two ``ring_clk`` edges after release and
-  samples it from the third.
+  samples it from the third. ``ring_in_valid`` must be low on the second edge
+  after release, or the node forwards the bytes that follow without framing
+  them.
 * An access in progress to a core register is abandoned. If the core has
   already carried out a write, the write stands. No response is sent.
 * The core domain carries on. Tile and pixel traffic are not affected.
@@ -169,7 +173,10 @@ Tile stream
 
 A beat is transferred when ``tile_tvalid`` and ``tile_tready`` are both high.
 While ``tile_tvalid`` is low, ``tile_tdata``, ``tile_tuser`` and ``tile_tlast``
-may take any value, unknown included. Every beat carries its command in ``tile_tuser``:
+may take any value, unknown included. Every check and wait below acts on a
+beat behind a two-entry input buffer, so the port takes a beat that waits or
+raises an error and up to two beats behind it. Every beat carries its command
+in ``tile_tuser``:
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +234,8 @@ The tile goes to slice ``2 (ty & 1) + (tx & 1)`` and to descriptor entry
 ``8 (ty mod 8) + (tx mod 8)`` of its eye. The allocator takes the lowest free
 aligned block of the tile's size (16 units at full, 4 at half and 1 at
 quarter density) from the slice's 64 units for that eye. The first beat waits
-(``tile_tready`` low) until both the descriptor entry and such a block are
-free. Later beats of the tile are never held for allocation.
+until both the descriptor entry and such a block are free. Later beats of the
+tile do not wait for allocation.
 
 The descriptor (density, slot, tag ``(tx, ty)``) is published to the resolve
 engine only after the tile's last texel has been written into its macro. From
@@ -244,7 +251,9 @@ and vertex columns ``x`` to ``x + 3``, where ``x`` is a multiple of 4. Vertex
 y in bits 31:16, each unsigned in 1/16 pixel. The mesh has one vertex for
 each display tile corner, ``DST_TILES_X + 1`` columns by ``DST_TILES_Y + 1``
 rows. Vertices past the last column are ignored, and a MESH word whose first
-vertex lies past the last column is not loaded.
+vertex lies past the last column is not loaded. A beat wholly past the last
+column need not be sent. If it is sent, it goes with the other beats of its
+row.
 
 The resolve engine keeps two vertex rows per eye, row ``v`` in buffer
 ``v & 1``, so a beat of row ``v`` overwrites row ``v - 2``. The beats of one
@@ -265,15 +274,15 @@ display tile are present, so a late beat never gives a wrong pixel, but it
 can deadlock the stream when a TILE ahead of it waits for a block that is
 freed after a display tile that needs its vertices. A good place for the beat of columns ``x`` to ``x + 3`` is
 with the display tile that follows ``(min(x + 3, DST_TILES_X - 1), v - 2)``
-in walker order. Rows 0 and 1 belong to the group of display tile 0, after
-its RETIREs. The latest legal place is before the TILEs of the first display
-tile that needs its vertices. A later beat can leave the ingress waiting on
-allocation while the walker waits on the vertex, which raises the deadlock
-error.
+in walker order. Rows 0 and 1 belong to the group of display tile 0, ahead of
+its RETIREs or behind at most eight RETIRE beats. From row 2 on, the latest
+legal place is before the TILEs of the first display tile that needs the
+beat's vertices. A later beat can leave the ingress waiting on allocation
+while the walker waits on the vertex, which raises the deadlock error.
 
 For each eye, the first beat of a vertex row must have ``x = 0`` and every
 later beat of that row the next ``x``. A beat out of this order raises the
-framing error. A row past ``DST_TILES_Y`` gives undefined pixels.
+framing error, and so does a row sent again from column 0. A row past ``DST_TILES_Y`` gives undefined pixels.
 
 RETIRE
 ~~~~~~
@@ -329,9 +338,10 @@ yet been started by the walker. A FRAME beat also waits until every RETIRE
 ahead of it has been carried out, so the walker never starts a frame while a
 descriptor of the previous frame is still valid.
 
-The configuration registers are sampled when a FRAME is accepted. The
-ingress checks and the walker both use that sample for the whole frame, so
-writes in mid-frame take effect at the next frame.
+The configuration registers are sampled when the FRAME beat is transferred
+at the port. The ingress checks and the walker both use that sample for the
+whole frame, so writes made after the transfer take effect at the next frame,
+even while the FRAME still waits in the ingress.
 
 A well-formed stream
 ~~~~~~~~~~~~~~~~~~~~
@@ -346,7 +356,9 @@ texel is overwritten before its last use.
    sampled at ``p``, the MESH beats whose overwritten vertices ``p - 1`` was
    the last to use, and the RETIREs of the tiles last sampled at ``p``.
 2. A tile is sent once for each display row that samples it and retired
-   within that row.
+   within that row. Every sending of a tile within a frame carries the same
+   density and texels, since at a row turn the walker may still read the
+   earlier sending.
 3. At every display tile, the tiles that are live there (first sampled at or
    before it, last sampled at or after it) fit the pool whatever the order
    in which the walker's frees and the ingress's allocations interleave, and
@@ -363,8 +375,9 @@ Stream errors
 ~~~~~~~~~~~~~
 
 Each error sets its sticky bit in STATUS and holds ``tile_tready`` low until
-``rst_n``. The beat that raises the error, and any beat transferred before
-``tile_tready`` falls, are transferred at the port and discarded.
+``rst_n``. A beat raises its error when it reaches the command stage, after
+every beat ahead of it has been carried out. That beat and the up to two beats
+transferred behind it are discarded.
 
 .. list-table::
    :header-rows: 1
@@ -381,9 +394,13 @@ Each error sets its sticky bit in STATUS and holds ``tile_tready`` low until
        of column order.
    * - deadlock
      - The ingress has waited on allocation, a full retire queue, a FRAME or
-       a MESH beat's vertices, and the walker has waited on a descriptor or
-       vertex that is not yet present, both continuously for more than 1,024
-       cycles.
+       a MESH beat's vertices, and the walker has waited on a descriptor that
+       is not yet present, or on a vertex of the next display tile once no
+       pixel of the current one is left to issue, both continuously for more
+       than 1,024 cycles. The STATUS bit is set one or two cycles after both
+       waits pass 1,024 cycles. A wait
+       that output back-pressure explains (pixels held for ``pix_tready``)
+       does not count.
 
 Resolve arithmetic
 ------------------
@@ -559,8 +576,9 @@ is four consecutive valid bytes:
 The node delays every byte by exactly 8 ``ring_clk`` cycles from
 ``ring_in`` to ``ring_out``. A request with a non-zero hop count leaves with
 the count reduced by one. A request with hop count 0 is for this node: it
-leaves as a response in the same place, with the address, the read data (or
-the written data) and a status. Responses and reserved packets pass
+leaves as a response in the same place, with the address, the read data (or,
+for a write, bytes 2 and 3 as they arrived, read-only registers and masked
+bits included) and a status. Responses and reserved packets pass
 unchanged. Bytes that do not belong to a packet (a packet cut short by
 ``ring_in_valid`` falling) are forwarded unchanged.
 
@@ -589,11 +607,17 @@ handshake between the ring node and the core. An access to one node should
 wait for its response before the next access to the same node is sent. NO_REGISTER is
 answered first, then NOT_READY, then BUSY. When the status is not OK, bytes 2
 and 3 leave as they arrived. An access that the core has not acknowledged
-when its header leaves is answered NOT_READY. A
-request whose header arrives before the previous access's response header has
-left is answered BUSY, and one that arrives after it is served. A write to a
-read-only register is answered OK and changes nothing. NO_REGISTER is decided
-from the address alone, also during a core reset.
+when its header leaves is answered NOT_READY. At the rated clocks a request
+whose header arrives up to six ``ring_clk`` cycles after the previous access's
+header is answered BUSY, and one that arrives seven or more cycles after it is
+served. Requests answered BUSY or NO_REGISTER do not count as the previous
+access. A write to a read-only register is answered OK and changes nothing.
+NO_REGISTER is decided from the address alone, also during a core reset.
+
+The node gives the core two ``ring_clk`` cycles from its request to
+acknowledge, and the core takes up to three ``clk`` cycles, so ``clk`` must run
+at 160 MHz or faster while the ring is used. With a slower ``clk`` an access
+can be carried out and still be answered NOT_READY.
 
 Registers
 ~~~~~~~~~
@@ -846,7 +870,8 @@ carries 36 bits: slot in bits 5:0, density in 7:6, ``x0`` in 13:8, ``y0`` in
    * - ``stat_waiting``
      - out
      - 1
-     - The walker waits for a descriptor or a vertex.
+     - The walker waits for a descriptor, or for a vertex with no pixel left
+       in its issue stages.
    * - ``stat_busy``
      - out
      - 1

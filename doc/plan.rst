@@ -951,6 +951,9 @@ A frame that is mostly quarter density can therefore miss 0.9 with two lanes
 even before output stalls, so we keep four lanes unless the workload run shows
 0.9 with two.
 
+Every rate in this section is derived at a display to source scale of one.
+The pixel rate off that scale is not specified.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
