@@ -36,32 +36,32 @@ perentie_tbr-final,synth_cells,16087
 perentie_tbr-final,timed_endpoints,25807
 perentie_tbr-final,wire_length_um,331058
 pool_slice-base,bench_cycles,36214
-pool_slice-base,cell_area_um2,2974.8
+pool_slice-base,cell_area_um2,3007.01
 pool_slice-base,core_area_um2,8994.99
 pool_slice-base,die_area_um2,9458.1
 pool_slice-base,excepted_endpoints,4
-pool_slice-base,exceptions,4
-pool_slice-base,hold_slack_ns,0.004614
+pool_slice-base,exceptions,3
+pool_slice-base,hold_slack_ns,0.011228
 pool_slice-base,multicycles,21
 pool_slice-base,period_ns,0.925
-pool_slice-base,power_mw,65.4437
-pool_slice-base,setup_slack_ns,3e-05
+pool_slice-base,power_mw,65.478
+pool_slice-base,setup_slack_ns,0.005656
 pool_slice-base,synth_cells,17924
-pool_slice-base,timed_endpoints,8540
-pool_slice-base,wire_length_um,148649
+pool_slice-base,timed_endpoints,10055
+pool_slice-base,wire_length_um,148948
 pool_slice-final,bench_cycles,36214
 pool_slice-final,cell_area_um2,3317.37
 pool_slice-final,core_area_um2,8994.99
 pool_slice-final,die_area_um2,9458.1
 pool_slice-final,excepted_endpoints,4
-pool_slice-final,exceptions,4
-pool_slice-final,hold_slack_ns,0.008036
+pool_slice-final,exceptions,3
+pool_slice-final,hold_slack_ns,0.007992
 pool_slice-final,multicycles,21
 pool_slice-final,period_ns,0.925
-pool_slice-final,power_mw,65.459
-pool_slice-final,setup_slack_ns,0.021128
+pool_slice-final,power_mw,65.4605
+pool_slice-final,setup_slack_ns,0.020576
 pool_slice-final,synth_cells,20922
-pool_slice-final,timed_endpoints,8732
+pool_slice-final,timed_endpoints,10295
 pool_slice-final,wire_length_um,145483
 resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
