@@ -10,12 +10,12 @@ from typing import Callable
 
 from backend import (
     EyeView, FrameView, barrel_mesh, build_stream, check_pool, config_writes, constant_texels,
-    flatten, foveated_density, frame_commands, frame_needs, identity_mesh, plan_frame,
-    random_idle, random_texels, uniform_density, vertex)
+    flatten, foveated_density, frame_beat, frame_commands, frame_needs, identity_mesh, mesh_beat,
+    plan_frame, random_idle, random_texels, uniform_density, vertex)
 from perentie_model import (
-    KIND_FRAME, KIND_RETIRE, KIND_TILE, REG_SCRATCH, REVISIONS, STATUS_BUSY, STATUS_DEADLOCK,
-    STATUS_FRAMING, STATUS_RETIRE, Beat, FrameConfig, PerentieModel, clamp_position,
-    edge_weight, make_tuser, source_position, tile_weights)
+    KIND_FRAME, KIND_RETIRE, KIND_TILE, REG_SCRATCH, REG_SRC_WIDTH, REVISIONS, STATUS_BUSY,
+    STATUS_DEADLOCK, STATUS_FRAMING, STATUS_RETIRE, Beat, FrameConfig, PerentieModel,
+    clamp_position, edge_weight, make_tuser, source_position, tile_weights)
 
 ROOT = Path(__file__).resolve().parent.parent
 WHITE = 0xFFFFFFFF
@@ -38,21 +38,31 @@ class Case:
     check: Callable = None
     last_frame_pixel: int = 0
     model: PerentieModel = None
+    stream_writes: list = field(default_factory=list)
 
 
 # model runs
 
-def run_model(config, writes, beats, walker_first=False, revisions=REVISIONS, lanes=4):
+def run_model(config, writes, beats, walker_first=False, revisions=REVISIONS, lanes=4,
+              stream_writes=()):
+    """stream_writes holds (beats transferred, address, data), each made once exactly
+    that many beats have been fed."""
     model = PerentieModel(lanes=lanes, revisions=revisions, walker_first=walker_first)
     for address, data in writes:
         model.write_register(address, data)
-    return model.run(beats)
+    fed = 0
+    for count, address, data in stream_writes:
+        model.feed(beats[fed:count])
+        fed = count
+        model.write_register(address, data)
+    return model.run(beats[fed:])
 
 
 def settle(case):
     """Run the model both ways round and keep its expectation."""
-    model = run_model(case.config, case.writes, case.beats)
-    other = run_model(case.config, case.writes, case.beats, walker_first=True)
+    model = run_model(case.config, case.writes, case.beats, stream_writes=case.stream_writes)
+    other = run_model(case.config, case.writes, case.beats, walker_first=True,
+                      stream_writes=case.stream_writes)
     if other.pixels != model.pixels or other.status != model.status:
         raise SystemExit(f"{case.name}: result depends on the order of ingress and walker")
     if model.status != case.expect_status:
@@ -771,10 +781,124 @@ def check_window_handover(case):
         f"middle of its corners lies in tile column {middle}.")
 
 
+def stall_row_end():
+    config = FrameConfig(48, 48, 3, 3)
+    frame = full_frame(config, identity_mesh(config), (181, 182))
+
+    def edit(number, commands):
+        rows = pick(commands, "mesh", test=lambda key: key[1] < 2)
+        return place(commands, rows, commands[0], after=True)
+
+    case = crafted_case(
+        "stall_row_end",
+        "One frame of 3 x 3 display tiles over a 48 x 48 source, all at full density, with the "
+        "identity mesh of both eyes, so that display tile (c, r) samples tile (c, r) alone. "
+        "Vertex rows 0 and 1 follow the FRAME. Each display tile's group holds its two TILEs and "
+        "one RETIRE naming both, and the groups of display tiles (0, 1) and (0, 2) also hold "
+        "the MESH beats of vertex rows 2 and 3 after their TILEs. The bench stops pix_tready "
+        "for 1,500 cycles when a few pixels of a display row are left, while the ingress holds "
+        "the next row's MESH beat and the walker needs it for the next display tile. The "
+        "walker is then held by the output, not by the vertex, so no deadlock may be raised.",
+        config, [frame], edit=edit)
+    case.check = check_stall_row_end
+    return case
+
+
+def check_stall_row_end(case):
+    config = case.config
+    groups = plan_frame(config, case.frames[0])
+    for index, group in enumerate(groups):
+        column = index % config.dst_tiles_x
+        row = index // config.dst_tiles_x
+        wanted = [(eye, column, row) for eye in range(2)]
+        if [key[:3] for key in group.tiles] != wanted or group.retires != wanted:
+            raise SystemExit(f"stall_row_end: display tile {index} has tiles {group.tiles}")
+    late = {index: [key[1] for key in group.mesh] for index, group in enumerate(groups) if group.mesh}
+    if late != {3: [2, 2], 6: [3, 3]}:
+        raise SystemExit(f"stall_row_end: MESH beats of rows 2 and 3 placed at {late}")
+
+
+def frame_sample():
+    first = FrameConfig(64, 48, 3, 2)
+    second = FrameConfig(36, 32, 3, 2)
+    frames = [full_frame(config, identity_mesh(config), (191 + 2 * number, 192 + 2 * number))
+              for number, config in enumerate((first, second))]
+    head = build_stream(first, frames[:1]).beats
+    tail = build_stream(second, frames[1:]).beats
+    start = len(head)
+    writes = [(start, address, data) for address, data in config_writes(second)]
+    writes.append((start + 1, REG_SRC_WIDTH, 41))
+    case = Case(
+        "frame_sample",
+        "Two frames of 3 x 2 display tiles at full density with identity meshes. The first "
+        "has a 64 x 48 source and the second a 36 x 32 one, so the second frame's right "
+        "display column runs past its source and is clamped at pixel 36. Its texels past the "
+        "source are random, so a clamp at any other width shows. The configuration of the "
+        "second frame is written once every beat of the first frame is transferred, before "
+        "the second FRAME is offered. After that FRAME is transferred, and while the walker "
+        "is still in the first frame, SRC_WIDTH is written with 41, which must not change "
+        "the second frame. The bench holds pix_tready low from the middle of the first frame "
+        "until that write is answered, so the FRAME waits in the ingress for the first "
+        "frame's RETIREs.",
+        first, head + tail, frames, config_writes(first), start, stream_writes=writes)
+    case.check = check_frame_sample
+    return case
+
+
+def check_frame_sample(case):
+    start = case.last_frame_beat
+    own = case.last_frame_pixel
+    alone = run_model(None, [write[1:] for write in case.stream_writes if write[0] == start],
+                      case.beats[start:])
+    early = [(start, address, data) for _, address, data in case.stream_writes]
+    wrong = run_model(case.config, case.writes, case.beats, stream_writes=early)
+    changed = set()
+    for revision in REVISIONS:
+        if case.pixels[revision][own:] != alone.pixels[revision]:
+            raise SystemExit("frame_sample: the second frame differs from the same frame alone")
+        changed.add(sum(1 for good, bad in zip(case.pixels[revision][own:], wrong.pixels[revision][own:])
+                        if good != bad))
+    if min(changed) == 0 or len(changed) != 1:
+        raise SystemExit(f"frame_sample: SRC_WIDTH 41 changes {sorted(changed)} pixel beats")
+    case.notes.append(f"The second frame gives the same pixels as when it is sent alone. Had it taken "
+                      f"SRC_WIDTH 41, {changed.pop()} of its {len(alone.pixels['base'])} pixel beats "
+                      f"would differ in either revision.")
+
+
+def mesh_error_case(name, summary, beats):
+    config = FrameConfig(80, 16, 5, 1)
+    frame = full_frame(config, identity_mesh(config), (201, 202))
+    head = [frame_beat()] + [mesh_beat(frame.eyes[eye], eye, row, column) for eye, row, column in beats]
+    return Case(name, summary, config, head, [frame], config_writes(config), 0,
+                STATUS_FRAMING | STATUS_BUSY)
+
+
+def error_mesh_repeat():
+    return mesh_error_case(
+        "error_mesh_repeat",
+        "A frame five display tiles wide, so a vertex row takes the MESH beats of columns 0 "
+        "and 4. The FRAME is followed by the left eye's beat of vertex row 0, column 0, "
+        "twice in a row. The second beat sends the row again from column 0, which raises the "
+        "framing error while the first is still in the command stage.",
+        [(0, 0, 0), (0, 0, 0)])
+
+
+def error_mesh_resend():
+    return mesh_error_case(
+        "error_mesh_resend",
+        "A frame five display tiles wide. The FRAME is followed by vertex rows 0 and 1 of "
+        "both eyes in full, each row as the beats of columns 0 and 4, and then the left "
+        "eye's beat of row 0, column 0 again. Row 0 is complete by then and the beats of "
+        "other rows and of the other eye lie between, so the framing error must come from "
+        "the row's own record.",
+        [(eye, row, column) for row in (0, 1) for eye in (0, 1) for column in (0, 4)] + [(0, 0, 0)])
+
+
 CASES = (workload, stalls, edges, frames_case, mesh_late, core_reset, error_retire, error_framing,
          error_deadlock, registers, publish_last_beat, frame_retire_entry,
          frame_resend, slot_reuse, retire_unpublished, publish_sweep, error_mesh_early,
-         error_mesh_late, retire_before_tile, reset_tile_start, window_handover)
+         error_mesh_late, retire_before_tile, reset_tile_start, window_handover, stall_row_end,
+         frame_sample, error_mesh_repeat, error_mesh_resend)
 
 
 # case checks
@@ -957,16 +1081,22 @@ def case_files(case):
         words = [(beat.tuser << 65) | (beat.tlast << 64) | beat.tdata for beat in case.pixels[revision]]
         files[f"expect_{revision}.hex"] = hex_lines(words, 18)
     files["config.hex"] = hex_lines([(address << 16) | data for address, data in case.writes], 6)
+    if case.stream_writes:
+        files["stream_writes.hex"] = hex_lines([(count << 24) | (address << 16) | data
+                                                for count, address, data in case.stream_writes], 12)
     meta = [len(case.beats), len(case.pixels["base"]), len(case.writes), case.last_frame_beat,
-            case.last_frame_pixel, case.model.status, len(case.frames), 0]
+            case.last_frame_pixel, case.model.status, len(case.frames), len(case.stream_writes)]
     files["meta.hex"] = hex_lines(meta, 8)
     frames = "one frame" if len(case.frames) == 1 else f"{len(case.frames)} frames"
+    first = " for the first frame" if case.stream_writes else ""
     paragraphs = [case.summary,
                   f"The stream has {len(case.beats)} beats and the expectation "
                   f"{len(case.pixels['base'])} pixel beats in {frames}, with SRC_WIDTH "
                   f"{case.config.src_width}, SRC_HEIGHT {case.config.src_height}, DST_TILES_X "
-                  f"{case.config.dst_tiles_x} and DST_TILES_Y {case.config.dst_tiles_y}. STATUS "
+                  f"{case.config.dst_tiles_x} and DST_TILES_Y {case.config.dst_tiles_y}{first}. STATUS "
                   f"should read 0x{case.model.status:02x} at the end ({status_text(case.model.status)})."]
+    if case.stream_writes:
+        paragraphs.append(stream_writes_text(case.stream_writes))
     if case.expect_status:
         paragraphs.append(f"The ingress takes the first {case.model.position} beats and holds "
                           f"tile_tready low from then on.")
@@ -980,6 +1110,22 @@ def case_files(case):
                              "write them again.", 92), ""]
     files["README.rst"] = "\n".join(readme)
     return files
+
+
+REGISTER_NAMES = {0x02: "SRC_WIDTH", 0x03: "SRC_HEIGHT", 0x04: "DST_TILES_X", 0x05: "DST_TILES_Y",
+                  0x07: "SCRATCH"}
+
+
+def stream_writes_text(writes):
+    groups = {}
+    for count, address, data in writes:
+        groups.setdefault(count, []).append(f"{REGISTER_NAMES[address]} {data}")
+    parts = []
+    for count, names in groups.items():
+        listed = names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
+        parts.append(f"{listed} once {count} beats are transferred")
+    return ("stream_writes.hex holds register writes tied to the stream, each made with the "
+            "back-end holding the next beat: " + ", then ".join(parts) + ".")
 
 
 def status_text(status):

@@ -331,6 +331,7 @@ class Retire:
 class PendingFrame:
     number: int
     accept_time: int
+    config: FrameConfig
 
 
 @dataclass
@@ -376,6 +377,7 @@ class PerentieModel:
         self.strict = strict
         self.walker_first = walker_first
         self.stream = []
+        self.frame_samples = {}
         self.position = 0
         self.pixels = {revision: [] for revision in self.revisions}
         self.pixel_times = []
@@ -449,6 +451,11 @@ class PerentieModel:
     # stream
 
     def feed(self, beats):
+        # A FRAME takes the registers as they stand when its beat is transferred at
+        # the port, even if it then waits in the ingress. Here that is when it is fed.
+        for offset, beat in enumerate(beats):
+            if beat.tuser & 3 == KIND_FRAME:
+                self.frame_samples[len(self.stream) + offset] = self.frame_config()
         self.stream.extend(beats)
         self._settle()
 
@@ -557,12 +564,12 @@ class PerentieModel:
             return self._hold("a FRAME while the previous one is not started")
         ready = self.frame_start_times.get(self.ingress_frame, 0)
         self.ingress_frame += 1
-        self.ingress_config = self.frame_config()
+        self.ingress_config = self.frame_samples[self.position]
         self.mesh_expect = [[None, None] for _ in range(EYES)]
         accept = self._accepted(time, ready)
         self.trace.append((KIND_FRAME, self.ingress_frame, 0, 0, 0, accept))
         self.walker_news = True
-        self.pending_frames.append(PendingFrame(self.ingress_frame, accept))
+        self.pending_frames.append(PendingFrame(self.ingress_frame, accept, self.ingress_config))
         return accept
 
     def _mesh(self, beat, eye, column, row, time):
@@ -703,7 +710,7 @@ class PerentieModel:
                 return False
             frame = self.pending_frames.popleft()
             self.walker_frame = frame.number
-            self.walker_config = self.frame_config()
+            self.walker_config = frame.config
             self.walker_busy = True
             self.walker_done = 0
             self.walker_positions = None

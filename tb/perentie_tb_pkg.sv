@@ -16,7 +16,7 @@ package perentie_tb_pkg;
   localparam int META_LAST_FRAME_PIXEL = 4;
   localparam int META_STATUS = 5;
   localparam int META_FRAMES = 6;
-  localparam int META_RESERVED = 7;
+  localparam int META_STREAM_WRITES = 7;
 
   // tile stream commands
   localparam logic [1:0] KIND_TILE = 2'd0;

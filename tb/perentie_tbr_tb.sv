@@ -125,6 +125,7 @@ module perentie_tbr_tb;
   logic [31:0] seed = 32'd1;
   logic [31:0] meta [META_WORDS];
   logic [23:0] config_writes [CONFIG_DEPTH];
+  logic [47:0] stream_writes [CONFIG_DEPTH];
   int revision = 0;
   int lanes = 0;
 
@@ -299,9 +300,6 @@ module perentie_tbr_tb;
       give_up($sformatf("case %s is missing meta.hex, stream.hex or %s", name, pixels));
     end
     $readmemh({folder, "meta.hex"}, meta);
-    if (meta[META_RESERVED] != 32'd0) begin
-      give_up($sformatf("case %s: meta.hex word 7 is %h, expected 0", name, meta[META_RESERVED]));
-    end
 
     foreach (config_writes[i]) begin
       config_writes[i] = '1;
@@ -320,6 +318,24 @@ module perentie_tbr_tb;
       end
     end
 
+    // writes tied to the stream
+    foreach (stream_writes[i]) begin
+      stream_writes[i] = '1;
+    end
+    if (meta[META_STREAM_WRITES] > CONFIG_DEPTH) begin
+      give_up($sformatf("case %s: %0d stream writes, the bench holds %0d", name, meta[META_STREAM_WRITES],
+                        CONFIG_DEPTH));
+    end else if (meta[META_STREAM_WRITES] > 0) begin
+      if (!readable({folder, "stream_writes.hex"})) begin
+        give_up($sformatf("case %s has no stream_writes.hex", name));
+      end
+      $readmemh({folder, "stream_writes.hex"}, stream_writes);
+      if (stream_writes[meta[META_STREAM_WRITES] - 1] == '1 ||
+          (meta[META_STREAM_WRITES] < CONFIG_DEPTH && stream_writes[meta[META_STREAM_WRITES]] != '1)) begin
+        fail($sformatf("case %s: stream_writes.hex does not hold %0d writes", name, meta[META_STREAM_WRITES]));
+      end
+    end
+
     u_tiles.load({folder, "stream.hex"}, int'(meta[META_BEATS]));
     u_pixels.load(pixels, int'(meta[META_PIXELS]));
 
@@ -335,8 +351,9 @@ module perentie_tbr_tb;
                        meta[META_LAST_FRAME_PIXEL]));
       end
     end
-    $display("case %s: %0d beats, %0d pixels, %0d config writes, %0d frames, STATUS %h", name,
-             meta[META_BEATS], meta[META_PIXELS], meta[META_WRITES], meta[META_FRAMES], meta[META_STATUS]);
+    $display("case %s: %0d beats, %0d pixels, %0d config writes, %0d stream writes, %0d frames, STATUS %h",
+             name, meta[META_BEATS], meta[META_PIXELS], meta[META_WRITES], meta[META_STREAM_WRITES],
+             meta[META_FRAMES], meta[META_STATUS]);
   endtask
 
   task automatic write_config();
@@ -351,6 +368,40 @@ module perentie_tbr_tb;
       {address, value} = config_writes[i];
       expect_register(address, value, register_mask(address), "configuration");
     end
+  endtask
+
+  // the value that the case's configuration writes give a register
+  function automatic logic [15:0] configured(input logic [7:0] address);
+    logic [15:0] value;
+
+    value = 16'hFFFF;
+    for (int i = 0; i < int'(meta[META_WRITES]); i++) begin
+      if (config_writes[i][23:16] == address) begin
+        value = config_writes[i][15:0];
+      end
+    end
+    return value;
+  endfunction
+
+  // Each write waits until exactly the given number of tile beats has been
+  // transferred, with the back-end holding back the next beat until it is answered.
+  task automatic play_stream_writes();
+    logic [23:0] count;
+    logic [7:0] address;
+    logic [15:0] value;
+
+    for (int i = 0; i < int'(meta[META_STREAM_WRITES]); i++) begin
+      {count, address, value} = stream_writes[i];
+      u_tiles.limit = int'(count);
+      wait_cycles_for($sformatf("stream beat %0d before a register write", count), 200000, u_tiles.accepted,
+                      int'(count));
+      write_register(address, value);
+      if (u_tiles.accepted != int'(count)) begin
+        fail($sformatf("%0d beats transferred during the write of register %h, expected %0d", u_tiles.accepted,
+                       address, count));
+      end
+    end
+    u_tiles.limit = u_tiles.count;
   endtask
 
   task automatic expect_reset_values(input string what);
@@ -924,6 +975,92 @@ module perentie_tbr_tb;
     clean_reset();
     make_blend_case();
     play_loaded("blend", 0);
+  endtask
+
+  // Output stalls at a row end
+
+  localparam int ROW_END_STALL = 1500;
+
+  // pix_tready falls for 1,500 cycles when display rows 0 and 1 have the given
+  // numbers of pixels left. The next display tile needs a vertex row whose MESH
+  // beat the ingress holds until the current row's last display tile is done, so
+  // both wait for longer than the deadlock interval. The walker waits for the
+  // output, though, so no deadlock may be raised.
+  task automatic play_row_end_stalls(input int left_in_row_0, input int left_in_row_1);
+    int left [2];
+    int row_pixels;
+    int stall_pixel;
+    int taken;
+    int held = 0;
+    string stream_state;
+    logic [15:0] status_value;
+
+    clean_reset();
+    load_case("stall_row_end");
+    write_config();
+    u_pixels.set_pattern(READY_ALWAYS, 0, seed);
+    u_tiles.limit = u_tiles.count;
+    left = '{left_in_row_0, left_in_row_1};
+    row_pixels = 256 * int'(configured(REG_DST_TILES_X));
+
+    foreach (left[row]) begin
+      stall_pixel = (row + 1) * row_pixels - left[row];
+      u_pixels.hold_after(stall_pixel, ROW_END_STALL);
+      wait_cycles_for($sformatf("pixel %0d", stall_pixel), 200000, u_pixels.next, stall_pixel);
+      clock_cycles(400);
+      taken = u_tiles.accepted;
+      clock_cycles(ROW_END_STALL - 402);
+      if (u_pixels.next != stall_pixel) begin
+        fail($sformatf("pixels moved during the stall (%0d, expected %0d)", u_pixels.next, stall_pixel));
+      end
+
+      // With only a few pixels left the display tile can be done before the
+      // stall, and the ingress then takes the MESH beat at once.
+      stream_state = "moving";
+      if (u_tiles.accepted == taken && tile_tvalid) begin
+        stream_state = "held";
+        held++;
+      end
+      clock_cycles(2);
+      read_register(REG_STATUS, status_value);
+      $display("stall of %0d cycles with %0d pixels of display row %0d left: tile stream %s, STATUS %h",
+               ROW_END_STALL, left[row], row, stream_state, status_value);
+      if ((status_value & STATUS_ERRORS) != 16'h0000) begin
+        give_up($sformatf("STATUS %h after a stall of pix_tready with %0d pixels of display row %0d left",
+                          status_value, left[row], row));
+      end
+    end
+    if (held == 0) begin
+      fail("the tile stream moved during every stall, so none of them reached the deadlock watch");
+    end
+    finish_frames(meta[META_FRAMES][15:0]);
+  endtask
+
+  // The second FRAME samples the registers as its beat is transferred, then waits
+  // in the ingress for the first frame's RETIREs while pix_tready is low. A write
+  // made meanwhile belongs to a later frame.
+  task automatic play_frame_sample();
+    int first_frame_pixels;
+    logic [23:0] count;
+    logic [7:0] address;
+    logic [15:0] value;
+
+    clean_reset();
+    load_case("frame_sample");
+    write_config();
+    expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT before the first beat");
+    u_pixels.set_pattern(READY_ALWAYS, 0, seed);
+    first_frame_pixels = int'(meta[META_LAST_FRAME_PIXEL]);
+
+    // pix_tready stays low from the middle of the first frame until released
+    u_pixels.hold_after(first_frame_pixels / 2, 1000000);
+    play_stream_writes();
+    expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT after the writes tied to the stream");
+    u_pixels.release_hold();
+
+    finish_frames(meta[META_FRAMES][15:0]);
+    {count, address, value} = stream_writes[meta[META_STREAM_WRITES] - 1];
+    expect_register(address, value & register_mask(address), 16'hFFFF, "the last write tied to the stream");
   endtask
 
   // Core reset on beat 1 of a TILE with the back-end carrying on. The ingress
@@ -1579,6 +1716,8 @@ module perentie_tbr_tb;
   // run
 
   initial begin : run
+    string following [$];
+
     void'($value$plusargs("test=%s", test_name));
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 32'd1;
@@ -1618,7 +1757,7 @@ module perentie_tbr_tb;
       end
       "ring_reset": test_ring_reset();
       "ring_core_reset": test_ring_core_reset();
-      "error_retire", "error_framing": test_error(test_name);
+      "error_retire", "error_framing", "error_mesh_repeat": test_error(test_name);
       "error_deadlock": begin
         test_error(test_name);
         play_case("error_mesh_early");
@@ -1626,8 +1765,29 @@ module perentie_tbr_tb;
         play_case("retire_before_tile");
       end
       "registers": test_registers();
+      "stall_row_end", "frame_sample": bring_up();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Runs that sign-off leaves out are played at the end of others as well.
+    // Each task has a single call, since Verilator copies a task into every
+    // place that calls it.
+    if (test_name == "stalls" || test_name == "stall_row_end") begin
+      for (int play = 0; play < 2; play++) begin
+        play_row_end_stalls(27 + play, 26 - play);
+      end
+    end
+    if (test_name == "frames" || test_name == "frame_sample") begin
+      play_frame_sample();
+    end
+    if (test_name == "error_framing") begin
+      following = '{"error_mesh_repeat", "error_mesh_resend"};
+    end else if (test_name == "error_mesh_repeat") begin
+      following = '{"error_mesh_resend"};
+    end
+    foreach (following[i]) begin
+      play_case(following[i]);
+    end
     finish_run();
   end
 

@@ -27,6 +27,8 @@ module pixel_checker
   int stall_left = 0;
   int run_left = 0;
   int hold_left = 0;
+  int hold_at = -1;
+  int hold_length = 0;
   logic [31:0] random_state = 32'h6C8E_9CF5;
   longint drive_cycle = 0;
 
@@ -34,6 +36,7 @@ module pixel_checker
     next = 0;
     received = 0;
     hold_left = 0;
+    hold_at = -1;
     stall_left = 0;
     run_left = 0;
     for (int i = 0; i < PIXEL_DEPTH; i++) begin
@@ -58,6 +61,7 @@ module pixel_checker
     next = 0;
     received = 0;
     hold_left = 0;
+    hold_at = -1;
     stall_left = 0;
     run_left = 0;
     total = 0;
@@ -80,6 +84,18 @@ module pixel_checker
   // a single stall of the given length, on top of the pattern
   task automatic hold(input int cycles);
     hold_left = cycles;
+  endtask
+
+  // A stall that starts on the first edge after the given number of pixel beats
+  // has been taken. It is armed at the transfer itself, so it never starts late.
+  task automatic hold_after(input int position, input int cycles);
+    hold_at = position;
+    hold_length = cycles;
+  endtask
+
+  task automatic release_hold();
+    hold_at = -1;
+    hold_left = 0;
   endtask
 
   // After a core reset the output must carry on from the given pixel.
@@ -153,6 +169,10 @@ module pixel_checker
       last_time = $realtime;
       next++;
       received++;
+      if (next == hold_at) begin
+        hold_left = hold_length;
+        hold_at = -1;
+      end
     end
   end
 

@@ -426,7 +426,7 @@ module perentie_tbr_fourstate_tb;
     end
     $readmemh({folder, "meta.hex"}, meta);
     $readmemh({folder, "config.hex"}, config_writes);
-    if (meta[META_RESERVED] != 32'd0 || meta[META_WRITES] > CONFIG_DEPTH) begin
+    if (meta[META_STREAM_WRITES] != 32'd0 || meta[META_WRITES] > CONFIG_DEPTH) begin
       fail($sformatf("case %s: meta.hex could not be read", case_name));
       finish_run();
     end

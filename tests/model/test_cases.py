@@ -9,7 +9,8 @@ import pytest
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 NAMES = ["workload", "stalls", "edges", "frames", "mesh_late", "core_reset", "error_retire",
-         "error_framing", "error_deadlock", "registers"]
+         "error_framing", "error_deadlock", "registers", "stall_row_end", "frame_sample",
+         "error_mesh_repeat", "error_mesh_resend"]
 DIGITS = {"stream.hex": 40, "expect_base.hex": 18, "expect_final.hex": 18, "config.hex": 6,
           "meta.hex": 8}
 
@@ -27,7 +28,7 @@ def test_cases_match_generator():
 
 
 def test_cases_stay_small():
-    assert sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file()) < 6_000_000
+    assert sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file()) < 6_500_000
 
 
 @pytest.mark.parametrize("name", NAMES)
@@ -35,7 +36,9 @@ def test_case_files_agree(name):
     folder = CASES / name
     words = {file_name: read_words(folder / file_name, digits) for file_name, digits in DIGITS.items()}
     meta = words["meta.hex"]
-    assert len(meta) == 8 and meta[7] == 0
+    stream_writes = folder / "stream_writes.hex"
+    assert len(meta) == 8
+    assert meta[7] == (len(read_words(stream_writes, 12)) if stream_writes.exists() else 0)
     assert meta[0] == len(words["stream.hex"])
     assert meta[1] == len(words["expect_base.hex"]) == len(words["expect_final.hex"])
     assert meta[2] == len(words["config.hex"])
@@ -47,6 +50,6 @@ def test_case_files_agree(name):
     for file_name in ("expect_base.hex", "expect_final.hex"):
         pixels = words[file_name]
         starts = [index for index, word in enumerate(pixels) if word >> 65]
-        assert starts[-1] == meta[4]
+        assert (starts[-1] if starts else 0) == meta[4]
         assert all((word >> 64 & 1) == (index % 256 == 255) for index, word in enumerate(pixels))
     assert (meta[5] & 0x7 != 0) == name.startswith("error_")

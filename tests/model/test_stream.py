@@ -2,8 +2,9 @@
 
 import pytest
 
-from backend import (EyeView, FrameView, constant_texels, frame_beat, identity_mesh,
-                     random_texels, retire_beats, uniform_density, vertex)
+from backend import (EyeView, FrameView, config_writes, constant_texels, frame_beat,
+                     identity_mesh, mesh_beat, random_texels, retire_beats, uniform_density,
+                     vertex)
 from perentie_model import (
     KIND_MESH, KIND_TILE, REG_DST_TILES_X, REG_FRAME_COUNT, REG_ID, REG_SRC_WIDTH,
     STATUS_BUSY, STATUS_DEADLOCK, STATUS_FRAMING, STATUS_RETIRE, STATUS_WAITING_FRAME, Beat,
@@ -99,6 +100,7 @@ def framing_streams():
     mesh_late_column = Beat(0, make_tuser(KIND_MESH, True, 0, 4, 2), True)
     mesh_skip = [Beat(0, make_tuser(KIND_MESH, True, 1, 0, 1), True),
                  Beat(0, make_tuser(KIND_MESH, True, 1, 8, 1), True)]
+    row_start = mesh_beat(frame.eyes[0], 0, 0, 0)
     mid_tile_first = list(body)
     mid_tile_first[5] = mid_tile_first[5]._replace(tuser=body[0].tuser)
     return config, {
@@ -109,6 +111,8 @@ def framing_streams():
         "density 3": start + density_three,
         "mesh row not from column 0": start + [mesh_late_column],
         "mesh column skipped": [frame_beat()] + mesh_skip,
+        "mesh row sent again at once": [frame_beat(), row_start, row_start],
+        "mesh row sent again": start + [row_start],
         "first inside a tile": start + mid_tile_first[:6],
     }
 
@@ -192,6 +196,39 @@ def test_retire_of_next_frame_waits_for_that_frame():
     assert model.stats.retires_ahead_of_walker_frame > 0
     assert words(model)[512:] == words(alone)
     assert model.read_register(REG_FRAME_COUNT) == 2
+
+
+def sampled_frames():
+    first = FrameConfig(32, 16, 2, 1)
+    second = FrameConfig(20, 16, 2, 1)
+    head = frame_stream(first, [plain_frame(first, seed=8)])
+    tail = frame_stream(second, [plain_frame(second, seed=9)])
+    return first, second, head, tail
+
+
+def play_with_writes(first, head, tail, before, after):
+    # before: writes once the first frame is fed, after: once the second FRAME is
+    model = model_for(first)
+    model.feed(head)
+    for address, data in before:
+        model.write_register(address, data)
+    model.feed(tail[:1])
+    for address, data in after:
+        model.write_register(address, data)
+    return model.run(tail[1:])
+
+
+def test_frame_keeps_registers_of_its_transfer():
+    first, second, head, tail = sampled_frames()
+    alone = words(model_for(second).run(tail))
+    later = [(REG_SRC_WIDTH, 25)]
+    model = play_with_writes(first, head, tail, config_writes(second), later)
+    assert words(model)[512:] == alone
+    assert model.read_register(REG_SRC_WIDTH) == 25
+    assert model.read_register(REG_FRAME_COUNT) == 2
+    early = play_with_writes(first, head, tail, config_writes(second) + later, [])
+    assert words(early)[:512] == words(model)[:512]
+    assert words(early)[512:] != alone
 
 
 def test_pixel_beat_markers():
