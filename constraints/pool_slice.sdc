@@ -20,13 +20,23 @@ foreach macro {fakeregfile_128x64} {
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Every port is registered inside the partition, which gets a quarter of the period on each crossing.
-# The top takes half of it and the partition at the far end the last quarter.
+# Every port but scan_en is registered inside the partition, which gets a quarter of the period on
+# each crossing. The top takes half of it and the partition at the far end the last quarter.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {0.75 * [get_property [get_clocks clk] period]}]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max $budget $inputs
+set registered {}
+foreach port $inputs {
+  if {[sta::get_full_name $port] ne "scan_en"} {
+    lappend registered $port
+  }
+}
+set_input_delay {*}$outside -max $budget $registered
+# scan_en is the one input without a register: it reaches every scan enable and clock-gate test enable
+# through a buffer tree, 2.6 ns long on the resolve engine's final drop. It matters in shift mode, where
+# the top takes the SoC's 2 ns budget and its own distribution within half the period.
+set_input_delay {*}$outside -max [expr {0.5 * [get_property [get_clocks clk] period]}] [get_ports scan_en]
 # The earliest input: in flat timing at FF of the routed top (base; top of commit 8b1da88 with the
 # partitions of commits 07003f0 and 2eee08f, no repair stage), the first data at any partition input
 # came 35.9 ps after that partition's mean register clock arrival (u_slice_2's scan_in[0]; 38.1 ps at
