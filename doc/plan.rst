@@ -974,7 +974,9 @@ Timing budgets
    * - crossbar cycle
      - 231 ps source partition, 463 ps top, 231 ps sink partition
    * - partition port delays
-     - 694 ps in and out (75% of the period)
+     - 694 ps in and out (75% of the period); ``scan_en``, which has no
+       register, 5 ns in shift (half the period: the SoC's 2 ns and the
+       top's distribution)
    * - tile stream
      - 415 ps in and ``tile_tready`` out, leaving 510 ps inside
    * - pixel stream
