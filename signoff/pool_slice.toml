@@ -32,6 +32,12 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 # the slice's power, which the top's IR check takes for each slice. It reads 65.5 mW in both revisions,
 # as through the top's bench, where the seeded runs alone gave 71.2 mW.
 
+# scan_en has no register inside: it reaches every scan enable through a buffer tree, and the top takes
+# the SoC's 2 ns and its own distribution within half the period.
+[[timing.port]]
+name = ["scan_en"]
+input_pct = [2.2, 50]
+
 # A quarter of the period on each crossing belongs to the partition. The earliest input comes at least
 # 20 ps after the mean arrival (derived from flat timing at FF, see the constraints).
 [[timing.port]]

@@ -26,6 +26,12 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
 
+# scan_en has no register inside: it reaches every scan enable through a buffer tree, and the top takes
+# the SoC's 2 ns and its own distribution within half the period.
+[[timing.port]]
+name = ["scan_en"]
+input_pct = [2.2, 50]
+
 # A quarter of the period on each crossing belongs to the partition. The earliest input comes at least
 # 20 ps after the mean arrival (derived from flat timing at FF, see the constraints).
 [[timing.port]]
