@@ -36,64 +36,64 @@ perentie_tbr-final,synth_cells,16087
 perentie_tbr-final,timed_endpoints,25807
 perentie_tbr-final,wire_length_um,331058
 pool_slice-base,bench_cycles,36214
-pool_slice-base,cell_area_um2,3007.01
+pool_slice-base,cell_area_um2,3007.17
 pool_slice-base,core_area_um2,8994.99
 pool_slice-base,die_area_um2,9458.1
 pool_slice-base,excepted_endpoints,4
 pool_slice-base,exceptions,3
-pool_slice-base,hold_slack_ns,0.011228
+pool_slice-base,hold_slack_ns,0.010496
 pool_slice-base,multicycles,21
 pool_slice-base,period_ns,0.925
-pool_slice-base,power_mw,65.478
-pool_slice-base,setup_slack_ns,0.005656
+pool_slice-base,power_mw,65.4786
+pool_slice-base,setup_slack_ns,0.007131
 pool_slice-base,synth_cells,17924
 pool_slice-base,timed_endpoints,10055
-pool_slice-base,wire_length_um,148948
+pool_slice-base,wire_length_um,148964
 pool_slice-final,bench_cycles,36214
 pool_slice-final,cell_area_um2,3317.37
 pool_slice-final,core_area_um2,8994.99
 pool_slice-final,die_area_um2,9458.1
 pool_slice-final,excepted_endpoints,4
 pool_slice-final,exceptions,3
-pool_slice-final,hold_slack_ns,0.007992
+pool_slice-final,hold_slack_ns,0.007977
 pool_slice-final,multicycles,21
 pool_slice-final,period_ns,0.925
-pool_slice-final,power_mw,65.4605
-pool_slice-final,setup_slack_ns,0.020576
+pool_slice-final,power_mw,65.4595
+pool_slice-final,setup_slack_ns,0.020234
 pool_slice-final,synth_cells,20922
 pool_slice-final,timed_endpoints,10295
-pool_slice-final,wire_length_um,145483
+pool_slice-final,wire_length_um,145493
 resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
 resolve_engine-base,bench_last_pixel_ns,32955.4
 resolve_engine-base,bench_pixel_rate,0.911
-resolve_engine-base,cell_area_um2,6174.7
+resolve_engine-base,cell_area_um2,6148.95
 resolve_engine-base,core_area_um2,12543.5
 resolve_engine-base,die_area_um2,13057.2
 resolve_engine-base,excepted_endpoints,8
-resolve_engine-base,exceptions,4
-resolve_engine-base,hold_slack_ns,0.010384
+resolve_engine-base,exceptions,3
+resolve_engine-base,hold_slack_ns,0.00866
 resolve_engine-base,multicycles,21
 resolve_engine-base,period_ns,0.925
-resolve_engine-base,power_mw,31.2143
-resolve_engine-base,setup_slack_ns,0.007898
-resolve_engine-base,synth_cells,34375
-resolve_engine-base,timed_endpoints,30334
-resolve_engine-base,wire_length_um,221365
+resolve_engine-base,power_mw,31.1102
+resolve_engine-base,setup_slack_ns,0.005809
+resolve_engine-base,synth_cells,34340
+resolve_engine-base,timed_endpoints,37773
+resolve_engine-base,wire_length_um,221127
 resolve_engine-final,bench_cycles,36214
 resolve_engine-final,bench_first_pixel_ns,1763.5
 resolve_engine-final,bench_last_pixel_ns,32955.4
 resolve_engine-final,bench_pixel_rate,0.911
-resolve_engine-final,cell_area_um2,6397.46
+resolve_engine-final,cell_area_um2,6335.48
 resolve_engine-final,core_area_um2,12543.5
 resolve_engine-final,die_area_um2,13057.2
 resolve_engine-final,excepted_endpoints,8
-resolve_engine-final,exceptions,4
-resolve_engine-final,hold_slack_ns,0.009833
+resolve_engine-final,exceptions,3
+resolve_engine-final,hold_slack_ns,0.009441
 resolve_engine-final,multicycles,21
 resolve_engine-final,period_ns,0.925
-resolve_engine-final,power_mw,32.1092
-resolve_engine-final,setup_slack_ns,0.000493
-resolve_engine-final,synth_cells,35972
-resolve_engine-final,timed_endpoints,30846
-resolve_engine-final,wire_length_um,230866
+resolve_engine-final,power_mw,31.8162
+resolve_engine-final,setup_slack_ns,0.003548
+resolve_engine-final,synth_cells,36035
+resolve_engine-final,timed_endpoints,38414
+resolve_engine-final,wire_length_um,228194
