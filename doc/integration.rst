@@ -76,22 +76,22 @@ routed partitions, from their views (the views carry no port driver):
      - SS
      - TT
      - FF
-   * - ``pool_slice``, base (bce9cc7)
-     - 310.7 ps
-     - 224.0 ps
+   * - ``pool_slice``, base (7da69d1)
+     - 310.3 ps
+     - 223.9 ps
      - 173.4 ps
-   * - ``pool_slice``, final drop (d6fbe87)
-     - 318.6 ps
-     - 227.6 ps
-     - 174.7 ps
-   * - ``resolve_engine``, base (075a48e)
-     - 365.3 ps
-     - 265.0 ps
-     - 206.1 ps
-   * - ``resolve_engine``, final drop (075a48e, repair stage 543a197)
-     - 363.6 ps
-     - 263.4 ps
-     - 204.8 ps
+   * - ``pool_slice``, final drop (7da69d1)
+     - 311.3 ps
+     - 223.5 ps
+     - 172.1 ps
+   * - ``resolve_engine``, base (7da69d1)
+     - 344.1 ps
+     - 249.2 ps
+     - 193.6 ps
+   * - ``resolve_engine``, final drop (7da69d1)
+     - 346.1 ps
+     - 251.7 ps
+     - 196.4 ps
 
 The block's own insertion delay at its ``clk`` port, and the skew between its
 port registers, come from the routed top. Sign-off puts the port registers'

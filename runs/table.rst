@@ -598,3 +598,73 @@ figures are the flow's own, with estimated parasitics.
      - 0 routing, 2,332 M4.W.3 over SRAMs
      - 4,115
      - 21-scan-output-gates-and-tree-repeatability
+   * - 05fb460 (RTL 1978699), clean checkout
+     - pool_slice, base
+     - routed, repair stage, swap stage, sign-off PASS (scan_en at three quarters of the period)
+     - +5.7
+     - 0
+     - +28.5 / +11.2
+     - 0 (FastRoute)
+     - 0
+     - 3,007
+     - 22-rtl-repairs-and-scan-enable-timing
+   * - 05fb460 (RTL 1978699), clean checkout
+     - pool_slice, final
+     - routed, repair stage, swap stage, sign-off PASS (scan_en at three quarters of the period)
+     - +20.6
+     - 0
+     - +34.4 / +8.0
+     - 0 (FastRoute)
+     - 0
+     - 3,317
+     - 22-rtl-repairs-and-scan-enable-timing
+   * - 05fb460 (RTL 1978699), clean checkout
+     - resolve_engine, final
+     - routed, first repair round; stopped (shift mode setup -269.8 ps, scan_en to a scan enable)
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0 (FastRoute)
+     - not signed off
+     - not signed off
+     - 22-rtl-repairs-and-scan-enable-timing
+   * - 7da69d1 (scan_en at half the period), clean checkout
+     - pool_slice, base
+     - routed, repair stage, swap stage, sign-off FAIL (sdc: scan_en's port budget), then PASS with c1432da
+     - +7.1
+     - 0
+     - +30.5 / +10.5
+     - 0 (FastRoute)
+     - 0
+     - 3,007
+     - 22-rtl-repairs-and-scan-enable-timing
+   * - 7da69d1 (scan_en at half the period), clean checkout
+     - pool_slice, final
+     - routed, repair stage, swap stage, sign-off FAIL (sdc: scan_en's port budget), then PASS with c1432da
+     - +20.2
+     - 0
+     - +34.5 / +8.0
+     - 0 (FastRoute)
+     - 0
+     - 3,317
+     - 22-rtl-repairs-and-scan-enable-timing
+   * - 7da69d1 (scan_en at half the period), clean checkout
+     - resolve_engine, base
+     - routed (detailed routing kept), repair stage, swap stage, sign-off PASS with c1432da
+     - +5.8
+     - 0
+     - +13.6 / +8.7
+     - 0 (FastRoute)
+     - 0
+     - 6,149
+     - 22-rtl-repairs-and-scan-enable-timing
+   * - 7da69d1 (scan_en at half the period), clean checkout
+     - resolve_engine, final
+     - routed (detailed routing kept), repair stage, swap stage, sign-off PASS with c1432da
+     - +3.5
+     - 0
+     - +17.7 / +9.4
+     - 0 (FastRoute)
+     - 0
+     - 6,336
+     - 22-rtl-repairs-and-scan-enable-timing

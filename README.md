@@ -28,9 +28,13 @@ final drop in [runs/layout_top_final.png](runs/layout_top_final.png).*
 
 ## Status
 
-The RTL is frozen at commit af18346, and the partition outlines are fixed
-from the final drop's placement in the first full pass (they are goals of the
-locked limits):
+The RTL was last changed at commit 1978699, which mends three faults (a
+false deadlock error under a long output stall at a row end, a FRAME that took
+configuration written after its transfer, and a vertex row sent again from
+column 0 that raised no framing error). Constraints changed at 05fb460 and
+7da69d1, which time `scan_en` in shift mode at every level. The partition
+outlines are fixed from the final drop's placement in the first full pass
+(they are goals of the locked limits):
 
 | Level | Die | Core | Final drop placed | Final drop routed | Base placed | Base routed |
 |---|---|---|---|---|---|---|
@@ -39,85 +43,68 @@ locked limits):
 | `perentie_tbr` | 200.124 x 389.34 um | | | | | |
 
 Utilization is standard-cell area over the core less the macros and their
-halos (`make checks`): placed figures from the recorded partition runs of
-the clean checkout, routed figures from the earlier recorded runs; the plan
-says why it is judged at placement. The design is **not signed off** as a
-whole. Every partition passes sign-off in both revisions. Both revisions of
-the top pass every sign-off check but DRC, whose markers lie inside the
-partitions' SRAMs and stand in a tool row (SIGNOFF OPEN).
+halos (`make checks`): placed figures from the partition runs of the clean
+checkout at ece8ba6 (global placement repeats exactly, and the resolve
+engine's placement, tree and global routing came out the same again in this
+build), routed figures from the earlier recorded runs; the plan says why it is
+judged at placement.
 
-Every figure below comes from one clean checkout with an empty build folder
-(the release build of `make signoff`, begun at ece8ba6), and names the flow
-that made it: the resolve engine of ece8ba6; the slices of ece8ba6, whose
-trees and routing were made again with the flow of 3548730 (the clock-tree
-stage does not repeat, see [record 21](runs/21-scan-output-gates-and-tree-repeatability.rst));
-the top's base of ece8ba6 with the stitcher of c449186, on the slices as they
-were before that rebuild; the top's final drop of 3548730, on the rebuilt
-slices, routed again from global routing with the port buffers of ece83b8.
-The runs are listed
-in [runs/table.rst](runs/table.rst), and every miss stands in
-[signoff/pending](signoff/pending) with its figure.
+The design is **not signed off** as a whole. Every partition passes sign-off
+in both revisions on this RTL and these constraints. **The top has not been
+placed and routed on them yet**: its recorded layouts (below, and
+[record 21](runs/21-scan-output-gates-and-tree-repeatability.rst)) are of the
+RTL of af18346 with `scan_en` held constant in both modes, on the partitions
+of that time, and stand for that design only.
+
+Every partition figure below comes from one clean checkout with an empty build
+folder on this machine (RTL of 1978699, constraints of 7da69d1 and c1432da,
+flow otherwise of 05fb460; [record 22](runs/22-rtl-repairs-and-scan-enable-timing.rst)).
+The runs are listed in [runs/table.rst](runs/table.rst), and every miss stands
+in [signoff/pending](signoff/pending) with its figure.
 
 Closed at this commit:
 
 - Interface specification, plan, integration notes and review table in `doc/`.
   The plan gives each level's placed cell count for both revisions, derived
-  from the frozen RTL, and the own check holds each level within 10% of it.
-  The plan describes the floorplan, clocking and power grid as built.
-- Reference model, render back-end and case generator in `model/`, with 127
+  from the RTL of af18346 (the repairs of 1978699 add a few dozen cells), and
+  the own check holds each level within 10% of it. The plan describes the
+  floorplan, clocking and power grid as built.
+- Reference model, render back-end and case generator in `model/`, with 134
   model tests; the pool protocol model-checked in Murphi (`make model`).
-- Full-size RTL of all three levels and both revisions, frozen. The
-  testbench passes all twelve runs on both revisions at every level. The
-  slice is judged by its own bench at its ports: a workload run that
-  replays the inputs of `u_slice_0` in the top's workload run, edge for
-  edge (recorded by `make slice-workload`), and three seeded runs.
-  Coverage: 100% of lines at the partitions and 99.8% at the top, 99.2 to
-  100% of branches. Mutants (sign-off's draw): slice 29/30 and 18/20 with
-  its own bench alone, as a release counts them (13/20 through the top's
-  bench), resolve engine 27/30 and 19/20, top 28/30 and 18/20.
+- Full-size RTL of all three levels and both revisions. The testbench passes
+  all twelve runs on both revisions at every level, with the cases that show
+  the three repaired faults (each failed on the RTL before the repair, at both
+  revisions; see record 22). The slice is judged by its own bench at its
+  ports: a workload run that replays the inputs of `u_slice_0` in the top's
+  workload run, edge for edge (recorded by `make slice-workload`), and three
+  seeded runs. Coverage: 100% of lines at the partitions and 99.8% at the
+  top, 99.2 to 100% of branches. Mutants (sign-off's draw, CI run of
+  4992a8d): slice 29/30 and 18/20 with its own bench alone, resolve engine
+  27/30 and 19/20, top 28/30 and 18/20. The four-state run passes on the RTL
+  of both revisions (54 of 54 checks).
 - **Both partitions pass sign-off in both revisions** (recorded in
-  [runs/signoff.csv](runs/signoff.csv)):
-  - **`pool_slice` base** (3548730 from the tree on): setup +0.03 ps, hold
-    +4.6 ps, port skew 30.3 ps, clock slew 39.4 ps, IR drop 0.32% / 0.31%.
-  - **`pool_slice` final drop** (3548730 from the tree on): setup +21.1 ps,
-    hold +8.0 ps, port skew 24.3 ps, clock slew 45.4 ps, IR drop 0.30% /
-    0.32%.
-  - **`resolve_engine` base** (ece8ba6): setup +7.9 ps, hold +10.4 ps, port
-    skew 17.6 ps, clock slew 31.9 ps, IR drop 0.26% / 0.21%.
-  - **`resolve_engine` final drop** (ece8ba6): setup +0.5 ps, hold +9.8 ps,
-    port skew 37.2 ps, clock slew 33.2 ps, IR drop 0.26% / 0.21%.
+  [runs/signoff.csv](runs/signoff.csv)), with `scan_en` timed in shift mode:
+  - **`pool_slice` base**: setup +7.1 ps, hold +10.5 ps (FF), port skew
+    38.0 ps, clock slew 39.9 ps, IR drop 0.32% / 0.31%; shift mode setup
+    +2.29 ns, hold +10.5 ps.
+  - **`pool_slice` final drop**: setup +20.2 ps, hold +8.0 ps (FF), port
+    skew 24.5 ps, clock slew 45.5 ps, IR drop 0.30% / 0.32%; shift mode
+    setup +2.29 ns, hold +8.0 ps.
+  - **`resolve_engine` base**: setup +5.8 ps, hold +8.7 ps (FF), port skew
+    21.2 ps, clock slew 46.2 ps, IR drop 0.26% / 0.21%; shift mode setup
+    +2.15 ns (`scan_en` to a scan enable), hold +8.7 ps.
+  - **`resolve_engine` final drop**: setup +3.5 ps, hold +9.4 ps (FF), port
+    skew 24.2 ps, clock slew 30.0 ps, IR drop 0.26% / 0.21%; shift mode
+    setup +2.23 ns (`scan_en`), hold +9.4 ps.
   - Scan shift through every chain of the partitions' routed netlists
-    passes (`make scan-sim SCAN_NETLIST=final`).
-  - `signoff run --release` passed at both partitions in both revisions on
-    the runs of ece8ba6 (SIGNOFF PASS, figures equal to the record; release
-    runs are not recorded, and the slices' release runs came before their
-    rebuild). The slice's own bench is its design's bench, and its workload
-    run gives the slice the power of the top's workload (65.44 mW base,
-    65.46 mW final).
-- **Both revisions of the top are placed and routed from synthesis** in the
-  clean checkout on its partitions. Sign-off (recorded): **SIGNOFF OPEN** at
-  both, every check passing but DRC, whose M4.W.3 markers inside the SRAMs
-  stand in the tool rows below; LVS, equivalence, macros, levels, crossings,
-  grid, clocks, constraints, bench, coverage, mutants, gate-level runs,
-  electrical limits, power and routing pass.
-  - **Base** (ece8ba6, stitcher c449186;
-    [record](runs/21-scan-output-gates-and-tree-repeatability.rst)): setup
-    +6.8 ps, hold +3.1 ps at FF and +9.5 ps at SS (shift mode +2.6 ps), port
-    skew 27.0 ps, clock slew 27.1 ps, no slew pin over (worst 288.4 ps of
-    320), IR drop 1.91% / 1.98%, 302.0 mW. Flat timing of the same netlists:
-    setup +1.1 ps at SS, hold +9.5 ps at SS and +3.1 ps at FF. `make checks`
-    (129,901 placed cells), scan shift through all 16 chains and the
-    scan-port proofs pass on them.
-  - **Final drop** (3548730 to the tree, ece83b8 from global routing, with
-    the gated and buffered scan outputs;
-    [record](runs/21-scan-output-gates-and-tree-repeatability.rst)): setup
-    +2.6 ps, hold +3.1 ps at FF and +17.5 ps at SS (shift mode +3.1 ps at
-    FF), port skew 24.7 ps, clock slew 24.3 ps, no slew pin over (worst
-    303.1 ps of 320), IR drop 1.91% / 1.98%, 303.1 mW. Flat timing of the
-    same netlists: setup +2.6 ps at SS, hold +17.5 ps at SS and +3.1 ps at
-    FF. `make checks` (143,986 placed cells, SLVT 17.5%), scan shift through
-    all 16 chains, the scan-port proofs and **the four-state run (54 of 54
-    checks clean)** pass on them.
+    passes (`make scan-sim SCAN_NETLIST=final`, lengths as before).
+  - The slice's own bench is its design's bench, and its workload run gives
+    the slice the power of the top's workload (65.48 mW base, 65.46 mW final).
+- `scan_en` is timed as a signal in shift mode at every level: the shift
+  constraints hold only `scan_mode` (at the top), the partitions' timing
+  views carry `scan_en`'s setup and hold arcs, and the partitions give
+  `scan_en`, which has no register, half the shift period, leaving the SoC's
+  2 ns and the top's distribution to the top.
 - The partitions' views carry a 160 ps transition limit on every data input
   (their constraints are single values at a sharp edge; flat timing had
   found a top net delivering 1.55 ns of slew to four slices' input hold
@@ -136,62 +123,72 @@ Closed at this commit:
 - The top holds its own scan outputs (`scan_out[15:12]`) low outside test
   mode: an AND with `scan_mode` beside each port, followed by a port buffer,
   put in before global routing (3548730, buffer ece83b8). The shift
-  simulation, the scan-port proofs and the four-state run handle it; the
-  four-state run passes on the final drop's routed netlists and on the
-  base's routed netlists with gates and buffers added by hand.
+  simulation, the scan-port proofs and the four-state run handle it.
 - `make handoff REVISION=base|final` builds every level's views for chip
   integration under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
   each mode's constraints written out whole, and a manifest). Its per-level
-  step (`make handoff-level`) has run for both partitions in both revisions
-  on the clean checkout's runs of ece8ba6 (before the slices' rebuild), and
-  for both revisions of the top on the earlier runs of 69e319c (67 views
-  each, from their SIGNOFF OPEN runs, which the manifests state).
+  step (`make handoff-level`) has not run on this RTL; the views it made
+  before are of the RTL of af18346.
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
-  failing on a bad input; their results on the tops are given above.
-  `make fourstate` passes on the RTL of both revisions and on the final
-  drop's routed netlists; on the base's it fails (below).
-- CI runs in seven lanes side by side: a clean clone of commit 5f2fe35
-  passed `.ci/run` (lanes in 321 s); the commit after it changes this README
-  only.
+  failing on a bad input. Those that need the routed top have not run on
+  this RTL.
+- CI runs in seven lanes side by side: a clean clone of commit 4992a8d (the
+  repaired RTL, its tests and the shift-mode constraints) passed `.ci/run`
+  on a machine busy with layout runs (longest lane 1,583 s); the commits
+  after it change the partitions' constraints, sign-off configurations,
+  records and documents.
 
 Open at this commit:
 
-- The top's M4.W.3 markers (2,318 on the base, 2,332 on the final drop) lie
-  inside the partitions, on the M4 pads of the vias onto the SRAMs' 96 nm
-  supply bars. Sign-off's DRC at the top (version 1.6d, tried again on both)
-  reads the SRAMs inside the partitions' GDS as empty cells, while each
-  partition's own DRC takes its SRAMs as their LEF pins and passes the same
-  shapes. This is listed as a tool limit (`tool:` in signoff/pending), and
-  `make check-sram-markers` stands in for it: it passes when every marker
+- **The top, both revisions, is to be placed and routed on this RTL and
+  these constraints**, and signed off with `scan_en` timed in shift mode;
+  then flat timing, `make checks`, scan shift, the scan-port proofs and the
+  four-state run on its netlists. On this machine a top takes about 2 h 30
+  min to GDS (1 h 05 min to 1 h 30 min of it in detailed routing), and only
+  one top's detailed routing or repair fits in memory at a time.
+- The last top layouts, of the RTL of af18346 (recorded, SIGNOFF OPEN on the
+  DRC tool row alone at both revisions): base setup +6.8 ps, hold +3.1 ps
+  (FF), IR drop 1.91% / 1.98%; final drop setup +2.6 ps, hold +3.1 ps (FF),
+  IR drop 1.91% / 1.98%, and the four-state run 54 of 54 on its netlists (53
+  of 54 on the base's, whose top came before the scan-output gates). Their
+  M4.W.3 markers (2,318 and 2,332) lie inside the partitions, on the M4 pads
+  of the vias onto the SRAMs' 96 nm supply bars: sign-off's DRC at the top
+  (version 1.6d) reads the SRAMs inside the partitions' GDS as empty cells,
+  while each partition's own DRC takes its SRAMs as their LEF pins and passes
+  the same shapes. This stands as a tool limit (`tool:` in signoff/pending),
+  and `make check-sram-markers` stands in for it: it passes when every marker
   lies inside the 36 SRAM footprints and failed on the same markers moved
   1 mm east.
-- The four-state run on the base's routed netlists fails, 53 of 54 checks
-  clean: the case runs to its end (256 pixels), but the top's
-  `scan_out[13]` is unknown for 245 of 2,379 samples, between the first
-  allocation and the first retire. Chain 13 ends on `retire_hit`, which the
-  reset clears but whose next state reads registers without reset. (The
-  earlier record put it on chain 14; c449186, made for that, did not touch
-  it.) The gates of 3548730 fixed it on the final drop (54 of 54); the
-  base's top has not been routed again with them.
-- Release 1.0 is not made. `make signoff` from a clean checkout has built
-  every level of both revisions; the top's base was made before the gates
-  and on the slices before their rebuild, so it is to be routed again at
-  the release commit; `signoff run --release` cannot pass at
-  the tops while the DRC tool row is open. On this machine a top takes about
-  2 h 30 min to GDS (1 h 05 min to 1 h 30 min of it in detailed routing), and
-  only one top's detailed routing or repair fits in memory at a time.
+- Release 1.0 is not made: the top is to be rebuilt first, and
+  `signoff run --release` cannot pass at the tops while the DRC tool row is
+  open.
 - The clock-tree stage does not repeat at a fixed thread count: two runs of
   the slice final drop's tree from the same database mirrored 7,315 and
   7,314 cells. A change to any script that the stage reads therefore
   rebuilds every partition from the tree on, with figures that can move by a
-  few ps (slice base +1.1 -> +0.03 ps at sign-off).
+  few ps (in this build the slices' trees differed again, the resolve
+  engine's did not).
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault); the threshold swap stage after it
   does. Its rounds route incrementally, and each round's new hold buffers can
   leave slew misses for the next; seven rounds, about 5 to 15 minutes a round
-  on ten threads at the top.
+  on ten threads at the top. On the resolve engine a round that meets a pin
+  without an access point (DRT-1231) routes that net again and takes up to
+  50 minutes when four runs share the machine.
+- `scan_en` reaches the resolve engine's scan enables through a chain of about
+  20 buffers (2.6 ns): the flow builds its buffering for slew and fanout
+  only, since it times no setup from `scan_en`. It meets the half period
+  with 2.2 ns to spare, but a balanced tree would be shorter.
+- Weaknesses of the new tests: the row-end stall reaches the deadlock watch
+  only at some stall positions, which depend on the issue loop's depth, so
+  each play needs one of its stalls to hold the stream, not every one; the
+  FRAME-sample case sees only SRC_WIDTH (the right-edge clamp, which reads
+  texels past the source edge that rule 5 does not require); the model
+  test of the FRAME sample would also pass on the model before its change;
+  and inside the `error_framing` run, error_mesh_resend is reached only after
+  error_mesh_repeat.
 - Mutant survivors (no test catches them yet): at the slice the reset terms
   of two clock gates' enables (`u_gate_texel`, `u_gate_lerp`, stuck so that
   the gate stays shut, or open, during reset) and a clock gate's test enable
@@ -204,18 +201,18 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +0.03 ps, slice final +21.1 ps (3548730 from the tree on), resolve base +7.9 ps, resolve final +0.5 ps (ece8ba6); top base +6.8 ps (ece8ba6, stitcher c449186), top final +2.6 ps (ece83b8 from global routing); flat +1.1 and +2.6 ps on the tops | sign-off, clean checkout, flows as named; flat figures from `make flat-timing` |
-| Hold with OCV at SS and FF | no violation | slice base +4.6 ps, slice final +8.0 ps (3548730 from the tree on), resolve base +10.4 ps, resolve final +9.8 ps (ece8ba6); top base +3.1 ps (FF), +9.5 ps (SS), shift mode +2.6 ps, flat +9.5 / +3.1 ps (SS / FF); top final +3.1 ps (FF), +17.5 ps (SS), shift mode +3.1 ps (FF), flat +17.5 / +3.1 ps (ece83b8 from global routing) | sign-off, clean checkout, flows as named; flat figures from `make flat-timing` |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +7.1 ps, slice final +20.2 ps, resolve base +5.8 ps, resolve final +3.5 ps (RTL 1978699, constraints 7da69d1); tops on the RTL of af18346, not yet rebuilt: base +6.8 ps, final +2.6 ps, flat +1.1 and +2.6 ps | sign-off, clean checkout (record 22 for the partitions, record 21 for the tops); flat figures from `make flat-timing` |
+| Hold with OCV at SS and FF | no violation | slice base +10.5 ps, slice final +8.0 ps, resolve base +8.7 ps, resolve final +9.4 ps (FF; RTL 1978699, constraints 7da69d1), shift mode the same; tops on the RTL of af18346: base +3.1 ps (FF), +9.5 ps (SS), shift mode +2.6 ps; final +3.1 ps (FF), +17.5 ps (SS), shift mode +3.1 ps | sign-off, clean checkout; flat figures from `make flat-timing` |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
-| Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,901 base (4 x 19,557 + 34,558 + 17,115), 143,986 final (4 x 22,662 + 36,211 + 17,127), clean checkout; routed 152,294 and 165,177 on the earlier runs | `make checks`, placed databases of the signed-off runs; routed counts in the plan |
+| Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,901 base (4 x 19,557 + 34,558 + 17,115), 143,986 final (4 x 22,662 + 36,211 + 17,127), clean checkout, RTL of af18346; routed 152,294 and 165,177 on the earlier runs | `make checks`, placed databases of the signed-off runs; routed counts in the plan |
 | Utilization, final drop | 56% | slice 55.9%, resolve 56.0% placed (clean checkout); routed 60.2% and 61.2% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
 | Utilization, base | about 52% | slice 49.6%, resolve 54.3% placed (clean checkout); routed 54.2% and 59.5% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
-| SLVT share | at most 32% | block 16.1% base, 17.5% final (clean checkout, routed) | `make checks CHECK_STAGE=final` |
+| SLVT share | at most 32% | block 16.1% base, 17.5% final (clean checkout, routed, RTL of af18346) | `make checks CHECK_STAGE=final` |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
-| IR drop, partition | 0.4% | slice base 0.32% / 0.31% (VDD / VSS), slice final 0.30% / 0.32% (3548730 from the tree on); resolve base and final 0.26% / 0.21% (ece8ba6) | sign-off, clean checkout |
-| IR drop, top | 2.1% | base 1.91% VDD, 1.98% VSS (ece8ba6); final drop 1.91% / 1.98% (ece83b8), clean checkout; with the partitions' power from their own runs | sign-off, sources at the bump sites |
-| DRC, LVS | clean | partitions clean (both revisions); tops LVS clean, no routing marker, 2,318 (base) and 2,332 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off, clean checkout |
+| IR drop, partition | 0.4% | slice base 0.32% / 0.31% (VDD / VSS), slice final 0.30% / 0.32%, resolve base and final 0.26% / 0.21% (RTL 1978699, constraints 7da69d1) | sign-off, clean checkout |
+| IR drop, top | 2.1% | on the RTL of af18346: base 1.91% VDD, 1.98% VSS (ece8ba6); final drop 1.91% / 1.98% (ece83b8); with the partitions' power from their own runs | sign-off, sources at the bump sites |
+| DRC, LVS | clean | partitions clean (both revisions, RTL 1978699); tops on the RTL of af18346: LVS clean, no routing marker, 2,318 (base) and 2,332 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off, clean checkout |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
