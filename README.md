@@ -134,11 +134,9 @@ Closed at this commit:
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
   failing on a bad input. Those that need the routed top have not run on
   this RTL.
-- CI runs in seven lanes side by side: a clean clone of commit 4992a8d (the
-  repaired RTL, its tests and the shift-mode constraints) passed `.ci/run`
-  on a machine busy with layout runs (longest lane 1,583 s); the commits
-  after it change the partitions' constraints, sign-off configurations,
-  records and documents.
+- CI runs in seven lanes side by side: a clean clone of commit 6292bd5 passed
+  `.ci/run` on a machine busy with a top-level layout run (longest lane
+  821 s); the commit after it changes this README only.
 
 Open at this commit:
 
