@@ -39,15 +39,13 @@ outlines are fixed from the final drop's placement in the first full pass
 | Level | Die | Core | Final drop placed | Final drop routed | Base placed | Base routed |
 |---|---|---|---|---|---|---|
 | `pool_slice` | 155 x 61.02 um | 152.82 x 58.86 um | 55.9% | 60.2% | 49.6% | 54.2% |
-| `resolve_engine` | 155 x 84.24 um | 152.82 x 82.08 um | 56.0% | 61.2% | 54.3% | 59.5% |
+| `resolve_engine` | 155 x 84.24 um | 152.82 x 82.08 um | 56.1% | 61.2% | 54.3% | 59.5% |
 | `perentie_tbr` | 200.124 x 389.34 um | | | | | |
 
 Utilization is standard-cell area over the core less the macros and their
-halos (`make checks`): placed figures from the partition runs of the clean
-checkout at ece8ba6 (global placement repeats exactly, and the resolve
-engine's placement, tree and global routing came out the same again in this
-build), routed figures from the earlier recorded runs; the plan says why it is
-judged at placement.
+halos: placed figures from `make check-floorplan` on the partitions of this
+build (RTL of 1978699), routed figures from `make checks` on the earlier
+recorded runs; the plan says why it is judged at placement.
 
 The design is **not signed off** as a whole. Every partition passes sign-off
 in both revisions on this RTL and these constraints. **The top has not been
@@ -203,8 +201,8 @@ Open at this commit:
 | Hold with OCV at SS and FF | no violation | slice base +10.5 ps, slice final +8.0 ps, resolve base +8.7 ps, resolve final +9.4 ps (FF; RTL 1978699, constraints 7da69d1), shift mode the same; tops on the RTL of af18346: base +3.1 ps (FF), +9.5 ps (SS), shift mode +2.6 ps; final +3.1 ps (FF), +17.5 ps (SS), shift mode +3.1 ps | sign-off, clean checkout; flat figures from `make flat-timing` |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,901 base (4 x 19,557 + 34,558 + 17,115), 143,986 final (4 x 22,662 + 36,211 + 17,127), clean checkout, RTL of af18346; routed 152,294 and 165,177 on the earlier runs | `make checks`, placed databases of the signed-off runs; routed counts in the plan |
-| Utilization, final drop | 56% | slice 55.9%, resolve 56.0% placed (clean checkout); routed 60.2% and 61.2% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
-| Utilization, base | about 52% | slice 49.6%, resolve 54.3% placed (clean checkout); routed 54.2% and 59.5% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
+| Utilization, final drop | 56% | slice 55.9%, resolve 56.1% placed (clean checkout, RTL 1978699); routed 60.2% and 61.2% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
+| Utilization, base | about 52% | slice 49.6%, resolve 54.3% placed (clean checkout, RTL 1978699); routed 54.2% and 59.5% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
 | SLVT share | at most 32% | block 16.1% base, 17.5% final (clean checkout, routed, RTL of af18346) | `make checks CHECK_STAGE=final` |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
