@@ -13,18 +13,20 @@ and the final drop that filters in linear light).
 
 ![Routed top level, base revision](runs/layout_top.png)
 
-*The routed top level in the base revision (built from synthesis in a clean
-checkout on that checkout's partitions, flow of ece8ba6 with the stitcher of
-c449186, repair stage in seven rounds), drawn by `make picture`. From north to
+*The routed top level in the base revision on the RTL of af18346 (built from
+synthesis in a clean checkout on that checkout's partitions, flow of ece8ba6
+with the stitcher of c449186, repair stage in seven rounds), drawn by `make
+picture`. From north to
 south are `u_slice_0`, `u_slice_1`, `u_resolve`, `u_slice_2` and `u_slice_3`
 (the last two mirrored), each drawn from its own routed DEF with its SRAM
 macros (blue) and placed cells (grey). The top's own logic sits in the 44 um
 west strip. The top's signal routing is coloured by layer (M2 blue, M3 red, M4
 green, M5 orange, M6 purple, M7 teal), and M7 runs over the partitions. Supply
-nets and the partitions' own routing are not drawn. The partitions alone are in
+nets and the partitions' own routing are not drawn. The partitions alone, in
+the base revision of the RTL of 1978699, are in
 [runs/layout_pool_slice.png](runs/layout_pool_slice.png) and
 [runs/layout_resolve_engine.png](runs/layout_resolve_engine.png), and the top's
-final drop in [runs/layout_top_final.png](runs/layout_top_final.png).*
+final drop (RTL of af18346) in [runs/layout_top_final.png](runs/layout_top_final.png).*
 
 ## Status
 
