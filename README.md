@@ -136,8 +136,8 @@ Closed at this commit:
   this RTL.
 - CI runs in seven lanes side by side: a clean clone of commit 6292bd5 passed
   `.ci/run` on a machine busy with a top-level layout run (longest lane
-  821 s); the commits after it change this README and the text of one
-  pending row only.
+  821 s); the commits after it change this README, the text of one
+  pending row and the partitions' pictures only.
 
 Open at this commit:
 
