@@ -36,33 +36,33 @@ perentie_tbr-final,synth_cells,16087
 perentie_tbr-final,timed_endpoints,25807
 perentie_tbr-final,wire_length_um,331058
 pool_slice-base,bench_cycles,36214
-pool_slice-base,cell_area_um2,3007.17
+pool_slice-base,cell_area_um2,2974.8
 pool_slice-base,core_area_um2,8994.99
 pool_slice-base,die_area_um2,9458.1
 pool_slice-base,excepted_endpoints,4
 pool_slice-base,exceptions,3
-pool_slice-base,hold_slack_ns,0.010496
+pool_slice-base,hold_slack_ns,0.004109
 pool_slice-base,multicycles,21
 pool_slice-base,period_ns,0.925
-pool_slice-base,power_mw,65.4786
-pool_slice-base,setup_slack_ns,0.007131
+pool_slice-base,power_mw,65.4438
+pool_slice-base,setup_slack_ns,0.000501
 pool_slice-base,synth_cells,17924
 pool_slice-base,timed_endpoints,10055
-pool_slice-base,wire_length_um,148964
+pool_slice-base,wire_length_um,148613
 pool_slice-final,bench_cycles,36214
 pool_slice-final,cell_area_um2,3317.37
 pool_slice-final,core_area_um2,8994.99
 pool_slice-final,die_area_um2,9458.1
 pool_slice-final,excepted_endpoints,4
 pool_slice-final,exceptions,3
-pool_slice-final,hold_slack_ns,0.007977
+pool_slice-final,hold_slack_ns,0.007695
 pool_slice-final,multicycles,21
 pool_slice-final,period_ns,0.925
-pool_slice-final,power_mw,65.4595
-pool_slice-final,setup_slack_ns,0.020234
+pool_slice-final,power_mw,65.4596
+pool_slice-final,setup_slack_ns,0.02052
 pool_slice-final,synth_cells,20922
 pool_slice-final,timed_endpoints,10295
-pool_slice-final,wire_length_um,145493
+pool_slice-final,wire_length_um,145510
 resolve_engine-base,bench_cycles,36214
 resolve_engine-base,bench_first_pixel_ns,1762.6
 resolve_engine-base,bench_last_pixel_ns,32955.4
