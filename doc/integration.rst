@@ -77,13 +77,13 @@ routed partitions, from their views (the views carry no port driver):
      - TT
      - FF
    * - ``pool_slice``, base (7da69d1)
-     - 310.3 ps
-     - 223.9 ps
-     - 173.4 ps
+     - 307.9 ps
+     - 221.7 ps
+     - 171.5 ps
    * - ``pool_slice``, final drop (7da69d1)
-     - 311.3 ps
-     - 223.5 ps
-     - 172.1 ps
+     - 311.8 ps
+     - 223.9 ps
+     - 172.4 ps
    * - ``resolve_engine``, base (7da69d1)
      - 344.1 ps
      - 249.2 ps

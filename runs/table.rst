@@ -668,3 +668,63 @@ figures are the flow's own, with estimated parasitics.
      - 0
      - 6,336
      - 22-rtl-repairs-and-scan-enable-timing
+   * - 896985e, clean checkout, empty build folder
+     - pool_slice, base
+     - routed, repair stage, swap stage, sign-off PASS
+     - +0.5
+     - 0
+     - +26.8 / +4.1
+     - 0 (FastRoute)
+     - 0
+     - 2,975
+     - 23-partitions-rebuilt-and-top-started
+   * - 896985e, clean checkout, empty build folder
+     - pool_slice, final
+     - routed, repair stage, swap stage, sign-off PASS
+     - +20.5
+     - 0
+     - +33.9 / +7.7
+     - 0 (FastRoute)
+     - 0
+     - 3,317
+     - 23-partitions-rebuilt-and-top-started
+   * - 896985e, clean checkout, empty build folder
+     - resolve_engine, base
+     - routed, repair stage, swap stage, sign-off PASS (as record 22)
+     - +5.8
+     - 0
+     - +13.6 / +8.7
+     - 0 (FastRoute)
+     - 0
+     - 6,149
+     - 23-partitions-rebuilt-and-top-started
+   * - 896985e, clean checkout, empty build folder
+     - resolve_engine, final
+     - routed, repair stage, swap stage, sign-off PASS (as record 22)
+     - +3.5
+     - 0
+     - +17.7 / +9.4
+     - 0 (FastRoute)
+     - 0
+     - 6,336
+     - 23-partitions-rebuilt-and-top-started
+   * - 896985e, clean checkout, on the partitions above
+     - perentie_tbr, base
+     - global route (CUGR, 79 wire overflow), flow's estimate; not recorded
+     - +15.3
+     - 0
+     - +19.7 / +6.3
+     - 79 (CUGR)
+     - not routed
+     - 4,211
+     - 23-partitions-rebuilt-and-top-started
+   * - 896985e, clean checkout, on the partitions above
+     - perentie_tbr, final
+     - global route (CUGR, 29 wire overflow), flow's estimate; detailed route unfinished; not recorded
+     - -3.6
+     - -6.8
+     - +17.5 / +5.5
+     - 29 (CUGR)
+     - 8,151 after the first pass (unfinished)
+     - 4,214
+     - 23-partitions-rebuilt-and-top-started

@@ -51,14 +51,19 @@ recorded runs; the plan says why it is judged at placement.
 
 The design is **not signed off** as a whole. Every partition passes sign-off
 in both revisions on this RTL and these constraints. **The top has not been
-placed and routed on them yet**: its recorded layouts (below, and
+routed and signed off on them yet**: both revisions have been placed and
+globally routed on these partitions, and nothing of them is recorded; the
+recorded top layouts (below, and
 [record 21](runs/21-scan-output-gates-and-tree-repeatability.rst)) are of the
 RTL of af18346 with `scan_en` held constant in both modes, on the partitions
 of that time, and stand for that design only.
 
-Every partition figure below comes from one clean checkout with an empty build
-folder on this machine (RTL of 1978699, constraints of 7da69d1 and c1432da,
-flow otherwise of 05fb460; [record 22](runs/22-rtl-repairs-and-scan-enable-timing.rst)).
+Every partition figure below comes from one clean checkout of 896985e with an
+empty build folder on this machine (RTL of 1978699, constraints of 7da69d1
+and c1432da, flow otherwise of 05fb460;
+[record 23](runs/23-partitions-rebuilt-and-top-started.rst)). The resolve
+engine came out identical to [record 22](runs/22-rtl-repairs-and-scan-enable-timing.rst);
+the slices' clock trees differed, so their figures moved.
 The runs are listed in [runs/table.rst](runs/table.rst), and every miss stands
 in [signoff/pending](signoff/pending) with its figure.
 
@@ -84,12 +89,12 @@ Closed at this commit:
   of both revisions (54 of 54 checks).
 - **Both partitions pass sign-off in both revisions** (recorded in
   [runs/signoff.csv](runs/signoff.csv)), with `scan_en` timed in shift mode:
-  - **`pool_slice` base**: setup +7.1 ps, hold +10.5 ps (FF), port skew
-    38.0 ps, clock slew 39.9 ps, IR drop 0.32% / 0.31%; shift mode setup
-    +2.29 ns, hold +10.5 ps.
-  - **`pool_slice` final drop**: setup +20.2 ps, hold +8.0 ps (FF), port
-    skew 24.5 ps, clock slew 45.5 ps, IR drop 0.30% / 0.32%; shift mode
-    setup +2.29 ns, hold +8.0 ps.
+  - **`pool_slice` base**: setup +0.5 ps, hold +4.1 ps (FF), port skew
+    30.7 ps, clock slew 37.7 ps, IR drop 0.32% / 0.31%; shift mode setup
+    +2.29 ns, hold +4.1 ps.
+  - **`pool_slice` final drop**: setup +20.5 ps, hold +7.7 ps (FF), port
+    skew 24.9 ps, clock slew 44.7 ps, IR drop 0.30% / 0.32%; shift mode
+    setup +2.29 ns, hold +7.7 ps.
   - **`resolve_engine` base**: setup +5.8 ps, hold +8.7 ps (FF), port skew
     21.2 ps, clock slew 46.2 ps, IR drop 0.26% / 0.21%; shift mode setup
     +2.15 ns (`scan_en` to a scan enable), hold +8.7 ps.
@@ -99,7 +104,7 @@ Closed at this commit:
   - Scan shift through every chain of the partitions' routed netlists
     passes (`make scan-sim SCAN_NETLIST=final`, lengths as before).
   - The slice's own bench is its design's bench, and its workload run gives
-    the slice the power of the top's workload (65.48 mW base, 65.46 mW final).
+    the slice the power of the top's workload (65.44 mW base, 65.46 mW final).
 - `scan_en` is timed as a signal in shift mode at every level: the shift
   constraints hold only `scan_mode` (at the top), the partitions' timing
   views carry `scan_en`'s setup and hold arcs, and the partitions give
@@ -128,8 +133,8 @@ Closed at this commit:
   integration under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
   each mode's constraints written out whole, and a manifest). Its per-level
-  step (`make handoff-level`) has not run on this RTL; the views it made
-  before are of the RTL of af18346.
+  step (`make handoff-level`) made the four partitions' views on this RTL
+  (67 views each, sign-off PASS); the tops' views are of the RTL of af18346.
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
   failing on a bad input. Those that need the routed top have not run on
@@ -141,12 +146,18 @@ Closed at this commit:
 
 Open at this commit:
 
-- **The top, both revisions, is to be placed and routed on this RTL and
-  these constraints**, and signed off with `scan_en` timed in shift mode;
-  then flat timing, `make checks`, scan shift, the scan-port proofs and the
-  four-state run on its netlists. On this machine a top takes about 2 h 30
-  min to GDS (1 h 05 min to 1 h 30 min of it in detailed routing), and only
-  one top's detailed routing or repair fits in memory at a time.
+- **The top, both revisions, is to be routed on this RTL and these
+  constraints**, and signed off with `scan_en` timed in shift mode; then
+  flat timing, `make checks`, scan shift, the scan-port proofs and the
+  four-state run on its netlists. Both tops have been placed and globally
+  routed on the partitions above (the flow's estimate at global routing:
+  final drop setup -3.6 ps on `tile_tuser[0]` into the ingress buffer, hold
+  +5.5 ps at FF; base +15.3 / +6.3 ps); the final drop's detailed routing
+  was started and had not finished when these figures were taken (record
+  23). On this machine the partitions take about 4 h from an empty build
+  folder (the resolve engine's detailed routing and repair are the longest
+  part), a top about 2 h 30 min more to GDS, and only one top's detailed
+  routing or repair fits in memory at a time.
 - The last top layouts, of the RTL of af18346 (recorded, SIGNOFF OPEN on the
   DRC tool row alone at both revisions): base setup +6.8 ps, hold +3.1 ps
   (FF), IR drop 1.91% / 1.98%; final drop setup +2.6 ps, hold +3.1 ps (FF),
@@ -200,8 +211,8 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +7.1 ps, slice final +20.2 ps, resolve base +5.8 ps, resolve final +3.5 ps (RTL 1978699, constraints 7da69d1); tops on the RTL of af18346, not yet rebuilt: base +6.8 ps, final +2.6 ps, flat +1.1 and +2.6 ps | sign-off, clean checkout (record 22 for the partitions, record 21 for the tops); flat figures from `make flat-timing` |
-| Hold with OCV at SS and FF | no violation | slice base +10.5 ps, slice final +8.0 ps, resolve base +8.7 ps, resolve final +9.4 ps (FF; RTL 1978699, constraints 7da69d1), shift mode the same; tops on the RTL of af18346: base +3.1 ps (FF), +9.5 ps (SS), shift mode +2.6 ps; final +3.1 ps (FF), +17.5 ps (SS), shift mode +3.1 ps | sign-off, clean checkout; flat figures from `make flat-timing` |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +0.5 ps, slice final +20.5 ps, resolve base +5.8 ps, resolve final +3.5 ps (RTL 1978699, constraints 7da69d1); tops on the RTL of af18346, not yet rebuilt: base +6.8 ps, final +2.6 ps, flat +1.1 and +2.6 ps | sign-off, clean checkout (record 23 for the partitions, record 21 for the tops); flat figures from `make flat-timing` |
+| Hold with OCV at SS and FF | no violation | slice base +4.1 ps, slice final +7.7 ps, resolve base +8.7 ps, resolve final +9.4 ps (FF; RTL 1978699, constraints 7da69d1), shift mode the same; tops on the RTL of af18346: base +3.1 ps (FF), +9.5 ps (SS), shift mode +2.6 ps; final +3.1 ps (FF), +17.5 ps (SS), shift mode +3.1 ps | sign-off, clean checkout; flat figures from `make flat-timing` |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
 | Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,901 base (4 x 19,557 + 34,558 + 17,115), 143,986 final (4 x 22,662 + 36,211 + 17,127), clean checkout, RTL of af18346; routed 152,294 and 165,177 on the earlier runs | `make checks`, placed databases of the signed-off runs; routed counts in the plan |
 | Utilization, final drop | 56% | slice 55.9%, resolve 56.1% placed (clean checkout, RTL 1978699); routed 60.2% and 61.2% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
