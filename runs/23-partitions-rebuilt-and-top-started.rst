@@ -1,5 +1,5 @@
 Partitions rebuilt from an empty build folder, and the top started
-=================================================================
+==================================================================
 
 Runs: a clean checkout of 896985e with an empty build folder, on a machine
 without earlier results: every partition of both revisions placed and routed
