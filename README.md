@@ -139,10 +139,9 @@ Closed at this commit:
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
   failing on a bad input. Those that need the routed top have not run on
   this RTL.
-- CI runs in seven lanes side by side: a clean clone of commit 6292bd5 passed
-  `.ci/run` on a machine busy with a top-level layout run (longest lane
-  821 s); the commits after it change this README, the text of one
-  pending row and the partitions' pictures only.
+- CI runs in seven lanes side by side: a clean clone of commit 9a90aeb passed
+  `.ci/run` in 19 min on a machine busy with a top-level layout run (longest
+  lane 962 s); the commit after it changes this README only.
 
 Open at this commit:
 
