@@ -12,7 +12,7 @@ module tbr_ingress_buffer
   input  logic [23:0]  tile_tuser,
   input  logic         tile_tlast,
 
-  // configuration registers, sampled into a FRAME beat as the port takes it
+  // configuration registers, sampled with every beat as the port takes it
   input  logic [11:0]  reg_src_width,
   input  logic [11:0]  reg_src_height,
   input  logic [7:0]   reg_dst_tiles_x,
@@ -32,29 +32,30 @@ module tbr_ingress_buffer
 );
 
   localparam int BEAT_BITS = 151;
+  localparam int ENTRY_BITS = BEAT_BITS + 40;
 
-  logic [BEAT_BITS-1:0] entry [2];
-  logic [BEAT_BITS-1:0] incoming;
-  logic [BEAT_BITS-1:0] head;
-  logic [1:0]           count;
-  logic [1:0]           count_next;
-  logic                 write_pointer;
-  logic                 read_pointer;
-  logic                 ready;
-  logic                 push;
-  logic                 take;
+  logic [ENTRY_BITS-1:0] entry [2];
+  logic [ENTRY_BITS-1:0] incoming;
+  logic [ENTRY_BITS-1:0] head;
+  logic [1:0]            count;
+  logic [1:0]            count_next;
+  logic                  write_pointer;
+  logic                  read_pointer;
+  logic                  ready;
+  logic                  push;
+  logic                  take;
 
-  // Beat layout: tlast, density, y, x, eye, first, kind, data (reserved TUSER bits dropped). A
-  // FRAME's data is unused, so the configuration registers as they stand when the port takes the
-  // beat travel in its bits [39:0] (SRC_WIDTH, SRC_HEIGHT, DST_TILES_X, DST_TILES_Y, high to low),
-  // and the command unit loads the frame's configuration from there.
-  logic [127:0] incoming_data;
+  // Entry layout: configuration sample, tlast, density, y, x, eye, first, kind, data (reserved
+  // TUSER bits dropped). Every entry also takes the configuration registers (SRC_WIDTH,
+  // SRC_HEIGHT, DST_TILES_X, DST_TILES_Y, high to low) as they stand when the port takes its beat.
+  // A FRAME's data is unused, so on a beat that starts a FRAME command (kind FRAME, first set) the
+  // head hands that sample on in data bits [39:0], and the command unit loads the frame's
+  // configuration from there. Every other beat keeps its data as sent.
+  logic [39:0] config_sample;
+  logic        head_starts_frame;
 
-  assign incoming_data = (tile_tuser[1:0] == CMD_FRAME)
-                       ? {tile_tdata[127:40], reg_src_width, reg_src_height, reg_dst_tiles_x,
-                          reg_dst_tiles_y}
-                       : tile_tdata;
-  assign incoming = {tile_tlast, tile_tuser[21:0], incoming_data};
+  assign config_sample = {reg_src_width, reg_src_height, reg_dst_tiles_x, reg_dst_tiles_y};
+  assign incoming = {config_sample, tile_tlast, tile_tuser[21:0], tile_tdata};
 
   assign push = tile_tvalid && ready;
   assign take = pop && (count != 2'd0);
@@ -72,7 +73,7 @@ module tbr_ingress_buffer
       .gated_clk  (gated_clk)
     );
 
-    logic [BEAT_BITS-1:0] value;
+    logic [ENTRY_BITS-1:0] value;
 
     always_ff @(posedge gated_clk) begin
       value <= incoming;
@@ -115,9 +116,11 @@ module tbr_ingress_buffer
   // head of the buffer
   assign head = entry[read_pointer];
   assign head_valid = count != 2'd0;
-  assign head_data = head[127:0];
   assign head_kind = head[129:128];
   assign head_first = head[130];
+  assign head_starts_frame = (head_kind == CMD_FRAME) && head_first;
+  assign head_data = {head[127:40],
+                      head_starts_frame ? head[ENTRY_BITS-1:BEAT_BITS] : head[39:0]};
   assign head_eye = head[131];
   assign head_x = head[139:132];
   assign head_y = head[147:140];
