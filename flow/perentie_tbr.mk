@@ -66,6 +66,6 @@ export GLOBAL_ROUTE_REPAIR = 0
 # minutes each (iterations 6 to 23 of the second routing), so the router stops after eight iterations
 # and the repair stage takes what is left.
 export DROUTE_END_ITER = 8
-# The top's detailed routing and repair run on ten threads. Routing repeats exactly only at a fixed
-# thread count, and both tops of record were routed at ten.
-export ROUTE_THREADS = 10
+# The top's detailed routing and repair run on seven threads, so that both revisions route side by
+# side on this machine's 15 cores. Routing repeats exactly only at a fixed thread count.
+export ROUTE_THREADS = 7
