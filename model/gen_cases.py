@@ -894,11 +894,83 @@ def error_mesh_resend():
         [(eye, row, column) for row in (0, 1) for eye in (0, 1) for column in (0, 4)] + [(0, 0, 0)])
 
 
+def tile_later_kind():
+    config = FrameConfig(48, 32, 3, 2)
+    frame = full_frame(config, identity_mesh(config), (211, 212))
+
+    def edit(number, commands):
+        for command in pick(commands, "tile"):
+            command.beats[1:] = [beat._replace(tuser=(beat.tuser & ~3) | KIND_FRAME)
+                                 for beat in command.beats[1:]]
+        rows = pick(commands, "mesh", test=lambda key: key[1] < 2)
+        return place(commands, rows, commands[0], after=True)
+
+    case = crafted_case(
+        "tile_later_kind",
+        "One frame of 3 x 2 display tiles over a 48 x 32 source, all at full density with "
+        "distinct random texels, and the identity mesh of both eyes, so that pixel (i, j) of "
+        "display tile (c, r) takes texel (i, j) of tile (c, r) alone. Vertex rows 0 and 1 "
+        "follow the FRAME. Every TILE beat after the first carries kind 3 (FRAME) with first "
+        "clear, and its other fields are those of the first beat. The fields of later beats "
+        "are ignored, so every texel must come out as sent. Pixel (4, 0) of each display tile "
+        "is the first to take texel 0 of a later beat.",
+        config, [frame], edit=edit)
+    case.check = check_tile_later_kind
+    return case
+
+
+def check_tile_later_kind(case):
+    config = case.config
+    frame = case.frames[0]
+    groups = plan_frame(config, frame)
+    for index, group in enumerate(groups):
+        column = index % config.dst_tiles_x
+        row = index // config.dst_tiles_x
+        if [key[:3] for key in group.tiles] != [(eye, column, row) for eye in range(2)]:
+            raise SystemExit(f"tile_later_kind: display tile {index} has tiles {group.tiles}")
+    texels = [texel for eye in range(2) for ty in range(config.source_tiles_y)
+              for tx in range(config.source_tiles_x) for texel in frame.eyes[eye].texels(tx, ty, 0)]
+    if len(set(texels)) != len(texels):
+        raise SystemExit("tile_later_kind: two texels are equal")
+
+    later = [index for index, beat in enumerate(case.beats) if beat.tuser & 7 == KIND_FRAME]
+    if len(later) != 63 * 2 * config.display_tiles:
+        raise SystemExit(f"tile_later_kind: {len(later)} later TILE beats carry kind FRAME")
+    plain = list(case.beats)
+    for index in later:
+        plain[index] = plain[index]._replace(tuser=plain[index].tuser & ~3)
+    if run_model(config, case.writes, plain).pixels != case.pixels:
+        raise SystemExit("tile_later_kind: the kind of a later beat changes the pixels")
+
+    # configuration registers in data bits 39:0 of every later beat
+    sample = ((config.src_width << 28) | (config.src_height << 16) | (config.dst_tiles_x << 8)
+              | config.dst_tiles_y)
+    overwritten = list(case.beats)
+    for index in later:
+        beat = overwritten[index]
+        overwritten[index] = beat._replace(tdata=(beat.tdata & ~((1 << 40) - 1)) | sample)
+    wrong = run_model(config, case.writes, overwritten)
+    changed = set()
+    first = set()
+    for revision in REVISIONS:
+        differ = [index for index, (good, bad) in enumerate(zip(case.pixels[revision], wrong.pixels[revision]))
+                  if good != bad]
+        changed.add(len(differ))
+        first.add(differ[0] if differ else None)
+    if first != {4} or len(changed) != 1:
+        raise SystemExit(f"tile_later_kind: a FRAME payload in later beats shows at pixels {sorted(first)}")
+    case.notes.append(f"With kind 0 (TILE) on its {len(later)} later TILE beats the stream gives the same "
+                      f"pixels. Had data bits 39:0 of those beats been replaced by SRC_WIDTH, SRC_HEIGHT, "
+                      f"DST_TILES_X and DST_TILES_Y (high to low), {changed.pop()} of the "
+                      f"{len(case.pixels['base'])} pixel beats would differ in either revision, the first "
+                      f"being pixel (4, 0) of display tile (0, 0).")
+
+
 CASES = (workload, stalls, edges, frames_case, mesh_late, core_reset, error_retire, error_framing,
          error_deadlock, registers, publish_last_beat, frame_retire_entry,
          frame_resend, slot_reuse, retire_unpublished, publish_sweep, error_mesh_early,
          error_mesh_late, retire_before_tile, reset_tile_start, window_handover, stall_row_end,
-         frame_sample, error_mesh_repeat, error_mesh_resend)
+         frame_sample, error_mesh_repeat, error_mesh_resend, tile_later_kind)
 
 
 # case checks

@@ -1063,6 +1063,25 @@ module perentie_tbr_tb;
     expect_register(address, value & register_mask(address), 16'hFFFF, "the last write tied to the stream");
   endtask
 
+  // Every TILE beat after the first carries kind FRAME, which must change no
+  // texel. The count at the port shows that the kind reached the ingress.
+  task automatic play_later_kind();
+    int in_stream = 0;
+
+    play_case("tile_later_kind");
+    for (int i = 0; i < u_tiles.count; i++) begin
+      if (u_tiles.beats[i][129:128] == KIND_FRAME && !u_tiles.beats[i][130]) begin
+        in_stream++;
+      end
+    end
+    $display("%0d later TILE beats with kind FRAME taken at the port, %0d in the stream", u_tiles.later_frame_beats,
+             in_stream);
+    if (in_stream == 0 || u_tiles.later_frame_beats != in_stream) begin
+      fail($sformatf("%0d later TILE beats with kind FRAME taken, expected %0d", u_tiles.later_frame_beats,
+                     in_stream));
+    end
+  endtask
+
   // Core reset on beat 1 of a TILE with the back-end carrying on. The ingress
   // drops everything up to the next FRAME, which the back-end holds until the
   // configuration is written again.
@@ -1765,7 +1784,7 @@ module perentie_tbr_tb;
         play_case("retire_before_tile");
       end
       "registers": test_registers();
-      "stall_row_end", "frame_sample": bring_up();
+      "stall_row_end", "frame_sample", "tile_later_kind": bring_up();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1779,6 +1798,9 @@ module perentie_tbr_tb;
     end
     if (test_name == "frames" || test_name == "frame_sample") begin
       play_frame_sample();
+    end
+    if (test_name == "frames" || test_name == "tile_later_kind") begin
+      play_later_kind();
     end
     if (test_name == "error_framing") begin
       following = '{"error_mesh_repeat", "error_mesh_resend"};

@@ -16,6 +16,7 @@ module tile_driver
   int limit = 0;
   int index = 0;
   int accepted = 0;
+  int later_frame_beats = 0;
   longint cycle = 0;
   longint last_accept_cycle = 0;
 
@@ -33,6 +34,7 @@ module tile_driver
     limit = 0;
     index = 0;
     accepted = 0;
+    later_frame_beats = 0;
     idle_left = 0;
     gap_loaded = 1'b0;
     taken = 1'b0;
@@ -96,6 +98,9 @@ module tile_driver
       taken = 1'b1;
       accepted++;
       last_accept_cycle = cycle;
+      if (tile_tuser[1:0] == KIND_FRAME && !tile_tuser[2]) begin
+        later_frame_beats++;
+      end
     end
   end
 

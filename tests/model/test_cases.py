@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 NAMES = ["workload", "stalls", "edges", "frames", "mesh_late", "core_reset", "error_retire",
          "error_framing", "error_deadlock", "registers", "stall_row_end", "frame_sample",
-         "error_mesh_repeat", "error_mesh_resend"]
+         "error_mesh_repeat", "error_mesh_resend", "tile_later_kind"]
 DIGITS = {"stream.hex": 40, "expect_base.hex": 18, "expect_final.hex": 18, "config.hex": 6,
           "meta.hex": 8}
 

@@ -126,6 +126,18 @@ def test_framing_errors(name):
     assert model.position == len(streams[name]) - 1
 
 
+def test_later_tile_beats_are_read_for_data_only():
+    frame = plain_frame(TWO_TILES)
+    beats = frame_stream(TWO_TILES, [frame])
+    # every field but first inverted on the later beats of each TILE
+    changed = [beat._replace(tuser=beat.tuser ^ 0x3FFFFB) if beat.tuser & 7 == KIND_TILE else beat
+               for beat in beats]
+    assert sum(1 for old, new in zip(beats, changed) if old != new) == 4 * 63
+    model = model_for(TWO_TILES).run(changed)
+    assert model.status == 0
+    assert words(model) == words(model_for(TWO_TILES).run(beats))
+
+
 def test_entry_held_by_unretired_tile_deadlocks():
     frame, head = first_tile_group(TWO_TILES)
     blocker = tile(plain_frame(TWO_TILES), 0, 8, 0)
