@@ -75,7 +75,7 @@ resolve_engine-base,exceptions,3
 resolve_engine-base,hold_slack_ns,0.00866
 resolve_engine-base,multicycles,21
 resolve_engine-base,period_ns,0.925
-resolve_engine-base,power_mw,31.1102
+resolve_engine-base,power_mw,31.1103
 resolve_engine-base,setup_slack_ns,0.005809
 resolve_engine-base,synth_cells,34340
 resolve_engine-base,timed_endpoints,37773
