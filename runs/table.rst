@@ -728,3 +728,43 @@ figures are the flow's own, with estimated parasitics.
      - 8,151 after the first pass (unfinished)
      - 4,214
      - 23-partitions-rebuilt-and-top-started
+   * - b2f1264 (bench of 31a14e2), clean checkout of record 23
+     - resolve_engine, base
+     - sign-off again on the same layout (its bench carries the top's RTL), PASS
+     - +5.8
+     - 0
+     - +13.6 / +8.7
+     - 0 (FastRoute)
+     - 0
+     - 6,149
+     - 24-top-rebuilt-on-repaired-rtl
+   * - b2f1264 (bench of 31a14e2), clean checkout of record 23
+     - resolve_engine, final
+     - sign-off again on the same layout, PASS
+     - +3.5
+     - 0
+     - +17.7 / +9.4
+     - 0 (FastRoute)
+     - 0
+     - 6,336
+     - 24-top-rebuilt-on-repaired-rtl
+   * - 2a8b37f (RTL 4a2648b), clean checkout of record 23, on its partitions
+     - perentie_tbr, base
+     - global route, flow's estimate; detailed route (5 markers left), repair stage begun; not recorded
+     - +20.1
+     - 0
+     - -1.1 / -6.8
+     - 75 (CUGR)
+     - 5 after detailed routing
+     - 4,268
+     - 24-top-rebuilt-on-repaired-rtl
+   * - 2a8b37f (RTL 4a2648b), clean checkout of record 23, on its partitions
+     - perentie_tbr, final
+     - global route, flow's estimate; detailed route (3 markers left), repair stage (rounds 1 and 2 routed clean, round 3 running); not recorded
+     - +18.8
+     - 0
+     - -6.2 / -12.3
+     - 45 (CUGR)
+     - 3 after detailed routing
+     - 4,067
+     - 24-top-rebuilt-on-repaired-rtl

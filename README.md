@@ -30,10 +30,13 @@ final drop (RTL of af18346) in [runs/layout_top_final.png](runs/layout_top_final
 
 ## Status
 
-The RTL was last changed at commit 1978699, which mends three faults (a
-false deadlock error under a long output stall at a row end, a FRAME that took
-configuration written after its transfer, and a vertex row sent again from
-column 0 that raised no framing error). Constraints changed at 05fb460 and
+The RTL was last changed at commit 4a2648b, where the ingress carries the
+FRAME configuration sample beside each beat (a later TILE beat whose kind
+field read FRAME had lost two texels to it). Commit 1978699 before it mends
+three faults (a false deadlock error under a long output stall at a row end,
+a FRAME that took configuration written after its transfer, and a vertex row
+sent again from column 0 that raised no framing error), and 4a2648b changes
+the top alone. Constraints changed at 05fb460 and
 7da69d1, which time `scan_en` in shift mode at every level. The partition
 outlines are fixed from the final drop's placement in the first full pass
 (they are goals of the locked limits):
@@ -51,10 +54,10 @@ recorded runs; the plan says why it is judged at placement.
 
 The design is **not signed off** as a whole. Every partition passes sign-off
 in both revisions on this RTL and these constraints. **The top has not been
-routed and signed off on them yet**: both revisions have been placed and
-globally routed on these partitions, and nothing of them is recorded; the
-recorded top layouts (below, and
-[record 21](runs/21-scan-output-gates-and-tree-repeatability.rst)) are of the
+signed off on them yet.** On the RTL of 4a2648b both tops have been placed
+and routed on these partitions, and were in their repair stage when these
+figures were taken (record 24). Nothing of the new tops is recorded. The
+recorded top layouts (below, and [record 21](runs/21-scan-output-gates-and-tree-repeatability.rst)) are of the
 RTL of af18346 with `scan_en` held constant in both modes, on the partitions
 of that time, and stand for that design only.
 
@@ -63,7 +66,10 @@ empty build folder on this machine (RTL of 1978699, constraints of 7da69d1
 and c1432da, flow otherwise of 05fb460;
 [record 23](runs/23-partitions-rebuilt-and-top-started.rst)). The resolve
 engine came out identical to [record 22](runs/22-rtl-repairs-and-scan-enable-timing.rst);
-the slices' clock trees differed, so their figures moved.
+the slices' clock trees differed, so their figures moved. The resolve
+engine's bench is the top's testbench with the top's RTL, so its sign-off
+was run again on the RTL of 4a2648b and the new case (recorded, same layout;
+record 24).
 The runs are listed in [runs/table.rst](runs/table.rst), and every miss stands
 in [signoff/pending](signoff/pending) with its figure.
 
@@ -71,21 +77,27 @@ Closed at this commit:
 
 - Interface specification, plan, integration notes and review table in `doc/`.
   The plan gives each level's placed cell count for both revisions, derived
-  from the RTL of af18346 (the repairs of 1978699 add a few dozen cells), and
+  from the RTL of af18346 (the repairs of 1978699 add a few dozen cells, and
+  4a2648b adds 80 flops to the top's ingress), and
   the own check holds each level within 10% of it. The plan describes the
   floorplan, clocking and power grid as built.
-- Reference model, render back-end and case generator in `model/`, with 134
+- Reference model, render back-end and case generator in `model/`, with 136
   model tests; the pool protocol model-checked in Murphi (`make model`).
 - Full-size RTL of all three levels and both revisions. The testbench passes
   all twelve runs on both revisions at every level, with the cases that show
-  the three repaired faults (each failed on the RTL before the repair, at both
-  revisions; see record 22). The slice is judged by its own bench at its
+  the four repaired faults (each failed on the RTL before its repair, at both
+  revisions; see records 22 and 24). The slice is judged by its own bench at its
   ports: a workload run that replays the inputs of `u_slice_0` in the top's
   workload run, edge for edge (recorded by `make slice-workload`), and three
   seeded runs. Coverage: 100% of lines at the partitions and 99.8% at the
-  top, 99.2 to 100% of branches. Mutants (sign-off's draw, CI run of
-  4992a8d): slice 29/30 and 18/20 with its own bench alone, resolve engine
-  27/30 and 19/20, top 28/30 and 18/20. The four-state run passes on the RTL
+  top, 99.2 to 100% of branches. Mutants (sign-off's draw): slice 29/30 and
+  18/20 with its own bench alone (CI run of 4992a8d), resolve engine 27/30
+  and 19/20 (its sign-off on the RTL of 4a2648b), top 28/30 and 17/20 (CI's
+  mutant lane run alone on 31a14e2, two jobs on a machine busy with two
+  layout runs). In the CI run of 4992a8d the top had 18/20, since sign-off
+  then set aside control mutant 97 (a reset term of a clock gate's enable in
+  the resolve engine's request lane, stuck at 1); in this run the same
+  mutant stayed a survivor. The four-state run passes on the RTL
   of both revisions (54 of 54 checks).
 - **Both partitions pass sign-off in both revisions** (recorded in
   [runs/signoff.csv](runs/signoff.csv)), with `scan_en` timed in shift mode:
@@ -140,23 +152,30 @@ Closed at this commit:
   failing on a bad input. Those that need the routed top have not run on
   this RTL.
 - CI runs in seven lanes side by side: a clean clone of commit 9a90aeb passed
-  `.ci/run` in 19 min on a machine busy with a top-level layout run (longest
-  lane 962 s); the commit after it changes this README only.
+  `.ci/run` in 19 min (longest lane 962 s). On the RTL of 4a2648b and the
+  bench of 31a14e2 the parts that these commits touch were run one at a
+  time, not as `.ci/run`: the model tests and the case check, the top's
+  bench at both revisions, the top's mutant lane and early sign-off, and the
+  resolve engine's bench and mutants inside its sign-off. All passed.
 
 Open at this commit:
 
-- **The top, both revisions, is to be routed on this RTL and these
-  constraints**, and signed off with `scan_en` timed in shift mode; then
-  flat timing, `make checks`, scan shift, the scan-port proofs and the
-  four-state run on its netlists. Both tops have been placed and globally
-  routed on the partitions above (the flow's estimate at global routing:
-  final drop setup -3.6 ps on `tile_tuser[0]` into the ingress buffer, hold
-  +5.5 ps at FF; base +15.3 / +6.3 ps); the final drop's detailed routing
-  was started and had not finished when these figures were taken (record
-  23). On this machine the partitions take about 4 h from an empty build
-  folder (the resolve engine's detailed routing and repair are the longest
-  part), a top about 2 h 30 min more to GDS, and only one top's detailed
-  routing or repair fits in memory at a time.
+- **The top, both revisions, is to be signed off on this RTL and these
+  constraints** (`scan_en` timed in shift mode), then flat timing, `make
+  checks`, scan shift, the scan-port proofs, the four-state run and
+  `make check-sram-markers` on its netlists, its hand-off views, layout
+  pictures and the integration notes' top figures (the top's chains grow
+  with the 80 ingress flops). Both tops were built from synthesis on the RTL
+  of 4a2648b and the partitions above ([record 24](runs/24-top-rebuilt-on-repaired-rtl.rst)):
+  at global routing, setup +18.8 ps (final drop) and +20.1 ps (base) in the
+  flow's estimate, with 45 and 75 CUGR wire overflows in one channel mouth;
+  detailed routing left 3 and 5 markers. When these figures were taken the
+  final drop was in the third of its seven repair rounds (the first two
+  routed clean, setup -9.9 ps on the extraction before the threshold swaps)
+  and the base in its first. Both tops' detailed routing ran side by side on
+  seven threads each and took 3 h 15 min and 4 h 25 min, so on this machine
+  the tops cannot be built and signed off within one six-hour window. From
+  an empty build folder the partitions take about 4 h before that.
 - The last top layouts, of the RTL of af18346 (recorded, SIGNOFF OPEN on the
   DRC tool row alone at both revisions): base setup +6.8 ps, hold +3.1 ps
   (FF), IR drop 1.91% / 1.98%; final drop setup +2.6 ps, hold +3.1 ps (FF),
@@ -190,19 +209,22 @@ Open at this commit:
   20 buffers (2.6 ns): the flow builds its buffering for slew and fanout
   only, since it times no setup from `scan_en`. It meets the half period
   with 2.2 ns to spare, but a balanced tree would be shorter.
-- Weaknesses of the new tests: the row-end stall reaches the deadlock watch
+- Weaknesses of the newest tests: the row-end stall reaches the deadlock watch
   only at some stall positions, which depend on the issue loop's depth, so
   each play needs one of its stalls to hold the stream, not every one; the
   FRAME-sample case sees only SRC_WIDTH (the right-edge clamp, which reads
   texels past the source edge that rule 5 does not require); the model
   test of the FRAME sample would also pass on the model before its change;
-  and inside the `error_framing` run, error_mesh_resend is reached only after
-  error_mesh_repeat.
+  inside the `error_framing` run, error_mesh_resend is reached only after
+  error_mesh_repeat; and the later-beat case (`tile_later_kind`) varies only
+  the kind field of later TILE beats, while their eye, x, y and density
+  fields are varied by a model test alone.
 - Mutant survivors (no test catches them yet): at the slice the reset terms
   of two clock gates' enables (`u_gate_texel`, `u_gate_lerp`, stuck so that
   the gate stays shut, or open, during reset) and a clock gate's test enable
   stuck high; at the top and the resolve engine those listed in their
-  sign-off reports (two control and two other mutants each at the top).
+  sign-off reports (at the top two other mutants and three control ones,
+  counting mutant 97 above).
 - The resolve engine's base sits at 54.3% placed against about 52%, which its
   smaller growth into the final drop explains (see the plan).
 
