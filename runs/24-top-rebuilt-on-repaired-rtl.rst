@@ -110,7 +110,8 @@ over an hour at 10% of its tiles, which made up most of the difference.
 The base's repair stage had begun when these figures were taken: its first
 round read setup -17.9 ps, hold -23.0 ps and 16 slew and capacitance misses
 on the extraction, and put in 15 detour repeaters, 4 buffers and 535 hold
-buffers (1,077 nets to route again).
+buffers (1,077 nets to route again), whose first routing pass left 976
+markers.
 
 The final drop's repair stage, rounds so far (each round reads its own
 extraction of the layout):
@@ -134,7 +135,7 @@ extraction of the layout):
    * - 3
      - setup -9.9 ps, hold +6.5 ps, 1 slew miss
      - 1 detour repeater (2 nets routed again)
-     - 17 markers at half of the first pass, running when these figures were taken
+     - 17 markers after the first pass, the second running when these figures were taken
 
 As on the earlier tops, the first round's hold buffers cost setup and slew,
 which the later rounds' repeaters and threshold swaps are there to take back
