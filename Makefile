@@ -184,12 +184,21 @@ $(OUT)/10_eco7_func.odb: $(OUT)/10_eco6.odb
 $(OUT)/10_eco7.odb: $(OUT)/10_eco7_func.odb
 	ECO_IN=10_eco6 ECO_NAME=10_eco7 ECO_PASS=route ECO_LOG=$(OUT)/10_eco7.log $(call run_openroad,eco,10_eco7)
 
-# threshold swaps on the repaired layout's extraction (no routing)
+# threshold swaps on the repaired layout's extraction (no routing); where flow/LEVEL-REVISION.hold_pins
+# exists, hold buffers at the pins it lists follow in the same stage (flow/eco_hold_pins.tcl, then the
+# repair stage's route pass), and 10_swap.odb is their result, which the final stage reads
+HOLD_PINS := $(wildcard flow/$(LEVEL)-$(REVISION).hold_pins)
 $(OUT)/10_swap.key: $(OUT)/10_eco7.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/eco_swap.tcl flow/vt_swap.tcl --
+	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/eco_swap.tcl flow/vt_swap.tcl $(if $(HOLD_PINS),$(HOLD_PINS) $(SDC_SHIFT) flow/eco_hold_pins.tcl flow/eco.tcl flow/extract.tcl flow/route_bands.tcl) --
 
 $(OUT)/10_swap.odb: $(OUT)/10_swap.key
 	$(call run_openroad,eco_swap,10_swap)
+ifneq ($(HOLD_PINS),)
+	mv $(OUT)/10_swap.odb $(OUT)/10_swap_vt.odb
+	ECO_IN=10_swap_vt ECO_NAME=10_hold ECO_HOLD_PINS=$(HOLD_PINS) $(call run_openroad,eco_hold_pins,10_hold_func)
+	ECO_IN=10_swap_vt ECO_NAME=10_hold ECO_PASS=route ECO_LOG=$(OUT)/10_hold.log $(call run_openroad,eco,10_hold)
+	cp $(OUT)/10_hold.odb $@
+endif
 
 $(OUT)/final.key: $(OUT)/10_swap.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) $(SDC_FUNC) flow/final.tcl flow/report.tcl --
