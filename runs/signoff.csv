@@ -3,38 +3,38 @@ perentie_tbr-base,bench_cycles,36214
 perentie_tbr-base,bench_first_pixel_ns,1762.6
 perentie_tbr-base,bench_last_pixel_ns,32955.4
 perentie_tbr-base,bench_pixel_rate,0.911
-perentie_tbr-base,cell_area_um2,4092.43
+perentie_tbr-base,cell_area_um2,4209.63
 perentie_tbr-base,core_area_um2,76647.7
 perentie_tbr-base,die_area_um2,77916.3
-perentie_tbr-base,excepted_endpoints,3178
-perentie_tbr-base,exceptions,16
-perentie_tbr-base,hold_slack_ns,0.002573
+perentie_tbr-base,excepted_endpoints,3188
+perentie_tbr-base,exceptions,15
+perentie_tbr-base,hold_slack_ns,0.008844
 perentie_tbr-base,max_delays_ns,5.925
 perentie_tbr-base,multicycles,21
 perentie_tbr-base,period_ns,0.925
-perentie_tbr-base,power_mw,301.995
-perentie_tbr-base,setup_slack_ns,0.006816
-perentie_tbr-base,synth_cells,16061
-perentie_tbr-base,timed_endpoints,25805
-perentie_tbr-base,wire_length_um,327093
+perentie_tbr-base,power_mw,302.214
+perentie_tbr-base,setup_slack_ns,0.006258
+perentie_tbr-base,synth_cells,16364
+perentie_tbr-base,timed_endpoints,32272
+perentie_tbr-base,wire_length_um,344586
 perentie_tbr-final,bench_cycles,36214
 perentie_tbr-final,bench_first_pixel_ns,1763.5
 perentie_tbr-final,bench_last_pixel_ns,32955.4
 perentie_tbr-final,bench_pixel_rate,0.911
-perentie_tbr-final,cell_area_um2,4115.34
+perentie_tbr-final,cell_area_um2,3995.42
 perentie_tbr-final,core_area_um2,76647.7
 perentie_tbr-final,die_area_um2,77916.3
-perentie_tbr-final,excepted_endpoints,3178
-perentie_tbr-final,exceptions,16
-perentie_tbr-final,hold_slack_ns,0.003066
+perentie_tbr-final,excepted_endpoints,2908
+perentie_tbr-final,exceptions,15
+perentie_tbr-final,hold_slack_ns,0.001579
 perentie_tbr-final,max_delays_ns,5.925
 perentie_tbr-final,multicycles,21
 perentie_tbr-final,period_ns,0.925
-perentie_tbr-final,power_mw,303.1
-perentie_tbr-final,setup_slack_ns,0.002617
-perentie_tbr-final,synth_cells,16087
-perentie_tbr-final,timed_endpoints,25807
-perentie_tbr-final,wire_length_um,331058
+perentie_tbr-final,power_mw,302.041
+perentie_tbr-final,setup_slack_ns,0.013326
+perentie_tbr-final,synth_cells,16301
+perentie_tbr-final,timed_endpoints,31852
+perentie_tbr-final,wire_length_um,347629
 pool_slice-base,bench_cycles,36214
 pool_slice-base,cell_area_um2,2974.8
 pool_slice-base,core_area_um2,8994.99
