@@ -64,9 +64,11 @@ comes level with the top's own registers; port budgets at every level are
 counted from the mean arrival, and each level's port registers are held
 within 46.25 ps (5% of the period) of it. A partition's inputs are timed
 with their earliest data 20 ps after its mean arrival: flat timing at FF of
-the routed top (base) put the earliest data at any partition input 35.9 ps
-after that partition's mean, behind the top's launching registers, scan ports
-and wires, and the top must keep it at 20 ps or more. Mean arrivals of the
+the routed tops (RTL of 4a2648b) put the earliest data at any partition
+input 21.6 ps (base, ``cfg_src_width[2]`` of ``u_resolve``) and 22.7 ps
+(final drop, ``wr_valid`` of ``u_slice_0``) after that partition's mean,
+behind the top's launching registers, scan ports and wires, and the top must
+keep it at 20 ps or more. Mean arrivals of the
 routed partitions, from their views (the views carry no port driver):
 
 .. list-table::
@@ -95,10 +97,11 @@ routed partitions, from their views (the views carry no port driver):
 
 The block's own insertion delay at its ``clk`` port, and the skew between its
 port registers, come from the routed top. Sign-off puts the port registers'
-mean clock arrival at SS at 507.1 ps after the ``clk`` pin on the base (flow
-of commit 69e319c with its seven repair rounds), each within 26.5 ps of it,
-and at 535.9 ps on the final drop (same flow, on the final-drop partitions
-above), each within 44.2 ps. At FF the means are 288.0 and 308.3 ps.
+mean clock arrival at SS at 545.0 ps after the ``clk`` pin on the base (RTL
+of 4a2648b, flow of 2a8b37f with its seven repair rounds, on the partitions
+above), each of its 386 port registers within 27.5 ps of it, and at 542.7 ps
+on the final drop (same RTL and flow, with the hold buffer stage of
+df470c0), each within 38.3 ps. At FF the means are 311.3 and 310.5 ps.
 
 Resets
 ------
@@ -323,16 +326,16 @@ inverts returns the complement of what was shifted in.
      - yes / yes
    * - 12
      - top core logic
-     - 1807 / 1807
-     - yes / yes
+     - 1834 / 1834
+     - no / no
    * - 13
      - top core logic
-     - 1807 / 1806
-     - yes / no
+     - 1834 / 1834
+     - no / no
    * - 14
      - top core logic
-     - 1807 / 1808
-     - yes / no
+     - 1833 / 1833
+     - yes / yes
    * - 15
      - ring node (on ``clk`` through the test clock mux)
      - 153 / 153

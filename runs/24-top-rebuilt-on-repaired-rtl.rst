@@ -4,11 +4,12 @@ The later-beat FRAME fix, and the top routed again
 Runs: both tops from synthesis in the clean checkout of record 23, whose
 build folder this machine still held, on that record's signed-off partitions
 (their stages were kept, since none of their inputs changed), with the RTL of
-4a2648b and the flow of 2a8b37f, side by side; and the resolve engine's
-sign-off again at both revisions (recorded). Neither top reached sign-off
-when these figures were taken: the final drop was in its repair stage and
-the base in detailed routing. Constraints of 7da69d1 and c1432da, as in
-records 22 and 23.
+4a2648b and the flow of 2a8b37f, side by side, through detailed routing, the
+repair stage and sign-off (recorded, both revisions); the final drop with the
+hold buffer stage of df470c0 after its repair stage. Then the own checks on
+the routed netlists of both, and the resolve engine's sign-off again at both
+revisions (recorded). Constraints of 7da69d1 and c1432da, as in records 22
+and 23.
 
 Later TILE beats whose kind reads FRAME
 ---------------------------------------
@@ -107,14 +108,12 @@ the earlier tops ran alone on ten), 21.5 to 24 GB each at the peak:
 
 The base's fifth pass (guide tiles, on 69 markers) ran on one thread for
 over an hour at 10% of its tiles, which made up most of the difference.
-The base's repair stage had begun when these figures were taken: its first
-round read setup -17.9 ps, hold -23.0 ps and 16 slew and capacitance misses
-on the extraction, and put in 15 detour repeaters, 4 buffers and 535 hold
-buffers (1,077 nets to route again), whose first routing pass left 976
-markers.
 
-The final drop's repair stage, rounds so far (each round reads its own
-extraction of the layout):
+Repair stage
+------------
+
+Each round reads its own extraction of the layout; a round with nothing to
+repair keeps the layout. Final drop:
 
 .. list-table::
    :header-rows: 1
@@ -135,25 +134,174 @@ extraction of the layout):
    * - 3
      - setup -9.9 ps, hold +6.5 ps, 1 slew miss
      - 1 detour repeater (2 nets routed again)
-     - 17 markers after the first pass, the second running when these figures were taken
+     - 17, 0 markers in 35 min
+   * - 4
+     - setup -9.9 ps, no slew or capacitance miss
+     - 1 threshold swap, setup +13.3 ps
+     - none needed
+   * - 5 to 7, swap stage
+     - setup +13.3 ps, hold +6.5 ps
+     - nothing
+     - none needed
 
-As on the earlier tops, the first round's hold buffers cost setup and slew,
-which the later rounds' repeaters and threshold swaps are there to take back
-(record 19: -42.4 ps after round 2, +1.0 ps after round 3's swaps).
+Base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - On the extraction
+     - Repair
+     - Route
+   * - 1
+     - setup -17.9 ps, hold -23.0 ps, 16 slew and capacitance misses, 2 nets
+       with routing markers
+     - 15 detour repeaters, 4 buffers, 535 hold buffers (554 cells, 1,077
+       nets routed again); then in shift mode (hold -27.0 ps) 164 hold
+       buffers
+     - 976, 22, 16, 0 markers in 33 min
+   * - 2
+     - setup +6.3 ps, hold +8.4 ps, 56 slew and capacitance misses
+     - 61 detour repeaters (95 nets routed again)
+     - 353, 1, 0 markers in 34 min
+   * - 3 to 7, swap stage
+     - setup +6.3 ps, hold +8.4 ps
+     - nothing
+     - none needed
+
+As on the earlier tops, the first round's hold buffers cost setup and slew
+on the final drop, which the later rounds' repeaters and a threshold swap
+took back. The flow's final report (each corner with its own extraction):
+final drop, before the hold buffer stage below, setup +13.3 ps, hold
++20.8 ps (SS) and +5.1 ps (FF), 26,866 cells (logic 22,725); base setup +6.3 ps, hold +8.7 ps (SS) and +0.1 ps (FF),
+28,382 cells (logic 24,241).
+
+A hold miss that flat timing alone reads
+----------------------------------------
+
+On the final drop so routed, ``make flat-timing`` read one miss: hold -0.6 ps
+at FF from ``scan_in[14]`` to ``u_command.wr_data[76]`` (pin SI, the first
+register of chain 14), in the functional mode. Sign-off and the flow time
+the top with the partitions as views, and count the scan inputs' budget from
+the mean clock arrival at the top's registers (sign-off's reference register
+``u_allocator.g_entry[41].slot[1]`` at 333.5 ps at FF, late); flat timing
+reads every level's netlist, so its mean takes in the partitions' registers
+and fell earlier (reference ``u_ingress.g_entry[0].value[188]``, 277.9 ps,
+early), and the same path lost that difference. Setup, and hold at SS, had
+margin (flat +13.3 ps and +15.5 ps).
+
+Fix (df470c0): where ``flow/LEVEL-REVISION.hold_pins`` exists, the swap
+stage is followed by a hold buffer stage (``flow/eco_hold_pins.tcl``): a
+BUFx2 in front of each listed pin, beside it, legalized with every other
+cell locked, and the two nets routed again by the repair stage's route pass.
+The final drop's list names the one pin; no other level has a list, so their
+stage keys did not change. Its first run stopped on a pin name written as the
+timing reports give it ("hold pin ... no such cell": the database escapes
+the brackets), and the stage now maps the name. Result: routed to 0 markers
+(23 after the first pass, 37 min for the whole of the router's first pass on
+two nets), flow's hold at FF +5.1 -> +6.5 ps, setup unchanged at +13.3 ps;
+flat timing then passed (below).
+
+Sign-off
+--------
+
+Both tops recorded (995dfda): **SIGNOFF OPEN** at both, on the DRC
+tool row alone (signoff 1.6d, tried again at this run; see the DRC rows of
+signoff/pending): 28 checks pass at each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final drop
+   * - Setup, functional, SS
+     - +6.3 ps (``held_x[1]`` to ``u_command.mesh_go_held``)
+     - +13.3 ps (``u_ingress.read_pointer`` to ``held_data[81]``)
+   * - Hold, functional, SS / FF
+     - +20.6 ps (``tile_tdata[8]`` into an ingress entry) / +9.4 ps (an
+       allocator tag into the next one's scan input)
+     - +21.0 ps (``tile_tdata[32]`` into an ingress entry) / +1.6 ps
+       (``u_resolve/pix_data[39]`` into the egress)
+   * - Shift mode: setup SS, hold SS / FF
+     - +4.06 ns, +12.0 / +8.8 ps
+     - +4.27 ns, +21.8 / +1.6 ps
+   * - Port skew, ``clk``, functional SS (mean arrival)
+     - 27.5 ps (545.0 ps), 386 port registers; 18.8 ps at FF (311.3 ps)
+     - 38.3 ps (542.7 ps), 386 port registers; 28.7 ps at FF (310.5 ps)
+   * - Clock slew
+     - 46.9 ps (TT), no pin over
+     - 49.7 ps (TT), no pin over
+   * - Data slew, worst pin
+     - 130.5 ps of 160 (``u_slice_0/wr_data[13]``)
+     - 120.6 ps of 160 (``u_slice_3/wr_data[88]``)
+   * - IR drop VDD / VSS
+     - 1.91% / 1.98%
+     - 1.91% / 1.98%
+   * - Power, workload
+     - 302.2 mW
+     - 302.0 mW
+   * - Mutants, all / control
+     - 28/30, 17/20
+     - 28/30, 17/20
+   * - M4.W.3 markers (tool row)
+     - 2,370, first at (47.08, 304.75) um
+     - 2,506, first at (47.08, 304.75) um
+
+Own checks
+----------
+
+On the routed netlists of each top and its partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Final drop
+   * - Flat timing (``make flat-timing``)
+     - setup +0.5 ps at SS, hold +14.1 ps at SS and +4.1 ps at FF
+     - setup +13.3 ps at SS, hold +15.5 ps at SS and +1.5 ps at FF (before
+       the hold buffer stage: -0.6 ps at FF, above)
+   * - ``make checks CHECK_STAGE=final``
+     - pass: 130,388 placed cells (4 x 19,557 + 34,633 + 17,527) against the
+       plan's 129,400, SLVT 16.1% of the block, channels 9.74 um, round trip 8
+     - pass: 144,514 placed cells (4 x 22,662 + 36,320 + 17,546) against the
+       plan's 143,100, SLVT 17.7% of the block, channels 9.74 um, round trip 8
+   * - Scan shift (``make scan-sim SCAN_NETLIST=final``)
+     - 16 chains pass; chains 12 to 15 of 1,834, 1,834 (not inverting),
+       1,833 and 153 (inverting)
+     - 16 chains pass, the same lengths and polarities
+   * - Scan-port proofs (``make scan-exceptions``)
+     - proved at every level
+     - proved at every level
+   * - Four-state run (``tb/fourstate/run.py REVISION --netlist final``)
+     - **FOURSTATE FAIL**, 49 of 54 checks clean (below)
+     - **FOURSTATE PASS**, 54 of 54 checks clean, 256 pixels
+   * - ``make check-sram-markers``
+     - pass, all 2,370 markers inside the 36 SRAM footprints
+     - pass, all 2,506 markers inside the 36 SRAM footprints
+
+The base's four-state run on its netlists runs the case to its end (256
+pixels), with 18 unknown samples: ``u_slice_0``'s write address bit 0 is
+unknown on the first TILE write (1,313.5 ns), and that texel comes back
+unknown through the resolve engine to five ``pix_tdata`` beats (1,609.5 to
+1,613.2 ns). Traced back in the simulation, the unknown comes from
+``tile_density`` (``publish_density[1]`` in the netlist), a register without
+reset that no TILE has loaded yet: in the RTL the first beat's offset uses
+the command's density and beat 0, so the register is not read then, while
+the mapped gates that form the offset bit (an OA21 behind the register) read
+it and give an unknown. As a probe outside the project's checks (not kept),
+the same netlists were run with each of the top's 5,658 registers started at
+a random 0 or 1 instead of unknown, with three seeds: every check passed. The
+run stands as a miss in signoff/pending (``fourstate/netlist-base``). The
+final drop's netlists map the same RTL differently and pass.
 
 Not run
 -------
 
-Nothing of either top reached sign-off in this build, so neither is recorded,
-and none of the own checks that read a routed top (flat timing, ``make
-checks``, scan shift, the scan-port proofs, the four-state run on netlists,
-``make check-sram-markers``) nor the tops' hand-off views or pictures were
-made on this RTL. ``.ci/run`` was not run as a whole on this RTL and bench;
-the parts that the changes touch were run one at a time and passed: the
-model tests (136) and the case check, the top's bench at both revisions
-(``--only lock,design,bench,coverage``), the top's mutant lane (28/30 and
-17/20) and its early sign-off, and the resolve engine's bench, coverage and
-mutants inside its sign-off.
+``signoff run --release`` at the tops (the DRC tool row is open).
+``.ci/run`` as a whole on this code is in the README with its commit.
 
 Resolve engine, signed off again
 --------------------------------

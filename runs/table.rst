@@ -750,21 +750,21 @@ figures are the flow's own, with estimated parasitics.
      - 24-top-rebuilt-on-repaired-rtl
    * - 2a8b37f (RTL 4a2648b), clean checkout of record 23, on its partitions
      - perentie_tbr, base
-     - global route, flow's estimate; detailed route (5 markers left), repair stage begun; not recorded
-     - +20.1
+     - routed, repair stage (seven rounds), swap stage, sign-off OPEN (DRC tool row only)
+     - +6.3
      - 0
-     - -1.1 / -6.8
+     - +20.6 / +9.4
      - 75 (CUGR)
-     - 5 after detailed routing
-     - 4,268
+     - 0 routing, 2,370 M4.W.3 over SRAMs
+     - 4,330
      - 24-top-rebuilt-on-repaired-rtl
-   * - 2a8b37f (RTL 4a2648b), clean checkout of record 23, on its partitions
+   * - df470c0 (RTL 4a2648b, flow 2a8b37f with the hold buffer stage), clean checkout of record 23, on its partitions
      - perentie_tbr, final
-     - global route, flow's estimate; detailed route (3 markers left), repair stage (rounds 1 and 2 routed clean, round 3 running); not recorded
-     - +18.8
+     - routed, repair stage (seven rounds), swap and hold buffer stages, sign-off OPEN (DRC tool row only)
+     - +13.3
      - 0
-     - -6.2 / -12.3
+     - +21.0 / +1.6
      - 45 (CUGR)
-     - 3 after detailed routing
-     - 4,067
+     - 0 routing, 2,506 M4.W.3 over SRAMs
+     - 4,116
      - 24-top-rebuilt-on-repaired-rtl

@@ -13,10 +13,9 @@ and the final drop that filters in linear light).
 
 ![Routed top level, base revision](runs/layout_top.png)
 
-*The routed top level in the base revision on the RTL of af18346 (built from
-synthesis in a clean checkout on that checkout's partitions, flow of ece8ba6
-with the stitcher of c449186, repair stage in seven rounds), drawn by `make
-picture`. From north to
+*The routed top level in the base revision on the RTL of 4a2648b (built from
+synthesis in the clean checkout of record 23 on its partitions, flow of
+2a8b37f, repair stage in seven rounds), drawn by `make picture`. From north to
 south are `u_slice_0`, `u_slice_1`, `u_resolve`, `u_slice_2` and `u_slice_3`
 (the last two mirrored), each drawn from its own routed DEF with its SRAM
 macros (blue) and placed cells (grey). The top's own logic sits in the 44 um
@@ -26,7 +25,7 @@ nets and the partitions' own routing are not drawn. The partitions alone, in
 the base revision of the RTL of 1978699, are in
 [runs/layout_pool_slice.png](runs/layout_pool_slice.png) and
 [runs/layout_resolve_engine.png](runs/layout_resolve_engine.png), and the top's
-final drop (RTL of af18346) in [runs/layout_top_final.png](runs/layout_top_final.png).*
+final drop (same RTL, flow of df470c0) in [runs/layout_top_final.png](runs/layout_top_final.png).*
 
 ## Status
 
@@ -36,8 +35,9 @@ field read FRAME had lost two texels to it). Commit 1978699 before it mends
 three faults (a false deadlock error under a long output stall at a row end,
 a FRAME that took configuration written after its transfer, and a vertex row
 sent again from column 0 that raised no framing error), and 4a2648b changes
-the top alone. Constraints changed at 05fb460 and
-7da69d1, which time `scan_en` in shift mode at every level. The partition
+the top alone. Constraints changed at 05fb460 and 7da69d1, which time
+`scan_en` in shift mode at every level. The flow last changed at df470c0 (a
+hold buffer stage that only the top's final drop uses). The partition
 outlines are fixed from the final drop's placement in the first full pass
 (they are goals of the locked limits):
 
@@ -52,24 +52,23 @@ halos: placed figures from `make check-floorplan` on the partitions of this
 build (RTL of 1978699), routed figures from `make checks` on the earlier
 recorded runs; the plan says why it is judged at placement.
 
-The design is **not signed off** as a whole. Every partition passes sign-off
-in both revisions on this RTL and these constraints. **The top has not been
-signed off on them yet.** On the RTL of 4a2648b both tops have been placed
-and routed on these partitions, and were in their repair stage when these
-figures were taken (record 24). Nothing of the new tops is recorded. The
-recorded top layouts (below, and [record 21](runs/21-scan-output-gates-and-tree-repeatability.rst)) are of the
-RTL of af18346 with `scan_en` held constant in both modes, on the partitions
-of that time, and stand for that design only.
+Every level has been placed, routed and signed off on this RTL and these
+constraints, both revisions. Both partitions pass in both revisions (**SIGNOFF PASS**). The
+two tops are **SIGNOFF OPEN** on one row, the DRC tool row (sign-off's DRC at
+the top reads the SRAMs inside the partitions' GDS as empty cells; see Open
+below), with every other check passing; so the block as a whole is not
+signed off, and release 1.0 is not made.
 
-Every partition figure below comes from one clean checkout of 896985e with an
+The partition figures below come from one clean checkout of 896985e with an
 empty build folder on this machine (RTL of 1978699, constraints of 7da69d1
 and c1432da, flow otherwise of 05fb460;
 [record 23](runs/23-partitions-rebuilt-and-top-started.rst)). The resolve
-engine came out identical to [record 22](runs/22-rtl-repairs-and-scan-enable-timing.rst);
-the slices' clock trees differed, so their figures moved. The resolve
 engine's bench is the top's testbench with the top's RTL, so its sign-off
-was run again on the RTL of 4a2648b and the new case (recorded, same layout;
-record 24).
+was run again on the RTL of 4a2648b and the new case (recorded, same layout).
+The top figures come from both tops built from synthesis in that checkout on
+those partitions, with the RTL of 4a2648b and the flow of 2a8b37f (the final
+drop's hold buffer stage of df470c0), recorded at 995dfda
+([record 24](runs/24-top-rebuilt-on-repaired-rtl.rst)).
 The runs are listed in [runs/table.rst](runs/table.rst), and every miss stands
 in [signoff/pending](signoff/pending) with its figure.
 
@@ -92,13 +91,12 @@ Closed at this commit:
   seeded runs. Coverage: 100% of lines at the partitions and 99.8% at the
   top, 99.2 to 100% of branches. Mutants (sign-off's draw): slice 29/30 and
   18/20 with its own bench alone (CI run of 4992a8d), resolve engine 27/30
-  and 19/20 (its sign-off on the RTL of 4a2648b), top 28/30 and 17/20 (CI's
-  mutant lane run alone on 31a14e2, two jobs on a machine busy with two
-  layout runs). In the CI run of 4992a8d the top had 18/20, since sign-off
-  then set aside control mutant 97 (a reset term of a clock gate's enable in
-  the resolve engine's request lane, stuck at 1); in this run the same
-  mutant stayed a survivor. The four-state run passes on the RTL
-  of both revisions (54 of 54 checks).
+  and 19/20 (its sign-off on the RTL of 4a2648b), top 28/30 and 17/20 (its
+  sign-off at both revisions, record 24). In the CI run of 4992a8d the top
+  had 18/20, since sign-off then set aside control mutant 97 (a reset term
+  of a clock gate's enable in the resolve engine's request lane, stuck at
+  1); since 31a14e2 the same mutant is a survivor. The four-state run passes
+  on the RTL of both revisions (54 of 54 checks).
 - **Both partitions pass sign-off in both revisions** (recorded in
   [runs/signoff.csv](runs/signoff.csv)), with `scan_en` timed in shift mode:
   - **`pool_slice` base**: setup +0.5 ps, hold +4.1 ps (FF), port skew
@@ -117,6 +115,24 @@ Closed at this commit:
     passes (`make scan-sim SCAN_NETLIST=final`, lengths as before).
   - The slice's own bench is its design's bench, and its workload run gives
     the slice the power of the top's workload (65.44 mW base, 65.46 mW final).
+- **Both tops pass every sign-off check but the DRC tool row** (SIGNOFF OPEN,
+  recorded in [runs/signoff.csv](runs/signoff.csv)), on the RTL of 4a2648b
+  and the partitions above, with `scan_en` timed in shift mode:
+  - **`perentie_tbr` base**: setup +6.3 ps, hold +9.4 ps (FF) and +20.6 ps
+    (SS), port skew 27.5 ps at a mean arrival of 545.0 ps (SS), clock slew
+    46.9 ps, IR drop 1.91% / 1.98%, power 302.2 mW; shift mode setup
+    +4.06 ns, hold +8.8 ps; 2,370 M4.W.3 markers on the tool row.
+  - **`perentie_tbr` final drop**: setup +13.3 ps, hold +1.6 ps (FF) and
+    +21.0 ps (SS), port skew 38.3 ps at a mean arrival of 542.7 ps (SS),
+    clock slew 49.7 ps, IR drop 1.91% / 1.98%, power 302.0 mW; shift mode
+    setup +4.27 ns, hold +1.6 ps; 2,506 M4.W.3 markers on the tool row.
+  - Own checks on the routed netlists of each top and its partitions: flat
+    timing (base setup +0.5 ps, hold +14.1 / +4.1 ps at SS / FF; final drop
+    +13.3, +15.5 / +1.5 ps), `make checks` (130,388 and 144,514 placed
+    cells, SLVT 16.1% and 17.7% of the block), scan shift through all 16
+    chains, the scan-port proofs and `make check-sram-markers` pass at both;
+    the four-state run passes on the final drop's netlists (54 of 54) and
+    fails on the base's (see Open).
 - `scan_en` is timed as a signal in shift mode at every level: the shift
   constraints hold only `scan_mode` (at the top), the partitions' timing
   views carry `scan_en`'s setup and hold arcs, and the partitions give
@@ -136,7 +152,10 @@ Closed at this commit:
   repair with every other cell locked and an incremental route of the
   changed nets only, in seven rounds; then a threshold swap stage on the
   repaired layout's own extraction, which also swaps a failing path's
-  launching register where hold allows.
+  launching register where hold allows. Where `flow/LEVEL-REVISION.hold_pins`
+  lists pins, a hold buffer goes in front of each after the swap stage and
+  its nets are routed again (the top's final drop: the first register of
+  chain 14, where flat timing read -0.6 ps at FF).
 - The top holds its own scan outputs (`scan_out[15:12]`) low outside test
   mode: an AND with `scan_mode` beside each port, followed by a port buffer,
   put in before global routing (3548730, buffer ece83b8). The shift
@@ -145,53 +164,49 @@ Closed at this commit:
   integration under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
   netlist, DEF, database, sign-off's parasitics, timing and drop reports,
   each mode's constraints written out whole, and a manifest). Its per-level
-  step (`make handoff-level`) made the four partitions' views on this RTL
-  (67 views each, sign-off PASS); the tops' views are of the RTL of af18346.
+  step (`make handoff-level`) made every level's views on this RTL (the
+  four partition runs with sign-off PASS, the two tops with sign-off OPEN on
+  the DRC tool row).
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
-  failing on a bad input. Those that need the routed top have not run on
-  this RTL.
-- CI runs in seven lanes side by side: a clean clone of commit 9a90aeb passed
-  `.ci/run` in 19 min (longest lane 962 s). On the RTL of 4a2648b and the
-  bench of 31a14e2 the parts that these commits touch were run one at a
-  time, not as `.ci/run`: the model tests and the case check, the top's
-  bench at both revisions, the top's mutant lane and early sign-off, and the
-  resolve engine's bench and mutants inside its sign-off. All passed.
+  failing on a bad input, run on this RTL at every level (figures above).
+- CI runs in seven lanes side by side: a clean clone of commit 3a4e614 (RTL
+  of 4a2648b, bench of 31a14e2) passed `.ci/run` in 748 s.
 
 Open at this commit:
 
-- **The top, both revisions, is to be signed off on this RTL and these
-  constraints** (`scan_en` timed in shift mode), then flat timing, `make
-  checks`, scan shift, the scan-port proofs, the four-state run and
-  `make check-sram-markers` on its netlists, its hand-off views, layout
-  pictures and the integration notes' top figures (the top's chains grow
-  with the 80 ingress flops). Both tops were built from synthesis on the RTL
-  of 4a2648b and the partitions above ([record 24](runs/24-top-rebuilt-on-repaired-rtl.rst)):
-  at global routing, setup +18.8 ps (final drop) and +20.1 ps (base) in the
-  flow's estimate, with 45 and 75 CUGR wire overflows in one channel mouth;
-  detailed routing left 3 and 5 markers. When these figures were taken the
-  final drop was in the third of its seven repair rounds (the first two
-  routed clean, setup -9.9 ps on the extraction before the threshold swaps)
-  and the base in its first. Both tops' detailed routing ran side by side on
-  seven threads each and took 3 h 15 min and 4 h 25 min, so on this machine
-  the tops cannot be built and signed off within one six-hour window. From
-  an empty build folder the partitions take about 4 h before that.
-- The last top layouts, of the RTL of af18346 (recorded, SIGNOFF OPEN on the
-  DRC tool row alone at both revisions): base setup +6.8 ps, hold +3.1 ps
-  (FF), IR drop 1.91% / 1.98%; final drop setup +2.6 ps, hold +3.1 ps (FF),
-  IR drop 1.91% / 1.98%, and the four-state run 54 of 54 on its netlists (53
-  of 54 on the base's, whose top came before the scan-output gates). Their
-  M4.W.3 markers (2,318 and 2,332) lie inside the partitions, on the M4 pads
-  of the vias onto the SRAMs' 96 nm supply bars: sign-off's DRC at the top
-  (version 1.6d) reads the SRAMs inside the partitions' GDS as empty cells,
-  while each partition's own DRC takes its SRAMs as their LEF pins and passes
-  the same shapes. This stands as a tool limit (`tool:` in signoff/pending),
-  and `make check-sram-markers` stands in for it: it passes when every marker
-  lies inside the 36 SRAM footprints and failed on the same markers moved
-  1 mm east.
-- Release 1.0 is not made: the top is to be rebuilt first, and
-  `signoff run --release` cannot pass at the tops while the DRC tool row is
-  open.
+- **DRC at the tops** (SIGNOFF OPEN on this row alone, both revisions): the
+  tops' M4.W.3 markers (2,370 base, 2,506 final drop) lie inside the
+  partitions, on the M4 pads of the vias onto the SRAMs' 96 nm supply bars:
+  sign-off's DRC at the top (version 1.6d, tried again at these runs) reads
+  the SRAMs inside the partitions' GDS as empty cells, while each
+  partition's own DRC takes its SRAMs as their LEF pins and passes the same
+  shapes. This stands as a tool limit (`tool:` in signoff/pending), and
+  `make check-sram-markers` stands in for it: it passes when every marker
+  lies inside the 36 SRAM footprints (it did at both tops) and failed on the
+  same markers moved 1 mm east.
+- Release 1.0 is not made: `signoff run --release` cannot pass at the tops
+  while the DRC tool row is open.
+- **The four-state run fails on the base's routed netlists** (49 of 54
+  checks clean; `fourstate/netlist-base` in signoff/pending): on the first
+  TILE write the slice's write address bit 0 is unknown, from `tile_density`,
+  a register without reset that the RTL does not read on a TILE's first
+  beat but that the mapped gates of the offset bit do read. Started from
+  random register values instead of unknowns (a probe, three seeds, not
+  kept), the same netlists passed. The final drop's netlists pass (54 of
+  54).
+- On this machine the two tops take about 14 min to global routing and
+  3 h 15 min to 4 h 25 min more through detailed routing when they run side
+  by side on seven threads each, then 1 to 1.5 h of repair rounds and 50 min
+  of sign-off each; from an empty build folder the partitions take about 4 h
+  before that. The tops cannot be rebuilt and signed off within one six-hour
+  window.
+- Flat timing counts the port budgets from a mean clock arrival over every
+  level's registers, which fell about 40 ps earlier than the top's own mean
+  on the final drop, so a scan input's hold there reads less than at
+  sign-off. The top's own timing (with the partitions as views) does not see
+  such a miss, so it is found only by `make flat-timing` on the routed
+  layout and mended by a listed hold buffer afterwards.
 - The clock-tree stage does not repeat at a fixed thread count: two runs of
   the slice final drop's tree from the same database mirrored 7,315 and
   7,314 cells. A change to any script that the stage reads therefore
@@ -201,8 +216,9 @@ Open at this commit:
 - The repair stage repairs no setup (OpenROAD's setup repair on the extracted
   layout stops with a segmentation fault); the threshold swap stage after it
   does. Its rounds route incrementally, and each round's new hold buffers can
-  leave slew misses for the next; seven rounds, about 5 to 15 minutes a round
-  on ten threads at the top. On the resolve engine a round that meets a pin
+  leave slew misses for the next; seven rounds, of which a round that routes
+  took 31 to 37 minutes at the top on seven threads (two tops side by side),
+  most of it the router's first pass over the whole layout. On the resolve engine a round that meets a pin
   without an access point (DRT-1231) routes that net again and takes up to
   50 minutes when four runs share the machine.
 - `scan_en` reaches the resolve engine's scan enables through a chain of about
@@ -232,18 +248,18 @@ Open at this commit:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +0.5 ps, slice final +20.5 ps, resolve base +5.8 ps, resolve final +3.5 ps (RTL 1978699, constraints 7da69d1); tops on the RTL of af18346, not yet rebuilt: base +6.8 ps, final +2.6 ps, flat +1.1 and +2.6 ps | sign-off, clean checkout (record 23 for the partitions, record 21 for the tops); flat figures from `make flat-timing` |
-| Hold with OCV at SS and FF | no violation | slice base +4.1 ps, slice final +7.7 ps, resolve base +8.7 ps, resolve final +9.4 ps (FF; RTL 1978699, constraints 7da69d1), shift mode the same; tops on the RTL of af18346: base +3.1 ps (FF), +9.5 ps (SS), shift mode +2.6 ps; final +3.1 ps (FF), +17.5 ps (SS), shift mode +3.1 ps | sign-off, clean checkout; flat figures from `make flat-timing` |
+| Clock | 0.925 ns (1.08 GHz) | routed setup WNS at SS: slice base +0.5 ps, slice final +20.5 ps, resolve base +5.8 ps, resolve final +3.5 ps (RTL 1978699); top base +6.3 ps, top final +13.3 ps (RTL 4a2648b); flat +0.5 ps (base) and +13.3 ps (final) | sign-off, clean checkout (record 23 for the partitions, record 24 for the tops); flat figures from `make flat-timing` |
+| Hold with OCV at SS and FF | no violation | slice base +4.1 ps, slice final +7.7 ps, resolve base +8.7 ps, resolve final +9.4 ps (FF; RTL 1978699, constraints 7da69d1), shift mode the same; top base +9.4 ps (FF), +20.6 ps (SS), shift mode +8.8 ps; top final +1.6 ps (FF), +21.0 ps (SS), shift mode +1.6 ps (RTL 4a2648b); flat at FF: base +4.1 ps, final +1.5 ps | sign-off, clean checkout; flat figures from `make flat-timing` |
 | Pixel rate, workload run | at least 0.9 | 0.911 (two lanes) | `+test=workload` |
-| Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 129,901 base (4 x 19,557 + 34,558 + 17,115), 143,986 final (4 x 22,662 + 36,211 + 17,127), clean checkout, RTL of af18346; routed 152,294 and 165,177 on the earlier runs | `make checks`, placed databases of the signed-off runs; routed counts in the plan |
+| Placed cells, whole block | about 103,000 (requirements' estimate); plan 129,400 base and 143,100 final, each level within 10% | 130,388 base (4 x 19,557 + 34,633 + 17,527), 144,514 final (4 x 22,662 + 36,320 + 17,546), RTL of 4a2648b; routed 151,835 and 163,917 without taps | `make checks`, placed databases of the signed-off runs; routed counts from the flow's final reports of the same runs |
 | Utilization, final drop | 56% | slice 55.9%, resolve 56.1% placed (clean checkout, RTL 1978699); routed 60.2% and 61.2% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
 | Utilization, base | about 52% | slice 49.6%, resolve 54.3% placed (clean checkout, RTL 1978699); routed 54.2% and 59.5% on the earlier runs | `make check-floorplan`; routed from `make checks` on the earlier runs |
-| SLVT share | at most 32% | block 16.1% base, 17.5% final (clean checkout, routed, RTL of af18346) | `make checks CHECK_STAGE=final` |
+| SLVT share | at most 32% | block 16.1% base, 17.7% final (routed, RTL of 4a2648b) | `make checks CHECK_STAGE=final` |
 | Round trip | at most 12 cycles | 8, measured | `make checks` |
 | Channels between partitions | at most 10 um | 9.74 um widest | `make checks` |
 | IR drop, partition | 0.4% | slice base 0.32% / 0.31% (VDD / VSS), slice final 0.30% / 0.32%, resolve base and final 0.26% / 0.21% (RTL 1978699, constraints 7da69d1) | sign-off, clean checkout |
-| IR drop, top | 2.1% | on the RTL of af18346: base 1.91% VDD, 1.98% VSS (ece8ba6); final drop 1.91% / 1.98% (ece83b8); with the partitions' power from their own runs | sign-off, sources at the bump sites |
-| DRC, LVS | clean | partitions clean (both revisions, RTL 1978699); tops on the RTL of af18346: LVS clean, no routing marker, 2,318 (base) and 2,332 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off, clean checkout |
+| IR drop, top | 2.1% | base 1.91% VDD, 1.98% VSS; final drop 1.91% VDD, 1.98% VSS (RTL 4a2648b); with the partitions' power from their own runs | sign-off, sources at the bump sites |
+| DRC, LVS | clean | partitions clean (both revisions, RTL 1978699); tops (RTL 4a2648b): LVS clean, no routing marker, 2,370 (base) and 2,506 (final) M4.W.3 markers inside the SRAMs (see the DRC rows of signoff/pending) | sign-off, clean checkout |
 
 The kit has no antenna rules, so sign-off's antenna check does not apply at
 any level.
