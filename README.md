@@ -170,8 +170,9 @@ Closed at this commit:
 - Own checks (`make checks`, `make scan-sim`, `make scan-exceptions`,
   `make fourstate`, `make flat-timing`, `make check-sram-markers`), each seen
   failing on a bad input, run on this RTL at every level (figures above).
-- CI runs in seven lanes side by side: a clean clone of commit 3a4e614 (RTL
-  of 4a2648b, bench of 31a14e2) passed `.ci/run` in 748 s.
+- CI runs in seven lanes side by side: a clean clone of commit cb0cfc3 (RTL
+  of 4a2648b, bench of 31a14e2, flow of df470c0) passed `.ci/run` in 704 s on
+  this machine (longest lane 657 s, the top's mutants).
 
 Open at this commit:
 
